@@ -1,0 +1,119 @@
+=======================
+Cobia-RTF design review
+=======================
+
+The first version of the specification was reviewed once before design work began.
+The review had only the requirements and that version, worked concrete cases through them, and kept only faults it could show with a failing case.
+After the fixes, a second reading of the specification found four more cases.
+Each row gives the case, its severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` name, and their results are kept with the run records.
+A later change to the architecture is reviewed the same way.
+
+Review
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The south row swaps two cycles after the north row.
+       Tile (c, 1) then shows its new edge sums and bank bit while its corner sums still belong to the previous event,
+       and tile (c, 0) judges its SW and SE corner cells against stale diagonals. A peak is lost, or two adjacent peaks appear.
+     - serious
+     - N/S bundles carry a second bank bit that came with the corner sums, and the search waits for both.
+     - bench run ``corners``
+   * - On the result chain the stall loop through two port registers each way takes four cycles,
+       so a two-entry skid buffer loses beats. A lost beat misframes a peak, and a lost done marker holds back the swap token until the engine stops.
+     - serious
+     - Credit flow control with four credits per hop.
+     - bench run ``stalls``
+   * - The kit's SRAM model ORs a write into the old word, starts at X and drives X after an idle cycle.
+       An event written over an older one reads a wrong layer, and the first event reads X.
+     - serious
+     - The project's own plain-write model of the macro for RTL and netlist simulation.
+       The read data register loads only in the cycle after a read.
+     - bench run ``banks``, and every run reuses both banks of every lane
+   * - The apply rode the swap token at the end of the next event, which was then built with old constants and searched with the new threshold.
+       A write sent after the commit returned reached the north row before the south row, so an apply could split the configuration.
+     - serious
+     - The apply marker follows the swap token ahead of the next event. The threshold is copied at the swap.
+       A pending node refuses writes, the core acknowledges the copy, and pending is readable.
+     - bench run ``commits``
+   * - Staged registers and commit requests had no reset.
+       Some nodes power up pending with random values, the first swap applies them in those tiles only, and the four-state simulation goes X.
+     - serious
+     - Cleared at power-on, when both resets are asserted, and kept across a ring reset alone.
+     - bench run ``poweron``, four-state simulation
+   * - A core reset while one lane is mid-event joins that lane's tail with the next event of the others for good,
+       because the stub word has no event number. The track stream also dropped ``trk_tvalid`` before its transfer.
+     - serious
+     - ``rst_n`` is the interface reset of the lanes and the track stream, shared with the link senders and the fitter.
+     - bench run ``core_reset``
+   * - With the strip and margins counted, a 115 by 55 um leg gives 41% top utilization,
+       and 52% would need a leg smaller than the SRAMs and their logic.
+     - serious
+     - Utilization is taken over the leg, which grows to about 155 by 57 um.
+       The strip and margins are route and repeater space, checked on their own.
+     - utilization check after placement, derivation in the specification
+   * - A column is about 95% busy at the event rate, so a stub can wait up to 15 cycles in the switch queues and reach accumulation later than 14 cycles.
+     - serious
+     - No change. The 14 cycles are read as the pipeline latency (13 uncontended), and the specification gives both figures.
+       Moving the wait ahead of the SRAM read would need per-column ordering at fill time and cost the event rate.
+     - bench runs ``workload`` (latency and worst wait) and ``limits`` (all stubs in one column)
+   * - Lanes filled in increasing phi all load the same column at once, about 1,024 cycles per event against 450.
+     - moderate
+     - The lanes no longer read in address order. The rotated start first chosen was later replaced by bit-reversed order.
+     - bench run ``sorted``
+   * - Between tiles 65 ps of skew leaves about -7 ps of hold at SS and -40 ps at FF on a bare hop,
+       and the port rule allowed no cells between register and pin.
+     - moderate
+     - Hold delay cells are allowed on tile inputs, and the tile's input minimum delays follow from the skew budget.
+     - fast-corner hold on the hops in flat timing across the hierarchy
+   * - ASAP7's scan flops have no reset, so the reset synchronizers cannot be scanned.
+     - moderate
+     - They are the only non-scan flops, and both resets are held inactive in ``shift``.
+     - scan shift simulation, scan coverage listing them
+   * - Without an insertion-delay budget between the levels the top cannot balance its flops to the tile flops within the skew split.
+     - moderate
+     - At most 170 ps from the tile's clock pin to its flops at SS, carried in the tile's timing model.
+     - skew across all core flops in flat timing
+   * - The clock latency of the track stream's output registers was counted against the 550 ps budget.
+     - not taken
+     - Port budgets count from the mean clock arrival at the port registers, so the latency cancels.
+       What remains is that those registers lie near the mean, which the skew budget keeps. The insertion budget above came out of this case.
+     - port budgets and skew at port registers in sign-off
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - After a core reset the apply marker waited for a swap token,
+       so the first commit took effect only after the first event and a host waiting for pending to clear waited for traffic.
+     - serious
+     - The apply marker is sent whenever a commit is ready between events, also right after reset.
+     - bench run ``poweron``
+   * - With the rotated start, lanes that each carry one phi quarter in increasing phi keep columns 1 and 2 contested while the others idle.
+       An evenly spread event takes about 479 cycles against 450.
+     - moderate
+     - Bit-reversed read order over the smallest power of two that holds the bank, skipping addresses past its end.
+     - bench run ``quarters``
+   * - A ring reset during a commit leaves nodes pending, refusing every write, with no way out short of power-on.
+     - serious
+     - The top keeps its commit-returned flag across a ring reset and shows it in ``STATUS``.
+       Pending nodes accept a repeated commit, so the host recovers by committing again.
+     - bench run ``ring_reset``
+   * - The top's IR-drop analysis had no load for the eight tiles.
+     - moderate
+     - The top's power settings carry each tile's measured power.
+     - top IR-drop check at sign-off, not run yet

@@ -1,0 +1,607 @@
+"""Generate the top-level test cases in tests/cases from the reference model."""
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import rtf_model as model  # noqa: E402
+
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+DELIMITER = 1 << 63
+END_OF_TRACKS = (1 << 64) - 1
+END_OF_STUBS = 0xFFFFFFFF
+PHI_RANGE = model.PHI_MAX + 1
+STUB_SPREAD = 6  # phi noise of a track stub
+
+# Relative layer radii, from the innermost to the outermost layer.
+RADII = [25 + 85 * layer / 7 for layer in range(model.LAYERS)]
+
+# Words of <case>_info.hex, in order. Counters are the top's register values after the case,
+# stubs include bad ones, and a column load is the most stubs one tile column takes in one event.
+INFO_FIELDS = (
+    "events", "stubs", "bad_stubs", "truncated_events", "unmatched_a",
+    "unmatched_b", "stored", "dropped", "words_a", "words_b",
+    "peaks_a", "peaks_b", "cells_per_tile", "stub_lines", "column_load_a", "column_load_b",
+)
+
+
+# CONFIGURATIONS
+
+def configuration_a(geometry):
+    middle = (geometry.grid_rows - 1) / 2
+    writes = []
+    for layer in range(model.LAYERS):
+        bend = round(384 * RADII[layer] / RADII[-1])
+        writes.append((model.NODE_ALL_TILES, model.ADDR_A + layer, 512 - round(middle * bend)))
+        writes.append((model.NODE_ALL_TILES, model.ADDR_S + layer, bend))
+        writes.append((model.NODE_ALL_TILES, model.ADDR_SCALE + layer, 6 if layer < 4 else 5))
+    writes.append((model.NODE_ALL_TILES, model.ADDR_P, 1024))
+    writes.append((model.NODE_ALL_TILES, model.ADDR_THRESHOLD, 1200))
+    for column in range(model.TILE_COLS):
+        writes.append((model.NODE_TOP, model.ADDR_WIN_LO + column, max(0, 4096 * column - 1024)))
+        writes.append((model.NODE_TOP, model.ADDR_WIN_HI + column, min(model.PHI_MAX, 4096 * column + 5119)))
+    return writes
+
+
+def configuration_b(geometry):
+    middle = (geometry.grid_rows - 1) / 2
+    writes = []
+    for layer in range(model.LAYERS):
+        bend = -40 * (layer + 1)
+        writes.append((model.NODE_ALL_TILES, model.ADDR_A + layer, 520 - round(middle * bend)))
+        writes.append((model.NODE_ALL_TILES, model.ADDR_S + layer, bend))
+        writes.append((model.NODE_ALL_TILES, model.ADDR_SCALE + layer, 2))
+    writes.append((model.NODE_ALL_TILES, model.ADDR_P, 1000))
+    writes.append((model.NODE_ALL_TILES, model.ADDR_THRESHOLD, 500))
+    writes.append((5, model.ADDR_THRESHOLD, 640))
+    for column in range(model.TILE_COLS):
+        writes.append((model.NODE_TOP, model.ADDR_WIN_LO + column, max(128, 4000 * column - 480)))
+        writes.append((model.NODE_TOP, model.ADDR_WIN_HI + column, min(16255, 4000 * column + 4520)))
+    return writes
+
+
+def configuration_reset():
+    writes = []
+    for layer in range(model.LAYERS):
+        writes.append((model.NODE_ALL_TILES, model.ADDR_A + layer, 0))
+        writes.append((model.NODE_ALL_TILES, model.ADDR_S + layer, 0))
+        writes.append((model.NODE_ALL_TILES, model.ADDR_SCALE + layer, 0))
+    writes.append((model.NODE_ALL_TILES, model.ADDR_P, 0))
+    writes.append((model.NODE_ALL_TILES, model.ADDR_THRESHOLD, 0xFFFF))
+    for column in range(model.TILE_COLS):
+        writes.append((model.NODE_TOP, model.ADDR_WIN_LO + column, 0))
+        writes.append((model.NODE_TOP, model.ADDR_WIN_HI + column, model.PHI_MAX))
+    return writes
+
+
+# STUB SOURCES
+
+class Source:
+    """Stub positions in the geometry of cfg_a, or of the given writes."""
+
+    def __init__(self, geometry, seed, writes=None):
+        self.geometry = geometry
+        self.random = random.Random(seed)
+        words = model.configuration_words(writes or configuration_a(geometry))
+        self.registers = model.Configuration().apply_words(words).tiles[0]
+
+    def intercept(self, column, row, layer):
+        registers = self.registers
+        return registers.a[layer] + row * registers.s[layer] + column * registers.p
+
+    def track(self, column, row, spread=STUB_SPREAD):
+        stubs = []
+        for layer in range(model.LAYERS):
+            phi = self.intercept(column, row, layer)
+            if spread:
+                phi += self.random.gauss(0, spread)
+            phi = round(phi)
+            if 0 <= phi <= model.PHI_MAX:
+                stubs.append((phi, layer))
+        return stubs
+
+    def random_track(self):
+        column = self.random.uniform(0, model.GRID_COLS - 1)
+        row = self.random.uniform(0, self.geometry.grid_rows - 1)
+        return self.track(column, row)
+
+    def noise(self, count, low=0, high=model.PHI_MAX):
+        """Noise stubs spread evenly over [low, high]: one per equal slice."""
+        if count <= 0:
+            return []
+        width = (high - low + 1) / count
+        stubs = []
+        for index in range(count):
+            start = low + int(index * width)
+            end = max(start, low + int((index + 1) * width) - 1)
+            stubs.append((self.random.randint(start, end), self.random.randrange(model.LAYERS)))
+        return stubs
+
+    def mixed(self, total, tracks):
+        stubs = []
+        for _ in range(tracks):
+            stubs.extend(self.random_track())
+        stubs = stubs[:total]
+        stubs.extend(self.noise(total - len(stubs)))
+        self.random.shuffle(stubs)
+        return stubs
+
+
+def lane_words(stubs, source, last_empty=False, bad_positions=()):
+    words = [model.stub_word(phi, layer, spare=source.random.randrange(16)) for phi, layer in stubs]
+    for position in bad_positions:
+        words[position] |= model.FLAG_BAD
+    if last_empty or not words:
+        words.append(model.stub_word(0, 0, empty=True, spare=source.random.randrange(16)))
+    words[-1] |= model.FLAG_LAST
+    return words
+
+
+def deal(stubs, source, counts=None):
+    """Split an event's stubs over the four lanes, 256 each unless counts are given."""
+    if counts is None:
+        counts = [len(stubs) // model.LANES] * model.LANES
+        for lane in range(len(stubs) % model.LANES):
+            counts[lane] += 1
+    lanes = []
+    start = 0
+    for count in counts:
+        lanes.append(lane_words(stubs[start:start + count], source))
+        start += count
+    return lanes
+
+
+def random_counts(total, source):
+    cuts = sorted(source.random.randint(0, total) for _ in range(model.LANES - 1))
+    return [high - low for low, high in zip([0] + cuts, cuts + [total])]
+
+
+# CASES
+
+def case_even(geometry):
+    source = Source(geometry, 101)
+    events = []
+    for _ in range(12):
+        stubs = source.mixed(1024, source.random.randint(16, 40))
+        events.append(deal(stubs, source))
+    return events
+
+
+def case_sorted(geometry):
+    events = []
+    for lanes in case_even(geometry):
+        sorted_lanes = []
+        for words in lanes:
+            body = sorted((word & ~model.FLAG_LAST for word in words), key=lambda word: (word & model.PHI_MAX, word))
+            body[-1] |= model.FLAG_LAST
+            sorted_lanes.append(body)
+        events.append(sorted_lanes)
+    return events
+
+
+def case_quarters(geometry):
+    source = Source(geometry, 303)
+    quarter = PHI_RANGE // model.LANES
+    events = []
+    for _ in range(8):
+        stubs = source.mixed(1024, source.random.randint(16, 40))
+        lanes = []
+        for lane in range(model.LANES):
+            low = lane * quarter
+            own = [stub for stub in stubs if low <= stub[0] < low + quarter]
+            source.random.shuffle(own)
+            own = own[:model.LANE_DEPTH]
+            own.extend(source.noise(model.LANE_DEPTH - len(own), low, low + quarter - 1))
+            own.sort()
+            lanes.append(lane_words(own, source))
+        events.append(lanes)
+    return events
+
+
+def peak_targets(geometry, parity):
+    return [(column, row) for column in range(parity[0], model.GRID_COLS, 2)
+            for row in range(parity[1], geometry.grid_rows, 2)]
+
+
+def peak_pattern_stubs(source, configuration, targets, spread):
+    """Tracks on the target cells.
+
+    Layers whose stub would miss the phi range or the window of the cell's tile column are
+    replaced by copies of the other layers, so that every target sum stays near 8 x 255.
+    """
+    stubs = []
+    top = configuration.top
+    for column, row in targets:
+        tile_col = column // model.TILE_COLS
+        track = [(phi, layer) for phi, layer in source.track(column, row, spread)
+                 if top.win_lo[tile_col] <= phi <= top.win_hi[tile_col]]
+        if not track:
+            continue
+        while len(track) < model.LAYERS:
+            track = track + track[:model.LAYERS - len(track)]
+        stubs.extend(track)
+    return stubs
+
+
+def case_peaks(geometry, configuration):
+    """Every second column and row holds a peak, the row parity alternating between events.
+
+    With an even number of rows per tile every tile is at its maximum in every event. With an
+    odd number the two tile rows reach it in turn, because their border rows are adjacent.
+    """
+    source = Source(geometry, 404, configuration_b(geometry))
+    engine = model.Engine(geometry.cells_per_tile)
+    events = []
+    for index in range(6):
+        for column_parity in (index // 2 % 2, 1 - index // 2 % 2):
+            targets = peak_targets(geometry, (column_parity, index % 2))
+            stubs = peak_pattern_stubs(source, configuration, targets, spread=index)
+            source.random.shuffle(stubs)
+            lanes = deal(stubs, source)
+            if engine.run_event(lanes, configuration).peaks == sorted(targets, key=lambda cell: (cell[1], cell[0])):
+                break
+        else:
+            raise RuntimeError("no stub pattern gives a peak on every target cell")
+        events.append(lanes)
+
+    most = [0] * model.TILE_NODES
+    for lanes in events:
+        count = [0] * model.TILE_NODES
+        for column, row in engine.run_event(lanes, configuration).peaks:
+            count[geometry.node_of(column, row)] += 1
+        most = [max(pair) for pair in zip(most, count)]
+    if min(most) != geometry.max_peaks_per_tile:
+        raise RuntimeError(f"a tile reaches {min(most)} peaks, not {geometry.max_peaks_per_tile}")
+    return events
+
+
+def corner_cells(geometry):
+    """Cells around each interior tile corner, as (NW, NE, SW, SE)."""
+    row = geometry.tile_rows
+    return [((column - 1, row - 1), (column, row - 1), (column - 1, row), (column, row))
+            for column in range(model.TILE_COLS, model.GRID_COLS, model.TILE_COLS)]
+
+
+def case_corners(geometry):
+    source = Source(geometry, 505)
+    rows = geometry.tile_rows
+    patterns = [
+        ("NW", 3, "SE", 1), ("NW", 1, "SE", 3), ("NE", 3, "SW", 1), ("NE", 1, "SW", 3),
+        ("NW", 2, "SE", 2), ("NE", 2, "SW", 2), ("SE", 2, None, 0), ("NW", 2, None, 0),
+    ]
+    names = ("NW", "NE", "SW", "SE")
+    edge_cells = [(0, rows - 1), (model.GRID_COLS - 1, rows), (3, 0), (12, geometry.grid_rows - 1),
+                  (4, 2), (11, rows + 3), (7, rows - 1), (8, rows)]
+    events = []
+    for index in range(8):
+        stubs = []
+        for number, junction in enumerate(corner_cells(geometry)):
+            cells = dict(zip(names, junction))
+            first, first_copies, second, second_copies = patterns[(index + 3 * number) % len(patterns)]
+            stubs.extend(source.track(*cells[first], spread=2) * first_copies)
+            if second:
+                stubs.extend(source.track(*cells[second], spread=2) * second_copies)
+        stubs.extend(source.track(*edge_cells[index], spread=2) * 2)
+        stubs.extend(source.noise(40))
+        source.random.shuffle(stubs)
+        events.append(deal(stubs, source, random_counts(len(stubs), source)))
+    return events
+
+
+def case_limits(geometry):
+    source = Source(geometry, 606)
+    events = []
+
+    # one lane past 256
+    lanes = [lane_words(source.mixed(300, 20), source)]
+    lanes += [lane_words(source.mixed(100, 6), source) for _ in range(3)]
+    events.append(lanes)
+
+    # empty lanes
+    events.append([lane_words(source.mixed(150, 10), source), lane_words([], source),
+                   lane_words([], source), lane_words(source.mixed(150, 10), source)])
+
+    # bad stubs and words without a stub, bad last word on lane 2
+    lanes = []
+    for lane in range(model.LANES):
+        stubs = source.mixed(120, 8)
+        bad = sorted(source.random.sample(range(len(stubs)), 12))
+        if lane == 2:
+            bad.append(len(stubs) - 1)
+        words = lane_words(stubs, source, bad_positions=bad)
+        for position in sorted(source.random.sample(range(1, len(words) - 1), 5), reverse=True):
+            words.insert(position, model.stub_word(source.random.randrange(PHI_RANGE), 3, empty=True))
+        lanes.append(words)
+    events.append(lanes)
+
+    # every stub in one tile column, outside every overlap
+    lanes = []
+    for _ in range(model.LANES):
+        stubs = source.noise(model.LANE_DEPTH, 5120, 7167)
+        source.random.shuffle(stubs)
+        lanes.append(lane_words(stubs, source))
+    events.append(lanes)
+
+    # exactly full lanes, and a last word without a stub
+    lanes = [
+        lane_words(source.mixed(256, 10), source, last_empty=True),
+        lane_words(source.mixed(256, 10), source),
+        lane_words(source.mixed(257, 10), source),
+        lane_words(source.mixed(80, 4), source, last_empty=True),
+    ]
+    events.append(lanes)
+
+    # no stub at all
+    events.append([lane_words([], source) for _ in range(model.LANES)])
+
+    # window edges and phi extremes under both configurations
+    edges = {0, 1, model.PHI_MAX - 1, model.PHI_MAX}
+    for writes in (configuration_a(geometry), configuration_b(geometry)):
+        for node, address, data in writes:
+            if node == model.NODE_TOP:
+                edges.update({data - 1, data, data + 1})
+    stubs = [(phi, source.random.randrange(model.LAYERS)) for phi in sorted(edges) if 0 <= phi <= model.PHI_MAX]
+    stubs += source.track(6.0, geometry.tile_rows, spread=0) + source.track(10.4, 3.6)
+    source.random.shuffle(stubs)
+    events.append(deal(stubs, source))
+
+    # saturation, and bad words past 256 that must not truncate
+    centre = source.track(5, 5, spread=0)
+    stubs = [centre[index % len(centre)] for index in range(model.LANE_DEPTH)]
+    lanes = [lane_words(stubs, source) for _ in range(3)]
+    lanes.append(lane_words(stubs + stubs[:5], source, last_empty=True,
+                            bad_positions=range(model.LANE_DEPTH, model.LANE_DEPTH + 5)))
+    events.append(lanes)
+    return events
+
+
+def case_small(geometry):
+    """Tracks of both geometries, so that events differ between cfg_a and cfg_b and give peaks under both."""
+    source = Source(geometry, 707)
+    source_b = Source(geometry, 708, configuration_b(geometry))
+    events = []
+    for index in range(16):
+        total = source.random.randint(16, 64)
+        stubs = []
+        for _ in range(source.random.randint(1, 2)):
+            column = source_b.random.randint(1, model.GRID_COLS - 2)
+            row = source_b.random.randint(1, geometry.grid_rows - 2)
+            stubs.extend(source_b.track(column, row, spread=1))
+        stubs += source.mixed(total - len(stubs), source.random.randint(1, 3))
+        source.random.shuffle(stubs)
+        counts = random_counts(total, source)
+        if index % 5 == 3:
+            counts = [0] + counts[1:-1] + [counts[0] + counts[-1]]
+        events.append(deal(stubs, source, counts))
+    return events
+
+
+# OUTPUT
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def stub_lines(events):
+    lines = []
+    for lanes in events:
+        for lane, words in enumerate(lanes):
+            lines.extend(lane << 30 | word for word in words)
+    return lines + [END_OF_STUBS]
+
+
+def track_lines(results):
+    lines = []
+    for result in results:
+        lines.extend(result.words)
+        lines.append(DELIMITER)
+    return lines + [END_OF_TRACKS]
+
+
+def stale_corner_decisions(engine, previous, current, configuration):
+    """Peaks that change when the diagonal neighbour across a tile corner is taken from the previous event."""
+    geometry = engine.geometry
+    changed = 0
+    for row in range(geometry.grid_rows):
+        for column in range(model.GRID_COLS):
+            local_column = column % model.TILE_COLS
+            local_row = row % geometry.tile_rows
+            if local_column not in (0, model.TILE_COLS - 1) or local_row not in (0, geometry.tile_rows - 1):
+                continue
+            stale = [list(line) for line in current.sums]
+            for dc, dr in ((-1, -1), (1, -1), (-1, 1), (1, 1)):
+                neighbour_column, neighbour_row = column + dc, row + dr
+                inside = 0 <= neighbour_column < model.GRID_COLS and 0 <= neighbour_row < geometry.grid_rows
+                if inside and neighbour_column // model.TILE_COLS != column // model.TILE_COLS \
+                        and neighbour_row // geometry.tile_rows != row // geometry.tile_rows:
+                    stale[neighbour_row][neighbour_column] = previous.sums[neighbour_row][neighbour_column]
+            threshold = engine.tile_registers(configuration, column, row).threshold
+            if engine.is_peak(stale, column, row, threshold) != engine.is_peak(current.sums, column, row, threshold):
+                changed += 1
+    return changed
+
+
+def drain_figures(events, configuration, order):
+    figures = []
+    for lanes in events:
+        stored = [model.fill_lane(words).stored for words in lanes]
+        figures.append(model.drain_cycles(stored, configuration.top, order))
+    return figures
+
+
+def print_drains(cells_per_tile):
+    geometry = model.Geometry(cells_per_tile)
+    configuration = model.Configuration().apply_words(model.configuration_words(configuration_a(geometry)))
+    print("drain cycles per event under cfg_a (min / mean / max)")
+    print(f"{'case':9} " + " ".join(f"{order:>20}" for order in model.READ_ORDERS))
+    for case, builder in (("even", case_even), ("sorted", case_sorted), ("quarters", case_quarters),
+                          ("limits", case_limits)):
+        events = builder(geometry)
+        cells = []
+        for order in model.READ_ORDERS:
+            figures = drain_figures(events, configuration, order)
+            cells.append(f"{min(figures)} / {sum(figures) / len(figures):.0f} / {max(figures)}")
+        print(f"{case:9} " + " ".join(f"{cell:>20}" for cell in cells))
+
+
+def generate(directory, cells_per_tile, quiet=False):
+    geometry = model.Geometry(cells_per_tile)
+    engine = model.Engine(cells_per_tile)
+    writes = {"a": configuration_a(geometry), "b": configuration_b(geometry), "reset": configuration_reset()}
+    configurations = {name: model.Configuration().apply_words(model.configuration_words(items))
+                      for name, items in writes.items()}
+    os.makedirs(directory, exist_ok=True)
+    for name, items in writes.items():
+        write_lines(os.path.join(directory, f"cfg_{name}.hex"), model.configuration_words(items), 8)
+
+    cases = {
+        "even": case_even(geometry),
+        "sorted": case_sorted(geometry),
+        "quarters": case_quarters(geometry),
+        "peaks": case_peaks(geometry, configurations["b"]),
+        "corners": case_corners(geometry),
+        "limits": case_limits(geometry),
+        "small": case_small(geometry),
+    }
+    summary = []
+    for case, events in cases.items():
+        results = {}
+        for name, configuration in configurations.items():
+            results[name] = [engine.run_event(lanes, configuration) for lanes in events]
+            write_lines(os.path.join(directory, f"{case}_{name}_tracks.hex"), track_lines(results[name]), 16)
+        lines = stub_lines(events)
+        write_lines(os.path.join(directory, f"{case}_stubs.hex"), lines, 8)
+
+        first = results["a"]
+        counters = {name: model.counter_registers(results[name]) for name in ("a", "b")}
+        info = {
+            "events": len(events),
+            "stubs": sum(result.stubs for result in first),
+            "bad_stubs": counters["a"][model.ADDR_BAD_STUBS],
+            "truncated_events": counters["a"][model.ADDR_TRUNCATED],
+            "unmatched_a": counters["a"][model.ADDR_UNMATCHED],
+            "unmatched_b": counters["b"][model.ADDR_UNMATCHED],
+            "stored": sum(result.stored for result in first),
+            "dropped": sum(result.dropped for result in first),
+            "cells_per_tile": cells_per_tile,
+            "stub_lines": len(lines) - 1,
+        }
+        for name in ("a", "b"):
+            info[f"words_{name}"] = sum(len(result.words) for result in results[name])
+            info[f"peaks_{name}"] = sum(len(result.peaks) for result in results[name])
+            info[f"column_load_{name}"] = max(max(result.column_load) for result in results[name])
+        write_lines(os.path.join(directory, f"{case}_info.hex"), [info[field] for field in INFO_FIELDS], 8)
+
+        stale = {name: sum(stale_corner_decisions(engine, results[name][index - 1], results[name][index],
+                                                  configurations[name]) for index in range(1, len(events)))
+                 for name in ("a", "b")}
+        drains = drain_figures(events, configurations["a"], "bit-reversed")
+        summary.append((case, events, results, stale, drains))
+
+    if not quiet:
+        print_summary(summary, geometry)
+    return summary
+
+
+def print_summary(summary, geometry):
+    print(f"CELLS_PER_TILE {geometry.cells_per_tile}, grid 16 x {geometry.grid_rows}")
+    header = ("case", "events", "stubs", "bad", "trunc", "unmatched a/b", "peaks a min/mean/max",
+              "peaks b min/mean/max", "load a min/max", "drain a max", "stale a/b")
+    rows = [header]
+    for case, events, results, stale, drains in summary:
+        first = results["a"]
+        peaks = {name: [len(result.peaks) for result in results[name]] for name in ("a", "b")}
+        loads = [load for result in first for load in result.column_load]
+        rows.append((
+            case, len(events), sum(result.stubs for result in first), sum(result.bad for result in first),
+            sum(result.truncated for result in first),
+            f"{sum(result.unmatched for result in first)}/{sum(result.unmatched for result in results['b'])}",
+            *(f"{min(peaks[name])}/{sum(peaks[name]) / len(events):.1f}/{max(peaks[name])}" for name in ("a", "b")),
+            f"{min(loads)}/{max(loads)}", max(drains), f"{stale['a']}/{stale['b']}",
+        ))
+    widths = [max(len(str(row[index])) for row in rows) for index in range(len(header))]
+    for row in rows:
+        cells = [str(row[0]).ljust(widths[0])] + [str(cell).rjust(width) for cell, width in zip(row[1:], widths[1:])]
+        print("  ".join(cells))
+
+
+def read_lines(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def replay(directory, cells_per_tile):
+    """Run every committed stub file through the model as the testbench would read it."""
+    engine = model.Engine(cells_per_tile)
+    problems = []
+    names = sorted(name[:-len("_stubs.hex")] for name in os.listdir(directory) if name.endswith("_stubs.hex"))
+    for case in names:
+        lines = read_lines(os.path.join(directory, f"{case}_stubs.hex"))
+        if lines[-1] != END_OF_STUBS:
+            problems.append(f"{case}: stub file lacks its end marker")
+            continue
+        streams = [[line & 0xFFFFFF for line in lines[:-1] if line >> 30 == lane] for lane in range(model.LANES)]
+        info = read_lines(os.path.join(directory, f"{case}_info.hex"))
+        for name in ("a", "b", "reset"):
+            configuration = model.Configuration().apply_words(read_lines(os.path.join(directory, f"cfg_{name}.hex")))
+            results = engine.run_stream(streams, configuration)
+            expected = []
+            current = []
+            for word in read_lines(os.path.join(directory, f"{case}_{name}_tracks.hex")):
+                if word == END_OF_TRACKS:
+                    break
+                if word == DELIMITER:
+                    expected.append(current)
+                    current = []
+                else:
+                    current.append(word)
+            if len(results) != info[0]:
+                problems.append(f"{case}: {len(results)} events in the stub file, info says {info[0]}")
+            if [result.words for result in results] != expected:
+                problems.append(f"{case}_{name}: replayed words differ from the tracks file")
+    return problems
+
+
+def check(cells_per_tile):
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch, cells_per_tile, quiet=True)
+        fresh = sorted(name for name in os.listdir(scratch) if name.endswith(".hex"))
+        committed = sorted(name for name in os.listdir(CASES_DIRECTORY) if name.endswith(".hex"))
+        problems = [f"missing {name}" for name in fresh if name not in committed]
+        problems += [f"not generated {name}" for name in committed if name not in fresh]
+        for name in fresh:
+            if name in committed and not filecmp.cmp(os.path.join(scratch, name),
+                                                     os.path.join(CASES_DIRECTORY, name), shallow=False):
+                problems.append(f"differs {name}")
+    problems += replay(CASES_DIRECTORY, cells_per_tile)
+    for problem in problems:
+        print(problem)
+    print(f"gen_cases check: {len(fresh)} files, {len(problems)} problems")
+    return not problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="regenerate in a scratch folder and compare")
+    parser.add_argument("--cells-per-tile", type=int, default=32)
+    parser.add_argument("--out", default=CASES_DIRECTORY)
+    parser.add_argument("--drain", action="store_true", help="compare the lane read orders in the switch model")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return 0 if check(arguments.cells_per_tile) else 1
+    if arguments.drain:
+        print_drains(arguments.cells_per_tile)
+        return 0
+    generate(arguments.out, arguments.cells_per_tile)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
