@@ -1,0 +1,1659 @@
+`timescale 1ns/1ps
+
+module rtf_top_tb;
+
+  // SIZES AND CODES
+  localparam int LANES        = 4;
+  localparam int NODES        = 9;
+  localparam int STUB_LINES   = 65536;
+  localparam int TRACK_LINES  = 16384;
+  localparam int CONFIG_LINES = 1024;
+  localparam int INFO_LINES   = 64;
+  localparam int MAX_EVENTS   = 256;
+  localparam int MAX_TAGS     = 65536;
+  localparam int CONFIGS      = 3;
+
+  localparam int RESET_CONFIG = 0;
+  localparam int CONFIG_A     = 1;
+  localparam int CONFIG_B     = 2;
+  localparam int NO_CONFIG    = -1;
+
+  localparam logic [63:0] TRACK_DELIMITER = 64'h8000_0000_0000_0000;
+  localparam logic [63:0] TRACK_END       = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam logic [31:0] STUB_END        = 32'hFFFF_FFFF;
+  localparam logic [31:0] NOT_LOADED      = 32'hDEAD_BEEF;
+
+  localparam logic [1:0] OP_NONE   = 2'd0;
+  localparam logic [1:0] OP_WRITE  = 2'd1;
+  localparam logic [1:0] OP_READ   = 2'd2;
+  localparam logic [1:0] OP_COMMIT = 2'd3;
+  localparam int NODE_TOP       = 8;
+  localparam int NODE_ALL_TILES = 15;
+
+  localparam int ADDR_STATUS      = 'h00;
+  localparam int ADDR_WIN_LO      = 'h08;
+  localparam int ADDR_WIN_HI      = 'h0C;
+  localparam int ADDR_A           = 'h10;
+  localparam int ADDR_S           = 'h18;
+  localparam int ADDR_SCALE       = 'h20;
+  localparam int ADDR_P           = 'h28;
+  localparam int ADDR_THRESHOLD   = 'h29;
+  localparam int ADDR_EVENTS      = 'h40;
+  localparam int ADDR_BAD_STUBS   = 'h41;
+  localparam int ADDR_TRUNCATED   = 'h42;
+  localparam int ADDR_UNMATCHED   = 'h43;
+  localparam int ADDR_INTERVAL    = 'h44;
+  localparam int ADDR_LATENCY_MIN = 'h45;
+  localparam int ADDR_LATENCY_MAX = 'h46;
+
+  localparam int CHECK_ACCEPT = 1;
+  localparam int CHECK_REFUSE = 2;
+  localparam int CHECK_PASS   = 3;  // neither bit set
+  localparam int CHECK_ONE    = 4;  // exactly one bit set
+  localparam int CHECK_SOME   = 5;  // at least one bit set
+
+  localparam real RING_PERIOD_NS  = 10.013;
+  localparam real RING_PHASE_NS   = 3.7;
+  localparam int  INTERVAL_LIMIT  = 450;
+  localparam int  LATENCY_LIMIT   = 14;
+  localparam int  UNCONTENDED_LATENCY = 13;
+  localparam int  READY_RISE_LIMIT = 8;
+  localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  RING_RESET_CYCLES = 4;
+
+  // DUT PORTS
+  logic        clk;
+  logic        ring_clk;
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic        scan_en;
+  logic [9:0]  scan_in;
+  logic [9:0]  scan_out;
+  logic [3:0]  stub_valid;
+  logic [95:0] stub_data;
+  logic [3:0]  stub_ready;
+  logic        trk_tvalid;
+  logic        trk_tready;
+  logic [63:0] trk_tdata;
+  logic        trk_tlast;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  rtf_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .stub_valid     (stub_valid),
+    .stub_data      (stub_data),
+    .stub_ready     (stub_ready),
+    .trk_tvalid     (trk_tvalid),
+    .trk_tready     (trk_tready),
+    .trk_tdata      (trk_tdata),
+    .trk_tlast      (trk_tlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // RUN OPTIONS
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         watchdog_ns;
+  int          error_count;
+  longint      clk_cycle;
+  longint      ring_edges;
+  bit          reset_armed;
+  bit          ring_armed;
+  bit          scramble;
+
+  // RANDOM NUMBERS
+  int unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // FAILURES
+  string failures [$];
+  event  failure_raised;
+
+  task automatic fail(input string message);
+    error_count++;
+    failures.push_back(message);
+    -> failure_raised;
+  endtask
+
+  always @(failure_raised) begin
+    while (failures.size() > 0)
+      $display("BENCH FAIL at %0.3f ns, clk cycle %0d: %s", $realtime, clk_cycle, failures.pop_front());
+    if (error_count >= 5) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  end
+
+  // CASE FILES
+  logic [31:0] stub_file [STUB_LINES];
+  logic [63:0] track_file_reset [TRACK_LINES];
+  logic [63:0] track_file_a [TRACK_LINES];
+  logic [63:0] track_file_b [TRACK_LINES];
+  logic [31:0] config_file_a [CONFIG_LINES];
+  logic [31:0] config_file_b [CONFIG_LINES];
+  logic [31:0] info_file [INFO_LINES];
+
+  string case_name;
+  int    case_events;
+  int    lane_line [LANES][STUB_LINES];
+  int    lane_event_first [LANES][MAX_EVENTS + 1];
+  int    track_start [CONFIGS][MAX_EVENTS];
+  int    track_end [CONFIGS][MAX_EVENTS];
+  int    track_events [CONFIGS];
+
+  function automatic logic [63:0] track_word(input int config_id, input int line);
+    if (config_id == CONFIG_A)
+      return track_file_a[line];
+    if (config_id == CONFIG_B)
+      return track_file_b[line];
+    return track_file_reset[line];
+  endfunction
+
+  function automatic logic [31:0] config_word(input int config_id, input int line);
+    if (config_id == CONFIG_A)
+      return config_file_a[line];
+    return config_file_b[line];
+  endfunction
+
+  task automatic load_tracks(input int config_id, input string suffix);
+    string file_name;
+    int    line;
+    int    event_index;
+    logic [63:0] word;
+
+    file_name = $sformatf("tests/cases/%s_%s_tracks.hex", case_name, suffix);
+    for (line = 0; line < TRACK_LINES; line++) begin
+      if (config_id == CONFIG_A)
+        track_file_a[line] = TRACK_END;
+      else if (config_id == CONFIG_B)
+        track_file_b[line] = TRACK_END;
+      else
+        track_file_reset[line] = TRACK_END;
+    end
+    if (config_id == CONFIG_A)
+      $readmemh(file_name, track_file_a);
+    else if (config_id == CONFIG_B)
+      $readmemh(file_name, track_file_b);
+    else
+      $readmemh(file_name, track_file_reset);
+
+    event_index = 0;
+    track_start[config_id][0] = 0;
+    for (line = 0; line < TRACK_LINES; line++) begin
+      word = track_word(config_id, line);
+      if (word == TRACK_END)
+        break;
+      if (word == TRACK_DELIMITER) begin
+        track_end[config_id][event_index] = line;
+        event_index++;
+        if (event_index < MAX_EVENTS)
+          track_start[config_id][event_index] = line + 1;
+      end
+    end
+    track_events[config_id] = event_index;
+    if (event_index != case_events)
+      fail($sformatf("%s holds %0d events, the stub file %0d", file_name, event_index, case_events));
+  endtask
+
+  task automatic load_case(input string name);
+    string file_name;
+    int    line;
+    int    lane;
+    int    count [LANES];
+    int    events [LANES];
+    logic [31:0] word;
+
+    case_name = name;
+    for (line = 0; line < STUB_LINES; line++)
+      stub_file[line] = STUB_END;
+    for (line = 0; line < INFO_LINES; line++)
+      info_file[line] = NOT_LOADED;
+    for (line = 0; line < CONFIG_LINES; line++) begin
+      config_file_a[line] = 0;
+      config_file_b[line] = 0;
+    end
+    file_name = $sformatf("tests/cases/%s_stubs.hex", name);
+    $readmemh(file_name, stub_file);
+    $readmemh($sformatf("tests/cases/%s_info.hex", name), info_file);
+    $readmemh("tests/cases/cfg_a.hex", config_file_a);
+    $readmemh("tests/cases/cfg_b.hex", config_file_b);
+    if (info_file[0] == NOT_LOADED || config_file_a[0] == 0 || config_file_b[0] == 0)
+      fail($sformatf("case %s or a configuration file could not be read", name));
+
+    for (lane = 0; lane < LANES; lane++) begin
+      count[lane] = 0;
+      events[lane] = 0;
+      lane_event_first[lane][0] = 0;
+    end
+    for (line = 0; line < STUB_LINES; line++) begin
+      word = stub_file[line];
+      if (word == STUB_END)
+        break;
+      lane = int'(word[31:30]);
+      lane_line[lane][count[lane]] = line;
+      count[lane]++;
+      if (word[23]) begin
+        events[lane]++;
+        if (events[lane] <= MAX_EVENTS)
+          lane_event_first[lane][events[lane]] = count[lane];
+      end
+    end
+    case_events = events[0];
+    for (lane = 1; lane < LANES; lane++)
+      if (events[lane] != case_events)
+        fail($sformatf("%s: lane %0d has %0d events, lane 0 has %0d", file_name, lane, events[lane], case_events));
+    if (case_events == 0 || case_events != int'(info_file[0]))
+      fail($sformatf("%s: %0d events, info file says %0d", file_name, case_events, info_file[0]));
+
+    load_tracks(RESET_CONFIG, "reset");
+    load_tracks(CONFIG_A, "a");
+    load_tracks(CONFIG_B, "b");
+    $display("case %s: %0d events, %0d stub lines", name, case_events, line);
+  endtask
+
+  // CLOCK COUNTERS
+  always @(posedge clk)
+    clk_cycle <= clk_cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_edges <= ring_edges + 1;
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // EVENT SCHEDULE
+  // Every lane sends the scheduled events in order, and the scoreboard expects them in the same order.
+  int schedule [$];
+  int event_queue [$];
+  bit traffic_continuous;
+  int traffic_next;
+  int lane_position [LANES];
+  int lane_word [LANES];
+  int lane_gap_percent;
+  int stalled_lane;
+  longint lane_accepted [LANES];
+
+  function automatic int lowest_lane_position();
+    int lowest;
+    lowest = lane_position[0];
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_position[lane] < lowest)
+        lowest = lane_position[lane];
+    return lowest;
+  endfunction
+
+  always @(posedge clk) begin
+    if (event_queue.size() == 0 && traffic_continuous) begin
+      event_queue.push_back(traffic_next);
+      traffic_next = (traffic_next + 1) % case_events;
+    end
+    if (event_queue.size() > 0 && schedule.size() < lowest_lane_position() + 3)
+      schedule.push_back(event_queue.pop_front());
+  end
+
+  task automatic queue_events(input int first, input int count, input int step);
+    int event_index;
+    event_index = first;
+    for (int number = 0; number < count; number++) begin
+      event_queue.push_back(event_index);
+      event_index = (event_index + step + case_events) % case_events;
+    end
+  endtask
+
+  task automatic start_traffic(input int first);
+    traffic_next = first % case_events;
+    traffic_continuous = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_continuous = 0;
+    event_queue.delete();
+  endtask
+
+  // LINK MODEL
+  function automatic int lane_event_length(input int lane, input int event_index);
+    return lane_event_first[lane][event_index + 1] - lane_event_first[lane][event_index];
+  endfunction
+
+  function automatic logic [23:0] lane_current_word(input int lane);
+    int event_index;
+    int line;
+    event_index = schedule[lane_position[lane]];
+    line = lane_line[lane][lane_event_first[lane][event_index] + lane_word[lane]];
+    return stub_file[line][23:0];
+  endfunction
+
+  function automatic bit lane_wants_gap(input int lane);
+    if (lane == stalled_lane)
+      return random_below(100) < 90;
+    return random_below(100) < lane_gap_percent;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stub_valid <= '0;
+    end else if (scramble) begin
+      stub_valid <= 4'(random_word());
+      stub_data <= {random_word(), random_word(), random_word()};
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (stub_valid[lane] && stub_ready[lane]) begin
+          lane_accepted[lane]++;
+          lane_word[lane]++;
+          if (lane_word[lane] == lane_event_length(lane, schedule[lane_position[lane]])) begin
+            lane_word[lane] = 0;
+            lane_position[lane]++;
+          end
+        end else if (stub_valid[lane]) begin
+          continue;
+        end
+        if (lane_position[lane] < schedule.size() && !lane_wants_gap(lane)) begin
+          stub_valid[lane] <= 1'b1;
+          stub_data[24*lane +: 24] <= lane_current_word(lane);
+        end else begin
+          stub_valid[lane] <= 1'b0;
+          stub_data[24*lane +: 24] <= 24'(random_word());
+        end
+      end
+    end
+  end
+
+  // FITTER MODEL AND SCOREBOARD
+  int ready_mode;          // 0 always ready, 1 random gaps, 2 random gaps and long stalls
+  int ready_gap_percent;
+  int stall_left;
+  bit fitter_hold;
+  bit hold_valid;
+  logic [63:0] hold_data;
+  logic        hold_last;
+  int score_position;
+  logic [63:0] received_words [$];
+  logic [63:0] compare_words [$];
+  longint tlast_cycles [$];
+  longint last_handshake_cycle;
+  int active_config;
+  int pending_config;
+  bit clear_seen;
+  int events_after_clear;
+  int events_checked;
+  int switches;
+
+  function automatic bit next_ready();
+    if (fitter_hold)
+      return 1'b0;
+    if (ready_mode == 0)
+      return 1'b1;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (ready_mode == 2 && random_below(1000) < 2) begin
+      stall_left = 200 + random_below(500);
+      return 1'b0;
+    end
+    return random_below(100) >= ready_gap_percent;
+  endfunction
+
+  function automatic bit event_matches(input int config_id, input int event_index);
+    compare_words.delete();
+    for (int line = track_start[config_id][event_index]; line < track_end[config_id][event_index]; line++)
+      compare_words.push_back(track_word(config_id, line));
+    compare_words.sort();
+    if (compare_words.size() != received_words.size())
+      return 1'b0;
+    foreach (compare_words[index])
+      if (compare_words[index] != received_words[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_mismatch(input int event_index);
+    string names [CONFIGS];
+    names[RESET_CONFIG] = "reset";
+    names[CONFIG_A] = "a";
+    names[CONFIG_B] = "b";
+    $display("event %0d (schedule position %0d): %0d words received", event_index, score_position, received_words.size());
+    foreach (received_words[index])
+      if (index < 12)
+        $display("  received %016h", received_words[index]);
+    for (int config_id = 0; config_id < CONFIGS; config_id++) begin
+      if (config_id != active_config && config_id != pending_config)
+        continue;
+      void'(event_matches(config_id, event_index));
+      $display("  expected under cfg %s: %0d words", names[config_id], compare_words.size());
+      foreach (compare_words[index])
+        if (index < 12)
+          $display("  expected %016h", compare_words[index]);
+    end
+    fail($sformatf("event %0d of case %s does not match the configuration in force", event_index, case_name));
+  endtask
+
+  task automatic finish_event();
+    int event_index;
+    event_index = schedule[score_position];
+    received_words.sort();
+    if (pending_config != NO_CONFIG && clear_seen && events_after_clear >= 2) begin
+      active_config = pending_config;
+      pending_config = NO_CONFIG;
+    end
+    if (!event_matches(active_config, event_index)) begin
+      if (pending_config != NO_CONFIG && event_matches(pending_config, event_index)) begin
+        active_config = pending_config;
+        pending_config = NO_CONFIG;
+        switches++;
+      end else begin
+        report_mismatch(event_index);
+      end
+    end
+    if (clear_seen)
+      events_after_clear++;
+    score_position++;
+    events_checked++;
+    tlast_cycles.push_back(clk_cycle);
+    received_words.delete();
+  endtask
+
+  task automatic accept_word(input logic [63:0] word, input logic last);
+    last_handshake_cycle = clk_cycle;
+    if (score_position >= schedule.size()) begin
+      fail($sformatf("track word %016h arrived with no event outstanding", word));
+      return;
+    end
+    received_words.push_back(word);
+    if (received_words.size() > 512)
+      fail("more than 512 words without tlast");
+    if (last)
+      finish_event();
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trk_tready <= 1'b0;
+    end else if (scramble) begin
+      trk_tready <= random_word() % 2 == 0;
+    end else begin
+      if (reset_armed) begin
+        if (hold_valid) begin
+          if (!trk_tvalid)
+            fail("trk_tvalid withdrawn before its handshake");
+          else if (trk_tdata != hold_data || trk_tlast != hold_last)
+            fail($sformatf("trk_tdata or trk_tlast changed while stalled: %016h/%0d to %016h/%0d",
+                           hold_data, hold_last, trk_tdata, trk_tlast));
+        end
+        hold_valid = trk_tvalid && !trk_tready;
+        hold_data = trk_tdata;
+        hold_last = trk_tlast;
+        if (trk_tvalid && trk_tready)
+          accept_word(trk_tdata, trk_tlast);
+      end
+      trk_tready <= next_ready();
+    end
+  end
+
+  task automatic expect_config(input int config_id);
+    active_config = config_id;
+    pending_config = NO_CONFIG;
+  endtask
+
+  task automatic expect_switch(input int config_id);
+    if (config_id == active_config && pending_config == NO_CONFIG)
+      return;
+    pending_config = config_id;
+    clear_seen = 1'b0;
+    events_after_clear = 0;
+  endtask
+
+  task automatic check_switched();
+    if (pending_config != NO_CONFIG)
+      fail($sformatf("configuration %0d not in force %0d events after the commit completed", pending_config,
+                     events_after_clear));
+  endtask
+
+  task automatic wait_events(input int count);
+    int target;
+    int waited;
+    target = events_checked + count;
+    waited = 0;
+    while (events_checked < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000 * count + 20000) begin
+        fail($sformatf("only %0d of %0d events came out", events_checked + count - target, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_traffic_done();
+    int waited;
+    waited = 0;
+    while (score_position < schedule.size() || event_queue.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (clk_cycle - last_handshake_cycle > 30000 && waited > 30000) begin
+        fail($sformatf("track stream stuck: %0d of %0d scheduled events checked", score_position, schedule.size()));
+        return;
+      end
+    end
+  endtask
+
+  // RESET MONITORS
+  always @(negedge rst_n) begin
+    #0.01;
+    if (reset_armed && (stub_ready != 4'b0 || trk_tvalid))
+      fail($sformatf("stub_ready %b trk_tvalid %b just after rst_n fell", stub_ready, trk_tvalid));
+  end
+
+  always @(posedge clk) begin
+    if (reset_armed && !rst_n && (stub_ready != 4'b0 || trk_tvalid))
+      fail($sformatf("stub_ready %b trk_tvalid %b while rst_n is low", stub_ready, trk_tvalid));
+  end
+
+  always @(posedge rst_n) begin
+    logic [3:0] seen;
+    if (reset_armed) begin
+      seen = '0;
+      repeat (READY_RISE_LIMIT + 1) begin
+        @(posedge clk);
+        seen = seen | stub_ready;
+      end
+      if (seen != 4'hF)
+        fail($sformatf("stub_ready %b only, %0d cycles after rst_n rose", seen, READY_RISE_LIMIT));
+    end
+  end
+
+  // RING HOST
+  typedef struct packed {
+    logic [31:0] tag;
+    logic [15:0] header;
+    logic [15:0] data;
+    logic [2:0]  check;
+    logic        check_data;
+    logic [15:0] expect_data;
+    logic [15:0] zero_mask;
+    logic [31:0] sent_edge;
+  } ring_frame_t;
+
+  logic [17:0] ring_outbox [$];  // {header, valid, data}
+  ring_frame_t ring_outbox_frames [$];
+  ring_frame_t ring_sent [$];
+  logic [16:0] ring_ghost [$];
+  int  ring_edge_count;
+  bit  ring_rx_phase;
+  logic [15:0] ring_rx_header;
+  int  ring_latency;
+  int  next_tag;
+  bit  reply_done [MAX_TAGS];
+  bit  reply_lost [MAX_TAGS];
+  logic [15:0] reply_header [MAX_TAGS];
+  logic [15:0] reply_data [MAX_TAGS];
+  longint reply_sent_edge [MAX_TAGS];
+
+  logic [15:0] staged [NODES][256];
+  logic [15:0] events_read;
+  logic [15:0] bad_stubs_read;
+  logic [15:0] truncated_read;
+  logic [15:0] unmatched_read;
+  logic [15:0] interval_read;
+  logic [15:0] latency_min_read;
+  logic [15:0] latency_max_read;
+  int  staged_config;
+  bit  commit_outstanding;
+
+  task automatic ring_response(input logic [15:0] header, input logic [15:0] data);
+    ring_frame_t frame;
+    logic [1:0] bits;
+    int latency;
+    if (ring_sent.size() == 0) begin
+      fail($sformatf("ring frame %04h %04h with nothing outstanding", header, data));
+      return;
+    end
+    frame = ring_sent.pop_front();
+    bits = header[15:14];
+    latency = int'(ring_edges - longint'(frame.sent_edge));
+    if (ring_latency < 0)
+      ring_latency = latency;
+    else if (latency != ring_latency)
+      fail($sformatf("ring frame %04h took %0d cycles, earlier frames %0d", frame.header, latency, ring_latency));
+    if (header[13:0] != frame.header[13:0])
+      fail($sformatf("ring header %04h came back as %04h", frame.header, header));
+    case (int'(frame.check))
+      CHECK_ACCEPT:
+        if (bits != 2'b01)
+          fail($sformatf("ring frame %04h %04h: not accepted (%04h)", frame.header, frame.data, header));
+      CHECK_REFUSE:
+        if (bits != 2'b10)
+          fail($sformatf("ring frame %04h %04h: not refused (%04h)", frame.header, frame.data, header));
+      CHECK_PASS:
+        if (bits != 2'b00)
+          fail($sformatf("ring frame %04h %04h: no node should answer (%04h)", frame.header, frame.data, header));
+      CHECK_ONE:
+        if (bits != 2'b01 && bits != 2'b10)
+          fail($sformatf("ring frame %04h %04h: one node answers exactly once (%04h)", frame.header, frame.data,
+                         header));
+      CHECK_SOME:
+        if (bits == 2'b00)
+          fail($sformatf("ring frame %04h %04h: no tile answered (%04h)", frame.header, frame.data, header));
+      default: ;
+    endcase
+    if (frame.check_data && data != frame.expect_data)
+      fail($sformatf("ring frame %04h %04h: data %04h, expected %04h", frame.header, frame.data, data,
+                     frame.expect_data));
+    if ((data & frame.zero_mask) != 16'h0)
+      fail($sformatf("ring frame %04h: unused bits set in %04h", frame.header, data));
+    reply_header[frame.tag] = header;
+    reply_data[frame.tag] = data;
+    reply_done[frame.tag] = 1'b1;
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_frame_t frame;
+    logic [17:0] entry;
+    logic [16:0] ghost;
+    if (!ring_rst_n) begin
+      ring_edge_count = 0;
+      ring_rx_phase = 1'b0;
+      while (ring_sent.size() > 0) begin
+        frame = ring_sent.pop_front();
+        reply_lost[frame.tag] = 1'b1;
+      end
+      while (ring_outbox.size() > 0 && !ring_outbox[0][17] && ring_outbox[0][16])
+        void'(ring_outbox.pop_front());
+      if (ring_ghost.size() > 0) begin
+        ghost = ring_ghost.pop_front();
+        ring_in_valid <= ghost[16];
+        ring_in_data <= ghost[15:0];
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 16'(random_word());
+      end
+    end else if (scramble) begin
+      ring_in_valid <= random_word() % 2 == 0;
+      ring_in_data <= 16'(random_word());
+    end else begin
+      ring_edge_count++;
+
+      // receive
+      if (ring_armed) begin
+        if (ring_out_valid) begin
+          if (!ring_rx_phase) begin
+            ring_rx_header = ring_out_data;
+            ring_rx_phase = 1'b1;
+          end else begin
+            ring_rx_phase = 1'b0;
+            ring_response(ring_rx_header, ring_out_data);
+          end
+        end else if (ring_rx_phase) begin
+          fail($sformatf("ring frame %04h cut after its header", ring_rx_header));
+          ring_rx_phase = 1'b0;
+        end
+      end
+
+      // send, from the 3rd rising edge after the ring reset ends
+      if (ring_edge_count >= 2 && ring_outbox.size() > 0) begin
+        entry = ring_outbox.pop_front();
+        ring_in_valid <= entry[16];
+        ring_in_data <= entry[16] ? entry[15:0] : 16'(random_word());
+        if (entry[17]) begin
+          frame = ring_outbox_frames.pop_front();
+          frame.sent_edge = 32'(ring_edges + 1);
+          reply_sent_edge[frame.tag] = ring_edges + 1;
+          ring_sent.push_back(frame);
+        end
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 16'(random_word());
+      end
+    end
+  end
+
+  // REGISTER MODEL
+  function automatic logic [15:0] register_mask(input int node, input int address);
+    if (node < NODE_TOP) begin
+      if (address >= ADDR_A && address < ADDR_A + 8)
+        return 16'hFFFF;
+      if (address >= ADDR_S && address < ADDR_S + 8)
+        return 16'h0FFF;
+      if (address >= ADDR_SCALE && address < ADDR_SCALE + 8)
+        return 16'h000F;
+      if (address == ADDR_P)
+        return 16'h0FFF;
+      if (address == ADDR_THRESHOLD)
+        return 16'hFFFF;
+      return 16'h0;
+    end
+    if (node == NODE_TOP && address >= ADDR_WIN_LO && address < ADDR_WIN_HI + 4)
+      return 16'h3FFF;
+    return 16'h0;
+  endfunction
+
+  task automatic model_power_on();
+    for (int node = 0; node < NODES; node++)
+      for (int address = 0; address < 256; address++)
+        staged[node][address] = 16'h0;
+    for (int node = 0; node < NODE_TOP; node++)
+      staged[node][ADDR_THRESHOLD] = 16'hFFFF;
+    for (int column = 0; column < 4; column++)
+      staged[NODE_TOP][ADDR_WIN_HI + column] = 16'h3FFF;
+    staged_config = RESET_CONFIG;
+    commit_outstanding = 1'b0;
+  endtask
+
+  // Broadcast handled by a loop, not recursion, which Verilator splits wrongly.
+  function automatic bit model_keeps(input int node, input int address, input logic [15:0] data);
+    int first;
+    int last;
+    if (node > NODE_TOP && node != NODE_ALL_TILES)
+      return 1'b1;
+    first = node == NODE_ALL_TILES ? 0 : node;
+    last = node == NODE_ALL_TILES ? NODE_TOP - 1 : node;
+    for (int target = first; target <= last; target++)
+      if ((data & register_mask(target, address)) != staged[target][address])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic model_write(input int node, input int address, input logic [15:0] data);
+    int first;
+    int last;
+    if (node > NODE_TOP && node != NODE_ALL_TILES)
+      return;
+    first = node == NODE_ALL_TILES ? 0 : node;
+    last = node == NODE_ALL_TILES ? NODE_TOP - 1 : node;
+    for (int target = first; target <= last; target++)
+      staged[target][address] = data & register_mask(target, address);
+  endtask
+
+  // RING ACCESS
+  task automatic ring_frame(input logic [1:0] opcode, input int node, input int address, input logic [15:0] data,
+                            input int check, input bit check_data, input logic [15:0] expect_data,
+                            input logic [15:0] zero_mask, output int tag);
+    ring_frame_t frame;
+    logic [15:0] header;
+    tag = next_tag;
+    next_tag++;
+    if (tag >= MAX_TAGS)
+      fail("too many ring frames");
+    reply_done[tag] = 1'b0;
+    reply_lost[tag] = 1'b0;
+    header = {2'b00, opcode, 4'(node), 8'(address)};
+    frame.tag = 32'(tag);
+    frame.header = header;
+    frame.data = data;
+    frame.check = 3'(check);
+    frame.check_data = check_data;
+    frame.expect_data = expect_data;
+    frame.zero_mask = zero_mask;
+    frame.sent_edge = 0;
+    ring_outbox_frames.push_back(frame);
+    ring_outbox.push_back({2'b11, header});
+    ring_outbox.push_back({2'b01, data});
+  endtask
+
+  task automatic ring_gap(input int cycles);
+    repeat (cycles) ring_outbox.push_back(18'h0);
+  endtask
+
+  task automatic ring_write(input int node, input int address, input logic [15:0] data, output int tag);
+    int check;
+    if (node > NODE_TOP && node != NODE_ALL_TILES) begin
+      check = CHECK_PASS;
+    end else if (!commit_outstanding) begin
+      check = CHECK_ACCEPT;
+      model_write(node, address, data);
+    end else begin
+      if (!model_keeps(node, address, data))
+        fail("bench error: a write during a commit must keep the staged value");
+      check = node == NODE_ALL_TILES ? CHECK_SOME : CHECK_ONE;
+    end
+    ring_frame(OP_WRITE, node, address, data, check, 1'b1, data, 16'h0, tag);
+  endtask
+
+  task automatic ring_read(input int node, input int address, output int tag);
+    logic [15:0] filler;
+    logic [15:0] expect_data;
+    logic [15:0] zero_mask;
+    int check;
+    bit check_data;
+    filler = 16'(random_word());
+    check = CHECK_ACCEPT;
+    check_data = 1'b1;
+    expect_data = 16'h0;
+    zero_mask = 16'h0;
+    if (node > NODE_TOP) begin
+      check = CHECK_PASS;
+      expect_data = filler;
+    end else if (register_mask(node, address) != 16'h0) begin
+      expect_data = staged[node][address];
+    end else if (address == ADDR_STATUS) begin
+      check_data = 1'b0;
+      zero_mask = node == NODE_TOP ? 16'hFFFC : 16'hFFFE;
+    end else if (node == NODE_TOP && address >= ADDR_EVENTS && address <= ADDR_LATENCY_MAX) begin
+      check_data = 1'b0;
+    end
+    ring_frame(OP_READ, node, address, filler, check, check_data, expect_data, zero_mask, tag);
+  endtask
+
+  task automatic ring_commit(output int tag);
+    logic [15:0] filler;
+    filler = 16'(random_word());
+    ring_frame(OP_COMMIT, random_below(16), random_below(256), filler, CHECK_ACCEPT, 1'b1, filler, 16'h0, tag);
+    commit_outstanding = 1'b1;
+    if (staged_config != NO_CONFIG)
+      expect_switch(staged_config);
+  endtask
+
+  task automatic ring_wait(input int tag);
+    int waited;
+    waited = 0;
+    while (!reply_done[tag] && !reply_lost[tag]) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("no response to ring frame %0d", tag));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_read_value(input int node, input int address, output logic [15:0] value);
+    int tag;
+    ring_read(node, address, tag);
+    ring_wait(tag);
+    if (!reply_done[tag])
+      fail($sformatf("read of node %0d address %02h lost", node, address));
+    value = reply_data[tag];
+  endtask
+
+  task automatic configure(input int config_id);
+    logic [31:0] word;
+    int tag;
+    int line;
+    line = 0;
+    tag = -1;
+    while (line < CONFIG_LINES) begin
+      word = config_word(config_id, line);
+      if (word == 32'h0)
+        break;
+      if (word[31:28] != 4'h1)
+        fail($sformatf("configuration word %08h is not a write", word));
+      ring_write(int'(word[27:24]), int'(word[23:16]), word[15:0], tag);
+      line++;
+    end
+    if (tag >= 0)
+      ring_wait(tag);
+    staged_config = config_id;
+  endtask
+
+  task automatic read_back_sample(input int count);
+    int tag;
+    int node;
+    int address;
+    for (int number = 0; number < count; number++) begin
+      node = random_below(NODES);
+      if (node == NODE_TOP)
+        address = ADDR_WIN_LO + random_below(8);
+      else
+        address = ADDR_A + random_below(26);
+      ring_read(node, address, tag);
+    end
+    ring_wait(tag);
+  endtask
+
+  task automatic read_status_all(output logic [NODES-1:0] pending, output logic returned);
+    int tags [NODES];
+    for (int node = 0; node < NODES; node++)
+      ring_read(node, ADDR_STATUS, tags[node]);
+    ring_wait(tags[NODES-1]);
+    for (int node = 0; node < NODES; node++) begin
+      if (!reply_done[tags[node]])
+        fail($sformatf("STATUS read of node %0d lost", node));
+      pending[node] = reply_data[tags[node]][0];
+    end
+    returned = reply_data[tags[NODE_TOP]][1];
+  endtask
+
+  task automatic settle_commit();
+    logic [NODES-1:0] pending;
+    logic returned;
+    for (int round = 0; round < 60; round++) begin
+      read_status_all(pending, returned);
+      if (pending == '0 && returned)
+        read_status_all(pending, returned);
+      // A returned flag left over would let the next commit apply before its frame has gone round.
+      if (pending == '0 && returned)
+        fail("top STATUS keeps the returned flag after every request has cleared");
+      if (pending == '0) begin
+        commit_outstanding = 1'b0;
+        clear_seen = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("commit still pending (%b) after 60 STATUS rounds", pending));
+  endtask
+
+  task automatic commit_and_settle();
+    int tag;
+    ring_commit(tag);
+    settle_commit();
+  endtask
+
+  task automatic read_counters();
+    int tags [7];
+    ring_read(NODE_TOP, ADDR_EVENTS, tags[0]);
+    ring_read(NODE_TOP, ADDR_BAD_STUBS, tags[1]);
+    ring_read(NODE_TOP, ADDR_TRUNCATED, tags[2]);
+    ring_read(NODE_TOP, ADDR_UNMATCHED, tags[3]);
+    ring_read(NODE_TOP, ADDR_INTERVAL, tags[4]);
+    ring_read(NODE_TOP, ADDR_LATENCY_MIN, tags[5]);
+    ring_read(NODE_TOP, ADDR_LATENCY_MAX, tags[6]);
+    ring_wait(tags[6]);
+    events_read = reply_data[tags[0]];
+    bad_stubs_read = reply_data[tags[1]];
+    truncated_read = reply_data[tags[2]];
+    unmatched_read = reply_data[tags[3]];
+    interval_read = reply_data[tags[4]];
+    latency_min_read = reply_data[tags[5]];
+    latency_max_read = reply_data[tags[6]];
+  endtask
+
+  // HOST PROCESS
+  // Multi-frame procedures run here, once, so that each call site costs only a request.
+  localparam int HOST_CONFIGURE     = 0;
+  localparam int HOST_SETTLE        = 1;
+  localparam int HOST_COMMIT_SETTLE = 2;
+  localparam int HOST_STATUS        = 3;
+  localparam int HOST_SAMPLE        = 4;
+  localparam int HOST_COUNTERS      = 5;
+
+  int host_commands [$];
+  int host_arguments [$];
+  int host_requested;
+  int host_finished;
+  logic [NODES-1:0] status_pending;
+  logic status_returned;
+
+  initial begin
+    int command;
+    int argument;
+    forever begin
+      @(posedge ring_clk);
+      while (host_commands.size() > 0) begin
+        command = host_commands.pop_front();
+        argument = host_arguments.pop_front();
+        case (command)
+          HOST_CONFIGURE:
+            configure(argument);
+          HOST_SETTLE:
+            settle_commit();
+          HOST_COMMIT_SETTLE:
+            commit_and_settle();
+          HOST_STATUS:
+            read_status_all(status_pending, status_returned);
+          HOST_SAMPLE:
+            read_back_sample(argument);
+          default:
+            read_counters();
+        endcase
+        host_finished++;
+      end
+    end
+  end
+
+  task automatic host(input int command, input int argument);
+    int ticket;
+    host_requested++;
+    ticket = host_requested;
+    host_commands.push_back(command);
+    host_arguments.push_back(argument);
+    while (host_finished < ticket)
+      @(posedge ring_clk);
+  endtask
+
+  // RESETS
+  task automatic core_reset_flush();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_position[lane] = schedule.size();
+      lane_word[lane] = 0;
+    end
+    score_position = schedule.size();
+    received_words.delete();
+    hold_valid = 1'b0;
+    expect_config(RESET_CONFIG);
+  endtask
+
+  // Asserts at a random point of both clock cycles and holds the reset for its minimum length.
+  task automatic apply_reset(input bit core, input bit ring);
+    real hold_ns;
+    hold_ns = RING_RESET_CYCLES * RING_PERIOD_NS + 0.05;
+    if (core && CORE_RESET_CYCLES * period_ns + 0.05 > hold_ns)
+      hold_ns = CORE_RESET_CYCLES * period_ns + 0.05;
+    #(0.013 + 0.001 * random_below(960));
+    scramble = 1'b0;
+    reset_armed = 1'b1;
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_flush();
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      ring_armed = 1'b1;
+    end
+    if (core && ring)
+      model_power_on();
+    #(hold_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (ring)
+      ring_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    apply_reset(1'b1, 1'b1);
+  endtask
+
+  task automatic start_engine(input string name, input int config_id);
+    load_case(name);
+    wait_clk(20);
+    power_on();
+    if (config_id != RESET_CONFIG) begin
+      host(HOST_CONFIGURE, config_id);
+      host(HOST_COMMIT_SETTLE, 0);
+    end
+    expect_config(config_id);
+  endtask
+
+  // THROUGHPUT RUNS
+  task automatic measure_interval(input bit figure);
+    longint span;
+    longint intervals;
+    int interval;
+    intervals = longint'(tlast_cycles.size() - 2);
+    if (intervals < 1) begin
+      fail("too few events to measure the interval");
+      return;
+    end
+    span = tlast_cycles[tlast_cycles.size() - 1] - tlast_cycles[1];
+    interval = int'((span + intervals - 1) / intervals);
+    if (figure)
+      $display("FIGURE event_interval_cycles %0d", interval);
+    else
+      $display("event interval %0d cycles (case %s)", interval, case_name);
+    if (interval > INTERVAL_LIMIT)
+      fail($sformatf("event interval %0d cycles, limit %0d", interval, INTERVAL_LIMIT));
+  endtask
+
+  task automatic run_throughput(input string name, input bit figure);
+    start_engine(name, CONFIG_A);
+    tlast_cycles.delete();
+    queue_events(0, case_events, 1);
+    wait_traffic_done();
+    measure_interval(figure);
+    wait_ring(10);
+    host(HOST_COUNTERS, 0);
+    if (events_read != 16'(case_events))
+      fail($sformatf("EVENTS reads %0d after %0d events", events_read, case_events));
+    if (latency_min_read == 16'hFFFF || latency_max_read < latency_min_read)
+      fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d after traffic", latency_min_read, latency_max_read));
+    if (figure) begin
+      $display("FIGURE stub_latency_cycles %0d", latency_min_read);
+      $display("worst queue wait %0d cycles", latency_max_read - latency_min_read);
+      $display("INTERVAL register %0d cycles", interval_read);
+    end else begin
+      $display("stub latency %0d cycles, worst queue wait %0d cycles", latency_min_read,
+               latency_max_read - latency_min_read);
+    end
+    if (int'(latency_min_read) > LATENCY_LIMIT)
+      fail($sformatf("stub latency %0d cycles, limit %0d", latency_min_read, LATENCY_LIMIT));
+    if (int'(latency_min_read) != UNCONTENDED_LATENCY)
+      fail($sformatf("LATENCY_MIN %0d cycles, an uncontended stub takes %0d", latency_min_read, UNCONTENDED_LATENCY));
+    if (interval_read == 16'h0 || int'(interval_read) > INTERVAL_LIMIT)
+      fail($sformatf("INTERVAL reads %0d cycles", interval_read));
+  endtask
+
+  // STALLS, CORNERS, BANKS
+  task automatic test_stalls();
+    start_engine("peaks", CONFIG_B);
+    lane_gap_percent = 25;
+    ready_mode = 2;
+    ready_gap_percent = 30;
+    stall_left = 300;
+    queue_events(0, 3 * case_events, 1);
+    wait_traffic_done();
+  endtask
+
+  task automatic test_corners();
+    start_engine("corners", CONFIG_A);
+    queue_events(0, case_events, 1);
+    queue_events(case_events - 1, case_events, -1);
+    queue_events(0, case_events, 2);
+    wait_traffic_done();
+  endtask
+
+  task automatic test_banks();
+    start_engine("small", CONFIG_A);
+    ready_mode = 1;
+    ready_gap_percent = 10;
+    queue_events(0, case_events, 1);
+    fork
+      begin
+        while (score_position < schedule.size() || event_queue.size() > 0) begin
+          stalled_lane = random_below(LANES + 1);
+          if (stalled_lane == LANES)
+            stalled_lane = -1;
+          wait_clk(20 + random_below(120));
+        end
+        stalled_lane = -1;
+      end
+    join_none
+    wait_traffic_done();
+    wait_clk(200);
+  endtask
+
+  // LIMITS
+  task automatic test_limits();
+    start_engine("limits", CONFIG_A);
+    queue_events(0, case_events, 1);
+    wait_traffic_done();
+    wait_ring(10);
+    host(HOST_COUNTERS, 0);
+    $display("EVENTS %0d BAD_STUBS %0d TRUNCATED %0d UNMATCHED %0d LATENCY %0d to %0d", events_read, bad_stubs_read,
+             truncated_read, unmatched_read, latency_min_read, latency_max_read);
+    if (events_read != 16'(info_file[0]))
+      fail($sformatf("EVENTS %0d, expected %0d", events_read, info_file[0]));
+    if (bad_stubs_read != 16'(info_file[2]))
+      fail($sformatf("BAD_STUBS %0d, expected %0d", bad_stubs_read, info_file[2]));
+    if (truncated_read != 16'(info_file[3]))
+      fail($sformatf("TRUNCATED %0d, expected %0d", truncated_read, info_file[3]));
+    if (unmatched_read != 16'(info_file[4]))
+      fail($sformatf("UNMATCHED %0d, expected %0d", unmatched_read, info_file[4]));
+    if (int'(latency_min_read) != UNCONTENDED_LATENCY || latency_max_read < latency_min_read)
+      fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d, an uncontended stub takes %0d", latency_min_read,
+                     latency_max_read, UNCONTENDED_LATENCY));
+    $display("worst queue wait %0d cycles with every stub in one column", latency_max_read - latency_min_read);
+  endtask
+
+  // COMMITS
+  // After a commit, writes and STATUS reads to one node alternate back to back. The node's answers must
+  // show pending first and then, once it clears, never again.
+  task automatic probe_commit(input int node, input int offset);
+    int tags [$];
+    bit reads [$];
+    int tag;
+    int address;
+    int first;
+    int clear_index;
+    int batch;
+    bit pending;
+    bit cleared;
+    bit done;
+
+    address = node == NODE_TOP ? ADDR_WIN_LO + random_below(8) : ADDR_THRESHOLD;
+    ring_commit(tag);
+    ring_frame(OP_WRITE, NODE_ALL_TILES, ADDR_P, staged[0][ADDR_P], CHECK_REFUSE, 1'b1, staged[0][ADDR_P], 16'h0,
+               tag);
+    ring_gap(offset);
+    done = 1'b0;
+    cleared = 1'b0;
+    first = 0;
+    clear_index = -1;
+    for (batch = 0; batch < 80 && !done; batch++) begin
+      for (int pair = 0; pair < 6; pair++) begin
+        ring_write(node, address, staged[node][address], tag);
+        tags.push_back(tag);
+        reads.push_back(1'b0);
+        ring_read(node, ADDR_STATUS, tag);
+        tags.push_back(tag);
+        reads.push_back(1'b1);
+      end
+      if (batch == 0)
+        continue;
+      ring_wait(tags[first + 11]);
+      for (int index = first; index < first + 12; index++) begin
+        if (!reply_done[tags[index]]) begin
+          fail("probe frame lost");
+          return;
+        end
+        pending = reads[index] ? reply_data[tags[index]][0] : reply_header[tags[index]][15];
+        if (index == 0 && !pending)
+          fail($sformatf("node %0d not pending right after the commit", node));
+        if (pending && cleared)
+          fail($sformatf("node %0d pending again after it cleared (frame %0d of the probe)", node, index));
+        if (!pending && !cleared)
+          clear_index = index;
+        if (!pending)
+          cleared = 1'b1;
+      end
+      first += 12;
+      if (cleared)
+        done = 1'b1;
+    end
+    ring_wait(tags[tags.size() - 1]);
+    for (int index = first; index < tags.size(); index++) begin
+      pending = reads[index] ? reply_data[tags[index]][0] : reply_header[tags[index]][15];
+      if (pending)
+        fail($sformatf("node %0d pending again after it cleared (frame %0d of the probe)", node, index));
+    end
+    if (!cleared)
+      fail($sformatf("node %0d still pending after %0d probe frames", node, tags.size()));
+    $display("commit probe of node %0d: %0d frames, first clear at frame %0d", node, tags.size(), clear_index);
+  endtask
+
+  task automatic test_commits();
+    int nodes [8];
+    int next;
+    nodes[0] = NODE_TOP;
+    nodes[1] = 5;
+    nodes[2] = 0;
+    nodes[3] = 7;
+    nodes[4] = 3;
+    nodes[5] = NODE_TOP;
+    nodes[6] = 1;
+    nodes[7] = 6;
+    start_engine("small", CONFIG_A);
+    ready_mode = 1;
+    ready_gap_percent = 10;
+    lane_gap_percent = 10;
+    start_traffic(0);
+    wait_events(2);
+    for (int round = 0; round < 8; round++) begin
+      next = round % 2 == 0 ? CONFIG_B : CONFIG_A;
+      host(HOST_CONFIGURE, next);
+      host(HOST_SAMPLE, 6);
+      wait_clk(random_below(200));
+      probe_commit(nodes[round], round);
+      host(HOST_SETTLE, 0);
+      wait_events(3);
+      check_switched();
+    end
+    stop_traffic();
+    wait_traffic_done();
+    $display("%0d events checked, %0d configuration switches seen on the stream", events_checked, switches);
+    if (switches < 4)
+      fail("fewer than four configuration switches could be told apart on the stream");
+  endtask
+
+  // POWER-ON
+  task automatic register_map_checks();
+    int tag;
+
+    ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h5A5A, CHECK_ACCEPT, 1'b1, 16'h0, 16'h0, tag);
+    for (int node = 0; node < NODE_TOP; node++) begin
+      ring_frame(OP_READ, node, ADDR_STATUS, 16'hA5A5, CHECK_ACCEPT, 1'b1, 16'h0, 16'h0, tag);
+      ring_read(node, ADDR_THRESHOLD, tag);
+      ring_read(node, ADDR_A + random_below(8), tag);
+      ring_read(node, ADDR_P, tag);
+    end
+    for (int column = 0; column < 4; column++) begin
+      ring_read(NODE_TOP, ADDR_WIN_LO + column, tag);
+      ring_read(NODE_TOP, ADDR_WIN_HI + column, tag);
+    end
+
+    ring_write(3, ADDR_S + 2, 16'hFFFF, tag);
+    ring_write(4, ADDR_SCALE + 5, 16'hFFFF, tag);
+    ring_write(6, ADDR_P, 16'hFFFF, tag);
+    ring_write(NODE_TOP, ADDR_WIN_LO + 2, 16'hFFFF, tag);
+    ring_write(6, 'h30, 16'h1234, tag);
+    ring_write(1, ADDR_STATUS, 16'hFFFF, tag);
+    ring_write(NODE_TOP, 'h01, 16'hFFFF, tag);
+    ring_write(12, ADDR_A, 16'h4321, tag);
+    ring_write(NODE_ALL_TILES, ADDR_A + 7, 16'h8001, tag);
+    ring_frame(OP_NONE, 3, ADDR_A, 16'h7777, CHECK_PASS, 1'b1, 16'h7777, 16'h0, tag);
+    ring_read(NODE_ALL_TILES, ADDR_A + 7, tag);
+    ring_read(3, ADDR_S + 2, tag);
+    ring_read(4, ADDR_SCALE + 5, tag);
+    ring_read(6, ADDR_P, tag);
+    ring_read(NODE_TOP, ADDR_WIN_LO + 2, tag);
+    ring_read(6, 'h30, tag);
+    ring_frame(OP_READ, 1, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b1, 16'h0, 16'h0, tag);
+    ring_read(NODE_TOP, 'h01, tag);
+    ring_read(12, ADDR_A, tag);
+    ring_read(0, ADDR_A + 7, tag);
+    ring_read(7, ADDR_A + 7, tag);
+    ring_read(2, ADDR_A, tag);
+    ring_wait(tag);
+    staged_config = NO_CONFIG;
+  endtask
+
+  task automatic test_poweron();
+    logic [NODES-1:0] pending;
+    logic returned;
+    int tag;
+    int offsets [4];
+
+    load_case("small");
+    scramble = 1'b1;
+    wait_clk(150 + random_below(100));
+    start_traffic(0);
+    power_on();
+    expect_config(RESET_CONFIG);
+    register_map_checks();
+    wait_events(4);
+
+    host(HOST_CONFIGURE, CONFIG_A);
+    host(HOST_COMMIT_SETTLE, 0);
+    wait_events(4);
+    check_switched();
+    stop_traffic();
+    wait_traffic_done();
+
+    // both resets in the middle of a commit
+    offsets[0] = 6;
+    offsets[1] = ring_latency / 2;
+    offsets[2] = ring_latency + 2;
+    offsets[3] = ring_latency + 6;
+    for (int round = 0; round < 4; round++) begin
+      host(HOST_CONFIGURE, round % 2 == 0 ? CONFIG_B : CONFIG_A);
+      ring_commit(tag);
+      while (reply_sent_edge[tag] == 0 || ring_edges < reply_sent_edge[tag] + longint'(offsets[round]))
+        @(posedge ring_clk);
+      power_on();
+      expect_config(RESET_CONFIG);
+      host(HOST_STATUS, 0);
+      pending = status_pending;
+      returned = status_returned;
+      if (pending != '0 || returned)
+        fail($sformatf("requests %b returned %0d after both resets", pending, returned));
+      host(HOST_SAMPLE, 8);
+    end
+
+    // commit before the first event
+    host(HOST_CONFIGURE, CONFIG_A);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_A);
+    queue_events(5, 6, 1);
+    wait_traffic_done();
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [NODES-1:0] pending;
+    logic returned;
+    int tag;
+    int waited;
+    int next;
+
+    start_engine("small", CONFIG_A);
+    ready_mode = 1;
+    ready_gap_percent = 30;
+    start_traffic(0);
+    wait_events(5);
+
+    // in mid-traffic, with words held on the stream
+    fitter_hold = 1'b1;
+    waited = 0;
+    while (!(trk_tvalid && (lane_word[0] > 0 || lane_word[1] > 0 || lane_word[2] > 0 || lane_word[3] > 0))
+           && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail("no traffic in flight to interrupt");
+    apply_reset(1'b1, 1'b0);
+    fitter_hold = 1'b0;
+    host(HOST_SAMPLE, 10);
+    host(HOST_STATUS, 0);
+    pending = status_pending;
+    if (pending != '0)
+      fail($sformatf("requests %b pending after a core reset with no commit", pending));
+    wait_events(2);
+    host(HOST_COMMIT_SETTLE, 0);
+    wait_events(4);
+    check_switched();
+
+    // commit before the first event after a core reset
+    stop_traffic();
+    wait_traffic_done();
+    apply_reset(1'b1, 1'b0);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_A);
+    queue_events(3, 4, 1);
+    wait_traffic_done();
+
+    // core reset in each ring cycle around the commit handshake
+    for (int round = 0; round < 11; round++) begin
+      next = round % 2 == 0 ? CONFIG_B : CONFIG_A;
+      host(HOST_CONFIGURE, next);
+      ring_commit(tag);
+      while (reply_sent_edge[tag] == 0 || ring_edges < reply_sent_edge[tag] + longint'(ring_latency - 2 + round))
+        @(posedge ring_clk);
+      wait_clk(random_below(10));
+      apply_reset(1'b1, 1'b0);
+      host(HOST_SETTLE, 0);
+      host(HOST_COMMIT_SETTLE, 0);
+      expect_config(next);
+      queue_events(random_below(case_events), 2, 1);
+      wait_traffic_done();
+    end
+  endtask
+
+  // RING RESET
+  task automatic test_ring_reset();
+    logic [NODES-1:0] pending;
+    logic returned;
+    logic [15:0] value;
+    int tag;
+    int status_tag;
+    int next;
+    int offset;
+    bit lost;
+    bit recommit;
+
+    start_engine("small", CONFIG_A);
+    ready_mode = 1;
+    ready_gap_percent = 10;
+    start_traffic(0);
+    wait_events(3);
+
+    // plain traffic
+    apply_reset(1'b0, 1'b1);
+    ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b1, 16'h0, 16'h0, tag);
+    host(HOST_SAMPLE, 8);
+    wait_events(3);
+
+    // in mid-commit
+    next = CONFIG_A;
+    offset = 4;
+    while (offset <= ring_latency + 6) begin
+      next = next == CONFIG_A ? CONFIG_B : CONFIG_A;
+      host(HOST_CONFIGURE, next);
+      ring_commit(tag);
+      while (reply_sent_edge[tag] == 0 || ring_edges < reply_sent_edge[tag] + longint'(offset))
+        @(posedge ring_clk);
+      #(1.0 + 0.001 * random_below(7000));
+      ring_ghost.delete();
+      ring_ghost.push_back({1'b1, 2'b00, OP_WRITE, 4'(NODE_TOP), 8'(ADDR_WIN_LO)});
+      ring_ghost.push_back({1'b1, ~staged[NODE_TOP][ADDR_WIN_LO]});
+      ring_ghost.push_back(17'h0);
+      ring_ghost.push_back(17'h0);
+      ring_rst_n = 1'b0;
+      #(RING_RESET_CYCLES * RING_PERIOD_NS + 0.05);
+      ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b0, 16'h0, 16'hFFFC, status_tag);
+      ring_rst_n = 1'b1;
+      ring_wait(status_tag);
+      if (!reply_done[status_tag]) begin
+        fail("STATUS read in the first ring cycle after the ring reset was lost");
+        return;
+      end
+      lost = reply_data[status_tag][0] && !reply_data[status_tag][1];
+      if (offset >= 6 && offset <= ring_latency / 2 && !lost)
+        fail($sformatf("top STATUS %04h after a ring reset %0d cycles into the commit", reply_data[status_tag],
+                       offset));
+
+      // Without the returned flag no apply can start, so every node must answer as its STATUS says.
+      host(HOST_STATUS, 0);
+      pending = status_pending;
+      returned = status_returned;
+      if (!returned) begin
+        for (int node = 0; node < NODES; node++) begin
+          ring_frame(OP_WRITE, node, node == NODE_TOP ? ADDR_WIN_HI : ADDR_SCALE,
+                     staged[node][node == NODE_TOP ? ADDR_WIN_HI : ADDR_SCALE],
+                     pending[node] ? CHECK_REFUSE : CHECK_ACCEPT, 1'b1,
+                     staged[node][node == NODE_TOP ? ADDR_WIN_HI : ADDR_SCALE], 16'h0, tag);
+        end
+      end
+      ring_read(NODE_TOP, ADDR_WIN_LO, tag);
+      ring_wait(tag);
+
+      recommit = lost || (!reply_data[status_tag][0] && offset < ring_latency);
+      if (recommit)
+        ring_commit(tag);
+      host(HOST_SETTLE, 0);
+      wait_events(3);
+      check_switched();
+      $display("ring reset %0d cycles into the commit: top STATUS %04h, requests %b, committed again %0d", offset,
+               reply_data[status_tag], pending, recommit);
+      offset = offset + 4 <= ring_latency - 6 ? offset + 4 : offset + 1;
+    end
+    stop_traffic();
+    wait_traffic_done();
+    ring_read_value(NODE_TOP, ADDR_EVENTS, value);
+  endtask
+
+  // MAIN
+  initial begin
+    string period_text;
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    stub_valid = '0;
+    stub_data = '0;
+    trk_tready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    error_count = 0;
+    clk_cycle = 0;
+    ring_edges = 0;
+    reset_armed = 1'b0;
+    ring_armed = 1'b0;
+    scramble = 1'b0;
+    traffic_continuous = 1'b0;
+    traffic_next = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_position[lane] = 0;
+      lane_word[lane] = 0;
+      lane_accepted[lane] = 0;
+    end
+    lane_gap_percent = 0;
+    stalled_lane = -1;
+    ready_mode = 0;
+    ready_gap_percent = 0;
+    stall_left = 0;
+    fitter_hold = 1'b0;
+    hold_valid = 1'b0;
+    hold_data = '0;
+    hold_last = 1'b0;
+    score_position = 0;
+    last_handshake_cycle = 0;
+    active_config = RESET_CONFIG;
+    pending_config = NO_CONFIG;
+    clear_seen = 1'b0;
+    events_after_clear = 0;
+    events_checked = 0;
+    switches = 0;
+    ring_edge_count = 0;
+    ring_rx_phase = 1'b0;
+    ring_rx_header = '0;
+    ring_latency = -1;
+    next_tag = 0;
+    host_requested = 0;
+    host_finished = 0;
+    for (int tag = 0; tag < MAX_TAGS; tag++)
+      reply_sent_edge[tag] = 0;
+    model_power_on();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%s", period_text))
+      period_ns = period_text.atoreal();
+    random_state = seed * 32'h9E37_79B9 + 32'h1234_5677;
+    watchdog_ns = 400000.0;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(RING_PHASE_NS);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      end
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL: watchdog after %0.0f ns, %0d events checked", watchdog_ns, events_checked);
+        $finish;
+      end
+    join_none
+
+    if (test_name == "workload")
+      run_throughput("even", 1'b1);
+    else if (test_name == "sorted")
+      run_throughput("sorted", 1'b0);
+    else if (test_name == "quarters")
+      run_throughput("quarters", 1'b0);
+    else if (test_name == "stalls")
+      test_stalls();
+    else if (test_name == "corners")
+      test_corners();
+    else if (test_name == "limits")
+      test_limits();
+    else if (test_name == "commits")
+      test_commits();
+    else if (test_name == "poweron")
+      test_poweron();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "ring_reset")
+      test_ring_reset();
+    else if (test_name == "banks")
+      test_banks();
+    else
+      fail($sformatf("unknown test %s", test_name));
+
+    wait_clk(50);
+    if (ring_outbox.size() != 0 || ring_sent.size() != 0)
+      fail($sformatf("%0d ring words unsent, %0d frames unanswered", ring_outbox.size(), ring_sent.size()));
+    if (received_words.size() != 0)
+      fail($sformatf("%0d track words without tlast at the end", received_words.size()));
+    $display("%0d events checked, %0d ring frames, %0d clk cycles, %0.0f ns", events_checked, next_tag, clk_cycle,
+             $realtime);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
