@@ -12,6 +12,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import rtf_model as model  # noqa: E402
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "rtf_pkg.sv")
+
+
+def package_cells_per_tile():
+    """CELLS_PER_TILE as the RTL package sets it, so that cases and RTL agree."""
+    with open(PACKAGE) as package:
+        for line in package:
+            words = line.replace(";", " ").split()
+            if "CELLS_PER_TILE" in words and "=" in words:
+                return int(words[words.index("=") + 1])
+    raise SystemExit("CELLS_PER_TILE not found in " + PACKAGE)
 DELIMITER = 1 << 63
 END_OF_TRACKS = (1 << 64) - 1
 END_OF_STUBS = 0xFFFFFFFF
@@ -131,6 +142,27 @@ class Source:
         self.random.shuffle(stubs)
         return stubs
 
+    def even(self, total, tracks, slices=64):
+        """Tracks, then noise that tops every phi slice up to the same count."""
+        stubs = []
+        for _ in range(tracks):
+            stubs.extend(self.random_track())
+        stubs = stubs[:total]
+        width = (model.PHI_MAX + 1) // slices
+        filled = [0] * slices
+        for phi, _ in stubs:
+            filled[phi // width] += 1
+        share = total // slices
+        missing = [max(0, share - count) for count in filled]
+        while sum(missing) > total - len(stubs):
+            missing[missing.index(max(missing))] -= 1
+        while sum(missing) < total - len(stubs):
+            missing[missing.index(min(missing))] += 1
+        for index, count in enumerate(missing):
+            stubs.extend(self.noise(count, index * width, (index + 1) * width - 1))
+        self.random.shuffle(stubs)
+        return stubs
+
 
 def lane_words(stubs, source, last_empty=False, bad_positions=()):
     words = [model.stub_word(phi, layer, spare=source.random.randrange(16)) for phi, layer in stubs]
@@ -167,7 +199,7 @@ def case_even(geometry):
     source = Source(geometry, 101)
     events = []
     for _ in range(12):
-        stubs = source.mixed(1024, source.random.randint(16, 40))
+        stubs = source.even(1024, source.random.randint(16, 40))
         events.append(deal(stubs, source))
     return events
 
@@ -590,7 +622,7 @@ def check(cells_per_tile):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="regenerate in a scratch folder and compare")
-    parser.add_argument("--cells-per-tile", type=int, default=32)
+    parser.add_argument("--cells-per-tile", type=int, default=package_cells_per_tile())
     parser.add_argument("--out", default=CASES_DIRECTORY)
     parser.add_argument("--drain", action="store_true", help="compare the lane read orders in the switch model")
     arguments = parser.parse_args()

@@ -11,6 +11,7 @@ module rtf_ring_node
   output logic              out_valid,
   output logic [RING_W-1:0] out_data,
   input  logic              pending,
+  input  logic              refuse_commits,
   output logic              reg_write,
   output logic [7:0]        reg_addr,
   output logic [RING_W-1:0] reg_wdata,
@@ -30,6 +31,7 @@ module rtf_ring_node
   logic              read_match;
   logic              accept_write;
   logic              accept_read;
+  logic              refuse_commit;
   logic [RING_W-1:0] header_out;
 
   // INPUT REGISTER
@@ -65,7 +67,10 @@ module rtf_ring_node
 
   assign accept_write = header && opcode == OP_WRITE && write_match && !pending;
   assign accept_read  = header && opcode == OP_READ && read_match;
-  assign commit       = header && opcode == OP_COMMIT;
+  // A refused commit is taken off the ring, because the requests it would set in the tiles could
+  // outlive the top's own and never be applied.
+  assign refuse_commit = header && opcode == OP_COMMIT && refuse_commits;
+  assign commit        = header && opcode == OP_COMMIT && !refuse_commit;
 
   always_comb begin
     header_out = word;
@@ -77,6 +82,10 @@ module rtf_ring_node
     end
     if (commit && node_id == NODE_TOP) begin
       header_out[HDR_ACCEPTED] = 1'b1;
+    end
+    if (refuse_commit) begin
+      header_out[HDR_REFUSED] = 1'b1;
+      header_out[13:12]       = OP_NONE;
     end
   end
 

@@ -40,20 +40,21 @@ module rtf_tile_config
 
   // RING NODE
   rtf_ring_node u_node (
-    .ring_clk  (ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .node_id   (node_id),
-    .accept_all(1'b1),
-    .in_valid  (ring_in_valid),
-    .in_data   (ring_in_data),
-    .out_valid (ring_out_valid),
-    .out_data  (ring_out_data),
-    .pending   (pending),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata),
-    .commit    (commit)
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .node_id       (node_id),
+    .accept_all    (1'b1),
+    .in_valid      (ring_in_valid),
+    .in_data       (ring_in_data),
+    .out_valid     (ring_out_valid),
+    .out_data      (ring_out_data),
+    .pending       (pending),
+    .refuse_commits(1'b0),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .commit        (commit)
   );
 
   // STAGED REGISTERS

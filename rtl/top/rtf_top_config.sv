@@ -29,6 +29,7 @@ module rtf_top_config
   logic              commit;
   logic              pending;
   logic              returned;
+  logic              lost;                // commit frame cleared from the ring by a ring reset
   logic              ready_ring;
   logic [3:0][PHI_W-1:0] staged_low;
   logic [3:0][PHI_W-1:0] staged_high;
@@ -47,6 +48,7 @@ module rtf_top_config
     .out_valid (ring_out_valid),
     .out_data  (ring_out_data),
     .pending   (pending),
+    .refuse_commits(pending && !lost),
     .reg_write (reg_write),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
@@ -98,6 +100,18 @@ module rtf_top_config
         returned <= 1'b1;
       end
       ready_ring <= pending && returned;
+    end
+  end
+
+  // A ring reset while the frame is still out loses it. Only then is a repeated commit let through
+  // while the request is pending, and it completes the same handshake.
+  always_ff @(posedge ring_clk) begin
+    if (!cfg_clear_n) begin
+      lost <= 1'b0;
+    end else if (!ring_rst_n && pending && !returned) begin
+      lost <= 1'b1;
+    end else if (returned || !pending) begin
+      lost <= 1'b0;
     end
   end
 
