@@ -95,9 +95,9 @@ module rtf_row_stage
   end
 
   // COLUMN OFFSETS
-  // C*P is formed in two registered steps, the tile part 4*tile_col*P and then the column part.
-  // A stub right behind an apply marker reaches the distance stage three cycles after the shadows
-  // load, so it sees the new pitch, and every earlier stub still sees the old one.
+  // C*P is registered in two steps, first the tile part 4*tile_col*P and then the column part.
+  // The first stub behind an apply marker is subtracted two cycles after the shadows change,
+  // when both steps already hold the new pitch.
   logic [OFFSET_W-1:0] tile_offset;
 
   always_ff @(posedge clk) begin
