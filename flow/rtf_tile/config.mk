@@ -1,0 +1,56 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(PROJECT_DIR)/flow/rtf_tile
+export LIB_FLOW_DIR := $(PROJECT_DIR)/flow/lib
+
+export PLATFORM = asap7
+export DESIGN_NAME = rtf_tile
+export DESIGN_NICKNAME = rtf_tile
+
+# SYNTHESIS
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rtf_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/tile/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/rtf_tile.sdc
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export DIE_AREA = 0 0 90.720 90.720
+export CORE_AREA = 1.026 1.080 89.694 89.640
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PIN_ORDER_FILE = $(BLOCK_DIR)/pin_order.cfg
+export POST_FLOORPLAN_TCL = $(LIB_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 0.300
+export M6_STRAP_OFFSET = 0.513
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+export POST_DETAIL_PLACE_TCL = $(LIB_FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+
+
+# TIMING REPAIR
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export FLOW_SDC = $(PROJECT_DIR)/constraints/rtf_tile.sdc
+export PRE_CTS_TCL = $(LIB_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
