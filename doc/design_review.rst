@@ -4,7 +4,7 @@ Cobia-RTF design review
 
 The first version of the specification was reviewed once before design work began.
 The review had only the requirements and that version, worked concrete cases through them, and kept only faults it could show with a failing case.
-After the fixes, a second reading of the specification found four more cases.
+After the fixes, a second reading of the specification found four more cases, and writing the testbench one more.
 Each row gives the case, its severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` name, and their results are kept with the run records.
 A later change to the architecture is reviewed the same way.
@@ -58,10 +58,11 @@ Review
      - serious
      - Utilization is taken over the leg, which grows to about 155 by 57 um.
        The strip and margins are route and repeater space, checked on their own.
-     - utilization check after placement, derivation in the specification
-   * - A column is about 95% busy at the event rate, so a stub can wait up to 15 cycles in the switch queues and reach accumulation later than 14 cycles.
+     - utilization check after placement, not run yet. Derivation in the specification.
+   * - A column is about 95% busy at the event rate, so a stub can wait in the switch queues and reach accumulation later than 14 cycles.
      - serious
-     - No change. The 14 cycles are read as the pipeline latency (13 uncontended), and the specification gives both figures.
+     - No change. The 14 cycles are read as the pipeline latency (13 uncontended).
+       The specification gives the measured worst wait, 23 cycles, and claims no bound on it.
        Moving the wait ahead of the SRAM read would need per-column ordering at fill time and cost the event rate.
      - bench runs ``workload`` (latency and worst wait) and ``limits`` (all stubs in one column)
    * - Lanes filled in increasing phi all load the same column at once, about 1,024 cycles per event against 450.
@@ -80,7 +81,7 @@ Review
    * - Without an insertion-delay budget between the levels the top cannot balance its flops to the tile flops within the skew split.
      - moderate
      - At most 170 ps from the tile's clock pin to its flops at SS, carried in the tile's timing model.
-     - skew across all core flops in flat timing
+     - skew across all core flops in flat timing, not run yet
    * - The clock latency of the track stream's output registers was counted against the 550 ps budget.
      - not taken
      - Port budgets count from the mean clock arrival at the port registers, so the latency cancels.
@@ -111,9 +112,16 @@ Second reading
    * - A ring reset during a commit leaves nodes pending, refusing every write, with no way out short of power-on.
      - serious
      - The top keeps its commit-returned flag across a ring reset and shows it in ``STATUS``.
-       Pending nodes accept a repeated commit, so the host recovers by committing again.
+       When the reset lost the frame, the top lets a repeated commit through, so the host recovers by committing again.
      - bench run ``ring_reset``
    * - The top's IR-drop analysis had no load for the eight tiles.
      - moderate
      - The top's power settings carry each tile's measured power.
      - top IR-drop check at sign-off, not run yet
+   * - A second commit passes the top while its own commit is pending.
+       It sets requests in tiles whose own handshake has already closed. No apply marker follows for these requests,
+       so those tiles stay pending and refuse writes. Found by working the case through while writing the testbench.
+     - serious
+     - The top refuses a commit while its own is pending, sets bit 15 and clears the opcode, so no tile sees it.
+       The host repeats it after pending clears. When a ring reset has lost the frame of the pending commit, a repeated commit is let through and completes the same handshake.
+     - bench runs ``commits`` and ``ring_reset``

@@ -246,7 +246,7 @@ and ``trk_tvalid`` is never withdrawn before its transfer, except by ``rst_n``.
 - ``trk_tlast`` is 1 on exactly the last word of each event.
 - Events leave in the order in which they arrived and are never interleaved.
 - The order of words within an event is free.
-- An event has at most 64 words at ``CELLS_PER_TILE`` = 32.
+- An event has at most 64 words at ``CELLS_PER_TILE`` = 28.
 
 With ``trk_tready`` low nothing is dropped.
 Back-pressure reaches the stub lanes, whose ``stub_ready`` falls once their banks are full.
@@ -288,6 +288,7 @@ A header without its data word in the next cycle writes nothing.
 
 The host sends headers with bits 15 and 14 clear.
 Nodes only ever set these bits, and a response can carry both.
+The one other change a node makes to a header is the opcode of a commit that the top refuses, which it clears to 0.
 Every frame leaves ``ring_out`` as two words in consecutive cycles, in the order the frames entered.
 Node numbers 9 to 14 match nothing, and such frames pass unchanged.
 
@@ -330,7 +331,15 @@ Responses
      - 0
      - 0
      - as sent
-   * - commit (node field ignored)
+   * - commit (node field ignored), top not pending
+     - 0
+     - 1
+     - as sent
+   * - commit while the top is pending, opcode returned as 0
+     - 1
+     - 0
+     - as sent
+   * - commit while the top is pending after a ring reset lost its frame
      - 0
      - 1
      - as sent
@@ -391,7 +400,7 @@ Top registers
 
 The top is node 8.
 The counters are kept in the core domain and read through a snapshot that is at most a few ring cycles old.
-The snapshot is refreshed only from the second handshake after a ring reset.
+The snapshot is refreshed only from the second handshake after a ring reset, which takes about 10 ``ring_clk`` cycles in simulation.
 A counter read that reaches the top within 16 ``ring_clk`` cycles after ``ring_rst_n`` rises can therefore return an older value, or an undefined one after power-on.
 
 .. list-table::
@@ -466,6 +475,8 @@ A host changes the configuration as follows:
 
 #. Write the registers. Every response must show accepted and not refused.
 #. Send a commit frame. From the moment it passes a node, that node reads as pending and refuses writes.
+   If the response has bit 15 set, the top was still pending from an earlier commit and no tile saw the frame.
+   Wait until the top no longer shows pending and send the commit again.
 #. Read ``STATUS`` of the nodes until none shows pending.
    All events drained from then on use the new configuration.
 
@@ -497,8 +508,13 @@ Requests that meet
    * - a write to node 15 while some tiles are pending
      - Each tile decides for itself. Pending tiles refuse and the others store,
        so the response can show both bits, and the host must repeat the write once pending has cleared.
-   * - a second commit while a node is pending
-     - The node keeps its request, the top accepts the frame, and the configuration is applied once.
+   * - a commit while the top is pending
+     - Refused at the top, with bit 15 set and the opcode cleared to 0, so no tile sees it.
+       The host repeats it after pending has cleared.
+   * - a commit while the top is pending and a ring reset has lost the frame of its commit
+     - Let through. Nodes already pending keep their request, the others set theirs, and the same handshake completes.
+   * - a commit while a tile is pending and the top is not
+     - The tile keeps its request and applies once. Its staged values cannot have changed, because it has refused writes since.
    * - a commit while the previous handshake of a node is finishing
      - The node shows pending, holds the commit and applies it at a later event boundary.
    * - an event that arrives while a commit is under way
@@ -514,7 +530,7 @@ Requests that meet
    * - a frame sent while ``ring_rst_n`` is low or right after it rises
      - Lost without a response if its header enters before the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and handled normally from then on.
    * - a stub offered in the first ``clk`` cycle after ``rst_n`` rises
-     - Held by the sender until ``stub_ready`` rises, which is within 8 cycles, and then accepted.
+     - Held by the sender until ``stub_ready`` rises (see `Resets at the ports`_), and then accepted.
    * - a ring reset while a commit frame is in flight
      - See `Recovery after a ring reset`_.
 
@@ -531,7 +547,7 @@ The minimum lengths of the resets are given in *Cobia-RTF specification*, sectio
      - ``rst_n`` low
      - ``ring_rst_n`` low
    * - ``stub_ready``
-     - 0 from the assertion, rises within 8 ``clk`` cycles after release
+     - 0 from the assertion, rises at most 8 ``clk`` cycles after release (at the fifth edge in simulation)
      - not affected
    * - ``trk_tvalid``
      - 0 from the assertion, words not yet sent are lost
@@ -554,11 +570,24 @@ With both resets asserted together, the staged registers also return to their re
 Recovery after a ring reset
 ---------------------------
 
-A ring reset can leave some nodes pending with the top's returned bit clear, and pending nodes refuse every write.
-``STATUS`` of the top then shows pending without returned.
-The host sends the commit frame again.
-Pending nodes keep their request, the rest set theirs, the frame returns and the apply follows.
-Repeating a commit that had in fact completed copies the same values again and changes nothing.
+A ring reset can lose a commit frame in flight, and pending nodes refuse every write.
+The host reads ``STATUS`` of the top and acts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Top ``STATUS``
+     - Host action
+   * - pending, not returned
+     - The frame was lost. Send the commit again. The top lets it through, pending nodes keep their request,
+       the rest set theirs, the frame returns and the apply follows.
+   * - pending and returned
+     - The frame had returned, and the apply proceeds without help. A repeated commit would be refused.
+       Wait until pending clears.
+   * - not pending
+     - The commit either completed or never reached the top. Send it again if in doubt.
+       Repeating a commit that had completed copies the same values again and changes nothing.
 
 Tile ports
 ==========
@@ -629,12 +658,12 @@ N/S pins are on M5 and E/W pins on M4 and M6.
      - N/S border bundle
    * - ``e_bdr_i``, ``e_bdr_o``
      - in, out
-     - 129 each
+     - 113 each
      - E
      - E/W border bundle, 16 * ``TILE_ROWS`` + 1
    * - ``w_bdr_i``, ``w_bdr_o``
      - in, out
-     - 129 each
+     - 113 each
      - W
      - E/W border bundle
    * - ``e_res_valid``, ``e_res_done``, ``e_res_data[63:0]``

@@ -5,7 +5,7 @@ Cobia-RTF specification
 Cobia-RTF is the retina track finder for one detector region of the Level-1 track-trigger processor.
 Stubs from the link block arrive on four lanes and are stored per event in SRAM.
 From there each stub is sent to every tile column whose phi window covers it, and
-every cell of a 16 by 16 grid of reference tracks adds a weight for it.
+every cell of a 16 by 14 grid of reference tracks adds a weight for it.
 The local maxima of each event are interpolated at the top and leave as 64-bit track words for the track fitter.
 
 We build the engine on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as two hardened levels.
@@ -24,34 +24,47 @@ All sizes follow from ``CELLS_PER_TILE`` in the package ``rtf_pkg``.
 It may be set from 24 to 40 in steps of 4, and every module works at each of these values.
 Neither ``rtf_tile`` nor ``rtf_top`` has a parameter.
 
-Figures marked *first estimate* come from the estimated cell counts.
-They will be replaced by measured figures after the first synthesis, and this table is the only place that holds them.
+We set it from the flow's synthesis of the tile (ORFS Yosys with the project's settings, ASAP7 at the slow corner),
+taking the value whose cell count comes nearest the planned 28,000-cell tile.
+The top, synthesized alone, came out well above its estimate.
+Nothing was added to the function or taken out of it to move either figure.
+Figures marked *first estimate* still come from the estimated cell counts and are replaced by placed figures,
+and this table is the only place that holds them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 34 14
+   :widths: 26 22 38 14
 
    * - Item
      - Value
      - Basis
      - Status
    * - ``CELLS_PER_TILE``
-     - 32
-     - chosen value, 24 to 40 allowed
-     - first estimate
+     - 28
+     - 24 to 40 allowed, chosen from the cell counts below
+     - synthesis
    * - ``TILE_ROWS``
-     - 8
+     - 7
      - ``CELLS_PER_TILE`` / 4
      - follows
    * - grid
-     - 16 by 16 cells
+     - 16 by 14 cells
      - 16 columns by 2 * ``TILE_ROWS`` rows
      - follows
    * - cells per tile
+     - 29,440
+     - flow synthesis of ``rtf_tile`` at 28. It gave 25,717 at 24, and an earlier RTL gave 36,119 at 32.
+       Run record *Tile size from the first synthesis*.
+     - synthesis
+   * - cells at the top
+     - about 23,500
+     - synthesis of ``rtf_top`` alone with the tile as a black box, against an estimate of 15,000
+     - synthesis
+   * - cells per tile, for the outline
      - 28,000
      - estimate before synthesis
      - first estimate
-   * - cells at the top
+   * - cells at the top, for the outline
      - 15,000
      - estimate before synthesis
      - first estimate
@@ -76,7 +89,7 @@ They will be replaced by measured figures after the first synthesis, and this ta
      - 4 * 16 + 2 * 16 + 2
      - fixed
    * - E/W border bundle
-     - 129 bits
+     - 113 bits
      - ``TILE_ROWS`` * 16 + 1
      - follows
    * - peaks per tile, at most
@@ -203,7 +216,7 @@ A cell with sum v is a peak when all of the following hold:
 
 Cells outside the grid count as 0.
 Ties therefore go to the northern or western cell of an equal pair, and two peaks are never adjacent.
-A tile then has at most 2 * ceil(``TILE_ROWS`` / 2) peaks (8 at 32 cells), and the grid at most 64.
+A tile then has at most 2 * ceil(``TILE_ROWS`` / 2) peaks (8 at 28 cells), and the grid at most 64.
 THRESHOLD is unsigned and the test is strict, so a peak sum is at least 1.
 
 Interpolation
@@ -242,7 +255,8 @@ Drain and switch
 Draining starts when all four lanes have closed a bank for the next event and the event control allows it.
 Each lane reader issues one SRAM read per cycle.
 Its addresses run in bit-reversed order over the smallest power of two m that holds the n stubs of the bank.
-Addresses from n up to m are skipped without losing a cycle, and a full bank (n = 256) has no skips.
+Addresses from n up to m are skipped without losing a cycle, because the reader looks one index ahead,
+so a lane of n stubs is read in n cycles.
 `Read order`_ explains the choice.
 
 The read data register loads only in the cycle after a read was issued, because the macro's output is valid for that one cycle.
@@ -261,9 +275,13 @@ From the column output register a stub passes the feeder register and enters the
 The feeder registers of columns 1 to 3 stand in the feeder strip, and column 0 has a register of matched delay, so every column has the same latency.
 Tile (c, 0) passes every stub to its south output port register, from which it enters tile (c, 1).
 
-In each tile the row stage computes phi - A[L] - R * S[L] once per row into broadcast registers, together with SCALE[L].
-Each cell then subtracts C * P, which is held in a per-column register recomputed every cycle from the shadow P.
-That register lags P by one cycle, which matches the pipeline, so a stub right behind an apply marker already sees the new pitch.
+In each tile phi - A[L] - R * S[L] is formed in two stages.
+The layer stage selects A[L], S[L] and SCALE[L] and registers phi - A[L] less the tile's share of R * S[L], together with every row's multiple of S[L].
+The row broadcast stage then needs one subtraction per row, and each of its registers feeds the four cells of one row.
+The first design had a single row stage, which did not fit 1 ns at SS.
+
+Each cell subtracts C * P, which is registered in two steps from the shadow P (4c * P first, then plus lc * P).
+The first stub behind an apply marker is subtracted two cycles after the shadows change, when both steps already hold the new pitch.
 
 Pipeline
 --------
@@ -303,19 +321,19 @@ Pipeline
      - south tile input port register
      - tile (c, 1)
    * - 9
-     - row stage, broadcast registers
+     - layer stage
      - tile
    * - 10
+     - row broadcast registers
+     - tile
+   * - 11
      - cell distance
      - cell
-   * - 11
+   * - 12
      - magnitude, shift and clip
      - cell
-   * - 12
-     - profile lookup
-     - cell
    * - 13
-     - saturating add into the build bank
+     - profile lookup and saturating add into the build bank
      - cell
 
 The north tile reaches its own accumulators two cycles earlier, at cycle 11.
@@ -336,7 +354,8 @@ If a commit is ready, the apply marker follows in all four columns before the ne
 In a tile the swap token does two things:
 
 - At the input port register it copies the shadow THRESHOLD to the search side, so each event is searched with the threshold it was built under.
-- At the accumulators it exchanges the build and search banks, clears the new build bank and makes a search pending.
+- At the accumulators it copies the finished sums into the search bank and clears the build bank in the same cycle,
+  toggles the bank bit and makes a search pending.
 
 Search and readout
 ------------------
@@ -349,10 +368,15 @@ The corner sums arrive two cycles after the edge sums, so an N/S bundle has a se
 A tile starts its search only when every connected neighbour shows the bank being searched, both bits for N and S.
 The tiles of one row swap in the same cycle, and the north row swaps two cycles before the south row.
 
+The search is serial, one tile row at a time.
+Three grid lines are held in window registers and shifted by one line per row, the comparisons are registered,
+and the row's peaks are then read out.
+A row takes 3 cycles plus 3 beats per peak, and own peaks leave in row-major order (north row first, west cell first).
+
 Peaks are read out on a result chain that runs east to west along each row.
 A peak takes three 64-bit beats (position and centre sum, then the eight neighbour sums).
-Each tile sends its own peaks and forwards those of its east neighbour, never splitting a peak.
-It then sends one done marker, after its own readout and after it has consumed the done marker from the east.
+Each hop alternates between a waiting east peak and a waiting own peak, and a peak's three beats are never split.
+A tile sends one done marker after its own readout and after it has consumed the done marker from the east.
 Each row thus delivers exactly one done marker per event to the top.
 
 Flow control on each hop is by credits, because the loop through two port registers each way takes four cycles.
@@ -366,6 +390,8 @@ Interpolation and track stream
 The top interpolates each peak with two pipelined dividers, one quotient per cycle each.
 It records the truncation flag of each event at its swap and sets it in that event's words.
 An output stage sets ``trk_tlast`` on the last word of each event and sends one empty word for an event with no peak.
+Every peak taken into the interpolation owns one of four output slots, so the divider pipeline never stalls.
+A skid register stands ahead of the stream register, so ``trk_tready`` drives only the stream register.
 
 When ``trk_tready`` is low, nothing is dropped.
 The receivers fill, the credits stop the chains and the tiles hold their readout.
@@ -383,7 +409,7 @@ The windows extend one bin (a quarter of a tile column, one grid column) beyond 
 A middle column then covers 6 of the 16 bins and receives 1,024 * 6 / 16 = 384 stubs, and an edge column 320.
 Each event boundary adds about 20 cycles, while the read and switch pipelines run empty ahead of the swap token and the next reads start behind it.
 The interval is thus about 404 cycles against 450, a margin of about 10%.
-The testbench reports it as ``event_interval_cycles``.
+The testbench reports it as ``event_interval_cycles``, and `Measured figures`_ gives the results.
 
 Read order
 ----------
@@ -400,13 +426,67 @@ Latency
 -------
 
 An uncontended stub reaches accumulation in the farthest tile 13 cycles after its SRAM read is issued.
-A stub that waits in a switch queue adds its wait, which is at most 15 cycles with 4 entries and 4 lanes.
+A stub that waits in a switch queue adds its wait, and we claim no bound for it.
+The queue depth does not bound the wait, because a stub duplicated at a window overlap waits for room in both of its queues,
+and the bit-reversed order can bring several lanes to one column at once.
+The longest wait measured is 23 cycles (bench runs ``workload`` and ``limits`` at 32, `Measured figures`_).
 
 We read the requirement of 14 cycles from SRAM to accumulation as the latency of the pipeline,
 that is, the budget for pipeline registers on the long paths, and not as a bound on queueing.
 Removing the wait would need the stubs ordered per column before the SRAM read, which costs the event rate.
-Both figures are measured.
 The testbench reports the uncontended latency as ``stub_latency_cycles`` (required at most 14) and the worst queue wait as observed.
+
+Measured figures
+----------------
+
+These figures come from the testbench under sign-off 1.6d (Verilator).
+The interval is measured from ``trk_tlast`` over the whole run, and the latency and the worst queue wait are read from ``LATENCY_MIN`` and ``LATENCY_MAX``.
+The bench has not yet been run at ``CELLS_PER_TILE`` = 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 18 22
+
+   * - Bench run
+     - ``CELLS_PER_TILE``
+     - Event interval (cycles)
+     - Stub latency (cycles)
+     - Worst queue wait (cycles)
+   * - ``workload``
+     - 24
+     - 402
+     - 13
+     - 22
+   * - ``workload``
+     - 32
+     - 407
+     - 13
+     - 23
+   * - ``sorted``
+     - 24
+     - 397
+     - 13
+     - 18
+   * - ``quarters``
+     - 24
+     - 398
+     - 13
+     - 11
+   * - ``limits``
+     - 24
+     - not measured
+     - not reported
+     - 19
+   * - ``limits``
+     - 32
+     - not measured
+     - not reported
+     - 23
+   * - ``workload``, ``sorted``, ``quarters``, ``limits``
+     - 28
+     - to be measured at 28
+     - to be measured at 28
+     - to be measured at 28
 
 Monitor registers
 -----------------
@@ -444,6 +524,8 @@ Each node has a commit request in the ring domain and a four-phase handshake wit
 
 #. A commit frame sets the request in every node it passes. The node reads as pending from then on and refuses writes.
 #. When the frame reaches the end of the ring, the top sets its ``returned`` flag.
+   The flag is cleared whenever a commit frame passes the top's node and whenever the top is not pending,
+   so it is set only by a frame that has passed every node after the top's request was raised.
 #. The top's core side sees its own synchronized request together with ``returned`` (``commit_ready``).
    Its event control then sends the apply marker into all four columns as soon as the columns are between events,
    that is, after the previous swap token, or right after reset, and before the next event's first stub.
@@ -452,17 +534,25 @@ Each node has a commit request in the ring domain and a four-phase handshake wit
    It copies A, S, SCALE, P and THRESHOLD into the shadows and raises its acknowledge.
    A marker that finds no request is ignored.
 #. The acknowledge is synchronized back to the ring domain and clears the request, which ends the pending state.
-   The acknowledge falls when the synchronized request falls, and ``returned`` is cleared with the top's request.
+   The acknowledge falls when the synchronized request falls.
 
 All tiles therefore change configuration at the same event boundary.
 An event is built and searched with one configuration, because the threshold is copied to the search side at the swap token that ends the build.
 The staged registers cross into the core domain without synchronizers.
 They are stable at the copy because every write is refused from the commit until the request has cleared.
 
+The top is the first node on the ring, and it refuses a commit frame while its own commit is pending.
+It sets the refused bit and clears the opcode, so the frame returns as a frame without effect and no tile sees it.
+Without this rule, a commit passing a pending top could set requests in tiles whose own handshake had already closed,
+and no apply marker would ever clear them.
+
+The one exception is a ring reset that loses the frame of the pending commit,
+that is, one that comes while the top's request is pending and before the frame has returned.
+The top then lets a repeated commit through, and that frame completes the same handshake (see `Ring reset alone`_).
+
 A commit that reaches a node while its previous handshake is still finishing is held.
 It raises the request after the acknowledge has fallen, and the node reads as pending meanwhile.
 A commit that reaches a node whose request is already set changes nothing there.
-This is what lets a host repeat a commit after a ring reset (see `Ring reset alone`_).
 
 The reset configuration has THRESHOLD = 0xFFFF and windows that cover all of phi.
 No sum can exceed 0xFFFF, so without a commit every event gives one empty track word.
@@ -472,7 +562,9 @@ Resets
 
 The two resets are asserted asynchronously at the top and released through two-flop synchronizers
 (``rtf_reset_sync``, the only flops with an asynchronous clear).
-They reach the tiles as synchronous resets through register pipelines of equal depth, so all tiles leave reset in the same cycle.
+They reach the tiles as synchronous resets.
+One reset register per domain feeds every tile, so all tiles leave reset in the same cycle.
+The flow buffers these nets along the feeder strip, and each tile registers its resets once more at its port.
 The ring domain also synchronizes ``rst_n``, and the power-on clear ``cfg_clear_n`` is active only while both resets are asserted as seen there.
 
 ``rst_n`` is also the interface reset of the stub lanes and the track stream, as ARESETn is in *AMBA 4 AXI4-Stream Protocol Specification*, section Clock and reset.
@@ -501,9 +593,10 @@ Frames that enter before the ring has left reset are ignored.
 The staged registers, the requests and ``returned`` are kept, and the core and its traffic are not disturbed.
 
 A ring reset during a commit can leave nodes pending with ``returned`` clear, and those nodes refuse writes.
-The host recovers by sending the commit frame again.
+The top then records that the frame was lost and lets a repeated commit through (see `Commit and apply`_).
 Nodes already pending keep their request, the others set theirs, and the frame returns and the apply proceeds.
-If the first commit had in fact completed, the second copies the same staged values again, which changes nothing.
+If the frame had returned before the ring reset, ``returned`` is set and the apply proceeds without help.
+The host's steps are given in *Cobia-RTF interface*, section Recovery after a ring reset.
 
 Both resets
 -----------
@@ -523,16 +616,16 @@ Minimum lengths
      - Because
    * - ``rst_n`` alone
      - 16 ``clk`` cycles and 4 ``ring_clk`` cycles
-     - covers the synchronizer and the reset pipelines to the tiles, and lets the ring domain sample it
+     - covers the synchronizer and the reset registers to the tiles, and lets the ring domain sample it
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - covers the synchronizer and the ring reset pipelines
+     - covers the synchronizer and the ring reset registers
    * - both (power-on)
      - both together for 4 ``ring_clk`` cycles, and each for its own minimum
      - the ring domain must see both asserted to apply the power-on clear
 
-After release, ``stub_ready`` rises within 8 ``clk`` cycles of ``rst_n`` rising when the lanes are free.
 The ring accepts a frame whose header enters ``ring_in`` at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later.
+The rise of ``stub_ready`` after a core reset is given in *Cobia-RTF interface*, section Resets at the ports.
 
 Clocks, scan and clock gating
 =============================
@@ -587,8 +680,8 @@ Clock gating
 ------------
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``rtf_clock_gate``, with SE tied to ``scan_en`` so every gated flop shifts.
-We gate each accumulator bank of each cell and the shadow and staged registers,
-because these are the large register groups that load rarely.
+We gate each accumulator bank of each cell, the layer and row registers, the result buffer entries and output register,
+the search window, and the shadow and staged registers, because these are the large register groups that load rarely.
 A reset clears both banks through the same gated path as the clear at a swap.
 No other gates are inferred.
 
@@ -635,7 +728,7 @@ Stub lanes enter on the leg's east edge, and the track stream, ring, clocks, res
 
 Inside a tile the cells sit as they sit in the grid, with the border registers along their edges.
 The stub enters at the north edge centre and runs down a central spine of broadcast registers.
-The row stage and the broadcast registers limit each register to 4 loads, so the fan-out of a stub to every cell stays shallow.
+The layer stage feeds one register per row, and each row register feeds the four cells of its row, so the fan-out of a stub to every cell stays shallow.
 
 Tile outline
 ------------
@@ -644,6 +737,8 @@ At 28,000 cells of 0.12 um2 the tile holds about 3,360 um2 of cells.
 The scan flop swap and timing repair add about 13%, which gives about 3,800 um2.
 At 58% utilization that needs about 6,550 um2, so we take a square of 81.0 by 81.0 um (6,561 um2).
 That is 300 rows of 0.27 um and 1,500 sites of 0.054 um.
+The flow's synthesis at 28 (Sizes) gave 3,770 um2 of cells, about 12% above the estimate, so the outline will grow.
+We derive it again from the placed area.
 
 Top outline
 -----------
@@ -652,6 +747,7 @@ The eight SRAMs take 8 * 8.36 * 42.0 = 2,809 um2 and the top's cells about 1,800
 Top utilization is the top's cells plus the SRAMs over the leg's core area, and 52% needs about 8,860 um2.
 The leg's height is set by the SRAM row (42.0 um) plus the switch rows below it, so the leg is about 155 by 57 um.
 We resize the leg after placement to hold 52%.
+At the synthesized count of about 23,500 cells the top's cells take about 1,000 um2 more at 0.12 um2 each, which needs about 2,000 um2 more leg.
 
 The feeder strip and the margins around the array are route and repeater space.
 They are sized for their nets and checked on their own, because at 52% they could not also hold the SRAMs' share.
@@ -659,7 +755,7 @@ They are sized for their nets and checked on their own, because at 52% they coul
 - Plain channels of 5 um between tiles, with no cells. Only the straight crossings and the M7 clock drops to the south row use them.
   The width leaves room for the via stacks of the drops and the spacing at both tile edges, and keeps each crossing within 7 um.
 - Margins of 4 um of rows on the west, south and east sides of the array, for tie cells, repeaters and the ring and result routes.
-- A feeder strip of about 6 um of rows across the full width under the notch, for the feeder registers and repeaters, the clock trunk and the reset pipelines.
+- A feeder strip of about 6 um of rows across the full width under the notch, for the feeder registers and repeaters, the clock trunk and the buffered reset nets.
 
 The die is then 4 + 4 * 81 + 3 * 5 + 4 = 347 um wide and 57 + 6 + 81 + 5 + 81 + 4 = 234 um high.
 Where the flow needs a rectangle, the notch is blocked on every layer, and the abstract shows the L.
