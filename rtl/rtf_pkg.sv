@@ -2,7 +2,7 @@
 package rtf_pkg;
 
   // GRID SIZE
-  localparam int CELLS_PER_TILE = 24;
+  localparam int CELLS_PER_TILE = 28;
   localparam int TILE_COLS      = 4;
   localparam int TILE_ROWS      = CELLS_PER_TILE / TILE_COLS;
   localparam int GRID_COLS      = 16;

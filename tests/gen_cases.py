@@ -1,6 +1,7 @@
 """Generate the top-level test cases in tests/cases from the reference model."""
 
 import argparse
+import copy
 import filecmp
 import os
 import random
@@ -38,7 +39,12 @@ INFO_FIELDS = (
     "events", "stubs", "bad_stubs", "truncated_events", "unmatched_a",
     "unmatched_b", "stored", "dropped", "words_a", "words_b",
     "peaks_a", "peaks_b", "cells_per_tile", "stub_lines", "column_load_a", "column_load_b",
+    "unmatched_event_b", "lane_1_event", "lane_3_event",
 )
+NO_EVENT = 0xFFFFFFFF
+
+# Outer layers of cfg_c as (S, SCALE), where None keeps the S of cfg_a and A centres the rows as in cfg_a.
+BROAD_LAYERS = {4: (None, 8), 5: (-330, 9), 6: (2047, 11), 7: (-2048, 15)}
 
 
 # CONFIGURATIONS
@@ -74,6 +80,18 @@ def configuration_b(geometry):
         writes.append((model.NODE_TOP, model.ADDR_WIN_LO + column, max(128, 4000 * column - 480)))
         writes.append((model.NODE_TOP, model.ADDR_WIN_HI + column, min(16255, 4000 * column + 4520)))
     return writes
+
+
+def configuration_c(geometry):
+    middle = (geometry.grid_rows - 1) / 2
+    changed = {}
+    for layer, (bend, scale) in BROAD_LAYERS.items():
+        if bend is not None:
+            changed[model.ADDR_A + layer] = 512 - round(middle * bend)
+            changed[model.ADDR_S + layer] = bend
+        changed[model.ADDR_SCALE + layer] = scale
+    return [(node, address, changed.get(address, data) if node == model.NODE_ALL_TILES else data)
+            for node, address, data in configuration_a(geometry)]
 
 
 def configuration_reset():
@@ -389,7 +407,64 @@ def case_limits(geometry):
     lanes.append(lane_words(stubs + stubs[:5], source, last_empty=True,
                             bad_positions=range(model.LANE_DEPTH, model.LANE_DEPTH + 5)))
     events.append(lanes)
+
+    # cells just below saturation, each peak with its north and south neighbour
+    stubs = []
+    for cell in near_saturation_cells(geometry):
+        stubs += [(round(source.intercept(*cell, 0)), 0)] * model.LANE_DEPTH
+    source.random.shuffle(stubs)
+    events.append(deal(stubs, source))
+
+    # two saturated columns across a tile column border, with equal neighbours on every side
+    stubs = []
+    for column, row in saturated_pair(geometry):
+        stubs += [(round(source.intercept(column, row, 0)), 0)] * 300
+    source.random.shuffle(stubs)
+    events.append(deal(stubs, source))
+
+    # stubs on one lane alone
+    for lane in (1, 3):
+        stubs = source.mixed(40, 3)
+        events.append([lane_words(stubs if index == lane else [], source) for index in range(model.LANES)])
+
+    # full lanes that no cfg_b window covers
+    lanes = []
+    for _ in range(model.LANES):
+        stubs = source.noise(model.LANE_DEPTH // 2, 0, 127) + source.noise(model.LANE_DEPTH // 2, 16256, model.PHI_MAX)
+        source.random.shuffle(stubs)
+        lanes.append(lane_words(stubs, source))
+    events.append(lanes)
     return events
+
+
+def near_saturation_cells(geometry):
+    """Peaks that end between 0xFC00 and 0xFFFE under cfg_a, spread over the tiles and their borders."""
+    rows = geometry.tile_rows
+    return [(5, 2), (8, geometry.grid_rows - 3), (11, rows), (14, rows - 1)]
+
+
+def saturated_pair(geometry):
+    return [(3, geometry.tile_rows + 2), (4, geometry.tile_rows + 2)]
+
+
+def check_limits(engine, events, configuration):
+    """The saturation events must hold the sums that they are meant to."""
+    result = engine.run_event(events[8], configuration)
+    for column, row in near_saturation_cells(engine.geometry):
+        line = [result.sums[row + offset][column] for offset in (-1, 0, 1)]
+        if (column, row) not in result.peaks or not all(0xFC00 <= value < model.SUM_MAX for value in line):
+            raise RuntimeError(f"cell ({column}, {row}) is no peak just below saturation: {line}")
+
+    result = engine.run_event(events[9], configuration)
+    geometry = engine.geometry
+    (west, middle), (east, _) = saturated_pair(geometry)
+    side_by_side = all(result.sums[row][west] == result.sums[row][east] == model.SUM_MAX
+                       for row in range(middle - 3, middle + 4))
+    if not side_by_side or len(result.peaks) != 1:
+        raise RuntimeError(f"saturated columns {west} and {east} give peaks {result.peaks}")
+    column, row = result.peaks[0]
+    if result.sums[row][column] != model.SUM_MAX or result.sums[row + 1][column] != model.SUM_MAX:
+        raise RuntimeError(f"peak ({column}, {row}) is not saturated with an equal south neighbour")
 
 
 def case_small(geometry):
@@ -460,6 +535,44 @@ def stale_corner_decisions(engine, previous, current, configuration):
     return changed
 
 
+def first_event(items, wanted):
+    return next((index for index, item in enumerate(items) if wanted(item)), NO_EVENT)
+
+
+def check_small(engine, events, configurations):
+    """Every event must tell cfg_a, cfg_b and cfg_c apart, and cfg_c must need SCALE bit 3 in every tile row.
+
+    The second check runs the events again with SCALE taken modulo 8 in one row of one tile at a time.
+    """
+    words = {name: [engine.run_event(lanes, configurations[name]).words for lanes in events] for name in "abc"}
+    for index in range(len(events)):
+        if len({tuple(words[name][index]) for name in "abc"}) != 3:
+            raise RuntimeError(f"small event {index} gives equal words under two configurations")
+
+    configuration = configurations["c"]
+    plain_weights = model.row_weights
+    blind = []
+    for node, tile in enumerate(configuration.tiles):
+        narrow = copy.deepcopy(tile)
+        narrow.scale = [scale % 8 for scale in tile.scale]
+        for local_row in range(engine.geometry.tile_rows):
+            row = node // model.TILE_COLS * engine.geometry.tile_rows + local_row
+
+            def weights(phi, layer, stub_row, columns, registers, row=row, tile=tile, narrow=narrow):
+                chosen = narrow if registers is tile and stub_row == row else registers
+                return plain_weights(phi, layer, stub_row, columns, chosen)
+
+            model.row_weights = weights
+            try:
+                changed = [engine.run_event(lanes, configuration).words for lanes in events] != words["c"]
+            finally:
+                model.row_weights = plain_weights
+            if not changed:
+                blind.append((node, local_row))
+    if blind:
+        raise RuntimeError(f"small under cfg_c does not show SCALE bit 3 in tile rows {blind}")
+
+
 def drain_figures(events, configuration, order):
     figures = []
     for lanes in events:
@@ -486,7 +599,8 @@ def print_drains(cells_per_tile):
 def generate(directory, cells_per_tile, quiet=False):
     geometry = model.Geometry(cells_per_tile)
     engine = model.Engine(cells_per_tile)
-    writes = {"a": configuration_a(geometry), "b": configuration_b(geometry), "reset": configuration_reset()}
+    writes = {"a": configuration_a(geometry), "b": configuration_b(geometry), "c": configuration_c(geometry),
+              "reset": configuration_reset()}
     configurations = {name: model.Configuration().apply_words(model.configuration_words(items))
                       for name, items in writes.items()}
     os.makedirs(directory, exist_ok=True)
@@ -502,6 +616,8 @@ def generate(directory, cells_per_tile, quiet=False):
         "limits": case_limits(geometry),
         "small": case_small(geometry),
     }
+    check_limits(engine, cases["limits"], configurations["a"])
+    check_small(engine, cases["small"], configurations)
     summary = []
     for case, events in cases.items():
         results = {}
@@ -524,7 +640,11 @@ def generate(directory, cells_per_tile, quiet=False):
             "dropped": sum(result.dropped for result in first),
             "cells_per_tile": cells_per_tile,
             "stub_lines": len(lines) - 1,
+            "unmatched_event_b": first_event(results["b"], lambda result: 0 < result.stored == result.unmatched),
         }
+        for lane in (1, 3):
+            info[f"lane_{lane}_event"] = first_event(events, lambda lanes: [
+                bool(model.fill_lane(words).stored) for words in lanes] == [index == lane for index in range(4)])
         for name in ("a", "b"):
             info[f"words_{name}"] = sum(len(result.words) for result in results[name])
             info[f"peaks_{name}"] = sum(len(result.peaks) for result in results[name])

@@ -11,17 +11,22 @@ module rtf_top_tb;
   localparam int INFO_LINES   = 64;
   localparam int MAX_EVENTS   = 256;
   localparam int MAX_TAGS     = 65536;
-  localparam int CONFIGS      = 3;
+  localparam int CONFIGS      = 4;
 
   localparam int RESET_CONFIG = 0;
   localparam int CONFIG_A     = 1;
   localparam int CONFIG_B     = 2;
+  localparam int CONFIG_C     = 3;
   localparam int NO_CONFIG    = -1;
 
   localparam logic [63:0] TRACK_DELIMITER = 64'h8000_0000_0000_0000;
   localparam logic [63:0] TRACK_END       = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [31:0] STUB_END        = 32'hFFFF_FFFF;
   localparam logic [31:0] NOT_LOADED      = 32'hDEAD_BEEF;
+
+  localparam int INFO_UNMATCHED_EVENT = 16;
+  localparam int INFO_LANE_1_EVENT    = 17;
+  localparam int INFO_LANE_3_EVENT    = 18;
 
   localparam logic [1:0] OP_NONE   = 2'd0;
   localparam logic [1:0] OP_WRITE  = 2'd1;
@@ -51,6 +56,7 @@ module rtf_top_tb;
   localparam int CHECK_PASS   = 3;  // neither bit set
   localparam int CHECK_ONE    = 4;  // exactly one bit set
   localparam int CHECK_SOME   = 5;  // at least one bit set
+  localparam int CHECK_WITHDRAWN = 6;  // refused, opcode cleared
 
   localparam real RING_PERIOD_NS  = 10.013;
   localparam real RING_PHASE_NS   = 3.7;
@@ -152,8 +158,10 @@ module rtf_top_tb;
   logic [63:0] track_file_reset [TRACK_LINES];
   logic [63:0] track_file_a [TRACK_LINES];
   logic [63:0] track_file_b [TRACK_LINES];
+  logic [63:0] track_file_c [TRACK_LINES];
   logic [31:0] config_file_a [CONFIG_LINES];
   logic [31:0] config_file_b [CONFIG_LINES];
+  logic [31:0] config_file_c [CONFIG_LINES];
   logic [31:0] info_file [INFO_LINES];
 
   string case_name;
@@ -169,12 +177,16 @@ module rtf_top_tb;
       return track_file_a[line];
     if (config_id == CONFIG_B)
       return track_file_b[line];
+    if (config_id == CONFIG_C)
+      return track_file_c[line];
     return track_file_reset[line];
   endfunction
 
   function automatic logic [31:0] config_word(input int config_id, input int line);
     if (config_id == CONFIG_A)
       return config_file_a[line];
+    if (config_id == CONFIG_C)
+      return config_file_c[line];
     return config_file_b[line];
   endfunction
 
@@ -190,6 +202,8 @@ module rtf_top_tb;
         track_file_a[line] = TRACK_END;
       else if (config_id == CONFIG_B)
         track_file_b[line] = TRACK_END;
+      else if (config_id == CONFIG_C)
+        track_file_c[line] = TRACK_END;
       else
         track_file_reset[line] = TRACK_END;
     end
@@ -197,6 +211,8 @@ module rtf_top_tb;
       $readmemh(file_name, track_file_a);
     else if (config_id == CONFIG_B)
       $readmemh(file_name, track_file_b);
+    else if (config_id == CONFIG_C)
+      $readmemh(file_name, track_file_c);
     else
       $readmemh(file_name, track_file_reset);
 
@@ -234,13 +250,15 @@ module rtf_top_tb;
     for (line = 0; line < CONFIG_LINES; line++) begin
       config_file_a[line] = 0;
       config_file_b[line] = 0;
+      config_file_c[line] = 0;
     end
     file_name = $sformatf("tests/cases/%s_stubs.hex", name);
     $readmemh(file_name, stub_file);
     $readmemh($sformatf("tests/cases/%s_info.hex", name), info_file);
     $readmemh("tests/cases/cfg_a.hex", config_file_a);
     $readmemh("tests/cases/cfg_b.hex", config_file_b);
-    if (info_file[0] == NOT_LOADED || config_file_a[0] == 0 || config_file_b[0] == 0)
+    $readmemh("tests/cases/cfg_c.hex", config_file_c);
+    if (info_file[0] == NOT_LOADED || config_file_a[0] == 0 || config_file_b[0] == 0 || config_file_c[0] == 0)
       fail($sformatf("case %s or a configuration file could not be read", name));
 
     for (lane = 0; lane < LANES; lane++) begin
@@ -271,6 +289,7 @@ module rtf_top_tb;
     load_tracks(RESET_CONFIG, "reset");
     load_tracks(CONFIG_A, "a");
     load_tracks(CONFIG_B, "b");
+    load_tracks(CONFIG_C, "c");
     $display("case %s: %0d events, %0d stub lines", name, case_events, line);
   endtask
 
@@ -440,6 +459,7 @@ module rtf_top_tb;
     names[RESET_CONFIG] = "reset";
     names[CONFIG_A] = "a";
     names[CONFIG_B] = "b";
+    names[CONFIG_C] = "c";
     $display("event %0d (schedule position %0d): %0d words received", event_index, score_position, received_words.size());
     foreach (received_words[index])
       if (index < 12)
@@ -630,6 +650,7 @@ module rtf_top_tb;
 
   task automatic ring_response(input logic [15:0] header, input logic [15:0] data);
     ring_frame_t frame;
+    logic [15:0] expect_header;
     logic [1:0] bits;
     int latency;
     if (ring_sent.size() == 0) begin
@@ -643,7 +664,10 @@ module rtf_top_tb;
       ring_latency = latency;
     else if (latency != ring_latency)
       fail($sformatf("ring frame %04h took %0d cycles, earlier frames %0d", frame.header, latency, ring_latency));
-    if (header[13:0] != frame.header[13:0])
+    expect_header = frame.header;
+    if (int'(frame.check) == CHECK_WITHDRAWN)
+      expect_header[13:12] = OP_NONE;
+    if (header[13:0] != expect_header[13:0])
       fail($sformatf("ring header %04h came back as %04h", frame.header, header));
     case (int'(frame.check))
       CHECK_ACCEPT:
@@ -662,6 +686,9 @@ module rtf_top_tb;
       CHECK_SOME:
         if (bits == 2'b00)
           fail($sformatf("ring frame %04h %04h: no tile answered (%04h)", frame.header, frame.data, header));
+      CHECK_WITHDRAWN:
+        if (bits != 2'b10)
+          fail($sformatf("commit %04h %04h: not refused (%04h)", frame.header, frame.data, header));
       default: ;
     endcase
     if (frame.check_data && data != frame.expect_data)
@@ -1179,26 +1206,89 @@ module rtf_top_tb;
   endtask
 
   // LIMITS
-  task automatic test_limits();
-    start_engine("limits", CONFIG_A);
-    queue_events(0, case_events, 1);
-    wait_traffic_done();
-    wait_ring(10);
+  task automatic check_counters(input int passes, input logic [15:0] unmatched);
+    wait_ring(16);
     host(HOST_COUNTERS, 0);
     $display("EVENTS %0d BAD_STUBS %0d TRUNCATED %0d UNMATCHED %0d LATENCY %0d to %0d", events_read, bad_stubs_read,
              truncated_read, unmatched_read, latency_min_read, latency_max_read);
-    if (events_read != 16'(info_file[0]))
-      fail($sformatf("EVENTS %0d, expected %0d", events_read, info_file[0]));
-    if (bad_stubs_read != 16'(info_file[2]))
-      fail($sformatf("BAD_STUBS %0d, expected %0d", bad_stubs_read, info_file[2]));
-    if (truncated_read != 16'(info_file[3]))
-      fail($sformatf("TRUNCATED %0d, expected %0d", truncated_read, info_file[3]));
-    if (unmatched_read != 16'(info_file[4]))
-      fail($sformatf("UNMATCHED %0d, expected %0d", unmatched_read, info_file[4]));
-    if (int'(latency_min_read) != UNCONTENDED_LATENCY || latency_max_read < latency_min_read)
+    if (events_read != 16'(passes * int'(info_file[0])))
+      fail($sformatf("EVENTS %0d, expected %0d", events_read, passes * int'(info_file[0])));
+    if (bad_stubs_read != 16'(passes * int'(info_file[2])))
+      fail($sformatf("BAD_STUBS %0d, expected %0d", bad_stubs_read, passes * int'(info_file[2])));
+    if (truncated_read != 16'(passes * int'(info_file[3])))
+      fail($sformatf("TRUNCATED %0d, expected %0d", truncated_read, passes * int'(info_file[3])));
+    if (unmatched_read != unmatched)
+      fail($sformatf("UNMATCHED %0d, expected %0d", unmatched_read, unmatched));
+    if (passes == 0 && (latency_min_read != 16'hFFFF || latency_max_read != 16'h0 || interval_read != 16'h0))
+      fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d INTERVAL %0d after a core reset", latency_min_read,
+                     latency_max_read, interval_read));
+    if (passes > 0 && (int'(latency_min_read) != UNCONTENDED_LATENCY || latency_max_read < latency_min_read))
       fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d, an uncontended stub takes %0d", latency_min_read,
                      latency_max_read, UNCONTENDED_LATENCY));
+  endtask
+
+  task automatic wait_lanes_sent();
+    bit sending;
+    wait_clk(2);
+    sending = 1'b1;
+    while (sending) begin
+      sending = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_position[lane] < schedule.size())
+          sending = 1'b1;
+      if (sending)
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic test_limits();
+    int unmatched_event;
+    int single_event;
+
+    start_engine("limits", CONFIG_A);
+    queue_events(0, case_events, 1);
+    wait_traffic_done();
+    check_counters(1, 16'(info_file[4]));
     $display("worst queue wait %0d cycles with every stub in one column", latency_max_read - latency_min_read);
+
+    // the same events under cfg_b
+    host(HOST_CONFIGURE, CONFIG_B);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_B);
+    queue_events(0, case_events, 1);
+    wait_traffic_done();
+    check_counters(2, 16'(info_file[4] + info_file[5]));
+
+    // A core reset while every lane decodes unmatched stubs must still clear UNMATCHED.
+    unmatched_event = int'(info_file[INFO_UNMATCHED_EVENT]);
+    if (unmatched_event < 0 || unmatched_event >= case_events) begin
+      fail("the limits case has no event that cfg_b leaves unmatched");
+      return;
+    end
+    queue_events(unmatched_event, 1, 1);
+    wait_lanes_sent();
+    wait_clk(40 + random_below(120));
+    apply_reset(1'b1, 1'b0);
+    check_counters(0, 16'h0);
+
+    // The probe must visit lanes 1 and 3, each after its own core reset.
+    for (int lane = 1; lane < LANES; lane += 2) begin
+      single_event = int'(info_file[lane == 1 ? INFO_LANE_1_EVENT : INFO_LANE_3_EVENT]);
+      if (single_event < 0 || single_event >= case_events) begin
+        fail($sformatf("the limits case has no event with stubs on lane %0d alone", lane));
+        return;
+      end
+      if (lane == 3)
+        apply_reset(1'b1, 1'b0);
+      queue_events(single_event, 1, 1);
+      wait_traffic_done();
+      wait_ring(16);
+      host(HOST_COUNTERS, 0);
+      $display("LATENCY_MIN %0d after an event on lane %0d alone", latency_min_read, lane);
+      if (int'(latency_min_read) != UNCONTENDED_LATENCY)
+        fail($sformatf("LATENCY_MIN %0d after an event on lane %0d alone, expected %0d", latency_min_read, lane,
+                       UNCONTENDED_LATENCY));
+    end
   endtask
 
   // COMMITS
@@ -1270,6 +1360,10 @@ module rtf_top_tb;
   task automatic test_commits();
     int nodes [8];
     int next;
+    int tag;
+    int status_tags [2];
+    int switches_before;
+    logic [15:0] filler;
     nodes[0] = NODE_TOP;
     nodes[1] = 5;
     nodes[2] = 0;
@@ -1285,7 +1379,7 @@ module rtf_top_tb;
     start_traffic(0);
     wait_events(2);
     for (int round = 0; round < 8; round++) begin
-      next = round % 2 == 0 ? CONFIG_B : CONFIG_A;
+      next = round % 3 == 0 ? CONFIG_B : round % 3 == 1 ? CONFIG_C : CONFIG_A;
       host(HOST_CONFIGURE, next);
       host(HOST_SAMPLE, 6);
       wait_clk(random_below(200));
@@ -1294,7 +1388,35 @@ module rtf_top_tb;
       wait_events(3);
       check_switched();
     end
+
+    // A commit that reaches the top while its own is pending is refused and never reaches a tile.
+    host(HOST_CONFIGURE, CONFIG_A);
+    switches_before = switches;
+    ring_commit(tag);
+    ring_read(NODE_TOP, ADDR_STATUS, status_tags[0]);
+    filler = 16'(random_word());
+    ring_frame(OP_COMMIT, random_below(16), random_below(256), filler, CHECK_WITHDRAWN, 1'b1, filler, 16'h0, tag);
+    ring_read(NODE_TOP, ADDR_STATUS, status_tags[1]);
+    ring_wait(status_tags[1]);
+    if (!reply_data[status_tags[0]][0] || !reply_data[status_tags[1]][0])
+      fail($sformatf("top STATUS %04h and %04h around the second commit, both must show pending",
+                     reply_data[status_tags[0]], reply_data[status_tags[1]]));
+    host(HOST_SETTLE, 0);
+    wait_events(3);
+    check_switched();
+    $display("second commit returned as %04h, %0d configuration switch", reply_header[tag], switches - switches_before);
+    if (switches != switches_before + 1)
+      fail($sformatf("%0d configuration switches after a commit and a refused one", switches - switches_before));
+    ring_commit(tag);
+    host(HOST_SETTLE, 0);
     stop_traffic();
+    wait_traffic_done();
+
+    // every event once under cfg_c
+    host(HOST_CONFIGURE, CONFIG_C);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_C);
+    queue_events(0, case_events, 1);
     wait_traffic_done();
     $display("%0d events checked, %0d configuration switches seen on the stream", events_checked, switches);
     if (switches < 4)
