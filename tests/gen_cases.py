@@ -488,6 +488,13 @@ def case_small(geometry):
     return events
 
 
+def case_dense(geometry, peaks):
+    """A full event of layer 7 stubs, then two events of the peaks case."""
+    source = Source(geometry, 808)
+    stubs = [(source.random.randint(0, model.PHI_MAX), model.LAYERS - 1) for _ in range(model.LANES * model.LANE_DEPTH)]
+    return [deal(stubs, source)] + peaks[:2]
+
+
 # OUTPUT
 
 def write_lines(path, values, digits):
@@ -573,6 +580,42 @@ def check_small(engine, events, configurations):
         raise RuntimeError(f"small under cfg_c does not show SCALE bit 3 in tile rows {blind}")
 
 
+def check_dense(engine, events, configurations):
+    """Any sum left from event 0 under cfg_c must change the words of events 1 and 2 under cfg_b."""
+    geometry = engine.geometry
+    configuration = configurations["c"]
+    top = configuration.top
+    load = [0] * model.TILE_COLS
+    for words in events[0]:
+        for phi, layer in model.fill_lane(words).stored:
+            for tile_col in range(model.TILE_COLS):
+                if not top.win_lo[tile_col] <= phi <= top.win_hi[tile_col]:
+                    continue
+                load[tile_col] += 1
+                first = model.TILE_COLS * tile_col
+                for row in range(geometry.grid_rows):
+                    registers = engine.tile_registers(configuration, first, row)
+                    if 0 in model.row_weights(phi, layer, row, range(first, first + model.TILE_COLS), registers):
+                        raise RuntimeError(f"dense stub {phi} misses a cell of row {row}, tile column {tile_col}")
+    if 0 in load:
+        raise RuntimeError(f"dense event leaves a tile column empty: {load}")
+
+    configuration = configurations["b"]
+    cells = {(column, row) for column in range(model.GRID_COLS) for row in range(geometry.grid_rows)}
+    for index in (1, 2):
+        result = engine.run_event(events[index], configuration)
+        near = {(column + dc, row + dr) for column, row in result.peaks for dc in (-1, 0, 1) for dr in (-1, 0, 1)}
+        if not cells <= near or max(max(line) for line in result.sums) >= model.SUM_MAX:
+            raise RuntimeError(f"dense event {index} has cells away from every peak or saturated")
+        for column, row in sorted(cells):
+            sums = [list(line) for line in result.sums]
+            sums[row][column] += 1
+            peaks = engine.find_peaks(sums, configuration)
+            words = sorted(engine.track_word(sums, *peak, result.truncated) for peak in peaks)
+            if words == result.words:
+                raise RuntimeError(f"dense event {index} hides one more in cell ({column}, {row})")
+
+
 def drain_figures(events, configuration, order):
     figures = []
     for lanes in events:
@@ -616,8 +659,10 @@ def generate(directory, cells_per_tile, quiet=False):
         "limits": case_limits(geometry),
         "small": case_small(geometry),
     }
+    cases["dense"] = case_dense(geometry, cases["peaks"])
     check_limits(engine, cases["limits"], configurations["a"])
     check_small(engine, cases["small"], configurations)
+    check_dense(engine, cases["dense"], configurations)
     summary = []
     for case, events in cases.items():
         results = {}

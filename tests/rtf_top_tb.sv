@@ -1521,6 +1521,7 @@ module rtf_top_tb;
     logic returned;
     int tag;
     int waited;
+    int stopped;
     int next;
 
     start_engine("small", CONFIG_A);
@@ -1575,6 +1576,34 @@ module rtf_top_tb;
       queue_events(random_below(case_events), 2, 1);
       wait_traffic_done();
     end
+
+    // core reset with a full event built and its swap held back
+    // Stubs reaching a cell in the first reset cycle would clear its build bank through the data path, so
+    // the stream is held until the lanes stop and no stub is left in flight. Every cell then holds a sum of
+    // event 0, and a sum left in any build bank changes the words of event 1 under cfg_b.
+    load_case("dense");
+    host(HOST_CONFIGURE, CONFIG_C);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_C);
+    host(HOST_CONFIGURE, CONFIG_B);
+    fitter_hold = 1'b1;
+    queue_events(0, 12, 0);
+    stopped = 0;
+    waited = 0;
+    while (stopped < 600 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      stopped = stub_valid == 4'hF && stub_ready == 4'h0 ? stopped + 1 : 0;
+    end
+    if (stopped < 600)
+      fail("the lanes never stopped behind the held track stream");
+    stop_traffic();
+    apply_reset(1'b1, 1'b0);
+    fitter_hold = 1'b0;
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_B);
+    queue_events(1, 2, 1);
+    wait_traffic_done();
   endtask
 
   // RING RESET
