@@ -12,8 +12,22 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(if $(2),$(2),$(DONT_USE))"
 
-.PHONY: all ci tile top clean
+.PHONY: all ci test tile top clean FORCE
 all: tile
+
+# BUILD FOLDER
+# build may be a link into a cache that a new machine does not have yet.
+$(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi)
+
+# STAMPS
+# A stage depends on a stamp that holds the hashes of its sources and settings. The stamp is rewritten only
+# when they change, so a stage reruns on new content and never on a file's date alone.
+STAMPS = build/stamps
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 # TILE
 TILE = build/rtf_tile/$(PLATFORM_RESULTS)/rtf_tile/base
@@ -29,25 +43,42 @@ tile_place: $(TILE)/3_place.odb
 tile: tile_place
 
 tile_pin_order:
+	mkdir -p build
 	tclsh scripts/pin_order.tcl $(TILE_CONFIG) rtl/rtf_pkg.sv > build/pin_order.cfg
 	mv build/pin_order.cfg flow/rtf_tile/pin_order.cfg
 
-$(TILE)/1_2_yosys.v: $(TILE_RTL)
+# Synthesis reads only the settings above the floorplan section of the configuration.
+$(STAMPS)/tile_synth: $(TILE_RTL) FORCE
+	$(call stamp,sed '/^# FLOORPLAN/q' $(TILE_CONFIG); echo '$(SYNTH_DONT_USE)')
+
+$(STAMPS)/tile_sdc: $(TILE_SDC) FORCE
+	$(call stamp,true)
+
+$(STAMPS)/tile_floorplan: $(TILE_CONFIG) flow/rtf_tile/floorplan.tcl flow/rtf_tile/pin_order.cfg \
+		flow/rtf_tile/pdn.tcl flow/lib/scan_swap.tcl FORCE
+	$(call stamp,echo '$(DONT_USE)')
+
+$(STAMPS)/tile_global_place: flow/rtf_tile/place.tcl flow/rtf_tile/scan.tcl flow/lib/scan.tcl FORCE
+	$(call stamp,true)
+
+$(STAMPS)/tile_place: flow/lib/place_repair.tcl FORCE
+	$(call stamp,true)
+
+$(TILE)/1_2_yosys.v: $(STAMPS)/tile_synth
 	$(call orfs,rtf_tile,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
 
 # The constraints reach the database through the synthesis copy, so a change to them only reloads the netlist.
-$(TILE)/1_synth.odb: $(TILE)/1_2_yosys.v $(TILE_SDC)
+$(TILE)/1_synth.odb: $(TILE)/1_2_yosys.v $(STAMPS)/tile_sdc
 	cp constraints/rtf_tile.sdc $(TILE)/1_2_yosys.sdc
 	$(call orfs,rtf_tile) do-1_synth
 
-$(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb flow/rtf_tile/floorplan.tcl flow/rtf_tile/pin_order.cfg \
-		flow/rtf_tile/pdn.tcl flow/lib/scan_swap.tcl
+$(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb $(STAMPS)/tile_floorplan
 	$(call orfs,rtf_tile) do-floorplan
 
-$(TILE)/3_3_place_gp.odb: $(TILE)/2_floorplan.odb flow/rtf_tile/place.tcl flow/rtf_tile/scan.tcl flow/lib/scan.tcl
+$(TILE)/3_3_place_gp.odb: $(TILE)/2_floorplan.odb $(STAMPS)/tile_global_place
 	$(call orfs,rtf_tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TILE)/3_place.odb: $(TILE)/3_3_place_gp.odb flow/lib/place_repair.tcl
+$(TILE)/3_place.odb: $(TILE)/3_3_place_gp.odb $(STAMPS)/tile_place
 	$(call orfs,rtf_tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # WORST PATHS
@@ -65,9 +96,9 @@ top_paths:
 # TILE VIEWS
 # One session a corner, so that the fast view keeps the fast clock-to-output. The constraints lose their
 # driving cells first, because write_timing_model would count the clock port's driver into every arc.
-# The top can start from a placed tile (TILE_VIEW_STAGE=3_place) before the tile is routed.
+# The views come from the placed tile until the tile is routed (TILE_VIEW_STAGE=6_final).
 TILE_VIEWS = build/rtf_tile/views
-TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_STAGE ?= 3_place
 VIEW_STEM = $(word 1,$(subst _, ,$(TILE_VIEW_STAGE)))_views
 
 .PHONY: tile_views
@@ -77,18 +108,18 @@ $(TILE_VIEWS)/rtf_tile.lef: $(TILE)/$(TILE_VIEW_STAGE).odb
 	cp $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE)/$(VIEW_STEM).odb
 	grep -v '^set_driving_cell' $(TILE)/$(TILE_VIEW_STAGE).sdc > $(TILE)/$(VIEW_STEM).sdc
 	if [ -f $(TILE)/$(TILE_VIEW_STAGE).spef ]; then cp $(TILE)/$(TILE_VIEW_STAGE).spef $(TILE)/$(VIEW_STEM).spef; fi
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs,rtf_tile) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEW_STEM) || exit 1; \
 	done
 	mkdir -p $(TILE_VIEWS)
-	cp $(TILE)/rtf_tile.lef $(TILE)/rtf_tile_slow.lib $(TILE)/rtf_tile_fast.lib $(TILE_VIEWS)/
+	cp $(TILE)/rtf_tile.lef $(TILE)/rtf_tile_slow.lib $(TILE)/rtf_tile_typical.lib $(TILE)/rtf_tile_fast.lib $(TILE_VIEWS)/
 
 # TOP
 TOP = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/base
 TOP_RTL = $(TILE_RTL) $(wildcard rtl/top/*.sv)
 TOP_SDC = $(wildcard constraints/rtf_top*.sdc)
 
-.PHONY: top_synth top_floorplan top_global_place top_place
+.PHONY: top_synth top_floorplan top_global_place top_place top_checks
 top_synth: $(TOP)/1_synth.odb
 top_floorplan: $(TOP)/2_floorplan.odb
 top_global_place: $(TOP)/3_3_place_gp.odb
@@ -102,8 +133,8 @@ $(TOP)/1_synth.odb: $(TOP)/1_2_yosys.v $(TOP_SDC) $(TILE_VIEWS)/rtf_tile.lef
 	cp constraints/rtf_top_flow.sdc $(TOP)/1_2_yosys.sdc
 	$(call orfs,rtf_top) do-1_synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/rtf_top/floorplan.tcl flow/rtf_top/macros.tcl \
-		flow/rtf_top/pdn.tcl flow/lib/scan_swap.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/rtf_top/outline.tcl flow/rtf_top/floorplan.tcl \
+		flow/rtf_top/macros.tcl flow/rtf_top/pdn.tcl flow/lib/scan_swap.tcl
 	$(call orfs,rtf_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/rtf_top/scan.tcl flow/lib/scan.tcl
@@ -111,6 +142,9 @@ $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/rtf_top/scan.tcl flow/lib/s
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/lib/place_repair.tcl
 	$(call orfs,rtf_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top_checks: $(TOP)/3_place.odb
+	CHECK_BLOCK=rtf_top CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan
 
 # CHECKS
 # Each mode's constraints are read on the placed tile, and every hard rule fails the target.
@@ -125,5 +159,29 @@ tile_checks: $(TILE)/3_3_place_gp.odb
 
 ci: tile_checks
 
+# TESTS
+# Every step runs even after another has failed, so that each failure shows, and any failure fails the target.
+TILE_EARLY = $(TILE)/3_3_place_gp.odb
+TOP_EARLY = $(TOP)/1_2_yosys.v
+SIGNOFF = signoff run -j $(NUM_CORES)
+VERIFY_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: tile_verify top_verify tile_early top_early
+test:
+	$(MAKE) --keep-going tile_verify top_verify ci tile_early top_early
+
+tile_verify:
+	$(SIGNOFF) signoff/rtf_tile.toml --only $(VERIFY_CHECKS) --out build/so_tile_ci
+
+top_verify:
+	$(SIGNOFF) signoff/rtf_top.toml --only $(VERIFY_CHECKS) --out build/so_top_ci
+
+tile_early: $(TILE_EARLY)
+	$(SIGNOFF) signoff/rtf_tile.toml --early $(TILE_EARLY) --out build/so_tile_early
+
+# The top is timed with the tile's views, so they are built first.
+top_early: $(TOP_EARLY) $(TILE_VIEWS)/rtf_tile.lef
+	$(SIGNOFF) signoff/rtf_top.toml --early $(TOP_EARLY) --out build/so_top_early
+
 clean:
-	rm -rf build/rtf_tile build/rtf_top
+	rm -rf build/rtf_tile build/rtf_top $(STAMPS)

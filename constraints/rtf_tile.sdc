@@ -18,15 +18,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # PORT BUDGETS
-# Every hop is one cycle from port register to port register, and each tile gets half of it. The hop
-# then keeps the 60 ps of uncertainty of both halves for its own 30, the clock pins' 25 and the channel.
+# Every hop is one cycle from port register to port register. Each tile keeps 450 ps of it for its own
+# side and the uncertainty takes 30 ps, so a port gives the rest to the neighbour (520 ps at 1 GHz).
 source /opt/signoff/sdc.tcl
-set hop_max [expr {$core_period / 2}]
+set hop_max [expr {$core_period - 30 - 450}]
 set ring_hop_max 5000
 
 # The launching register may clock 65 ps before this tile's mean arrival: 40 ps of skew inside a
-# tile plus 25 ps between tile clock pins. The tile pads its own inputs for it, so outputs need 0.
+# tile plus 25 ps between tile clock pins. The tile pads its own inputs for it. An output may change
+# 40 ps before the mean arrival, which the skew inside the tile gives without padding.
 set hop_min -65
+set hop_output_min 40
 
 # CORE HOPS
 set core_inputs [get_ports {n_stub_* n_bdr_i* s_bdr_i* e_bdr_i* w_bdr_i* e_res_valid e_res_done e_res_data* w_res_credit rst_n scan_en}]
@@ -37,7 +39,7 @@ set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max $hop_max [concat $core_inputs $core_scan_in]
 set_input_delay {*}$core_clock -min $hop_min [concat $core_inputs $core_scan_in]
 set_output_delay {*}$core_clock -max $hop_max [concat $core_outputs $core_scan_out]
-set_output_delay {*}$core_clock -min 0 [concat $core_outputs $core_scan_out]
+set_output_delay {*}$core_clock -min $hop_output_min [concat $core_outputs $core_scan_out]
 
 # RING HOPS
 set ring_inputs [get_ports {e_ring_valid e_ring_data* ring_rst_n cfg_clear_n e_scan_in[3]}]
@@ -46,7 +48,7 @@ set ring_clock [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_clock -max $ring_hop_max $ring_inputs
 set_input_delay {*}$ring_clock -min $hop_min $ring_inputs
 set_output_delay {*}$ring_clock -max $ring_hop_max $ring_outputs
-set_output_delay {*}$ring_clock -min 0 $ring_outputs
+set_output_delay {*}$ring_clock -min $hop_output_min $ring_outputs
 
 # STRAPS
 # tile_col and tile_row are tied at the top and never change, so they are given 10 ps after the edge.

@@ -116,7 +116,9 @@ Second reading
      - bench run ``ring_reset``
    * - The top's IR-drop analysis had no load for the eight tiles.
      - moderate
-     - The top's power settings carry each tile's measured power.
+     - No design change. The sign-off command loads each instance of a hardened block with the power of
+       that block's own whole run unless the configuration names another figure, so every tile draws its
+       measured power in the top's analysis. It needs the tile's whole run to exist first.
      - top IR-drop check at sign-off, not run yet
    * - A second commit passes the top while its own commit is pending.
        It sets requests in tiles whose own handshake has already closed. No apply marker follows for these requests,

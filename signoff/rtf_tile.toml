@@ -3,8 +3,8 @@ design = "designs/rtf_tile.json"
 patience = 2
 
 [files]
-synth = "build/rtf_tile/1_synth.v"
-odb = "build/rtf_tile/6_final.odb"
+synth = "build/rtf_tile/results/asap7/rtf_tile/base/1_2_yosys.v"
+odb = "build/rtf_tile/results/asap7/rtf_tile/base/3_place.odb"
 gds = "build/rtf_tile/6_final.gds"
 
 [[mode]]
@@ -14,6 +14,43 @@ sdc = ["constraints/rtf_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rtf_tile_shift.sdc"]
+
+[[timing.port]]
+name = "tile_*"
+input_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = "*ring*"
+modes = ["func"]
+input_ns = [-0.065, 5.0]
+output_ns = [0.04, 5.0]
+
+[[timing.port]]
+name = "cfg_clear_n"
+modes = ["func"]
+input_ns = [-0.065, 5.0]
+
+[[timing.port]]
+name = "*_scan_*[3]"
+modes = ["func"]
+input_ns = [-0.065, 5.0]
+output_ns = [0.04, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.065, 0.52]
+output_ns = [0.04, 0.52]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.065, 5.0]
+output_ns = [0.04, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
 
 [[macro]]
 name = "fakeram7_256x32"

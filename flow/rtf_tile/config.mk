@@ -20,8 +20,11 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 90.720 90.720
-export CORE_AREA = 1.026 1.080 89.694 89.640
+# Synthesis at 28 cells per tile gives 3,769 um2. The scan swap adds 309 um2 (4,235 flops, 0.073 each),
+# the port buffers 78 um2 (1,067 BUFx2) and the taps 32 um2, so the core must hold 4,188 um2. At 58% that
+# is 7,220 um2, which we round up to 315 rows by 1,577 sites (85.158 by 85.050 um, 7,243 um2).
+export DIE_AREA = 0 0 87.210 87.210
+export CORE_AREA = 1.026 1.080 86.184 86.130
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PIN_ORDER_FILE = $(BLOCK_DIR)/pin_order.cfg
 export POST_FLOORPLAN_TCL = $(LIB_FLOW_DIR)/scan_swap.tcl
@@ -35,7 +38,9 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.66
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
-export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+# The placer starts from the seed with a high density penalty, so that spreading wins over wire length
+# early. With the default penalty, row 0 of the 7-row grid drifted south of row 1.
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -init_density_penalty 0.01
 export POST_DETAIL_PLACE_TCL = $(LIB_FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 
@@ -44,6 +49,7 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

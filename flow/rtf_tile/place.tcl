@@ -1,8 +1,9 @@
 # CELL GRID
 # Global placement starts from a seed rather than a fence. The grid cells' logic is spread over slots of
-# four columns, the north half of the rows in a north band and the south half in a south band, row 0 at
-# the north edge. The row stage sits on the central spine at its row, and the peak search, result hop and
-# configuration node in the middle band, beside the result and ring pins. Nothing is held in place.
+# four columns, the north half of the rows (rounded down) in a north band and the rest in a south band,
+# row 0 at the north edge. The row stage sits on the central spine at its row, and the peak search,
+# result hop and configuration node in the middle band, beside the result and ring pins. Nothing is held
+# in place.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set cell_pattern {^g_row\\\[(\d+)\\\]\.g_column\\\[(\d+)\\\]\.u_cell/}
@@ -19,13 +20,13 @@ if {$rows == 0} {
   error "no grid cell instances match $cell_pattern"
 }
 
+set north_rows [expr {$rows / 2}]
 set middle_height [expr {0.2 * [$core dy]}]
-set band_height [expr {([$core dy] - $middle_height) / 2}]
-set slot_height [expr {$band_height / ($rows / 2)}]
+set slot_height [expr {([$core dy] - $middle_height) / $rows}]
 set spine_width [expr {0.1 * [$core dx]}]
 set slot_width [expr {([$core dx] - $spine_width) / 4}]
 set spine_left [expr {[$core xMin] + 2 * $slot_width}]
-set middle_bottom [expr {[$core yMin] + $band_height}]
+set middle_bottom [expr {[$core yMax] - $north_rows * $slot_height - $middle_height}]
 
 expr {srand(1)}
 set seeded 0
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
   if {$row < 0} {
     set y [expr {$middle_bottom + rand() * $middle_height}]
   } else {
-    set gap [expr {$row >= $rows / 2 ? $middle_height : 0}]
+    set gap [expr {$row >= $north_rows ? $middle_height : 0}]
     set y [expr {[$core yMax] - $gap - ($row + rand()) * $slot_height}]
   }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]

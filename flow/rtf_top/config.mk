@@ -1,7 +1,8 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCK_DIR := $(PROJECT_DIR)/flow/rtf_top
 export LIB_FLOW_DIR := $(PROJECT_DIR)/flow/lib
-TILE_VIEWS := $(PROJECT_DIR)/build/rtf_tile/views
+TILE_VIEWS ?= $(PROJECT_DIR)/build/rtf_tile/views
+TILE_VIEW_DIR := $(abspath $(TILE_VIEWS))
 
 export PLATFORM = asap7
 export DESIGN_NAME = rtf_top
@@ -25,9 +26,14 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
 # An L: the leg at the upper left, the notch for the link block at the upper right, the tile array in
-# the full-width band below it. Corners run counterclockwise from the lower left.
-export DIE_AREA = 0 0 388.098 0 388.098 198.990 197.100 198.990 197.100 269.190 0 269.190
-export CORE_AREA = 1.026 1.080 387.072 1.080 387.072 197.910 196.074 197.910 196.074 268.110 1.026 268.110
+# the full-width band below it. outline.tcl sizes it from the tile abstract and the netlist's area.
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
+export TILE_CHANNEL = 5.0
+export ARRAY_MARGIN = 4.0
+export STRIP_HEIGHT = 6.0
+export SWITCH_HEIGHT = 20.0
+export LEG_UTILIZATION = 52
+export TOP_CELL_GROWTH = 1.13               # placed over synthesized cell area, as measured
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(LIB_FLOW_DIR)/scan_swap.tcl
@@ -36,21 +42,19 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(LIB_FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export TILE_CHANNEL = 5.0
-export ARRAY_MARGIN = 4.0
 export SRAM_CHANNEL = 8.0
 export SRAM_EAST_SPACE = 20.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 
 # MACROS
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_VIEWS)/rtf_tile.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_VIEW_DIR)/rtf_tile.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # TIMING REPAIR
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEWS)/rtf_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEWS)/rtf_tile_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEW_DIR)/rtf_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEW_DIR)/rtf_tile_fast.lib
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
@@ -61,3 +65,6 @@ export PRE_CTS_TCL = $(LIB_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

@@ -25,10 +25,15 @@ if {[llength $tiles] != 8 || [llength $srams] != 8} {
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
-set pitch_x [expr {ceil(($tile_width + $channel) / 0.048) * 0.048}]
-set pitch_y [expr {ceil(($tile_height + $channel) / 0.192) * 0.192}]
-set array_left [expr {ceil(($core_left + $margin) / 0.048) * 0.048}]
-set array_bottom [expr {ceil(($core_bottom + $margin) / 0.192) * 0.192}]
+
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+set pitch_x [round_up [expr {$tile_width + $channel}] 0.048]
+set pitch_y [round_up [expr {$tile_height + $channel}] 0.192]
+set array_left [round_up [expr {$core_left + $margin}] 0.048]
+set array_bottom [round_up [expr {$core_bottom + $margin}] 0.192]
 
 foreach inst $tiles {
   if {![regexp {u_tile_c(\d)_r(\d)} [$inst getName] -> column row]} {
@@ -41,14 +46,51 @@ foreach inst $tiles {
 utl::info FLW 911 [format "Tile pitch %.3f by %.3f um, channels %.3f and %.3f um." $pitch_x $pitch_y \
   [expr {$pitch_x - $tile_width}] [expr {$pitch_y - $tile_height}]]
 
-# Channels hold no cells.
+# CHANNELS
+# Each channel loses its rows and gets a hard blockage. The blockage alone did not keep global placement
+# out, and rows left in a channel would let legalization put cells there.
+proc cut_rows_across {left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box_left [expr {round($left * $dbu)}]
+  set box_right [expr {round($right * $dbu)}]
+  set box_bottom [expr {round($bottom * $dbu)}]
+  set box_top [expr {round($top * $dbu)}]
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMax] <= $box_bottom || [$bbox yMin] >= $box_top ||
+        [$bbox xMax] <= $box_left || [$bbox xMin] >= $box_right} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set row_left [$bbox xMin]
+    set row_right [$bbox xMax]
+    set row_bottom [$bbox yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($box_left - $row_left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_left $row_bottom $orient $direction $west_sites $site_width
+    }
+    set east_start [expr {$row_left + int(ceil(($box_right - $row_left) / double($site_width))) * $site_width}]
+    set east_sites [expr {($row_right - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $row_bottom $orient $direction $east_sites $site_width
+    }
+  }
+  create_blockage -region [list $left $bottom $right $top]
+}
+
 set array_right [expr {$array_left + 3 * $pitch_x + $tile_width}]
 set array_top [expr {$array_bottom + $pitch_y + $tile_height}]
 for {set column 0} {$column < 3} {incr column} {
   set left [expr {$array_left + $column * $pitch_x + $tile_width}]
-  create_blockage -region [list $left $array_bottom [expr {$left + $pitch_x - $tile_width}] $array_top]
+  cut_rows_across $left $array_bottom [expr {$left + $pitch_x - $tile_width}] $array_top
 }
-create_blockage -region [list $array_left [expr {$array_bottom + $tile_height}] $array_right [expr {$array_bottom + $pitch_y}]]
+cut_rows_across $array_left [expr {$array_bottom + $tile_height}] $array_right [expr {$array_bottom + $pitch_y}]
 
 # SRAMS
 # One row along the leg's north edge, lane 0 to the west. The two banks of a lane face each other across
