@@ -185,3 +185,9 @@ top_early: $(TOP_EARLY) $(TILE_VIEWS)/rtf_tile.lef
 
 clean:
 	rm -rf build/rtf_tile build/rtf_top $(STAMPS)
+
+# PICTURE
+# runs/top_place.png is written by this target from the placed top.
+top_picture: $(TOP)/3_place.odb
+	PICTURE_ODB=$< PICTURE_TEXT=build/rtf_top/outline.txt openroad -no_init -exit scripts/layout_outline.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/rtf_top/outline.txt runs/top_place.png

@@ -56,9 +56,9 @@ Review
    * - With the strip and margins counted, a 115 by 55 um leg gives 41% top utilization,
        and 52% would need a leg smaller than the SRAMs and their logic.
      - serious
-     - Utilization is taken over the leg, which grows to about 155 by 57 um.
+     - Utilization is taken over the leg, which the flow sizes from the synthesized top (223.5 by 62.1 um).
        The strip and margins are route and repeater space, checked on their own.
-     - utilization check after placement, not run yet. Derivation in the specification.
+     - ``scripts/check_floorplan`` on the placed top: 52.2% over the leg. Derivation in the specification.
    * - A column is about 95% busy at the event rate, so a stub can wait in the switch queues and reach accumulation later than 14 cycles.
      - serious
      - No change. The 14 cycles are read as the pipeline latency (13 uncontended).

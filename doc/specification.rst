@@ -28,7 +28,7 @@ We set it from the flow's synthesis of the tile (ORFS Yosys with the project's s
 taking the value whose cell count comes nearest the planned 28,000-cell tile.
 The top, synthesized alone, came out well above its estimate.
 Nothing was added to the function or taken out of it to move either figure.
-Figures marked *first estimate* still come from the estimated cell counts and are replaced by placed figures,
+The outlines are derived from the synthesized areas and checked on the placed databases,
 and this table is the only place that holds them.
 
 .. list-table::
@@ -60,30 +60,18 @@ and this table is the only place that holds them.
      - about 23,500
      - synthesis of ``rtf_top`` alone with the tile as a black box, against an estimate of 15,000
      - synthesis
-   * - cells per tile, for the outline
-     - 28,000
-     - estimate before synthesis
-     - first estimate
-   * - cells at the top, for the outline
-     - 15,000
-     - estimate before synthesis
-     - first estimate
-   * - mean cell area
-     - 0.12 um2
-     - estimate before synthesis
-     - first estimate
    * - tile outline
-     - 81.0 by 81.0 um
+     - 87.21 by 87.21 um
      - `Tile outline`_
-     - first estimate
+     - placement
    * - leg outline
-     - 155 by 57 um
+     - 223.5 by 62.1 um
      - `Top outline`_
-     - first estimate
+     - placement
    * - die
-     - 347 by 234 um, an L with a notch of 192 by 57 um
+     - 374.1 by 254.1 um, an L with a notch of 148.5 by 62.1 um
      - `Top outline`_
-     - first estimate
+     - placement
    * - N/S border bundle
      - 98 bits
      - 4 * 16 + 2 * 16 + 2
@@ -441,7 +429,7 @@ Measured figures
 
 These figures come from the testbench under sign-off 1.6d (Verilator).
 The interval is measured from ``trk_tlast`` over the whole run, and the latency and the worst queue wait are read from ``LATENCY_MIN`` and ``LATENCY_MAX``.
-The bench has not yet been run at ``CELLS_PER_TILE`` = 28.
+The rows at 28 are the design as built (``signoff run signoff/rtf_top.toml --only bench``).
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +470,26 @@ The bench has not yet been run at ``CELLS_PER_TILE`` = 28.
      - not measured
      - not reported
      - 23
-   * - ``workload``, ``sorted``, ``quarters``, ``limits``
+   * - ``workload``
      - 28
-     - to be measured at 28
-     - to be measured at 28
-     - to be measured at 28
+     - 406
+     - 13
+     - 22
+   * - ``sorted``
+     - 28
+     - 400
+     - 13
+     - 19
+   * - ``quarters``
+     - 28
+     - 394
+     - 13
+     - 8
+   * - ``limits``
+     - 28
+     - not measured
+     - not reported
+     - 23
 
 Monitor registers
 -----------------
@@ -733,31 +736,52 @@ The layer stage feeds one register per row, and each row register feeds the four
 Tile outline
 ------------
 
-At 28,000 cells of 0.12 um2 the tile holds about 3,360 um2 of cells.
-The scan flop swap and timing repair add about 13%, which gives about 3,800 um2.
-At 58% utilization that needs about 6,550 um2, so we take a square of 81.0 by 81.0 um (6,561 um2).
-That is 300 rows of 0.27 um and 1,500 sites of 0.054 um.
-The flow's synthesis at 28 (Sizes) gave 3,770 um2 of cells, about 12% above the estimate, so the outline will grow.
-We derive it again from the placed area.
+The first estimate (28,000 cells of 0.12 um2 plus 13% growth, at 58%) gave a square of 81.0 um.
+We derive the outline from the synthesized tile instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - synthesized cells (29,538 cells at 28)
+     - 3,769
+   * - scan swap, 4,235 flops of 0.3645 um2 in place of 0.2916 um2
+     - 309
+   * - port buffers, 1,067 BUFx2
+     - 78
+   * - taps, about 315 rows
+     - 32
+   * - cells to hold
+     - 4,188
+   * - core area at 58%
+     - 7,220
+
+Rounded up to whole rows and sites this is 315 rows of 0.27 um and 1,577 sites of 0.054 um,
+a core of 85.16 by 85.05 um inside a die of 87.21 um square.
+The placed tile measures 56.6% after global placement, because the floorplan removes some synthesis buffers.
 
 Top outline
 -----------
 
-The eight SRAMs take 8 * 8.36 * 42.0 = 2,809 um2 and the top's cells about 1,800 um2 (15,000 cells).
-Top utilization is the top's cells plus the SRAMs over the leg's core area, and 52% needs about 8,860 um2.
-The leg's height is set by the SRAM row (42.0 um) plus the switch rows below it, so the leg is about 155 by 57 um.
-We resize the leg after placement to hold 52%.
-At the synthesized count of about 23,500 cells the top's cells take about 1,000 um2 more at 0.12 um2 each, which needs about 2,000 um2 more leg.
+The eight SRAMs take 8 * 8.36 * 42.0 = 2,809 um2.
+The top's synthesized cells take about 3,900 um2, and placement adds about 13% (measured on the first placement).
+Top utilization is the top's cells plus the SRAMs over the leg's core area, so 52% needs
+(3,900 * 1.13 + 2,809) / 0.52, about 13,880 um2.
+The leg's height is the SRAM row (42.0 um) plus a switch band of 20 um, 62.1 um in rows, so the leg is 223.5 um wide.
+The first estimate of 155 by 57 um assumed 1,800 um2 of top cells.
+The flow computes these figures at floorplan time from the LEFs and the synthesized netlist.
 
 The feeder strip and the margins around the array are route and repeater space.
 They are sized for their nets and checked on their own, because at 52% they could not also hold the SRAMs' share.
 
-- Plain channels of 5 um between tiles, with no cells. Only the straight crossings and the M7 clock drops to the south row use them.
+- Plain channels of 5 um between tiles, with no cells (5.046 um across and 5.142 um down, rounded so tile pins stay on the top's tracks). Only the straight crossings and the M7 clock drops to the south row use them.
   The width leaves room for the via stacks of the drops and the spacing at both tile edges, and keeps each crossing within 7 um.
 - Margins of 4 um of rows on the west, south and east sides of the array, for tie cells, repeaters and the ring and result routes.
 - A feeder strip of about 6 um of rows across the full width under the notch, for the feeder registers and repeaters, the clock trunk and the buffered reset nets.
 
-The die is then 4 + 4 * 81 + 3 * 5 + 4 = 347 um wide and 57 + 6 + 81 + 5 + 81 + 4 = 234 um high.
+The die is then 4 + 4 * 87.21 + 3 * 5.05 + 4 plus row rounding, 374.1 um wide, and 62.1 + 6.1 + 2 * 87.21 + 5.14 + 4.1 plus rounding, 254.1 um high.
+The notch is 148.5 by 62.1 um.
 Where the flow needs a rectangle, the notch is blocked on every layer, and the abstract shows the L.
 
 The eight SRAMs stand in one row along the leg's north edge, paired by lane, with the pin edges of each pair facing a shared channel.

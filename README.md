@@ -16,14 +16,14 @@ at full size at both levels; clock trees, routing, GDS and a whole sign-off run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, evenly spread 1,024 stubs | at most 450 cycles | MEASURED_INTERVAL | bench run `workload`, signoff 1.6d |
-| stub latency, SRAM read to accumulation | at most 14 cycles | 13 (uncontended), worst queue wait MEASURED_WAIT more | bench run `workload` |
-| core clock | 1.0 GHz at SS | tile placed WNS MEASURED_TILE_WNS, top placed WNS MEASURED_TOP_WNS | runs/placement.rst |
+| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, signoff 1.6d, same commit as this README |
+| stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles measured (23 with every stub in one column); the 14 cycles are read as the pipeline latency (specification, Latency) | bench runs `workload`, `limits` |
+| core clock | 1.0 GHz at SS | tile placed WNS -1.3 ps, top placed WNS +22.6 ps (ideal clocks, before the clock tree) | runs/placement.rst |
 | cells per tile | about 28,000 | 29,440 synthesized (`CELLS_PER_TILE` 28) | runs/tile_size.rst |
-| cells at the top | about 15,000 | MEASURED_TOP_CELLS synthesized | runs/placement.rst |
-| tile utilization | 58% | MEASURED_TILE_UTIL | runs/placement.rst |
-| top utilization over the leg | 52% | MEASURED_TOP_UTIL | runs/placement.rst |
-| channels between tiles | at most 10 um, no cells | MEASURED_CHANNEL | runs/placement.rst |
+| cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box, 30,559 placed with taps and repair | runs/tile_size.rst, runs/placement.rst |
+| tile utilization | 58% | 56.6% on an 87.21 um square | runs/placement.rst |
+| top utilization over the leg | 52% | 52.2% (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | runs/placement.rst |
+| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | runs/placement.rst |
 | skew across core flops | at most 100 ps | not measured (no clock tree yet) | |
 | static IR drop | 3% per rail (tile 1%, top 2%) | not measured | |
 | hold buffers, SLVT share | under 8% of area, at most 32% of cells | not measured after hold repair | |
@@ -31,10 +31,18 @@ at full size at both levels; clock trees, routing, GDS and a whole sign-off run 
 
 ## Status
 
-Closed: RTL at full size for both levels, the reference model and generated cases, the self-checking
-testbench with eleven runs (all pass), coverage and mutants at both levels, constraints by mode,
-the tile's pin order, floorplans and placement of both levels, the CI checks of constraints,
-floorplan and scan chains.
+Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
+generated cases, the self-checking testbench with eleven runs (all pass), coverage and mutants at both
+levels, constraints by mode, the tile's pin order, floorplans and placement of both levels with placed
+WNS within 50 ps of the period, the CI checks of constraints, floorplan and scan chains, and the early
+sign-off runs of both levels (SIGNOFF PARTIAL, nothing failed).
+
+Known weaknesses: the top cell count is well above its estimate; the tile's worst path (the layer
+stage, 27 levels) is within 2 ps of the period before routing; the tile views come from a tile without
+a clock tree, so the top does not yet judge hold at the tile hops or setup out of the tiles; the SRAM
+timing rests on the kit's typical-only Liberty and is an estimate; one mutant (a write enable stuck at 1
+on one SRAM during reads) cannot be observed at any port, because every bank is rewritten before it
+is read again.
 
 Open (each stands in `signoff/pending` where the sign-off command judges it): clock trees,
 routing, GDS and hand-off views, the whole sign-off runs, the project's own scripts for scan
