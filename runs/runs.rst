@@ -27,7 +27,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - none
      - 4,426
-     - `tile_size.rst <tile_size.rst>`_
+     - *Tile size from the first synthesis*
    * - tile 2
      - tile, 32
      - placement and setup repair
@@ -37,7 +37,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - none
      - 4,149 (synthesis)
-     - `placement.rst <placement.rst>`_
+     - *Placement of both levels*
    * - tile 3
      - tile, 28
      - global placement (grid order check failed: row 0 south of row 1)
@@ -47,7 +47,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - none
      - 3,769 (synthesis)
-     - `placement.rst <placement.rst>`_
+     - *Placement of both levels*
    * - tile 4
      - tile, 28
      - placement and setup repair
@@ -57,7 +57,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - none
      - 3,769 (synthesis)
-     - `placement.rst <placement.rst>`_
+     - *Placement of both levels*
    * - top 1
      - top, 28
      - global placement (cells in the channels)
@@ -67,7 +67,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - none
      - not recorded
-     - `placement.rst <placement.rst>`_
+     - *Placement of both levels*
    * - top 2
      - top, 28
      - placement and setup repair
@@ -77,7 +77,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - none
      - 4,433 (placed, taps included)
-     - `placement.rst <placement.rst>`_
+     - *Placement of both levels*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs
@@ -87,7 +87,7 @@ Overflow and DRC need routing, which no run has reached yet.
      - 
      - 
      - 
-     - `commit_refusal.rst <commit_refusal.rst>`_
+     - *Commit refused while the top is pending*
 
 Bench figures at 28: event interval 406 cycles (``workload``), 400 (``sorted``), 394 (``quarters``),
 uncontended stub latency 13 cycles, worst queue wait 22 cycles in ``workload`` and 23 with every stub in

@@ -17,13 +17,13 @@ at full size at both levels; clock trees, routing, GDS and a whole sign-off run 
 | target | specification | measured | run |
 |---|---|---|---|
 | event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, signoff 1.6d, same commit as this README |
-| stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles measured (23 with every stub in one column); the 14 cycles are read as the pipeline latency (specification, Latency) | bench runs `workload`, `limits` |
-| core clock | 1.0 GHz at SS | tile placed WNS -1.3 ps, top placed WNS +22.6 ps (ideal clocks, before the clock tree) | runs/placement.rst |
-| cells per tile | about 28,000 | 29,440 synthesized (`CELLS_PER_TILE` 28) | runs/tile_size.rst |
-| cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box, 30,559 placed with taps and repair | runs/tile_size.rst, runs/placement.rst |
-| tile utilization | 58% | 56.6% on an 87.21 um square | runs/placement.rst |
-| top utilization over the leg | 52% | 52.2% (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | runs/placement.rst |
-| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | runs/placement.rst |
+| stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles measured (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
+| core clock | 1.0 GHz at SS | tile placed WNS -1.3 ps, top placed WNS +22.6 ps (ideal clocks, before the clock tree) | run record *Placement of both levels* |
+| cells per tile | about 28,000 | 29,440 synthesized (`CELLS_PER_TILE` 28) | run record *Tile size from the first synthesis* |
+| cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box, 30,559 placed with taps and repair | run records *Tile size from the first synthesis* and *Placement of both levels* |
+| tile utilization | 58% | 56.6% on an 87.21 um square | run record *Placement of both levels* |
+| top utilization over the leg | 52% | 52.2% (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | run record *Placement of both levels* |
+| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | run record *Placement of both levels* |
 | skew across core flops | at most 100 ps | not measured (no clock tree yet) | |
 | static IR drop | 3% per rail (tile 1%, top 2%) | not measured | |
 | hold buffers, SLVT share | under 8% of area, at most 32% of cells | not measured after hold repair | |
