@@ -46,6 +46,12 @@ NO_EVENT = 0xFFFFFFFF
 # Outer layers of cfg_c as (S, SCALE), where None keeps the S of cfg_a and A centres the rows as in cfg_a.
 BROAD_LAYERS = {4: (None, 8), 5: (-330, 9), 6: (2047, 11), 7: (-2048, 15)}
 
+# Layers of cfg_d as (A, S, SCALE), where None keeps the value of cfg_a. No other configuration uses these shifts.
+CLIP_LAYERS = {6: (2560, 0, 12), 7: (None, None, 10)}
+
+# Cells of every tile, as (local column, local row), whose clip logic the clip case exercises.
+CLIP_CELLS = ((2, 5), (2, 3))
+
 
 # CONFIGURATIONS
 
@@ -90,6 +96,16 @@ def configuration_c(geometry):
             changed[model.ADDR_A + layer] = 512 - round(middle * bend)
             changed[model.ADDR_S + layer] = bend
         changed[model.ADDR_SCALE + layer] = scale
+    return [(node, address, changed.get(address, data) if node == model.NODE_ALL_TILES else data)
+            for node, address, data in configuration_a(geometry)]
+
+
+def configuration_d(geometry):
+    changed = {}
+    for layer, values in CLIP_LAYERS.items():
+        for base, value in zip((model.ADDR_A, model.ADDR_S, model.ADDR_SCALE), values):
+            if value is not None:
+                changed[base + layer] = value
     return [(node, address, changed.get(address, data) if node == model.NODE_ALL_TILES else data)
             for node, address, data in configuration_a(geometry)]
 
@@ -495,6 +511,78 @@ def case_dense(geometry, peaks):
     return [deal(stubs, source)] + peaks[:2]
 
 
+def case_clip(geometry, configuration):
+    """One event per cell of CLIP_CELLS, with that cell of every tile in the block of a peak.
+
+    Each cell gets a track and, on every layer, stubs below its intercept at distances where the
+    rounding of a negative distance goes wrong when a bit of the magnitude is lost: a multiple of
+    2**SCALE less 16 (bit 4), and under SCALE 10 anything but a multiple of 1024.
+    """
+    source = Source(geometry, 909, configuration_d(geometry))
+    registers = configuration.tiles[0]
+    top = configuration.top
+    events = []
+    for local_column, local_row in CLIP_CELLS:
+        stubs = []
+        for node in range(model.TILE_NODES):
+            column = model.TILE_COLS * (node % model.TILE_COLS) + local_column
+            row = geometry.tile_rows * (node // model.TILE_COLS) + local_row
+            stubs += source.track(column, row, spread=0) * 2
+            for layer in range(model.LAYERS):
+                size = 1 << registers.scale[layer]
+                below = [1500 + source.random.randrange(1, 1024)] if size == 1024 else \
+                    [size * multiple - 16 for multiple in (1, 2, 4)]
+                for distance in below:
+                    phi = round(source.intercept(column, row, layer)) - distance
+                    window = top.win_lo[column // model.TILE_COLS], top.win_hi[column // model.TILE_COLS]
+                    if window[0] <= phi <= window[1]:
+                        stubs.append((phi, layer))
+        source.random.shuffle(stubs)
+        events.append(deal(stubs, source, random_counts(len(stubs), source)))
+    return events
+
+
+def clip_round_up(distance, scale, cell):
+    """Whether a negative distance rounds up wrongly when the given cell's clip logic fails."""
+    magnitude = -distance
+    if distance >= 0 or (magnitude - 1) >> scale >= 31:
+        return False
+    if cell == (2, 5):
+        return scale == 10 and magnitude % 1024 != 0
+    return scale == 12 and magnitude % 4096 == 4096 - 16
+
+
+def check_clip(engine, events, configuration):
+    """A bin one too high in either clip cell of any single tile must change the words."""
+    geometry = engine.geometry
+    expected = [engine.run_event(lanes, configuration).words for lanes in events]
+    plain_weights = model.row_weights
+    blind = []
+    for node, tile in enumerate(configuration.tiles):
+        for cell in CLIP_CELLS:
+            def weights(phi, layer, row, columns, registers, tile=tile, cell=cell):
+                line = plain_weights(phi, layer, row, columns, registers)
+                if registers is not tile or row % geometry.tile_rows != cell[1]:
+                    return line
+                shift = registers.scale[layer]
+                base = phi - registers.a[layer] - row * registers.s[layer]
+                for index, column in enumerate(columns):
+                    distance = base - column * registers.p
+                    if column % model.TILE_COLS == cell[0] and clip_round_up(distance, shift, cell):
+                        line[index] = model.WEIGHT[min(31, (-distance >> shift) + 1)]
+                return line
+
+            model.row_weights = weights
+            try:
+                changed = [engine.run_event(lanes, configuration).words for lanes in events] != expected
+            finally:
+                model.row_weights = plain_weights
+            if not changed:
+                blind.append((node, cell))
+    if blind:
+        raise RuntimeError(f"clip case under cfg_d does not show a wrong bin in tile cells {blind}")
+
+
 # OUTPUT
 
 def write_lines(path, values, digits):
@@ -643,7 +731,7 @@ def generate(directory, cells_per_tile, quiet=False):
     geometry = model.Geometry(cells_per_tile)
     engine = model.Engine(cells_per_tile)
     writes = {"a": configuration_a(geometry), "b": configuration_b(geometry), "c": configuration_c(geometry),
-              "reset": configuration_reset()}
+              "d": configuration_d(geometry), "reset": configuration_reset()}
     configurations = {name: model.Configuration().apply_words(model.configuration_words(items))
                       for name, items in writes.items()}
     os.makedirs(directory, exist_ok=True)
@@ -660,9 +748,11 @@ def generate(directory, cells_per_tile, quiet=False):
         "small": case_small(geometry),
     }
     cases["dense"] = case_dense(geometry, cases["peaks"])
+    cases["clip"] = case_clip(geometry, configurations["d"])
     check_limits(engine, cases["limits"], configurations["a"])
     check_small(engine, cases["small"], configurations)
     check_dense(engine, cases["dense"], configurations)
+    check_clip(engine, cases["clip"], configurations["d"])
     summary = []
     for case, events in cases.items():
         results = {}
@@ -746,7 +836,7 @@ def replay(directory, cells_per_tile):
             continue
         streams = [[line & 0xFFFFFF for line in lines[:-1] if line >> 30 == lane] for lane in range(model.LANES)]
         info = read_lines(os.path.join(directory, f"{case}_info.hex"))
-        for name in ("a", "b", "reset"):
+        for name in ("a", "b", "c", "d", "reset"):
             configuration = model.Configuration().apply_words(read_lines(os.path.join(directory, f"cfg_{name}.hex")))
             results = engine.run_stream(streams, configuration)
             expected = []

@@ -11,12 +11,13 @@ module rtf_top_tb;
   localparam int INFO_LINES   = 64;
   localparam int MAX_EVENTS   = 256;
   localparam int MAX_TAGS     = 65536;
-  localparam int CONFIGS      = 4;
+  localparam int CONFIGS      = 5;
 
   localparam int RESET_CONFIG = 0;
   localparam int CONFIG_A     = 1;
   localparam int CONFIG_B     = 2;
   localparam int CONFIG_C     = 3;
+  localparam int CONFIG_D     = 4;
   localparam int NO_CONFIG    = -1;
 
   localparam logic [63:0] TRACK_DELIMITER = 64'h8000_0000_0000_0000;
@@ -159,9 +160,11 @@ module rtf_top_tb;
   logic [63:0] track_file_a [TRACK_LINES];
   logic [63:0] track_file_b [TRACK_LINES];
   logic [63:0] track_file_c [TRACK_LINES];
+  logic [63:0] track_file_d [TRACK_LINES];
   logic [31:0] config_file_a [CONFIG_LINES];
   logic [31:0] config_file_b [CONFIG_LINES];
   logic [31:0] config_file_c [CONFIG_LINES];
+  logic [31:0] config_file_d [CONFIG_LINES];
   logic [31:0] info_file [INFO_LINES];
 
   string case_name;
@@ -179,6 +182,8 @@ module rtf_top_tb;
       return track_file_b[line];
     if (config_id == CONFIG_C)
       return track_file_c[line];
+    if (config_id == CONFIG_D)
+      return track_file_d[line];
     return track_file_reset[line];
   endfunction
 
@@ -187,6 +192,8 @@ module rtf_top_tb;
       return config_file_a[line];
     if (config_id == CONFIG_C)
       return config_file_c[line];
+    if (config_id == CONFIG_D)
+      return config_file_d[line];
     return config_file_b[line];
   endfunction
 
@@ -204,6 +211,8 @@ module rtf_top_tb;
         track_file_b[line] = TRACK_END;
       else if (config_id == CONFIG_C)
         track_file_c[line] = TRACK_END;
+      else if (config_id == CONFIG_D)
+        track_file_d[line] = TRACK_END;
       else
         track_file_reset[line] = TRACK_END;
     end
@@ -213,6 +222,8 @@ module rtf_top_tb;
       $readmemh(file_name, track_file_b);
     else if (config_id == CONFIG_C)
       $readmemh(file_name, track_file_c);
+    else if (config_id == CONFIG_D)
+      $readmemh(file_name, track_file_d);
     else
       $readmemh(file_name, track_file_reset);
 
@@ -251,6 +262,7 @@ module rtf_top_tb;
       config_file_a[line] = 0;
       config_file_b[line] = 0;
       config_file_c[line] = 0;
+      config_file_d[line] = 0;
     end
     file_name = $sformatf("tests/cases/%s_stubs.hex", name);
     $readmemh(file_name, stub_file);
@@ -258,7 +270,9 @@ module rtf_top_tb;
     $readmemh("tests/cases/cfg_a.hex", config_file_a);
     $readmemh("tests/cases/cfg_b.hex", config_file_b);
     $readmemh("tests/cases/cfg_c.hex", config_file_c);
-    if (info_file[0] == NOT_LOADED || config_file_a[0] == 0 || config_file_b[0] == 0 || config_file_c[0] == 0)
+    $readmemh("tests/cases/cfg_d.hex", config_file_d);
+    if (info_file[0] == NOT_LOADED || config_file_a[0] == 0 || config_file_b[0] == 0 || config_file_c[0] == 0
+        || config_file_d[0] == 0)
       fail($sformatf("case %s or a configuration file could not be read", name));
 
     for (lane = 0; lane < LANES; lane++) begin
@@ -290,6 +304,7 @@ module rtf_top_tb;
     load_tracks(CONFIG_A, "a");
     load_tracks(CONFIG_B, "b");
     load_tracks(CONFIG_C, "c");
+    load_tracks(CONFIG_D, "d");
     $display("case %s: %0d events, %0d stub lines", name, case_events, line);
   endtask
 
@@ -460,6 +475,7 @@ module rtf_top_tb;
     names[CONFIG_A] = "a";
     names[CONFIG_B] = "b";
     names[CONFIG_C] = "c";
+    names[CONFIG_D] = "d";
     $display("event %0d (schedule position %0d): %0d words received", event_index, score_position, received_words.size());
     foreach (received_words[index])
       if (index < 12)
@@ -1421,6 +1437,15 @@ module rtf_top_tb;
     $display("%0d events checked, %0d configuration switches seen on the stream", events_checked, switches);
     if (switches < 4)
       fail("fewer than four configuration switches could be told apart on the stream");
+
+    // clip cells under SCALE 10
+    load_case("clip");
+    host(HOST_CONFIGURE, CONFIG_D);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_D);
+    queue_events(0, case_events, 1);
+    queue_events(case_events - 1, case_events, -1);
+    wait_traffic_done();
   endtask
 
   // POWER-ON
