@@ -40,9 +40,8 @@ sign-off runs of both levels (SIGNOFF PARTIAL, nothing failed).
 Known weaknesses: the top cell count is well above its estimate; the tile's worst path (the layer
 stage, 27 levels) is within 2 ps of the period before routing; the tile views come from a tile without
 a clock tree, so the top does not yet judge hold at the tile hops or setup out of the tiles; the SRAM
-timing rests on the kit's typical-only Liberty and is an estimate; one mutant (a write enable stuck at 1
-on one SRAM during reads) cannot be observed at any port, because every bank is rewritten before it
-is read again.
+timing rests on the kit's typical-only Liberty and is an estimate; three surviving mutants cannot be observed at
+any port (run record *Mutant survivors*).
 
 Open (each stands in `signoff/pending` where the sign-off command judges it): clock trees,
 routing, GDS and hand-off views, the whole sign-off runs, the project's own scripts for scan
