@@ -31,9 +31,11 @@ endef
 
 # TILE
 TILE = build/rtf_tile/$(PLATFORM_RESULTS)/rtf_tile/base
+TILE_ECO = build/rtf_tile/$(PLATFORM_RESULTS)/rtf_tile/eco
 TILE_RTL = rtl/rtf_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
-TILE_SDC = $(wildcard constraints/rtf_tile*.sdc)
+TILE_SDC = constraints/rtf_tile.sdc constraints/rtf_tile_func.sdc constraints/rtf_tile_shift.sdc
 TILE_CONFIG = flow/rtf_tile/config.mk
+tile_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TILE_CONFIG)
 
 .PHONY: tile_synth tile_floorplan tile_global_place tile_place tile_pin_order tile_checks
 tile_synth: $(TILE)/1_synth.odb
@@ -54,9 +56,10 @@ $(STAMPS)/tile_synth: $(TILE_RTL) FORCE
 $(STAMPS)/tile_sdc: $(TILE_SDC) FORCE
 	$(call stamp,true)
 
-$(STAMPS)/tile_floorplan: $(TILE_CONFIG) flow/rtf_tile/floorplan.tcl flow/rtf_tile/pin_order.cfg \
+# The floorplan and placement read the configuration from its floorplan section up to the clock tree.
+$(STAMPS)/tile_floorplan: flow/rtf_tile/floorplan.tcl flow/rtf_tile/pin_order.cfg \
 		flow/rtf_tile/pdn.tcl flow/lib/scan_swap.tcl FORCE
-	$(call stamp,echo '$(DONT_USE)')
+	$(call stamp,$(call tile_section,FLOORPLAN,CLOCK TREE); echo '$(DONT_USE)')
 
 $(STAMPS)/tile_global_place: flow/rtf_tile/place.tcl flow/rtf_tile/scan.tcl flow/lib/scan.tcl FORCE
 	$(call stamp,true)
@@ -81,6 +84,58 @@ $(TILE)/3_3_place_gp.odb: $(TILE)/2_floorplan.odb $(STAMPS)/tile_global_place
 $(TILE)/3_place.odb: $(TILE)/3_3_place_gp.odb $(STAMPS)/tile_place
 	$(call orfs,rtf_tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# TILE CLOCK TREE, ROUTING AND GDS
+.PHONY: tile_cts tile_grt tile_route tile_final tile_gds
+tile_cts: $(TILE)/4_cts.odb
+tile_grt: $(TILE)/5_1_grt.odb
+tile_route: $(TILE)/5_route.odb
+tile_final: $(TILE_ECO)/6_final.odb
+tile_gds: $(TILE_ECO)/6_final.gds
+
+# Each stage from the clock tree on is stamped with its own section of the configuration and its hooks.
+
+$(STAMPS)/tile_cts: flow/lib/cts.tcl flow/lib/post_cts.tcl constraints/rtf_tile_flow.sdc FORCE
+	$(call stamp,$(call tile_section,TIMING REPAIR,ROUTING))
+
+$(STAMPS)/tile_grt: FORCE
+	$(call stamp,$(call tile_section,ROUTING,DETAILED ROUTING))
+
+$(STAMPS)/tile_route: FORCE
+	$(call stamp,$(call tile_section,DETAILED ROUTING,FINISHING))
+
+$(STAMPS)/tile_final: FORCE
+	$(call stamp,$(call tile_section,FINISHING,END))
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(STAMPS)/tile_cts
+	$(call orfs,rtf_tile) do-4_1_cts do-4_cts
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(STAMPS)/tile_grt
+	$(call orfs,rtf_tile) do-5_1_grt
+
+$(TILE)/5_route.odb: $(TILE)/5_1_grt.odb $(STAMPS)/tile_route
+	$(call orfs,rtf_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE)/6_final.odb: $(TILE)/5_route.odb $(STAMPS)/tile_final
+	$(call orfs,rtf_tile) do-finish
+
+# ECO
+# The last violations of the routed tile are mended by a script on its database, in a flow variant of its
+# own, which then goes through fill, the final report and the GDS.
+$(STAMPS)/tile_eco: flow/rtf_tile/eco.tcl FORCE
+	$(call stamp,true)
+
+$(TILE_ECO)/5_route.odb: $(TILE)/5_route.odb $(STAMPS)/tile_eco
+	mkdir -p $(TILE_ECO)
+	cp $(TILE)/5_route.odb $(TILE_ECO)/5_eco_in.odb
+	cp $(TILE)/5_route.sdc $(TILE_ECO)/5_eco_in.sdc
+	$(call orfs,rtf_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rtf_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(TILE_ECO)/6_final.odb: $(TILE_ECO)/5_route.odb $(STAMPS)/tile_final
+	$(call orfs,rtf_tile) FLOW_VARIANT=eco do-finish
+
+$(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_final.odb
+	$(call orfs,rtf_tile) FLOW_VARIANT=eco do-gds
+
 # WORST PATHS
 REPORT_STAGE ?= 3_place
 
@@ -96,18 +151,21 @@ top_paths:
 # TILE VIEWS
 # One session a corner, so that the fast view keeps the fast clock-to-output. The constraints lose their
 # driving cells first, because write_timing_model would count the clock port's driver into every arc.
-# The views come from the placed tile until the tile is routed (TILE_VIEW_STAGE=6_final).
+# The views come from the routed tile. TILE_VIEW_STAGE=4_cts gives early ones from the clock tree.
 TILE_VIEWS = build/rtf_tile/views
-TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_STAGE ?= 6_final
 VIEW_STEM = $(word 1,$(subst _, ,$(TILE_VIEW_STAGE)))_views
+# They are written from the tile as routed, ahead of its ECO, so that the top does not wait for it. The
+# ECO adds a buffer at each of the four scan outputs, which the views leave out.
+VIEW_SOURCE = $(TILE)
 
 .PHONY: tile_views
 tile_views: $(TILE_VIEWS)/rtf_tile.lef
 
-$(TILE_VIEWS)/rtf_tile.lef: $(TILE)/$(TILE_VIEW_STAGE).odb
-	cp $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE)/$(VIEW_STEM).odb
-	grep -v '^set_driving_cell' $(TILE)/$(TILE_VIEW_STAGE).sdc > $(TILE)/$(VIEW_STEM).sdc
-	if [ -f $(TILE)/$(TILE_VIEW_STAGE).spef ]; then cp $(TILE)/$(TILE_VIEW_STAGE).spef $(TILE)/$(VIEW_STEM).spef; fi
+$(TILE_VIEWS)/rtf_tile.lef: $(VIEW_SOURCE)/$(TILE_VIEW_STAGE).odb
+	cp $(VIEW_SOURCE)/$(TILE_VIEW_STAGE).odb $(TILE)/$(VIEW_STEM).odb
+	grep -v '^set_driving_cell' $(VIEW_SOURCE)/$(TILE_VIEW_STAGE).sdc > $(TILE)/$(VIEW_STEM).sdc
+	if [ -f $(VIEW_SOURCE)/$(TILE_VIEW_STAGE).spef ]; then cp $(VIEW_SOURCE)/$(TILE_VIEW_STAGE).spef $(TILE)/$(VIEW_STEM).spef; fi
 	for corner in slow typical fast; do \
 	  $(call orfs,rtf_tile) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEW_STEM) || exit 1; \
 	done
@@ -129,12 +187,20 @@ top: top_place
 $(TOP)/1_2_yosys.v: $(TOP_RTL)
 	$(call orfs,rtf_top,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
 
-$(TOP)/1_synth.odb: $(TOP)/1_2_yosys.v $(TOP_SDC) $(TILE_VIEWS)/rtf_tile.lef
+# The top reads the tile's abstract from synthesis on and its timing views from the clock tree on, each
+# through a stamp of its content.
+$(STAMPS)/tile_abstract: $(TILE_VIEWS)/rtf_tile.lef FORCE
+	$(call stamp,true)
+
+$(STAMPS)/tile_timing: $(TILE_VIEWS)/rtf_tile.lef FORCE
+	$(call stamp,sha256sum $(TILE_VIEWS)/rtf_tile_slow.lib $(TILE_VIEWS)/rtf_tile_typical.lib $(TILE_VIEWS)/rtf_tile_fast.lib)
+
+$(TOP)/1_synth.odb: $(TOP)/1_2_yosys.v $(TOP_SDC) $(STAMPS)/tile_abstract
 	cp constraints/rtf_top_flow.sdc $(TOP)/1_2_yosys.sdc
 	$(call orfs,rtf_top) do-1_synth
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/rtf_top/outline.tcl flow/rtf_top/floorplan.tcl \
-		flow/rtf_top/macros.tcl flow/rtf_top/pdn.tcl flow/lib/scan_swap.tcl
+		flow/rtf_top/macros.tcl flow/rtf_top/pdn.tcl flow/rtf_top/post_pdn.tcl flow/lib/scan_swap.tcl
 	$(call orfs,rtf_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/rtf_top/scan.tcl flow/lib/scan.tcl
@@ -142,6 +208,29 @@ $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/rtf_top/scan.tcl flow/lib/s
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/lib/place_repair.tcl
 	$(call orfs,rtf_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# TOP CLOCK TREE, ROUTING AND GDS
+.PHONY: top_cts top_grt top_route top_final top_gds
+top_cts: $(TOP)/4_cts.odb
+top_grt: $(TOP)/5_1_grt.odb
+top_route: $(TOP)/5_route.odb
+top_final: $(TOP)/6_final.odb
+top_gds: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/rtf_top/cts.tcl flow/rtf_top/post_cts.tcl $(STAMPS)/tile_timing
+	$(call orfs,rtf_top) do-4_1_cts do-4_cts
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+	$(call orfs,rtf_top) do-5_1_grt
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(call orfs,rtf_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rtf_top/final_report.tcl
+	$(call orfs,rtf_top) do-finish
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
+	$(call orfs,rtf_top) do-gds
 
 top_checks: $(TOP)/3_place.odb
 	CHECK_BLOCK=rtf_top CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan
@@ -167,8 +256,9 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 VERIFY_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: tile_verify top_verify tile_early top_early
+# The early top run reads views of the placed tile, so that CI does not route it.
 test:
-	$(MAKE) --keep-going tile_verify top_verify ci tile_early top_early
+	$(MAKE) --keep-going tile_verify top_verify ci tile_early top_early TILE_VIEW_STAGE=3_place
 
 tile_verify:
 	$(SIGNOFF) signoff/rtf_tile.toml --only $(VERIFY_CHECKS) --out build/so_tile_ci
@@ -185,6 +275,58 @@ top_early: $(TOP_EARLY) $(TILE_VIEWS)/rtf_tile.lef
 
 clean:
 	rm -rf build/rtf_tile build/rtf_top $(STAMPS)
+
+# SIGN-OFF
+# Both levels are built to GDS, the tile is signed off before the top, whose levels check reads the tile's
+# run, and the project's own checks follow. Every step runs, and any failure fails the target.
+OWN_CHECKS = scan_shift four_state flat_timing skew layout_checks
+
+.PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
+signoff:
+	status=0; \
+	$(MAKE) tile_signoff || status=1; \
+	$(MAKE) top_signoff || status=1; \
+	$(MAKE) --keep-going own_checks || status=1; \
+	exit $$status
+
+tile_signoff: $(TILE_ECO)/6_final.gds
+	$(SIGNOFF) signoff/rtf_tile.toml --record
+
+top_signoff: $(TOP)/6_final.gds $(TILE_ECO)/6_final.gds $(TILE_VIEWS)/rtf_tile.lef
+	$(SIGNOFF) signoff/rtf_top.toml --record
+
+own_checks: $(OWN_CHECKS)
+
+FINAL_NETLISTS = $(TOP)/6_final.v $(TILE_ECO)/6_final.v
+
+scan_shift: $(FINAL_NETLISTS)
+	scripts/scan_shift --tile $(TILE_ECO)/6_final.v
+
+four_state: $(FINAL_NETLISTS)
+	scripts/four_state --tile $(TILE_ECO)/6_final.v
+
+# Flat timing and skew read each level's netlist and parasitics from its sign-off run. One set of RC
+# rules serves both corners on this kit, so the slow corner's SPEF is read at both.
+FLAT_FILES = --top-netlist build/signoff/rtf_top/layout/final.v --top-spef build/signoff/rtf_top/parasitics/SS.spef \
+	--tile-netlist build/signoff/rtf_tile/layout/final.v --tile-spef build/signoff/rtf_tile/parasitics/SS.spef
+
+flat_timing:
+	scripts/flat_timing $(FLAT_FILES)
+
+skew: flat_timing
+
+layout_checks: $(TILE_ECO)/6_final.odb $(TOP)/6_final.odb
+	CHECK_BLOCK=rtf_tile CHECK_FINAL=$(TILE_ECO)/6_final.odb openroad -no_init -exit scripts/check_layout.tcl
+	CHECK_BLOCK=rtf_top openroad -no_init -exit scripts/check_layout.tcl
+
+# Each own check is seen to fail once on a damaged copy of its input.
+.PHONY: self_tests
+self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
+	scripts/scan_shift --tile $(TILE_ECO)/6_final.v --self-test
+	scripts/four_state --tile $(TILE_ECO)/6_final.v --self-test
+	scripts/flat_timing $(FLAT_FILES) --self-test
+	CHECK_BLOCK=rtf_tile CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
+	CHECK_BLOCK=rtf_top CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 
 # PICTURE
 # runs/top_place.png is written by this target from the placed top.

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/rtf_tile/results/asap7/rtf_tile/base/1_2_yosys.v"
-odb = "build/rtf_tile/results/asap7/rtf_tile/base/3_place.odb"
-gds = "build/rtf_tile/6_final.gds"
+odb = "build/rtf_tile/results/asap7/rtf_tile/eco/6_final.odb"
+gds = "build/rtf_tile/results/asap7/rtf_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,6 +55,22 @@ load_ff = 2
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tests/models/fakeram7_256x32.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_commit.req", "u_config.u_commit.ack"]
+reason = "commit handshake: the request into the core and the acknowledge back to the ring, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.g_layer[*].a_value", "u_config.g_layer[*].s_value", "u_config.g_layer[*].scale_value", "u_config.p_staged", "u_config.threshold_staged"]
+reason = "staged registers are copied to the shadows on apply, which follows the synchronized commit request, and ring writes are refused while a commit is pending"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_col", "tile_row"]
+reason = "tied at the top to the tile's position in the array, so they never change"
 
 [[inserted]]
 hold = { scan_en = 0 }

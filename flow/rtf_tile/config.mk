@@ -55,8 +55,19 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-export FLOW_SDC = $(PROJECT_DIR)/constraints/rtf_tile.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/rtf_tile_flow.sdc
 export PRE_CTS_TCL = $(LIB_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+
+# END
