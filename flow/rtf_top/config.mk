@@ -38,6 +38,7 @@ export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(LIB_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(LIB_FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
@@ -50,6 +51,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_VIEW_DIR)/rtf_tile.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rtf_tile/results/asap7/rtf_tile/eco/6_final.gds
 
 # TIMING REPAIR
 export CORNERS = slow fast
@@ -61,10 +63,22 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 export FLOW_SDC = $(PROJECT_DIR)/constraints/rtf_top_flow.sdc
-export PRE_CTS_TCL = $(LIB_FLOW_DIR)/cts.tcl
-export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export TILE_VIEW_DIR
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+# Global routing keeps going where it cannot clear the last overflow, so that detailed routing shows
+# where the design is short of tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

@@ -1,0 +1,176 @@
+# TILE TREES
+# Each clock reaches the tiles through a tree of its own, drawn by hand because the tree builder put the
+# north tiles 120 ps ahead of the south ones. The trunk runs from the port along the strip above the array
+# to its middle, then to the c0|c1 and c2|c3 channels. There each pair of columns gets one buffer for its
+# north pins, which sit on the strip, and one for its south pins, which sit in the row channel and are
+# reached down the column channel. Each pin has a driver of its own, and the north branch has one buffer
+# more, for the longer south wires.
+set block [ord::get_db_block]
+set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+proc tree_buffer {name x y input {master ""}} {
+  set block [ord::get_db_block]
+  if {$master eq ""} {
+    set master $::buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtf_tile"} {
+    regexp {u_tile_c(\d)_r(\d)} [$inst getName] -> column row
+    dict set tile_boxes $column $row [$inst getBBox]
+  }
+}
+set strip_y [expr {[[dict get $tile_boxes 0 0] yMax] + 1500}]
+set middle_x [expr {([[dict get $tile_boxes 1 0] xMax] + [[dict get $tile_boxes 2 0] xMin]) / 2}]
+set west_channel_x [expr {([[dict get $tile_boxes 0 0] xMax] + [[dict get $tile_boxes 1 0] xMin]) / 2}]
+set east_channel_x [expr {([[dict get $tile_boxes 2 0] xMax] + [[dict get $tile_boxes 3 0] xMin]) / 2}]
+
+foreach clock {clk ring_clk} {
+  set source [[$block findBTerm $clock] getNet]
+  set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set port_x [$port_box xMax]
+  set port_y [$port_box yMin]
+  set net [tree_buffer ${clock}_tiles_root [expr {$port_x + 2000}] $port_y $source]
+  set net [tree_buffer ${clock}_tiles_trunk_0 [expr {$port_x + ($middle_x - $port_x) / 3}] [expr {($port_y + $strip_y) / 2}] $net]
+  set net [tree_buffer ${clock}_tiles_trunk_1 [expr {$port_x + 2 * ($middle_x - $port_x) / 3}] $strip_y $net]
+  set middle [tree_buffer ${clock}_tiles_middle $middle_x $strip_y $net]
+  set lane_y [expr {$clock eq "clk" ? $strip_y : $strip_y + 2000}]
+  foreach {side channel_x columns} [list west $west_channel_x {0 1} east $east_channel_x {2 3}] {
+    set pair [tree_buffer ${clock}_tiles_${side} [expr {$channel_x + 6000}] $lane_y $middle]
+    set north [tree_buffer ${clock}_tiles_${side}_north [expr {$channel_x - 6000}] $lane_y $pair]
+    foreach column $columns offset {-3000 3000} {
+      set north_leaf [tree_buffer ${clock}_tiles_c${column}_r0 [expr {$channel_x + 2 * $offset}] $lane_y $north $::leaf_master]
+      set south_leaf [tree_buffer ${clock}_tiles_c${column}_r1 [expr {$channel_x + $offset / 2}] $lane_y $pair $::leaf_master]
+      [[$block findInst u_tile_c${column}_r0] findITerm $clock] connect $north_leaf
+      [[$block findInst u_tile_c${column}_r1] findITerm $clock] connect $south_leaf
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# The tile tree is routed at twice the width and spacing, because the south branches cross 140 um of
+# channel where no buffer can stand.
+create_ndr -name tile_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[string match "*_tiles_*_net" [$net getName]]} {
+    assign_ndr -ndr tile_clock -net [$net getName]
+  }
+}
+
+# TILE LATENCY
+# The top's registers must reach the mean arrival at the tile clock pins plus the mean insertion that the
+# tile's slow view gives. Each register tree is delayed at its root until it does.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc tile_insertion {pin_name} {
+  set stream [open $::env(TILE_VIEW_DIR)/rtf_tile_slow.lib]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin_name\")" $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $type $text $start]
+    regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc mean_arrival {pins} {
+  set total 0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+foreach clock {clk ring_clk} {
+  set tile_pins [get_pins u_tile_*/$clock]
+  set register_pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {rtf_tile fakeram7_256x32}} {
+      lappend register_pins $pin
+    }
+  }
+  set target [expr {[mean_arrival $tile_pins] + [tile_insertion $clock]}]
+  set count 0
+  while {[mean_arrival $register_pins] < $target - 12} {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction==input"] {
+      if {[get_full_name $pin] ne "${clock}_tiles_root/A"} {
+        lappend loads $pin
+      }
+    }
+    set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
+    lassign [$first getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name ${clock}_regs_delay_$count -net_name ${clock}_regs_delay_net_$count
+    estimate_parasitics -placement
+    incr count
+    if {$count > 20} {
+      error "$clock: register tree still early after $count delay buffers"
+    }
+  }
+  puts [format "%s: tile pins %.1f ps, tile insertion %.1f ps, registers %.1f ps after %d delay buffers" $clock \
+    [mean_arrival $tile_pins] [tile_insertion $clock] [mean_arrival $register_pins] $count]
+}
+detailed_placement
+
+# SRAM CLOCKS
+# Each SRAM clock pin joins the output of the nearest leaf buffer of the register tree of its clock.
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm clock_net
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach buffer [$block getInsts] {
+    if {![regexp "^clkbuf_leaf_\\d+_${clock_net}\$" [$buffer getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $pin_x) + abs($by - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of $clock_net for [$inst getName]"
+  }
+  set leaf_net [[$best findITerm Y] getNet]
+  $iterm connect $leaf_net
+  puts [format "%s/clk on %s (%.1f um away)" [$inst getName] [$leaf_net getName] [expr {$best_distance / 1000.0}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# As in the tile's flow.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# TIMING REPAIR
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper
+detailed_placement
+check_placement
+
+# SUPPLY PINS
+global_connect
