@@ -1,0 +1,181 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/rtf_top_$mode.sdc"}]
+set top_spef $::env(FLAT_TOP_SPEF)
+set tile_spef $::env(FLAT_TILE_SPEF)
+file mkdir $out_dir
+set failures {}
+
+# INPUTS
+foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $top_spef $tile_spef $sdc] {
+  if {![file exists $file]} {
+    error "missing input: $file"
+  }
+}
+
+# LIBRARIES
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_TILE_NETLIST)
+link_design rtf_top
+
+set tiles {}
+foreach instance [get_cells -regexp {u_tile_c[0-9]_r[0-9]}] {
+  lappend tiles [get_full_name $instance]
+}
+set tiles [lsort $tiles]
+if {[llength $tiles] != 8} {
+  error "found [llength $tiles] tile instances, expected 8"
+}
+foreach tile $tiles {
+  if {![llength [get_cells -quiet $tile/*]]} {
+    error "$tile is empty, so the tile netlist did not link"
+  }
+}
+
+# PARASITICS
+# Every copy of the tile gets the tile's own SPEF under its instance path. The top's SPEF is never read
+# again after these, because that drops the tile side of every net that crosses a tile edge.
+read_spef $top_spef
+foreach tile $tiles {
+  read_spef -path $tile $tile_spef
+}
+
+# CLOCK GATES IN SHIFT
+# OpenSTA disables the rising arc of an ICG whose SE is held at 1, so the shift case on scan_en would leave
+# every gated flop without a clock. In shift the gates' ENA and SE pins are disconnected before the
+# constraints are read instead, which passes the clock as SE does on silicon.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {$mode eq "shift"} {
+  foreach gate $gates {
+    foreach name {ENA SE} {
+      set pin [get_pins [get_full_name $gate]/$name]
+      disconnect_pin [get_nets -of_objects $pin] $pin
+    }
+  }
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/hold.rpt
+
+# ANNOTATION
+# Nets without loads (unread SRAM bits, clock tree dummy loads) have no parasitics and are not counted.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+set channel [open $out_dir/annotation.rpt]
+set annotation [read $channel]
+close $channel
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver] || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
+    lappend unannotated $name
+  }
+}
+if {[regexp {Found (\d+) partially} $annotation -> partial] && $partial} {
+  lappend unannotated "$partial partially annotated nets"
+}
+if {[llength $unannotated]} {
+  lappend failures "nets without parasitics: [lrange $unannotated 0 4]"
+}
+
+# SLACK BY PATH CLASS
+# Each endpoint counts once, in the class of its worst path.
+proc owner {name} {
+  if {[regexp {^(u_tile_c[0-9]_r[0-9])/} $name -> tile]} {
+    return $tile
+  }
+  return top
+}
+
+proc path_classes {delay} {
+  set classes {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set from [owner $start]
+    set to [owner $end]
+    if {$from eq "top" && $to eq "top"} {
+      set class top
+    } elseif {$from eq $to} {
+      set class "inside tiles"
+    } elseif {$from eq "top"} {
+      set class "top to tile"
+    } elseif {$to eq "top"} {
+      set class "tile to top"
+    } else {
+      set class "tile to tile"
+    }
+    foreach key [list all $class] {
+      if {[dict exists $classes $key]} {
+        set figures [dict get $classes $key]
+      } else {
+        set figures {wns 1e30 tns 0.0 violations 0 endpoints 0 start {} end {}}
+      }
+      dict incr figures endpoints
+      if {$slack < 0} {
+        dict set figures tns [expr {[dict get $figures tns] + $slack}]
+        dict incr figures violations
+      }
+      if {$slack < [dict get $figures wns]} {
+        set figures [dict merge $figures [dict create wns $slack start $start end $end]]
+      }
+      dict set classes $key $figures
+    }
+  }
+  return $classes
+}
+
+set summary [dict create mode $mode corner $corner sdc $sdc gates [llength $gates] \
+  top_spef $top_spef tile_spef $tile_spef]
+foreach {check delay} {setup max hold min} {
+  set classes [path_classes $delay]
+  dict set summary $check $classes
+  if {![dict exists $classes all]} {
+    lappend failures "no constrained $check endpoints"
+  } elseif {[dict get $classes all wns] < 0} {
+    lappend failures [format "%s WNS %.1f ps" $check [dict get $classes all wns]]
+  }
+}
+
+puts "FLAT TIMING $mode $corner"
+foreach check {setup hold} {
+  dict for {class figures} [dict get $summary $check] {
+    puts [format "  %-5s %-13s WNS %9.1f  TNS %11.1f  %6d of %6d endpoints  %s -> %s" $check $class \
+      {*}[lmap key {wns tns violations endpoints start end} {dict get $figures $key}]]
+  }
+}
+
+# CLOCK SKEW
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] skew.tcl]
+}
+
+# RESULT
+dict set summary failures $failures
+set channel [open $out_dir/summary.dict w]
+puts $channel $summary
+close $channel
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+exit [expr {[llength $failures] ? 1 : 0}]
