@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/rtf_tile/results/asap7/rtf_tile/base/1_2_yosys.v"
-odb = "build/rtf_tile/results/asap7/rtf_tile/eco/6_final.odb"
-gds = "build/rtf_tile/results/asap7/rtf_tile/eco/6_final.gds"
+odb = "build/rtf_tile/results/asap7/rtf_tile/base/6_final.odb"
+gds = "build/rtf_tile/results/asap7/rtf_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,7 +25,7 @@ model = ["tests/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "rtf_tile"
 lef = "$tile_views/rtf_tile.lef"
-gds = "build/rtf_tile/results/asap7/rtf_tile/eco/6_final.gds"
+gds = "build/rtf_tile/results/asap7/rtf_tile/base/6_final.gds"
 lib = { slow = "$tile_views/rtf_tile_slow.lib", typical = "$tile_views/rtf_tile_typical.lib", fast = "$tile_views/rtf_tile_fast.lib" }
 
 [[inserted]]

@@ -51,7 +51,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_VIEW_DIR)/rtf_tile.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rtf_tile/results/asap7/rtf_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rtf_tile/results/asap7/rtf_tile/base/6_final.gds
 
 # TIMING REPAIR
 export CORNERS = slow fast
@@ -74,11 +74,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Global routing keeps going where it cannot clear the last overflow, so that detailed routing shows
 # where the design is short of tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

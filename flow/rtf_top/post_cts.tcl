@@ -4,7 +4,8 @@
 # to its middle, then to the c0|c1 and c2|c3 channels. There each pair of columns gets one buffer for its
 # north pins, which sit on the strip, and one for its south pins, which sit in the row channel and are
 # reached down the column channel. Each pin has a driver of its own, and the north branch has one buffer
-# more, for the longer south wires.
+# more, for the longer south wires. A rule of double width and spacing on these nets was dropped again by
+# global routing, which disabled it net by net to reduce congestion.
 set block [ord::get_db_block]
 set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -59,15 +60,6 @@ foreach clock {clk ring_clk} {
 }
 global_connect
 detailed_placement
-
-# The tile tree is routed at twice the width and spacing, because the south branches cross 140 um of
-# channel where no buffer can stand.
-create_ndr -name tile_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
-foreach net [$block getNets] {
-  if {[string match "*_tiles_*_net" [$net getName]]} {
-    assign_ndr -ndr tile_clock -net [$net getName]
-  }
-}
 
 # TILE LATENCY
 # The top's registers must reach the mean arrival at the tile clock pins plus the mean insertion that the

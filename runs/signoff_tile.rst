@@ -1,0 +1,68 @@
+Whole sign-off runs of the tile
+===============================
+
+The tile was taken from placement through the stock clock tree, global and detailed routing (8
+threads, 79 minutes of detailed routing, no violation left), fill and GDS, and ``signoff run
+signoff/rtf_tile.toml --record`` was run on it whole (signoff 1.6d, 4 cores, 32 minutes).
+
+Run 1
+-----
+
+Verdict SIGNOFF FAIL. Apart from the rows of ``signoff/pending``, which were written before routing and
+which the command asks to remove once nothing fails under them, two items failed.
+
+- ``crossings:unlisted/func``: 298 crossings had no ``[[crossing]]`` entry. They are the commit
+  handshake, the copies of the staged registers into the shadows, and the position straps
+  ``tile_col`` and ``tile_row``, which the ring node reads. The tile's configuration now lists them
+  (synchroniser, qualified and static).
+- ``electrical:port_buffers``: ``w_scan_out[0]`` to ``[3]`` are driven straight from the last register
+  of each chain, because the stitching moves the scan output port onto that register after placement.
+
+Everything else passed: equivalence, gate-level simulation, structure, placement, macros, grid, routing
+(0 violations), antennas, power, IR drop, DRC (0 beyond the stock markers), LVS, corners, parasitics,
+slack, clocks, SDC, constraints and exceptions.
+
+.. list-table:: Figures of run 1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS (func and shift)
+     - +4.0 ps
+   * - Hold slack, FF (func)
+     - +4.8 ps
+   * - Clock latency and skew at SS
+     - 269 ps and 53 ps
+   * - Port register skew
+     - 28 ps
+   * - Clock slew, typical
+     - 29 ps
+   * - Cells placed, cell area, utilization
+     - 33,198, 4,551 um2, 63.3%
+   * - Wire length, vias
+     - 145,132 um, 323,016
+   * - Power on the workload, leakage
+     - 9.05 mW, 0.041 mW
+   * - Static IR drop
+     - 0.28% (2.0 mV)
+   * - Line and branch coverage
+     - 99.5% and 99.4%
+
+ECO stage
+---------
+
+A scripted ECO (``flow/rtf_tile/eco.tcl``, ``make tile_eco``) puts a BUFx4 beside each scan output port
+on the routed database, removes the fill, routes incrementally and places the fill again. Its detailed
+routing started again from every net, reached 543 violations after two passes and then stopped with
+DRT-1231 on two scan pins that the ECO had not touched (``g_row[0].g_column[0].u_cell/build_sum[13]``,
+SI, and ``g_row[1].g_column[2].u_cell/_1239_``, SE). The sign-off therefore reads the tile without the
+ECO, and the four unbuffered scan outputs stand in ``signoff/pending``.
+
+Run 2
+-----
+
+Run 2 read the same tile with the crossings listed (signoff 1.6d, 4 cores, 28 minutes). Verdict
+SIGNOFF OPEN: 25 checks passed, crossings among them, and only ``electrical:port_buffers`` is open,
+under its row in ``signoff/pending``. The figures equal run 1's (setup +4.0 ps at SS, hold +4.8 ps at
+FF, skew 53 ps, IR drop 0.28%, no router or DRC violation), and 15 of them are in ``runs/signoff.csv``.
+The top's ``levels`` check reads this run, so the top stays open with it.

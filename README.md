@@ -9,44 +9,55 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![placed top](runs/top_place.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement exist
-at full size at both levels; clock trees, routing, GDS and a whole sign-off run come next.
+The design is **not signed off**. Both levels have been taken to a routed database and a GDS by
+`make signoff`, and the sign-off command has been run whole on each (records under `runs/`). Every
+miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, signoff 1.6d, same commit as this README |
-| stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles measured (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock | 1.0 GHz at SS | tile placed WNS -1.3 ps, top placed WNS +22.6 ps (ideal clocks, before the clock tree) | run record *Placement of both levels* |
-| cells per tile | about 28,000 | 29,440 synthesized (`CELLS_PER_TILE` 28) | run record *Tile size from the first synthesis* |
-| cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box, 30,559 placed with taps and repair | run records *Tile size from the first synthesis* and *Placement of both levels* |
-| tile utilization | 58% | 56.6% on an 87.21 um square | run record *Placement of both levels* |
-| top utilization over the leg | 52% | 52.2% (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | run record *Placement of both levels* |
-| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | run record *Placement of both levels* |
-| skew across core flops | at most 100 ps | not measured (no clock tree yet) | |
-| static IR drop | 3% per rail (tile 1%, top 2%) | not measured | |
-| hold buffers, SLVT share | under 8% of area, at most 32% of cells | not measured after hold repair | |
-| tile-to-tile nets | straight, at most channel + 2 um | not measured (not routed) | |
+| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 1 |
+| stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
+| core clock, tile | 1.0 GHz at SS | setup +4.0 ps at SS, hold +4.8 ps at FF, both modes, extracted | run record *Whole sign-off runs of the tile*, run 1 |
+| core clock, top | 1.0 GHz at SS | TOP_SLACK | run record *Whole sign-off run of the top* |
+| cells per tile | about 28,000 | 29,440 synthesized, 33,198 placed after the tree, hold and timing repair | tile whole run 1 |
+| cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box | run record *Tile size from the first synthesis* |
+| tile utilization | 58% | 56.6% placed, 63.3% routed (the tree, 2,793 hold cells and repair add 7 points) | tile whole run 1 |
+| top utilization over the leg | 52% | TOP_UTIL | `scripts/check_layout.tcl` |
+| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
+| skew across core flops | at most 100 ps | SKEW | `scripts/flat_timing` |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.28%; top TOP_IR | whole runs |
+| hold buffers | under 8% of cell area | tile 6.3% (2,793 cells) | `scripts/check_layout.tcl` on the clock-tree database |
+| SLVT share | at most 32% of cells | tile 0.7% | `scripts/check_layout.tcl` on the clock-tree database |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | TILE_NETS | `scripts/check_layout.tcl` |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
-generated cases, the self-checking testbench with eleven runs (all pass), coverage and mutants at both
-levels, constraints by mode, the tile's pin order, floorplans and placement of both levels with placed
-WNS within 50 ps of the period, the CI checks of constraints, floorplan and scan chains, and the early
-sign-off runs of both levels (SIGNOFF PARTIAL, nothing failed).
+generated cases, the self-checking testbench with eleven runs (all pass), line and branch coverage
+above 90% at both levels in CI, mutants at both levels, constraints by mode, the tile's pin order,
+floorplans, clock trees and routing of both levels, the scan chains, and the project's own checks.
 
-Known weaknesses: the top cell count is well above its estimate; the tile's worst path (the layer
-stage, 27 levels) is within 2 ps of the period before routing; the tile views come from a tile without
-a clock tree, so the top does not yet judge hold at the tile hops or setup out of the tiles; the SRAM
-timing rests on the kit's typical-only Liberty and is an estimate; three surviving mutants cannot be observed at
-any port (run record *Mutant survivors*).
+STATUS_OPEN
 
-Open (each stands in `signoff/pending` where the sign-off command judges it): clock trees,
-routing, GDS and hand-off views, the whole sign-off runs, the project's own scripts for scan
-shift, the four-state run, flat timing, skew, IR drop sharing and the tile-to-tile net measurement.
-RTL freeze is not declared yet.
+## RTL freeze
+
+The RTL is frozen at commit `564908e` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
+mutants*). The whole runs called for no RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
+
+The outline that the utilization targets produced:
+
+| level | die | core |
+|---|---|---|
+| tile | 87.210 x 87.210 um | (1.026, 1.080) to (86.184, 86.130), 85.158 x 85.050 um |
+| top | L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (225.558, 191.970), (225.558, 254.070), (0, 254.070) | L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside edge at x = 224.532 and y = 190.890 |
+
+The top's leg, which holds its logic and the eight SRAMs, is 223.506 x 62.100 um. The notch left for
+the link block is 148.5 x 62.1 um. The tiles stand at a pitch of 92.256 x 92.352 um, with channels of
+5.046 um between columns and 5.142 um between rows, and the strip between the array and the leg is
+6.144 um tall.
 
 ## Layout
 
@@ -65,8 +76,9 @@ RTL freeze is not declared yet.
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout and
-Python 3. Nothing else is installed by CI.
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Verilator 5, Icarus Verilog,
+KLayout and Python 3. Nothing else is installed by CI. Only SIGNOFF PASS from `signoff run` is a
+sign-off; the project's own scripts cover what the command does not measure.
 
 ## Test
 
@@ -78,5 +90,18 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 global placement with the constraint, macro and supply checks, `signoff run --early` on both levels,
 and `scripts/check_floorplan` on the placed tile.
 
-Other targets: `make tile_place`, `make tile_views`, `make top_place`, `make tile_paths`, `make top_paths`.
+`make signoff` rebuilds both levels from a clean checkout to GDS (tile, then its timing views, then the
+top), runs `signoff run --record` on `rtf_tile` and then on `rtf_top`, and then the project's own
+checks:
+
+| script | checks |
+|---|---|
+| `scripts/scan_shift` | shift through all ten chains of the final netlists in Icarus, chain lengths and inversions from a walk of the netlist |
+| `scripts/four_state` | a short four-state Icarus run on the final netlists: no control output unknown after reset |
+| `scripts/flat_timing` | flat timing of the top with all eight tiles' netlists and SPEF, both modes, SS and FF, and the clock skew over all core flops (at most 100 ps) |
+| `scripts/check_layout.tcl` | utilization of tile and leg, channel widths and contents, hold-buffer area, SLVT share, and the tile-to-tile nets |
+
+`make self_tests` shows each of them failing on a damaged copy of its input. Other targets:
+`make tile_place`, `make tile_gds`, `make tile_views`, `make top_gds`, `make tile_eco`,
+`make tile_paths`, `make top_paths`.
 `python3 tests/gen_cases.py --check` checks the committed cases against the model.
