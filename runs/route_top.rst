@@ -38,8 +38,14 @@ What we changed, and what it gave:
 - The clock nets first went on M6 and M7 only, and the tile tree carried a rule of double width and
   spacing. Global routing then kept disabling the rules net by net, each round another ten passes, so
   the clock nets went back to M4 and above and the tile tree lost its rule.
-- Global routing now runs with ``-allow_congestion`` and ten passes, and detailed routing stops after
-  twelve iterations, so that a database and a GDS exist and the sign-off shows where tracks are short.
+- Global routing now runs with ``-allow_congestion`` and ten passes (``flow/rtf_top/grt.tcl`` lets the
+  stock stage's incremental passes allow it too). Its antenna repair is skipped, because with the
+  overflow kept it left the stage without routes (EST-0005). The flow run ended with 1,280 units of
+  overflow (M3 1,071, M5 152, M6 12), setup +0.2 ps and hold met with a 10 ps margin at global route.
+- Detailed routing left 12,423 violations after its first pass (18 minutes on 10 threads), and the
+  second pass had not ended after 16 minutes. The top is therefore taken to GDS after two passes
+  (``DETAILED_ROUTE_END_ITERATION = 1``, the index of the last pass), so that the sign-off can be run
+  whole on it, dirty.
 
 The cure belongs to the floorplan, not to the router: a corridor east-west under the array (the
 margin is 4 um) wide enough for the ring's return and the buffered broadcast nets, and a path to the

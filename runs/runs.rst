@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is at SS (0.63 V, 100 C) with scan flops, clock
-gates, 5% derates and 30 ps setup uncertainty, on ideal clocks before the clock tree. Hold is at FF.
-Overflow and DRC need routing, which no run has reached yet.
+gates, 5% derates and 30 ps setup uncertainty, on ideal clocks before the clock tree and propagated
+after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,86 @@ Overflow and DRC need routing, which no run has reached yet.
      - none
      - 4,433 (placed, taps included)
      - *Placement of both levels*
+   * - tile 5
+     - tile, 28
+     - clock tree, repair stalled on SE pins, stopped
+     - -36.4
+     - -10,251
+     - not reached
+     - none
+     - none
+     - 4,294
+     - *Clock trees*
+   * - tile 6
+     - tile, 28
+     - clock tree and repair (flow SDC without scan_en setup)
+     - +27.8
+     - 0
+     - +2.7
+     - none
+     - none
+     - not recorded
+     - *Clock trees*
+   * - tile 7
+     - tile, 28
+     - global route and repair
+     - +0.1
+     - 0
+     - +10.1
+     - 0
+     - none
+     - 4,584
+     - *Clock trees*
+   * - tile 8
+     - tile, 28
+     - detailed route (79 min), fill, GDS; sign-off runs 1 and 2
+     - +4.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 4,551
+     - *Whole sign-off runs of the tile*
+   * - tile ECO
+     - tile, 28
+     - ECO detailed route stopped (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 543 after two passes
+     - 
+     - *Whole sign-off runs of the tile*
+   * - top 3
+     - top, 28
+     - clock tree with the stock builder (4_cts tile views)
+     - +1.6
+     - 0
+     - +9.9
+     - 
+     - 
+     - 
+     - *Clock trees*
+   * - top 4
+     - top, 28
+     - hand-drawn tile tree, clock nets on M6 and M7; global route kept disabling rules, stopped
+     - +1.9
+     - 0
+     - +10.0
+     - not cleared
+     - 
+     - 
+     - *Clock trees*, *Routing the top*
+   * - top 5
+     - top, 28
+     - clock nets back on M4 to M7, global route with overflow allowed
+     - +0.2
+     - 0
+     - +10.1
+     - 1,280
+     - 
+     - 
+     - *Routing the top*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -34,6 +34,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed netlist"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["stub_data[17]", "stub_data[18]", "stub_data[19]", "stub_data[20]", "stub_data[41]", "stub_data[42]", "stub_data[43]", "stub_data[44]", "stub_data[65]", "stub_data[66]", "stub_data[67]", "stub_data[68]", "stub_data[89]", "stub_data[90]", "stub_data[91]", "stub_data[92]"]
+reason = "flags[3:0] of each lane's stub word are not read by the engine (interface, stub word)"
+
+[[allow]]
+what = "constant_output"
+names = ["trk_tdata[63]"]
+reason = "bit 63 of the track word is reserved and sent as 0 (interface, track word)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -24,13 +24,13 @@ miss is listed in `signoff/pending` with its figure and cause.
 | cells per tile | about 28,000 | 29,440 synthesized, 33,198 placed after the tree, hold and timing repair | tile whole run 1 |
 | cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box | run record *Tile size from the first synthesis* |
 | tile utilization | 58% | 56.6% placed, 63.3% routed (the tree, 2,793 hold cells and repair add 7 points) | tile whole run 1 |
-| top utilization over the leg | 52% | TOP_UTIL | `scripts/check_layout.tcl` |
+| top utilization over the leg | 52% | 51.0% placed, 53.3% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl` |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
-| skew across core flops | at most 100 ps | SKEW | `scripts/flat_timing` |
+| skew across core flops | at most 100 ps | 116.4 ps at SS (a miss; 53.1 ps inside a tile, 25.6 ps between tile clock pins), 93.6 ps at FF | `scripts/flat_timing` on the final layouts |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.28%; top TOP_IR | whole runs |
-| hold buffers | under 8% of cell area | tile 6.3% (2,793 cells) | `scripts/check_layout.tcl` on the clock-tree database |
-| SLVT share | at most 32% of cells | tile 0.7% | `scripts/check_layout.tcl` on the clock-tree database |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | TILE_NETS | `scripts/check_layout.tcl` |
+| hold buffers | under 8% of cell area | tile 6.31% (2,835 cells), top 2.06% (941 cells) | `scripts/check_layout.tcl` on the final layouts |
+| SLVT share | at most 32% of cells | tile 0.70%, top 0.31% | `scripts/check_layout.tcl` on the final layouts |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate; 2,743 routed straight, 5 with a jog and a layer change (a miss), none over the channel plus 2 um | `scripts/check_layout.tcl` |
 
 ## Status
 
@@ -39,7 +39,23 @@ generated cases, the self-checking testbench with eleven runs (all pass), line a
 above 90% at both levels in CI, mutants at both levels, constraints by mode, the tile's pin order,
 floorplans, clock trees and routing of both levels, the scan chains, and the project's own checks.
 
-STATUS_OPEN
+Open, each with its row in `signoff/pending`:
+
+- The top is not routed clean. Global routing keeps about 1,300 units of overflow on nets that must
+  cross a tile (the ring's return to the south row, the broadcast nets to the south tiles' pins in the
+  row channel), and detailed routing is stopped after one pass with its violations left in the
+  database (run record *Routing the top*). The cure is a floorplan change.
+- The tile's four scan outputs have no port buffer. The scripted ECO that adds them stops in detailed
+  routing with DRT-1231 (run record *Whole sign-off runs of the tile*).
+- Skew inside the tile is 53 ps against the 40 ps share, and the tile's insertion about 250 ps against
+  170 ps (run record *Clock trees*).
+- The south tiles' clock branches run 46 um along the row channel instead of dropping straight down on
+  M7, and lost their routing rule in global routing.
+
+Known weaknesses: the top cell count is well above its estimate; the tile's setup margin is 4 ps; the
+tile views come from the tile before its ECO; the SRAM timing rests on the kit's typical-only Liberty
+and is an estimate; three surviving mutants cannot be observed at any port (run record *Mutant
+survivors*).
 
 ## RTL freeze
 
