@@ -70,6 +70,8 @@ passes of detailed routing (``base/6_final``). Flat timing read the flow's own S
        ``[626]``, ``[852]``, ``north_in[221]``, ``[439]``), none longer than the channel plus 2 um
        (longest 5.760 um over 5.142 um)
    * - ``scripts/scan_shift``
-     - SCAN_RESULT
-     - SCAN_FIGURES
+     - PASS
+     - all 39,260 scan flops on intact chains: chains 0 to 2 and 4 to 6 of 5,200 flops (4 tiles of
+       1,300), 3 and 7 of 1,340 (ring domain), 8 of 5,029 and 9 of 351 at the top; 5,400 shift cycles
+       at 100 MHz, no mismatch (1,004 s of simulation)
 

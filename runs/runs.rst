@@ -158,6 +158,16 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 
      - 
      - *Routing the top*
+   * - top 6
+     - top, 28
+     - two passes of detailed routing, final report, GDS; sign-off run 1
+     - -1.8 (sign-off)
+     - -1.8
+     - -6.6 (sign-off)
+     - 1,280 (global route)
+     - 759 router violations, 25 shorts
+     - 4,583 (standard cells, without fill and taps)
+     - *Whole sign-off run of the top*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -11,7 +11,10 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. Both levels have been taken to a routed database and a GDS by
 `make signoff`, and the sign-off command has been run whole on each (records under `runs/`). Every
-miss is listed in `signoff/pending` with its figure and cause.
+miss is listed in `signoff/pending` with its figure and cause. The tile's run reads SIGNOFF OPEN (its
+scan outputs have no port buffer); the top's reads SIGNOFF FAIL, from a layout routed with two passes
+of detailed routing over kept overflow (run records *Whole sign-off runs of the tile* and *Whole
+sign-off run of the top*, signoff 1.6d). `make signoff` has not yet been run from a clean checkout.
 
 ## Targets and measured results
 
@@ -20,14 +23,14 @@ miss is listed in `signoff/pending` with its figure and cause.
 | event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 1 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
 | core clock, tile | 1.0 GHz at SS | setup +4.0 ps at SS, hold +4.8 ps at FF, both modes, extracted | run record *Whole sign-off runs of the tile*, run 1 |
-| core clock, top | 1.0 GHz at SS | TOP_SLACK | run record *Whole sign-off run of the top* |
+| core clock, top | 1.0 GHz at SS | setup -1.8 ps at SS on one endpoint, hold -6.6 ps at FF on 11 SRAM data pins, on the top routed with two passes (misses); flat across both levels setup -27.9 ps and hold -6.6 ps | run record *Whole sign-off run of the top*, `scripts/flat_timing` |
 | cells per tile | about 28,000 | 29,440 synthesized, 33,198 placed after the tree, hold and timing repair | tile whole run 1 |
 | cells at the top | about 15,000 | about 23,500 synthesized with the tile as a black box | run record *Tile size from the first synthesis* |
 | tile utilization | 58% | 56.6% placed, 63.3% routed (the tree, 2,793 hold cells and repair add 7 points) | tile whole run 1 |
 | top utilization over the leg | 52% | 51.0% placed, 53.3% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl` |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
 | skew across core flops | at most 100 ps | 116.4 ps at SS (a miss; 53.1 ps inside a tile, 25.6 ps between tile clock pins), 93.6 ps at FF | `scripts/flat_timing` on the final layouts |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.28%; top TOP_IR | whole runs |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.28%; top not measurable, since 43 VDD pins are cut off (a miss) | whole runs |
 | hold buffers | under 8% of cell area | tile 6.31% (2,835 cells), top 2.06% (941 cells) | `scripts/check_layout.tcl` on the final layouts |
 | SLVT share | at most 32% of cells | tile 0.70%, top 0.31% | `scripts/check_layout.tcl` on the final layouts |
 | tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate; 2,743 routed straight, 5 with a jog and a layer change (a miss), none over the channel plus 2 um | `scripts/check_layout.tcl` |
@@ -45,6 +48,8 @@ Open, each with its row in `signoff/pending`:
   cross a tile (the ring's return to the south row, the broadcast nets to the south tiles' pins in the
   row channel), and detailed routing is stopped after one pass with its violations left in the
   database (run record *Routing the top*). The cure is a floorplan change.
+- The channel trim of the top's grid removed whole M5 straps that also fed short row segments in the
+  margins, so 43 VDD pins are cut off and the top's drop cannot be measured.
 - The tile's four scan outputs have no port buffer. The scripted ECO that adds them stops in detailed
   routing with DRT-1231 (run record *Whole sign-off runs of the tile*).
 - Skew inside the tile is 53 ps against the 40 ps share, and the tile's insertion about 250 ps against
