@@ -60,8 +60,13 @@ proc scan_first_stage {inst clock} {
   return 0
 }
 
-# The chain may end on a register that is no synchronizer's first stage and drives no port yet.
+# The chain may end on a register that is no synchronizer's first stage and drives no port yet. It must
+# also have a synchronous active-low reset (Yosys names it $_SDFF_PN0_, $_SDFFE_PN1P_ and so on): a chain
+# that ends on a register without reset leaves its scan output unknown after reset.
 proc scan_can_end {inst clock} {
+  if {![regexp {\$_SDFF(C?E)?_PN[01]} [$inst getName]]} {
+    return 0
+  }
   set net [[$inst findITerm QN] getNet]
   if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
     return 0
@@ -93,6 +98,9 @@ proc scan_order {flops from to strip} {
   }
   return $ordered
 }
+
+# The cell that drives each scan output port, as buffer_ports would have given it.
+set ::scan_port_buffer BUFx2_ASAP7_75t_L
 
 # Chains are {clock scan_in scan_out}. The registers of one clock are split into bands across the
 # chains' direction, one band a chain, in the order of their scan inputs.
@@ -163,10 +171,23 @@ proc scan_stitch {chains} {
         }
       }
 
-      # The scan output is tied low in the RTL: move it onto the last register and drop the tie.
+      # The scan output is tied low in the RTL: move it onto a buffer behind the last register and drop the
+      # tie. Port buffering ran before global placement, so the buffer is added here, beside the port, and
+      # detailed placement legalises it.
       set tie_net [$out_bterm getNet]
       $out_bterm disconnect
-      $out_bterm connect $previous
+      set suffix [string map {[ _ ] {}} $scan_out]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] "scan_out_buffer_$suffix"]
+      [$buffer findITerm A] connect $previous
+      set port_net [odb::dbNet_create $block "scan_out_net_$suffix"]
+      [$buffer findITerm Y] connect $port_net
+      $out_bterm connect $port_net
+      lassign [scan_port_location $block $scan_out] port_x port_y
+      set core [$block getCoreArea]
+      set buffer_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set buffer_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
       if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tie_net getITerms] {

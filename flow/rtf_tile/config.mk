@@ -51,7 +51,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the tile read 4 to 6 ps worse in flat timing across the hierarchy than in the tile's own
+# run, so the tile keeps 14 ps of hold margin.
+export HOLD_SLACK_MARGIN = 14
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -59,7 +61,14 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/rtf_tile_flow.sdc
 export PRE_CTS_TCL = $(LIB_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree is built of SLVT buffers, and its clock gates are swapped to ICGx2 in SLVT before it is built
+# (flow/lib/cts.tcl), with clusters of up to 30 registers over 60 um. On the placed tile (3_place.odb,
+# probes at the tree stage with placement parasitics) that took the mean insertion at SS from 312 to
+# 246 ps, the spread over clk's registers from 60 to 37 ps and the tree from 990 to 596 buffers.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLOCK_GATE = ICGx2_ASAP7_75t_SL
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
