@@ -123,17 +123,21 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 	$(call orfs,rtf_tile) do-gds
 
 # ECO
-# The last violations of the routed tile are to be mended by a script on its database, in a flow variant
-# of its own, which then goes through fill, the final report and the GDS. Its detailed routing stops
-# with DRT-1231 on pins that the ECO does not touch, so the sign-off reads the tile without it.
-$(STAMPS)/tile_eco: flow/rtf_tile/eco.tcl FORCE
-	$(call stamp,true)
+# The last setup and hold misses of a routed block are mended by flow/lib/eco.tcl on its database, in a
+# flow variant of its own, which then goes through fill, the final report and the GDS. The sign-off reads
+# the main run; ECO_LEVEL=tile or top points the sign-off files at the ECO variant once it is taken.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0.004
+eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(STAMPS)/tile_eco: flow/lib/eco.tcl FORCE
+	$(call stamp,echo '$(eco_env)')
 
 $(TILE_ECO)/5_route.odb: $(TILE)/5_route.odb $(STAMPS)/tile_eco
 	mkdir -p $(TILE_ECO)
 	cp $(TILE)/5_route.odb $(TILE_ECO)/5_eco_in.odb
 	cp $(TILE)/5_route.sdc $(TILE_ECO)/5_eco_in.sdc
-	$(call orfs,rtf_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rtf_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(eco_env) $(call orfs,rtf_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/5_route.odb $(STAMPS)/tile_final
 	$(call orfs,rtf_tile) FLOW_VARIANT=eco do-finish
@@ -202,11 +206,11 @@ $(TOP)/1_synth.odb: $(TOP)/1_2_yosys.v $(TOP_SDC) $(STAMPS)/tile_abstract
 	cp constraints/rtf_top_flow.sdc $(TOP)/1_2_yosys.sdc
 	$(call orfs,rtf_top) do-1_synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/rtf_top/outline.tcl flow/rtf_top/floorplan.tcl \
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/rtf_top/config.mk flow/rtf_top/outline.tcl flow/rtf_top/floorplan.tcl \
 		flow/rtf_top/macros.tcl flow/rtf_top/pdn.tcl flow/rtf_top/post_pdn.tcl flow/lib/scan_swap.tcl
 	$(call orfs,rtf_top) do-floorplan
 
-$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/rtf_top/scan.tcl flow/lib/scan.tcl
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/rtf_top/corridors.tcl flow/rtf_top/scan.tcl flow/lib/scan.tcl
 	$(call orfs,rtf_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/lib/place_repair.tcl
@@ -234,6 +238,23 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rtf_top/final_report.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	$(call orfs,rtf_top) do-gds
+
+# The top's ECO variant, as the tile's (see ECO above).
+TOP_ECO = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/eco
+.PHONY: top_eco
+top_eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/5_route.odb: $(TOP)/5_route.odb flow/lib/eco.tcl
+	mkdir -p $(TOP_ECO)
+	cp $(TOP)/5_route.odb $(TOP_ECO)/5_eco_in.odb
+	cp $(TOP)/5_route.sdc $(TOP_ECO)/5_eco_in.sdc
+	$(eco_env) $(call orfs,rtf_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route.odb flow/rtf_top/final_report.tcl
+	$(call orfs,rtf_top) FLOW_VARIANT=eco do-finish
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
+	$(call orfs,rtf_top) FLOW_VARIANT=eco do-gds
 
 top_checks: $(TOP)/3_place.odb
 	CHECK_BLOCK=rtf_top CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan
@@ -282,18 +303,30 @@ clean:
 # SIGN-OFF
 # Both levels are built to GDS, the tile is signed off before the top, whose levels check reads the tile's
 # run, and the project's own checks follow. Every step runs, and any failure fails the target.
-OWN_CHECKS = scan_shift four_state flat_timing skew layout_checks
+OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks
 
 .PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
 signoff:
 	status=0; \
 	$(MAKE) tile_signoff || status=1; \
 	$(MAKE) top_signoff || status=1; \
-	$(MAKE) --keep-going own_checks || status=1; \
+	$(MAKE) -j3 --keep-going own_checks || status=1; \
 	exit $$status
 
-tile_signoff: $(TILE)/6_final.gds
+# The tile's run is not repeated while nothing that it reads has changed: the design's sources, benches,
+# models, constraints and sign-off files, and the tile's netlist, database and GDS, all by content. A run
+# that ends in SIGNOFF FAIL leaves no marker, so the next make runs it again.
+TILE_SIGNOFF_READS = $(shell git ls-files rtl tests model designs constraints signoff 2>/dev/null) \
+	$(TILE)/1_2_yosys.v $(TILE)/6_final.odb $(TILE)/6_final.gds
+$(STAMPS)/tile_signoff: $(TILE_SIGNOFF_READS) FORCE
+	$(call stamp,signoff --version)
+
+build/signoff/rtf_tile.done: $(STAMPS)/tile_signoff
+	rm -f $@
 	$(SIGNOFF) signoff/rtf_tile.toml --record
+	touch $@
+
+tile_signoff: build/signoff/rtf_tile.done
 
 top_signoff: $(TOP)/6_final.gds $(TILE)/6_final.gds $(TILE_VIEWS)/rtf_tile.lef
 	$(SIGNOFF) signoff/rtf_top.toml --record
@@ -307,6 +340,10 @@ scan_shift: $(FINAL_NETLISTS)
 
 four_state: $(FINAL_NETLISTS)
 	scripts/four_state
+
+# Proof of the top's functional-mode exception on the tiles' scan inputs.
+scan_inputs: $(TILE)/6_final.odb
+	SCAN_INPUTS_ODB=$< openroad -no_init -exit scripts/scan_inputs.tcl
 
 # Flat timing and skew read each level's netlist and parasitics from its sign-off run. One set of RC
 # rules serves both corners on this kit, so the slow corner's SPEF is read at both.
@@ -327,6 +364,7 @@ layout_checks: $(TILE)/6_final.odb $(TOP)/6_final.odb
 self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
 	scripts/scan_shift --self-test
 	scripts/four_state --self-test
+	! SCAN_INPUTS_SELF_TEST=1 openroad -no_init -exit scripts/scan_inputs.tcl
 	scripts/flat_timing $(FLAT_FILES) --self-test
 	CHECK_BLOCK=rtf_tile CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 	CHECK_BLOCK=rtf_top CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl

@@ -39,6 +39,7 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(LIB_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export POST_PDN_TCL = $(BLOCK_DIR)/post_pdn.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/corridors.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(LIB_FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
@@ -58,7 +59,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEW_DIR)/rtf_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEW_DIR)/rtf_tile_fast.lib
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# The SRAMs' data inputs missed hold by 6.6 ps at FF in sign-off with a margin of 10 ps.
+export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -21,8 +21,14 @@ proc inside_tile {x y tiles} {
   return 0
 }
 
+# A shape whose centre lies in a channel is removed. A strap that runs on out of the array (an M5 strap
+# along a column channel into the strip and the south margin, an M6 strap along the row channel into the
+# west and east margins) keeps its pieces outside the array, which feed the rows of the margins and the
+# strip; only vias are removed whole.
 set removed 0
+set clipped 0
 set doomed {}
+set pieces {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -50,6 +56,30 @@ foreach net [[ord::get_db_block] getNets] {
         continue
       }
       lappend doomed $box
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set type [$box getWireShapeType]
+      set kept {}
+      if {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+        if {[$box yMin] < $array_y0} {
+          lappend kept [list [$box xMin] [$box yMin] [$box xMax] $array_y0]
+        }
+        if {[$box yMax] > $array_y1} {
+          lappend kept [list [$box xMin] $array_y1 [$box xMax] [$box yMax]]
+        }
+      } else {
+        if {[$box xMin] < $array_x0} {
+          lappend kept [list [$box xMin] [$box yMin] $array_x0 [$box yMax]]
+        }
+        if {[$box xMax] > $array_x1} {
+          lappend kept [list $array_x1 [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach piece $kept {
+        lappend pieces [list $swire $layer $type {*}$piece]
+      }
     }
   }
 }
@@ -57,4 +87,9 @@ foreach box $doomed {
   odb::dbSBox_destroy $box
   incr removed
 }
-utl::info FLW 913 "Removed $removed supply shapes on M2 to M6 from the channels."
+foreach piece $pieces {
+  lassign $piece swire layer type x0 y0 x1 y1
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+  incr clipped
+}
+utl::info FLW 913 "Removed $removed supply shapes on M2 to M6 from the channels and kept $clipped pieces outside the array."

@@ -3,15 +3,13 @@
 # chain 9 on ring_clk, each from its west input back to its west output.
 source $::env(LIB_FLOW_DIR)/scan.tcl
 
-# A chain that ends on a register without reset leaves its scan output unknown after reset, so the top's
-# chains end on a register with a synchronous active-low reset.
-rename scan_can_end scan_can_end_any
-proc scan_can_end {inst clock} {
-  if {![regexp {\$_SDFF(C?E)?_PN[01]} [$inst getName]]} {
-    return 0
-  }
-  return [scan_can_end_any $inst $clock]
+# The cells that corridors.tcl held through global placement are released for repair and legalisation.
+foreach name $::corridor_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
 }
+
 scan_stitch {
   {clk scan_in[8] scan_out[8]}
   {ring_clk scan_in[9] scan_out[9]}
