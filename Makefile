@@ -125,7 +125,9 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 # ECO
 # The last setup and hold misses of a routed block are mended by flow/lib/eco.tcl on its database, in a
 # flow variant of its own, which then goes through fill, the final report and the GDS. The sign-off reads
-# the main run; ECO_LEVEL=tile or top points the sign-off files at the ECO variant once it is taken.
+# the main run (base); TILE_VARIANT=eco or TOP_VARIANT=eco makes it read the ECO variant instead.
+TILE_VARIANT ?= base
+TOP_VARIANT ?= base
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0.004
 eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
@@ -317,19 +319,19 @@ signoff:
 # models, constraints and sign-off files, and the tile's netlist, database and GDS, all by content. A run
 # that ends in SIGNOFF FAIL leaves no marker, so the next make runs it again.
 TILE_SIGNOFF_READS = $(shell git ls-files rtl tests model designs constraints signoff 2>/dev/null) \
-	$(TILE)/1_2_yosys.v $(TILE)/6_final.odb $(TILE)/6_final.gds
+	$(TILE)/1_2_yosys.v $(TILE:base=$(TILE_VARIANT))/6_final.odb $(TILE:base=$(TILE_VARIANT))/6_final.gds
 $(STAMPS)/tile_signoff: $(TILE_SIGNOFF_READS) FORCE
-	$(call stamp,signoff --version)
+	$(call stamp,signoff --version; echo $(TILE_VARIANT))
 
 build/signoff/rtf_tile.done: $(STAMPS)/tile_signoff
 	rm -f $@
-	$(SIGNOFF) signoff/rtf_tile.toml --record
+	$(SIGNOFF) signoff/rtf_tile.toml -D variant=$(TILE_VARIANT) --record
 	touch $@
 
 tile_signoff: build/signoff/rtf_tile.done
 
-top_signoff: $(TOP)/6_final.gds $(TILE)/6_final.gds $(TILE_VIEWS)/rtf_tile.lef
-	$(SIGNOFF) signoff/rtf_top.toml --record
+top_signoff: $(TOP:base=$(TOP_VARIANT))/6_final.gds $(TILE)/6_final.gds $(TILE_VIEWS)/rtf_tile.lef
+	$(SIGNOFF) signoff/rtf_top.toml -D variant=$(TOP_VARIANT) --record
 
 own_checks: $(OWN_CHECKS)
 

@@ -2,10 +2,14 @@ include = "signoff/rtf_tile.limits.toml"
 design = "designs/rtf_tile.json"
 patience = 2
 
+[vars]
+# The flow variant judged: base, or eco once the scripted ECO has been taken (make tile_eco).
+variant = "base"
+
 [files]
 synth = "build/rtf_tile/results/asap7/rtf_tile/base/1_2_yosys.v"
-odb = "build/rtf_tile/results/asap7/rtf_tile/base/6_final.odb"
-gds = "build/rtf_tile/results/asap7/rtf_tile/base/6_final.gds"
+odb = "build/rtf_tile/results/asap7/rtf_tile/$variant/6_final.odb"
+gds = "build/rtf_tile/results/asap7/rtf_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

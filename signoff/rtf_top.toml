@@ -4,11 +4,13 @@ patience = 4
 
 [vars]
 tile_views = "build/rtf_tile/views"
+# The flow variant judged: base, or eco once the scripted ECO has been taken (make top_eco).
+variant = "base"
 
 [files]
 synth = "build/rtf_top/results/asap7/rtf_top/base/1_2_yosys.v"
-odb = "build/rtf_top/results/asap7/rtf_top/base/6_final.odb"
-gds = "build/rtf_top/results/asap7/rtf_top/base/6_final.gds"
+odb = "build/rtf_top/results/asap7/rtf_top/$variant/6_final.odb"
+gds = "build/rtf_top/results/asap7/rtf_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
