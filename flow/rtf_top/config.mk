@@ -74,19 +74,16 @@ export TILE_VIEW_DIR
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 # Global routing keeps going where it cannot clear the last overflow, so that detailed routing shows
-# where the design is short of tracks.
+# where the design is short of tracks. With the corridors (corridors.tcl) 23 units were left, all in the
+# west margin beside the north-west tile.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt.tcl
-# No antenna repair after global routing: with the overflow kept, its own rerouting leaves the stage
-# without routes (EST-0005). Antennas are repaired after detailed routing.
-export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Two passes only (the value is the index of the last one). With the overflow above, the first pass left
-# 12,423 violations after 18 minutes and the second took longer, so the top is taken to GDS with what
-# two passes give.
-export DETAILED_ROUTE_END_ITERATION = 1
+# At most 21 passes (the value is the index of the last one), so that a route that does not converge
+# still ends and shows its violations.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINAL REPORT
 # The final report's drop analysis stops on cells that the channel trim cut off from the grid (PSM-0069,
