@@ -59,8 +59,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEW_DIR)/rtf_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TILE_VIEW_DIR)/rtf_tile_fast.lib
 export SETUP_SLACK_MARGIN = 0
-# The SRAMs' data inputs missed hold by 6.6 ps at FF in sign-off with a margin of 10 ps.
-export HOLD_SLACK_MARGIN = 20
+# A margin of 20 ps took 4,119 hold buffers after the tree, mostly on scan links, against 941 cells at
+# 10 ps, so the SRAM inputs, which missed hold by 6.6 ps at FF in sign-off with 10 ps, get their own
+# margin (SRAM_HOLD_MARGIN, post_cts.tcl).
+export HOLD_SLACK_MARGIN = 10
+export SRAM_HOLD_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -164,5 +164,41 @@ repair_timing_helper
 detailed_placement
 check_placement
 
+# SRAM INPUT HOLD
+# The SRAM's inputs want more hold margin than the rest (sign-off read 6.6 ps less than the flow with
+# only the kit's typical view), so each input below SRAM_HOLD_MARGIN at either corner gets a delay cell
+# beside it, round by round, until none is left below.
+set sram_inputs {}
+foreach pin [get_pins -hierarchical */u_macro/*] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin is_clock] == 0} {
+    lappend sram_inputs $pin
+  }
+}
+set added 0
+for {set round 0} {$round < 6} {incr round} {
+  set low {}
+  foreach pin $sram_inputs {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $::env(SRAM_HOLD_MARGIN)} {
+      lappend low $pin
+    }
+  }
+  if {![llength $low]} {
+    break
+  }
+  foreach pin $low {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {[$box xMin] / 1000.0 - 1.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name sram_hold_${added} -net_name sram_hold_net_${added}
+    incr added
+  }
+  estimate_parasitics -placement
+}
+puts "SRAM inputs: $added delay cells added, [llength $low] inputs left below $::env(SRAM_HOLD_MARGIN) ps of hold slack"
+detailed_placement
+check_placement
+
 # SUPPLY PINS
 global_connect
