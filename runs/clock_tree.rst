@@ -96,3 +96,50 @@ The specification has each south tile's pin reached by an M7 drop over the north
 from the strip. The hand-drawn tree places the south drivers above the column channels instead, so
 each south branch also runs 46 um along the row channel. Moving those drivers over the pins' own x is
 the next change to this tree, and it needs a new top route.
+
+Tile tree in SLVT
+-----------------
+
+The tile's tree missed its share of the plan (53 ps inside the tile against 40, about 250 ps of
+insertion against 170). Probes on the placed tile (``3_place.odb``), each building the tree with
+``clock_tree_synthesis`` and timing it with placement parasitics, compared buffer sets, clock gates and
+clustering. Arrivals are at SS and include the 35 ps of the clock port's own input transition.
+
+.. list-table:: Tree probes on the placed tile (``clk``: 3,900 registers; ``ring_clk``: 335)
+   :header-rows: 1
+
+   * - Probe
+     - ``clk`` mean / spread (ps)
+     - ``ring_clk`` mean / spread (ps)
+     - Tree buffers
+   * - A: BUFx12/8/4 LVT, ICGx1 RVT (the flow before)
+     - 312.0 / 60.2
+     - 249.7 / 15.5
+     - 990
+   * - B: the same buffers in SLVT
+     - 270.8 / 49.0
+     - 223.6 / 17.9
+     - 978
+   * - C: B, clock gates swapped to ICGx1 SLVT
+     - 254.3 / 51.4
+     - 212.7 / 10.5
+     - 978
+   * - D: B, clock gates ICGx2 SLVT, clusters of 30 registers over 60 um
+     - 245.8 / 37.4
+     - 208.0 / 22.7
+     - 596
+   * - E: BUFx16f/12/8 SLVT, ICGx2 SLVT, clusters of 40 over 80 um
+     - 231.9 / 47.5
+     - 200.4 / 10.5
+     - 569
+   * - F: D with ``-balance_levels``
+     - 245.8 / 37.4
+     - 208.0 / 22.7
+     - 596
+
+D went into the flow (``CTS_BUF_LIST``, ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER`` and
+``CTS_CLOCK_GATE``, applied by ``flow/lib/cts.tcl``); E was faster but spread further. The deepest
+branch is still seven stages (two root buffers, a delay buffer to match the gated branches, a leaf,
+the gate, two levels under it), so the insertion stays above 170 ps. The tile rebuilt with it (clean
+checkout, 10 threads) carried 178.4 ps of mean insertion for ``clk`` and 124.6 ps for ``ring_clk`` in
+its slow view, against 221.2 and 160.6 before; the top's register trees are delayed to match those.
