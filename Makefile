@@ -129,7 +129,8 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 TILE_VARIANT ?= base
 TOP_VARIANT ?= base
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0.004
+# Margins in the SDC's unit (ps on this kit).
+ECO_HOLD_MARGIN ?= 5
 eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(STAMPS)/tile_eco: flow/lib/eco.tcl FORCE
@@ -208,7 +209,34 @@ $(TOP)/1_synth.odb: $(TOP)/1_2_yosys.v $(TOP_SDC) $(STAMPS)/tile_abstract
 	cp constraints/rtf_top_flow.sdc $(TOP)/1_2_yosys.sdc
 	$(call orfs,rtf_top) do-1_synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/rtf_top/config.mk flow/rtf_top/outline.tcl flow/rtf_top/floorplan.tcl \
+# Each top stage also depends on a stamp of its own sections of the configuration, as the tile's do. A
+# stamp that is first made beside an existing result takes that result's date, so that adding the stamps
+# reruns nothing; a later change of its content reruns the stage and those after it.
+TOP_CONFIG = flow/rtf_top/config.mk
+top_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
+define top_stamp
+	@mkdir -p $(@D)
+	@$(1) > $@.new
+	@if [ ! -e $@ ] && [ -e $(2) ]; then mv $@.new $@; touch -r $(2) $@; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/top_floorplan: FORCE
+	$(call top_stamp,$(call top_section,FLOORPLAN,TIMING REPAIR),$(TOP)/2_floorplan.odb)
+
+$(STAMPS)/top_cts: FORCE
+	$(call top_stamp,$(call top_section,TIMING REPAIR,ROUTING),$(TOP)/4_cts.odb)
+
+$(STAMPS)/top_grt: FORCE
+	$(call top_stamp,$(call top_section,ROUTING,DETAILED ROUTING),$(TOP)/5_1_grt.odb)
+
+$(STAMPS)/top_route: FORCE
+	$(call top_stamp,$(call top_section,DETAILED ROUTING,FINAL REPORT),$(TOP)/5_route.odb)
+
+$(STAMPS)/top_final: FORCE
+	$(call top_stamp,$(call top_section,FINAL REPORT,END),$(TOP)/6_final.odb)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(STAMPS)/top_floorplan flow/rtf_top/outline.tcl flow/rtf_top/floorplan.tcl \
 		flow/rtf_top/macros.tcl flow/rtf_top/pdn.tcl flow/rtf_top/post_pdn.tcl flow/lib/scan_swap.tcl
 	$(call orfs,rtf_top) do-floorplan
 
@@ -226,16 +254,16 @@ top_route: $(TOP)/5_route.odb
 top_final: $(TOP)/6_final.odb
 top_gds: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/rtf_top/cts.tcl flow/rtf_top/post_cts.tcl $(STAMPS)/tile_timing
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/rtf_top/cts.tcl flow/rtf_top/post_cts.tcl $(STAMPS)/tile_timing $(STAMPS)/top_cts
 	$(call orfs,rtf_top) do-4_1_cts do-4_cts
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/rtf_top/grt.tcl
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/rtf_top/grt.tcl $(STAMPS)/top_grt
 	$(call orfs,rtf_top) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/top_route
 	$(call orfs,rtf_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rtf_top/final_report.tcl
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rtf_top/final_report.tcl $(STAMPS)/top_final
 	$(call orfs,rtf_top) do-finish
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb

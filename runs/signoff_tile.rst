@@ -66,3 +66,42 @@ SIGNOFF OPEN: 25 checks passed, crossings among them, and only ``electrical:port
 under its row in ``signoff/pending``. The figures equal run 1's (setup +4.0 ps at SS, hold +4.8 ps at
 FF, skew 53 ps, IR drop 0.28%, no router or DRC violation), and 15 of them are in ``runs/signoff.csv``.
 The top's ``levels`` check reads this run, so the top stays open with it.
+
+Runs 3 and 4: the tile rebuilt in a clean checkout
+--------------------------------------------------
+
+The tile was rebuilt from a clean clone of the repository (tile inputs as of commit ``84b06a4``: scan
+outputs buffered by the stitching, chains ending on registers with a reset, the SLVT tree of run
+record *Clock trees*, 14 ps of hold margin), 10 threads: detailed routing took 51 minutes and seven
+passes (10,061, 1,410, 859, 27, 1, 1 and 0 violations). ``make tile_signoff`` then ran
+``signoff run --record`` on it (signoff 1.6d, 3 cores, 41 minutes).
+
+Run 3 read SIGNOFF FAIL for one item only: the row ``rtf_tile:electrical:port_buffers`` in
+``signoff/pending`` had nothing left to fail under it, since the port buffers now pass. Every other
+check passed or was not applicable. The row was removed and the run repeated as run 4.
+
+.. list-table:: Figures of run 3 (``build/signoff/rtf_tile/report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS (func and shift)
+     - +3.4 ps
+   * - Hold slack, FF / TT / SS
+     - +9.9 / +19.3 / +31.9 ps
+   * - Clock skew over the tile's registers
+     - 35.4 ps (share 40 ps)
+   * - Clock latency, mean at SS
+     - 212 ps for ``clk``, 171 ps for ``ring_clk`` (plan: 170 ps)
+   * - Port skew, clock slew
+     - 15.7 ps, 46 ps
+   * - Cells placed, cell area, utilization
+     - 33,015, 4,510 um2, 62.7%
+   * - Router and DRC violations
+     - 0 and 0
+   * - Power on the workload, leakage
+     - 8.07 mW, 0.070 mW
+   * - Static IR drop
+     - 0.27% (1.9 mV)
+   * - Line and branch coverage
+     - 99.5% and 99.4%

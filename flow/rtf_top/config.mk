@@ -81,6 +81,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # west margin beside the north-west tile.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt.tcl
+# No antenna repair after global routing: with the overflow kept (23 units), its rerouting leaves the
+# stage without routes (EST-0005, seen again with the corridors). Antennas are repaired after detailed
+# routing.
+export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -94,3 +98,5 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl
+
+# END
