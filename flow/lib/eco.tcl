@@ -12,14 +12,13 @@ proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
 
 proc eco_report {label} {
-  foreach corner [sta::corners] {
-    set name [$corner name]
+  foreach name $::env(CORNERS) {
     puts "ECO $label $name"
     report_worst_slack -max -corner $name -digits 4
     report_worst_slack -min -corner $name -digits 4
