@@ -18,11 +18,9 @@ proc eco_extract {name} {
 }
 
 proc eco_report {label} {
-  foreach name $::env(CORNERS) {
-    puts "ECO $label $name"
-    report_worst_slack -max -corner $name -digits 4
-    report_worst_slack -min -corner $name -digits 4
-  }
+  puts "ECO $label"
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
   report_tns -digits 4
 }
 
