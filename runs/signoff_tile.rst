@@ -74,7 +74,7 @@ The tile was rebuilt from a clean clone of the repository (tile inputs as of com
 outputs buffered by the stitching, chains ending on registers with a reset, the SLVT tree of run
 record *Clock trees*, 14 ps of hold margin), 10 threads: detailed routing took 51 minutes and seven
 passes (10,061, 1,410, 859, 27, 1, 1 and 0 violations). ``make tile_signoff`` then ran
-``signoff run --record`` on it (signoff 1.6d, 3 cores, 41 minutes).
+``signoff run --record`` on it (signoff 1.6d, 3 cores, about 40 minutes a run).
 
 Run 3 read SIGNOFF FAIL for one item only: the row ``rtf_tile:electrical:port_buffers`` in
 ``signoff/pending`` had nothing left to fail under it, since the port buffers now pass. Every other
@@ -105,3 +105,7 @@ check passed or was not applicable. The row was removed and the run repeated as 
      - 0.27% (1.9 mV)
    * - Line and branch coverage
      - 99.5% and 99.4%
+
+Run 4 read the same tile with the stale row removed: **SIGNOFF PASS** (26 checks passed; frozen,
+macros, antenna, rebuilt, levels, goals, faults and record not applicable). Its figures equal run 3's,
+and they are in ``runs/signoff.csv``.
