@@ -20,6 +20,10 @@ Self-tests
    * - ``scripts/four_state --self-test``
      - ``u_output/tvalid`` fed its own value instead of its reset
      - fails with ``trk_tvalid`` unknown (3.5 min)
+   * - ``scripts/scan_inputs.tcl`` with ``SCAN_INPUTS_SELF_TEST=1``
+     - ``e_scan_in[0]`` of the final tile also joined to the D pin of the flop it feeds
+     - fails on ``e_scan_in[0]`` (``u_border/n_bdr_o[95]/D``), passes the other three; exit 1 (final
+       tile of the clean rebuild, under a minute)
    * - ``scripts/flat_timing --self-test``
      - half period; one tile's clock cells derated three times; a missing tile SPEF
      - setup WNS -850.3 ps; skew 662.4 ps; stops on the missing file (clock-tree databases, 4.3 min)
@@ -29,8 +33,48 @@ Self-tests
        tile pins, a jog, a layer change, a long route, an unrouted net)
      - every damaged copy failed its check, at both levels
 
-Results on the final layout
----------------------------
+Results on the clean rebuild
+----------------------------
+
+Both levels as rebuilt in one clean clone (tile whole run 4, top run 12 of the run table), run by
+``make`` beside the top's whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+     - Figures
+   * - ``scripts/four_state``
+     - PASS
+     - every control output known from clk cycle 50, before the release at 60, and never unknown after
+       it; one track word and two ring words returned; ``trk_tdata`` unknown in 77 idle samples (data,
+       not control). The tiles' chains now end on registers with a reset (93 s)
+   * - ``scripts/scan_shift``
+     - PASS
+     - all 39,260 scan flops on intact chains: chains 0 to 2 and 4 to 6 of 5,200 flops (4 tiles of
+       1,300), 3 and 7 of 1,340 (ring domain), 8 of 5,029 and 9 of 351 at the top; 5,400 shift cycles at
+       100 MHz, no mismatch (954 s of simulation)
+   * - ``scripts/scan_inputs.tcl``
+     - PASS
+     - each of the tile's four scan inputs reaches one SI pin, of ``u_border/n_bdr_o[95]``,
+       ``u_border/east_in[47]``, ``u_border/e_bdr_o[56]`` and ``u_config/u_node/reg_wdata[15]``, whose
+       SE comes from ``scan_en``
+   * - ``scripts/check_layout.tcl``, tile
+     - PASS
+     - utilization 56.2% placed and 62.3% final; hold cells 6.87% of cell area (3,044); SLVT 2.50% of
+       33,015 cells
+   * - ``scripts/check_layout.tcl``, top
+     - FAIL
+     - utilization of the leg 50.9% placed and 53.3% final; channels 5.046 to 5.142 um with no cell;
+       hold cells 2.73% (1,223 hold buffers and the 78 SRAM delay cells); SLVT 0.28%; 2,748
+       tile-to-tile nets all facing on one layer and coordinate, 2,742 routed straight and 6 with a jog
+       and a layer change (``east_out[400]``, ``[626]``, ``[852]``, all at y = 126.54 um on M4,
+       ``north_in[221]``, ``[439]``, ``north_out[439]`` on M5), none longer than the channel plus 2 um
+       (longest 5.664 um over 5.142 um)
+
+Results on the layout of the previous build
+-------------------------------------------
 
 The tile is the routed one (``base/6_final``, signed off to OPEN) and the top the one routed with two
 passes of detailed routing (``base/6_final``). Flat timing read the flow's own SPEF of each level

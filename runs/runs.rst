@@ -168,6 +168,82 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 759 router violations, 25 shorts
      - 4,583 (standard cells, without fill and taps)
      - *Whole sign-off run of the top*
+   * - tile 9
+     - tile, 28
+     - clean rebuild: SLVT tree, buffered scan outputs, 14 ps hold margin; detailed route 51 min on
+       10 threads, 7 passes; sign-off runs 3 and 4 (PASS)
+     - +3.4 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 4,510
+     - *Whole sign-off runs of the tile*
+   * - tile ECO 2
+     - tile, 28
+     - ``flow/lib/eco.tcl`` on tile 9 with a 15 ps hold margin: 110 hold buffers, 571 nets rewired;
+       detailed routing at 529,751 violations 70% into its first pass, stopped
+     - +4.8 (before)
+     - 0
+     - +9.9 (before)
+     -
+     - not reached
+     -
+     - *Whole sign-off runs of the tile*
+   * - top 7
+     - top, 28
+     - scratch global routes on top 5's ``4_cts`` with cells moved into corridors (A, B)
+     -
+     -
+     -
+     - 2,010 (A), 1,291 (B)
+     -
+     -
+     - *Routing the top*
+   * - top 8
+     - top, 28
+     - corridors, ring output registers at the strip's east end; hold repair after the tree stalled
+       at -92.8 ps (``ring_clk`` branch to the far corner), stopped
+     -
+     -
+     - -158 before repair
+     -
+     -
+     -
+     - *Routing the top*
+   * - top 9
+     - top, 28
+     - corridors, ring registers at the west end (old tile views): global route; detailed-routing
+       trial stopped half way through its second pass
+     - -81 (``e_scan_in``, before the exception)
+     - -81
+     - +10
+     - 23
+     - 8,987 after pass 1
+     -
+     - *Routing the top*
+   * - top 10
+     - top, 28
+     - clean rebuild with the new tile views, 20 ps hold margin: 4,119 hold buffers after the tree,
+       stopped
+     -
+     -
+     - +20 (flow)
+     -
+     -
+     -
+     - *Routing the top*
+   * - top 11
+     - top, 28
+     - clean rebuild, 10 ps hold margin and 25 ps at the SRAM inputs (78 delay cells): global route
+       stopped on EST-0005 in the antenna repair after it
+     - +0.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 23
+     -
+     -
+     - *Routing the top*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

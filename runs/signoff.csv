@@ -1,31 +1,31 @@
 name,figure,value
 rtf_tile,bench_event_interval_cycles,406
 rtf_tile,bench_stub_latency_cycles,13
-rtf_tile,cell_area_um2,4551.31
+rtf_tile,cell_area_um2,4509.54
 rtf_tile,core_area_um2,7242.69
 rtf_tile,die_area_um2,7605.58
 rtf_tile,excepted_endpoints,1160
 rtf_tile,exceptions,9
-rtf_tile,hold_slack_ns,0.00478
+rtf_tile,hold_slack_ns,0.009924
 rtf_tile,max_delays_ns,1
 rtf_tile,period_ns,1
-rtf_tile,power_mw,9.04931
-rtf_tile,setup_slack_ns,0.004036
+rtf_tile,power_mw,8.06855
+rtf_tile,setup_slack_ns,0.003373
 rtf_tile,synth_cells,29538
 rtf_tile,timed_endpoints,18191
-rtf_tile,wire_length_um,145132
+rtf_tile,wire_length_um,144566
 rtf_top,bench_event_interval_cycles,406
 rtf_top,bench_stub_latency_cycles,13
-rtf_top,cell_area_um2,4582.51
+rtf_top,cell_area_um2,4587.39
 rtf_top,core_area_um2,93712
 rtf_top,die_area_um2,95036.9
-rtf_top,excepted_endpoints,928
-rtf_top,exceptions,10
-rtf_top,hold_slack_ns,-0.00664
+rtf_top,excepted_endpoints,960
+rtf_top,exceptions,11
+rtf_top,hold_slack_ns,0.002445
 rtf_top,max_delays_ns,1
 rtf_top,period_ns,1
-rtf_top,power_mw,133.789
-rtf_top,setup_slack_ns,-0.001767
+rtf_top,power_mw,126.112
+rtf_top,setup_slack_ns,0.015851
 rtf_top,synth_cells,30185
-rtf_top,timed_endpoints,27946
-rtf_top,wire_length_um,206164
+rtf_top,timed_endpoints,27914
+rtf_top,wire_length_um,202673
