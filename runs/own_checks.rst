@@ -60,6 +60,17 @@ Both levels as rebuilt in one clean clone (tile whole run 4, top run 12 of the r
      - each of the tile's four scan inputs reaches one SI pin, of ``u_border/n_bdr_o[95]``,
        ``u_border/east_in[47]``, ``u_border/e_bdr_o[56]`` and ``u_config/u_node/reg_wdata[15]``, whose
        SE comes from ``scan_en``
+   * - ``scripts/flat_timing`` (after both whole runs, their netlists and SS parasitics)
+     - FAIL
+     - func SS setup -533.1 ps, FF -114.4 ps, on ``scan_in[6]`` to the first scan flop of
+       ``u_tile_c3_r1``: the top's false path to ``u_tile_*/e_scan_in*`` names tile pins, which the
+       flat analysis does not honour; the other classes meet setup at SS (top +2.9, inside tiles
+       +45.8, tile to top +145.7, tile to tile +370.9 ps); FF hold -4.4 ps from
+       ``u_ring_return/out_data[12]`` to the port ``ring_out_data[12]`` (func and shift); 305 s
+   * - skew (inside ``flat_timing``)
+     - FAIL
+     - 35,711 flops of ``clk``: 106.6 ps at SS (inside a tile 35.4, between tile clock pins 28.8, top
+       beyond the tiles 24.8, tile insertion 218.1) and 107.9 ps at FF
    * - ``scripts/check_layout.tcl``, tile
      - PASS
      - utilization 56.2% placed and 62.3% final; hold cells 6.87% of cell area (3,044); SLVT 2.50% of

@@ -171,7 +171,7 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
    * - tile 9
      - tile, 28
      - clean rebuild: SLVT tree, buffered scan outputs, 14 ps hold margin; detailed route 51 min on
-       10 threads, 7 passes; sign-off runs 3 and 4 (PASS)
+       10 threads, 7 passes; sign-off runs 3, 4 and 5 (PASS from run 4)
      - +3.4 (sign-off)
      - 0
      - +9.9 (sign-off)
@@ -244,6 +244,17 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      -
      -
      - *Routing the top*
+   * - top 12
+     - top, 28
+     - top 11 resumed at global routing without the antenna repair after it: 21 passes of detailed
+       routing, fill, GDS; sign-off run 2 (FAIL)
+     - +15.9 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 23 (global route)
+     - 2 router markers (1 short), 0 DRC beyond stock
+     - 4,587 (standard cells)
+     - *Whole sign-off run of the top*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -109,3 +109,9 @@ check passed or was not applicable. The row was removed and the run repeated as 
 Run 4 read the same tile with the stale row removed: **SIGNOFF PASS** (26 checks passed; frozen,
 macros, antenna, rebuilt, levels, goals, faults and record not applicable). Its figures equal run 3's,
 and they are in ``runs/signoff.csv``.
+
+Run 5 repeated run 4 on the same tile (``signoff run signoff/rtf_tile.toml --record --out
+build/signoff/rtf_tile_run5``, 3 cores, beside the top's run), because run 4's lines in
+``runs/signoff.csv`` were lost when the clone's copy of that file was reset before a pull. Verdict
+**SIGNOFF PASS**, 26 checks passed, with the same figures; its lines are the tile's in
+``runs/signoff.csv``.

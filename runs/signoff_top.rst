@@ -55,3 +55,75 @@ on 198 windows.
 Passed: design, bench, coverage (99.8% of lines, 98.6% of branches), mutants, equivalence, gate-level
 simulation, crossings, placement, macros, antenna, parasitics, corners, power, SDC, constraints and
 exceptions.
+
+Run 2: the top rebuilt in a clean checkout
+------------------------------------------
+
+The top was rebuilt in the same clean clone as the tile (tile whole runs 3 to 5), from synthesis to
+GDS (``make top_gds``, 8 threads), with the corridors of run record *Routing the top*, the tile's new
+views (mean insertion 178.4 ps for ``clk``, 124.6 ps for ``ring_clk``), a 10 ps hold margin with 25 ps
+at the SRAM inputs (78 delay cells), and the functional-mode exception on the tiles' scan inputs.
+Global routing left 23 units of overflow in the west margin; detailed routing took 21 passes (8,736,
+846, 431 and 3 violations after the first four, then 2 to the end). ``signoff run --record`` (signoff
+1.6d, 8 cores) then ran beside the own checks, for 49 minutes.
+
+Verdict SIGNOFF FAIL: 24 checks passed, routing and LVS are open under their rows, and drc, clocks and
+electrical failed. Passed among others: slack (setup +15.9 ps at SS, hold +2.4 ps, both modes and all
+corners), grid, IR drop (VDD 1.60%, VSS 1.51%, at most 2%), levels (the tile's run 4 signed off),
+crossings, equivalence, gate-level simulation, macros, power and the DRC deck (no marker beyond the
+stock blocks' on the windows it ran).
+
+.. list-table:: Items that failed or stayed open
+   :header-rows: 1
+
+   * - Check, item
+     - Figure
+     - Cause
+   * - routing (open), lvs (open)
+     - 1 short on M6, ``net4572`` to ``west_out[803]`` of ``u_tile_c0_r0`` at (5.10, 175.63) um
+     - the west margin beside the north-west tile, where the result and ring nets climb to the leg,
+       keeps the top's last 23 units of global-routing overflow; 21 passes did not clear it
+   * - electrical, slew at SS (open)
+     - 6 pins over 0.32 ns, worst ``u_config/u_node/_137_/Y`` at 0.420 ns
+     - gates of the ring node driving long nets after routing
+   * - electrical, ``port_buffers`` (failed, not listed before the run)
+     - ``scan_in[8]`` meets logic with no buffer
+     - the stitching moves the scan input onto the chain's first SI after port buffering; the scan
+       outputs got buffers in this build, the inputs did not
+   * - clocks, slew at TT (open)
+     - 66.6 ps against 60 ps at ``gen_lane[0].u_lane/u_fill/word[10]/CLK``, 1 of 5,386 pins
+     - a leaf of the top's register tree that reaches far registers
+   * - clocks, ``port_skew`` for ``clk`` (failed, not listed before the run)
+     - 72.8 ps at SS against 50 ps (69.9 at TT, 68.9 at FF), ``gen_receiver[1].u_receiver/credit``
+       at 0.532 ns against a mean of 0.459 ns, 1 of 169 port registers
+     - a late leaf of the register tree
+   * - drc, pending (failed)
+     - nothing failed under the row ``rtf_top:drc:*``
+     - the row had been kept in the expectation of markers at the routing short; none came
+
+The two unlisted items and the stale DRC row were then put right in ``signoff/pending``; the
+corrected list has not been read by another whole run of the top (the run takes 49 minutes).
+
+.. list-table:: Figures of run 2 (``build/signoff/rtf_top/report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS, func / shift
+     - +15.9 ps / +767 ps
+   * - Hold slack, worst (FF func and shift: +5.2 ps)
+     - +2.4 ps
+   * - Clock skew, latency (mean at SS)
+     - 93.9 ps, 459 ps
+   * - Port skew, clock slew at TT
+     - 72.8 ps, 66.6 ps
+   * - Cells synthesized, placed, standard-cell area
+     - 30,185, 32,877, 4,587 um2
+   * - Router violations, DRC markers beyond stock
+     - 2 (one short), 0
+   * - Static IR drop, VDD / VSS
+     - 1.60% (11.2 mV) / 1.51% (10.6 mV)
+   * - Power on the workload (tiles from their own runs), leakage
+     - 126.1 mW, 1.07 mW
+   * - Line and branch coverage
+     - 99.8% and 98.6%
