@@ -6,8 +6,8 @@ Tile
 
 The tile keeps the stock tree (sink clustering, BUFx12/BUFx8/BUFx4 in LVT, clock wires estimated on
 M5). Its 71 clock gates form a macro tree of their own, and the builder pads the ungated register tree
-with three delay buffers to meet the gated branches. We tried ``-balance_levels`` and a larger sink
-cluster at placement, and both gave the identical tree. ``-no_insertion_delay`` spread the registers
+with three delay buffers to meet the gated branches. ``-balance_levels`` and a larger sink
+cluster, tried at placement, both gave the identical tree. ``-no_insertion_delay`` spread the registers
 over 123 ps, so it was dropped.
 
 Post-tree repair first stalled at -36 ps on SE pins. Those paths start at ``scan_en``, which the
@@ -45,7 +45,7 @@ pad.
 The specification (*Clock tree and skew*) splits the 100 ps of skew as 40 ps inside a tile, 25 ps
 between tile clock pins and 35 ps between the top's flops and the tiles', and asks for at most 170 ps
 of insertion. The stock tree
-misses both inside the tile (53 ps, about 250 ps). We kept it, because a new tree means a new detailed
+misses both inside the tile (53 ps, about 250 ps). It was kept for that build, because a new tree means a new detailed
 route of the tile (79 minutes here), and the whole-die figure is measured by ``scripts/flat_timing``.
 
 Top

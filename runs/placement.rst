@@ -9,8 +9,8 @@ to 28 the outline was derived again (specification, Tile outline) and came to 87
 
 The first run at 28 failed ``scripts/check_floorplan``: the placer kept the grid's columns but put
 row 0 of every column south of row 1, so the stub spine and the border registers no longer lined
-up with the grid. The seed script had assumed an even row count, which we fixed, and of the placer
-settings we tried only a higher initial density penalty (``-init_density_penalty 0.01``) kept the
+up with the grid. The seed script had assumed an even row count, which was fixed, and of the placer
+settings tried, only a higher initial density penalty (``-init_density_penalty 0.01``) kept the
 grid order, at 1% more wire length. The check passes with it.
 
 Worst paths after placement and repair (``make tile_paths``)::

@@ -30,7 +30,7 @@ row at its east end (``ring_valid_in[3][1] = pass_valid``), so ``pass_valid`` an
 the whole array, and the south tiles' broadcast pins (``rst_n``, ``ring_rst_n``, ``cfg_clear_n``,
 ``scan_en``) lie in the row channel.
 
-What we changed, and what it gave:
+What changed, and what it gave:
 
 - The core grid's M5 and M6 stubs and their vias were removed from the channels
   (``flow/rtf_top/post_pdn.tcl``, 462 shapes). A scratch route of the tile-to-tile nets alone had

@@ -1,7 +1,7 @@
 Tile size from the first synthesis
 ==================================
 
-We set ``CELLS_PER_TILE`` from the flow's own synthesis of ``rtf_tile`` (Yosys with ``read_slang``,
+``CELLS_PER_TILE`` is set from the flow's own synthesis of ``rtf_tile`` (Yosys with ``read_slang``,
 ASAP7 at the slow corner, LVT/RVT/SLVT, hierarchical, no adder map), as the requirements ask.
 The count is the ``Number of cells`` line of ``synth_stat.txt``, before scan insertion and repair.
 
@@ -38,8 +38,8 @@ The cell array dominates: one ``rtf_cell`` maps to about 650 cells, and each row
 share of the row stage, border and search logic costs about 3,700. The fixed part (ring node, staged
 registers and shadows, result hop) is about 3,500 cells.
 
-28 gives 29,440 cells, 1,440 above the 28,000 estimate, against 2,283 below it at 24, so we build the
-grid at 16 by 14. Every module was checked at 24, 28, 32, 36 and 40 by the tile unit tests, and the
+28 gives 29,440 cells, 1,440 above the 28,000 estimate, against 2,283 below it at 24, so the
+grid is built at 16 by 14. Every module was checked at 24, 28, 32, 36 and 40 by the tile unit tests, and the
 reference model and case generator take the size from ``rtl/rtf_pkg.sv``.
 
 The top, synthesized alone with the tile as a black box, maps to about 23,500 cells (mapped on the
