@@ -29,3 +29,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 7610                        # outline at RTL freeze: 87.210 x 87.210 um from 58% utilization

@@ -70,3 +70,7 @@ max = 450
 [[goal]]
 figure = "bench_stub_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 95040                       # outline at RTL freeze: L in a 374.058 x 254.070 um bounding box
