@@ -310,9 +310,22 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 VERIFY_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: tile_verify top_verify tile_early top_early
-# The early top run reads views of the placed tile, so that CI does not route it.
+# Two streams share NUM_CORES half and half: the top's synthesis with the verification runs, and the tile's
+# flow. They are background jobs rather than make -j, because the flow's sub-makes would otherwise run their
+# stage goals in parallel. The early top run needs both streams and comes last, so a tile stage that failed
+# is tried once more there. It reads views of the placed tile, so that CI does not route it.
+TEST_SHARE = $(shell expr $(NUM_CORES) / 2 \| 1)
+
 test:
-	$(MAKE) --keep-going tile_verify top_verify ci tile_early top_early TILE_VIEW_STAGE=3_place
+	mkdir -p build; \
+	status=0; \
+	$(MAKE) --keep-going NUM_CORES=$(TEST_SHARE) $(TOP_EARLY) tile_verify top_verify > build/test_verify.log 2>&1 & \
+	verify=$$!; \
+	$(MAKE) --keep-going NUM_CORES=$(TEST_SHARE) TILE_VIEW_STAGE=3_place ci tile_early $(TILE_VIEWS)/rtf_tile.lef || status=1; \
+	wait $$verify || status=1; \
+	cat build/test_verify.log; \
+	$(MAKE) TILE_VIEW_STAGE=3_place top_early || status=1; \
+	exit $$status
 
 tile_verify:
 	$(SIGNOFF) signoff/rtf_tile.toml --only $(VERIFY_CHECKS) --out build/so_tile_ci
