@@ -393,7 +393,8 @@ scan_inputs: $(TILE)/6_final.odb
 # Flat timing and skew read each level's netlist and parasitics from its sign-off run. One set of RC
 # rules serves both corners on this kit, so the slow corner's SPEF is read at both.
 FLAT_FILES = --top-netlist build/signoff/rtf_top/layout/final.v --top-spef build/signoff/rtf_top/parasitics/SS.spef \
-	--tile-netlist build/signoff/rtf_tile/layout/final.v --tile-spef build/signoff/rtf_tile/parasitics/SS.spef
+	--tile-netlist build/signoff/rtf_tile/layout/final.v --tile-spef build/signoff/rtf_tile/parasitics/SS.spef \
+	--tile-layout build/signoff/rtf_tile/layout/final.odb
 
 flat_timing:
 	scripts/flat_timing $(FLAT_FILES)

@@ -61,9 +61,73 @@ if {$mode eq "shift"} {
 }
 
 # CONSTRAINTS
+# Port delays count from the register nearest the mean clock arrival, and the top's sign-off, which
+# reads each tile as a macro, leaves the tile flops out of that mean. The tiles' clock inputs are cut
+# while the SDC is read, so that the reference is a top register here as well.
+set tile_clock_cells {}
+foreach tile $tiles {
+  foreach clock {clk ring_clk} {
+    set cells {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/$clock]] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend cells [get_cells -of_objects $pin]
+      }
+    }
+    if {![llength $cells]} {
+      error "$tile/$clock reaches no cell"
+    }
+    lappend tile_clock_cells {*}$cells
+  }
+}
 set ::clock_tree_built 1
+set_disable_timing $tile_clock_cells
 read_sdc $sdc
+unset_disable_timing $tile_clock_cells
 set_propagated_clock [all_clocks]
+
+# TILE SCAN INPUTS
+# The functional SDC's setup false path to u_tile_*/e_scan_in* names tile pins, which are no endpoints
+# once the tiles are flattened in. It is set here on the SI pins that scripts/scan_inputs.tcl proved,
+# and only when these are exactly the endpoints that each tile's scan inputs reach in this netlist.
+if {$mode eq "func"} {
+  set channel [open $::env(FLAT_SCAN_INPUTS)]
+  set proven [split [string trim [read $channel]] \n]
+  close $channel
+  if {![llength $proven]} {
+    error "the scan input proof lists no pin"
+  }
+  set expected {}
+  set found {}
+  set scan_pins {}
+  foreach tile $tiles {
+    foreach entry $proven {
+      lassign $entry port instance pin
+      lappend expected [string map {\\ {}} "$tile/$port $tile/$instance/$pin"]
+    }
+    foreach port [get_pins $tile/e_scan_in*] {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        lappend found "[get_full_name $port] [get_full_name $pin]"
+        lappend scan_pins $pin
+      }
+    }
+  }
+  set missing {}
+  foreach entry [lsort $expected] {
+    if {$entry ni $found} {
+      lappend missing $entry
+    }
+  }
+  set extra {}
+  foreach entry [lsort $found] {
+    if {$entry ni $expected} {
+      lappend extra $entry
+    }
+  }
+  if {[llength $missing] || [llength $extra]} {
+    error "scan inputs disagree with the proof: not reached [lrange $missing 0 3], not proven [lrange $extra 0 3]"
+  }
+  set_false_path -setup -to $scan_pins
+}
 
 # WORST PATHS
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
@@ -146,7 +210,7 @@ proc path_classes {delay} {
 }
 
 set summary [dict create mode $mode corner $corner sdc $sdc gates [llength $gates] \
-  top_spef $top_spef tile_spef $tile_spef]
+  top_spef $top_spef tile_spef $tile_spef scan_false_paths [expr {$mode eq "func" ? [llength $scan_pins] : 0}]]
 foreach {check delay} {setup max hold min} {
   set classes [path_classes $delay]
   dict set summary $check $classes

@@ -8,9 +8,14 @@
 #   SCAN_INPUTS_ODB=build/rtf_tile/results/asap7/rtf_tile/base/6_final.odb openroad -no_init -exit scripts/scan_inputs.tcl
 #
 # SCAN_INPUTS_SELF_TEST=1 first joins e_scan_in[0] to the D pin of one of its flops, in memory, and the
-# script must then fail.
+# script must then fail. With SCAN_INPUTS_LIST set, a passing run writes the proven pins there, one
+# {port instance pin} a line, for scripts/flat_timing.
 set odb [expr {[info exists ::env(SCAN_INPUTS_ODB)] ? $::env(SCAN_INPUTS_ODB) : "build/rtf_tile/results/asap7/rtf_tile/base/6_final.odb"}]
 set self_test [expr {[info exists ::env(SCAN_INPUTS_SELF_TEST)] && $::env(SCAN_INPUTS_SELF_TEST)}]
+set list_file [expr {[info exists ::env(SCAN_INPUTS_LIST)] ? $::env(SCAN_INPUTS_LIST) : ""}]
+if {$list_file ne ""} {
+  file delete $list_file
+}
 if {![file exists $odb]} {
   puts "FAIL no database at $odb"
   exit 1
@@ -86,6 +91,7 @@ if {$self_test} {
   puts "SELF-TEST: [$first getName] now also drives [$flop getName]/D"
 }
 
+set proven {}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ports] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -119,6 +125,9 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   if {$bad} {
     incr failures
   } else {
+    foreach iterm $loads {
+      lappend proven [list $name [[$iterm getInst] getName] SI]
+    }
     puts "PASS $name reaches only [llength $loads] SI pin(s) of flops whose SE comes from scan_en ([join [lmap i $loads {[$i getInst] getName}] {, }])"
   }
 }
@@ -126,5 +135,10 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 if {$failures} {
   puts "SCAN INPUTS FAIL: $failures of [llength $ports] scan inputs"
   exit 1
+}
+if {$list_file ne ""} {
+  set channel [open $list_file w]
+  puts $channel [join $proven \n]
+  close $channel
 }
 puts "SCAN INPUTS PASS: [llength $ports] scan inputs"
