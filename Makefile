@@ -390,8 +390,9 @@ four_state: $(FINAL_NETLISTS)
 scan_inputs: $(TILE)/6_final.odb
 	SCAN_INPUTS_ODB=$< openroad -no_init -exit scripts/scan_inputs.tcl
 
-# Flat timing and skew read each level's netlist and parasitics from its sign-off run. One set of RC
-# rules serves both corners on this kit, so the slow corner's SPEF is read at both.
+# Flat timing and skew read each level's netlist and parasitics from its sign-off run, and prove the
+# tile's scan inputs on the tile's sign-off layout. One set of RC rules serves both corners on this kit,
+# so the slow corner's SPEF is read at both.
 FLAT_FILES = --top-netlist build/signoff/rtf_top/layout/final.v --top-spef build/signoff/rtf_top/parasitics/SS.spef \
 	--tile-netlist build/signoff/rtf_tile/layout/final.v --tile-spef build/signoff/rtf_tile/parasitics/SS.spef \
 	--tile-layout build/signoff/rtf_tile/layout/final.odb
