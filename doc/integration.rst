@@ -1,0 +1,537 @@
+===========================
+Cobia-RTF integration notes
+===========================
+
+Cobia-RTF reaches the chip as one hard block, ``rtf_top``, an L of 374.058 by 254.070 um on ASAP7.
+It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRAMs, runs its core at
+1.0 GHz (``clk``) and its configuration ring at 100 MHz (``ring_clk``), and has one supply pair.
+The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
+Everything else, the track stream to the fitter included, leaves on the west edge.
+
+The tile is signed off (SIGNOFF PASS, tile whole run 4). The top is not (SIGNOFF FAIL, top whole run 2),
+and its open items are listed under `What is not signed off`_.
+Figures below name the run that made them. Those of the top come from top whole run 2 (run table, top 12)
+and will change with the closure runs of the top.
+The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
+ports and registers are specified in *Cobia-RTF interface*.
+
+Views
+=====
+
+``make handoff`` collects the views in ``build/handoff`` from the databases that ``make signoff`` judged.
+It fails if a view differs from the file its sign-off run read, or if a view does not load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``gds/rtf_top.gds``, ``gds/rtf_tile.gds``
+     - layouts, the tile's merged into the top's
+   * - ``lef/rtf_top.lef``, ``lef/rtf_tile.lef``
+     - abstracts
+   * - ``lib/rtf_tile_{slow,typical,fast}.lib``
+     - timing models of the tile, from its routed and extracted layout
+   * - ``verilog/rtf_top.v``, ``verilog/rtf_tile.v``
+     - final netlists, equal to those the sign-off's equivalence check proved against the RTL
+   * - ``verilog/*.pg.v``
+     - the same netlists with supply pins
+   * - ``spef/rtf_{top,tile}_{SS,TT,FF}.spef``
+     - parasitics from the sign-off's extraction. The kit has one set of RC rules, and the three
+       corners' files are equal.
+   * - ``sdc/rtf_{top,tile}_{func,shift}.sdc``
+     - constraints by mode, each with the shared file it sources taken in
+   * - ``rtf_tile_pin_order.cfg``
+     - the tile's pin order
+   * - ``rtf_tile_model_check.txt``
+     - the tile's timing models against its sign-off, port by port
+   * - ``MANIFEST``, ``SHA256SUMS``
+     - each file with its sha256, the commit, and the sign-off run behind it
+
+The SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which sets each port delay against
+the mean clock arrival at the port registers. A tool without that file must add the arrivals of
+`Clocks`_ to the delays of `Port budgets`_.
+
+The SRAM cells in the top's GDS are empty, because the kit has no layout for ``fakeram7_256x32``.
+The chip's GDS must supply the SRAM layout.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value (um)
+   * - die
+     - L with corners (0, 0), (374.058, 0), (374.058, 191.970), (225.558, 191.970), (225.558, 254.070), (0, 254.070)
+   * - notch
+     - 148.500 by 62.100, from (225.558, 191.970) to (374.058, 254.070)
+   * - core
+     - 1.026 in from the die on the west and east, 1.080 on the south and north, inside corner at (224.532, 190.890)
+   * - leg
+     - 223.506 by 62.100 above the tile array, with the SRAMs in one row along its north edge
+   * - tiles
+     - 87.210 square, all R0, origins at x = 5.040, 97.296, 189.552, 281.808 and y = 97.536 (north row), 5.184 (south row)
+   * - channels
+     - 5.046 between columns, 5.142 between rows, no cells
+
+The outline has been fixed since RTL freeze (README, section RTL freeze), and the tile origins are
+read from the top's final database (top 12).
+
+The kit's technology LEF defines no overlap layer, so the abstract cannot state the L.
+``rtf_top.lef`` is a rectangle of 374.058 by 254.070 um, and the notch carries an obstruction on every
+layer, as it does in the top's database.
+The chip floorplan must therefore let the link block overlap the block's rectangle in the notch.
+Every layer from M1 to M9 is obstructed over the L, and no chip route can cross the block.
+Inside it, signals use M1 to M7, and M8 and M9 carry only the supply mesh.
+
+Pins
+====
+
+Top
+---
+
+Pins are 0.192 um deep, 0.024 um wide on M4 and 0.032 um on M6, and alternate between M4 and M6 from
+the north. The spans below are the pin centres, read from the top's final database (top 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 10 20 24
+
+   * - Ports, north to south
+     - Edge
+     - Layer
+     - y (um)
+     - Notes
+   * - ``trk_tdata[63:0]``, ``trk_tlast``, ``trk_tvalid``, ``trk_tready``
+     - west, x = 0
+     - M4, M6
+     - 253.068 to 221.340
+     - track stream
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - west
+     - M4, M6
+     - 220.880 to 213.136
+     - ring input
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - west
+     - M4, M6
+     - 212.700 to 204.972
+     - ring output
+   * - ``clk``, ``ring_clk``
+     - west
+     - M6, M4
+     - 204.496, 204.012
+     -
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``
+     - west
+     - M6, M4, M6
+     - 203.536 to 202.576
+     -
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - west
+     - M4, M6
+     - 202.092 to 192.976
+     -
+   * - lane 0: ``stub_valid[0]``, ``stub_ready[0]``, ``stub_data[23:0]``
+     - leg east, x = 225.558
+     - M4, M6
+     - 253.068 to 238.480
+     - faces the notch
+   * - lanes 1, 2 and 3, in the same order
+     - leg east
+     - M4, M6
+     - 237.900 to 192.976
+     - 15.168 um a lane
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     -
+     - see `Supply`_
+
+Tile
+----
+
+The tile's pins matter to the chip only for a hierarchical analysis. Facing pins share their offset and
+layer on opposite edges, and a tile-to-tile net crosses its channel straight. The handed
+``rtf_tile_pin_order.cfg`` (from ``flow/rtf_tile/pin_order.cfg``) gives one pin per line as edge, layer,
+offset in um from the tile's west corner on the north and south edges or from its south corner on the
+east and west edges, and port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 12 32
+
+   * - Ports
+     - Edge
+     - Layer
+     - Offset (um)
+   * - ``n_bdr_i``, ``n_bdr_o`` (98 each), interleaved
+     - north
+     - M5
+     - 3.036 to 84.204
+   * - ``n_stub_*`` (20)
+     - north
+     - M5
+     - 40.716 to 48.348
+   * - ``clk``, ``ring_clk``
+     - north
+     - M5
+     - 44.364, 44.940
+   * - ``rst_n``, ``ring_rst_n``, ``cfg_clear_n``, ``scan_en``, ``tile_col``, ``tile_row``
+     - north
+     - M5
+     - 39.564 to 49.404
+   * - ``s_bdr_*``, ``s_stub_*``
+     - south
+     - M5
+     - as their north partners
+   * - ``e_bdr_i`` / ``e_bdr_o`` (113 each)
+     - east
+     - M6 / M4
+     - 3.344 to 84.176 / 3.084 to 83.916
+   * - ``e_scan_in``, ``e_ring_*``, ``e_res_*``
+     - east
+     - M4, M6
+     - 36.252 to 58.768
+   * - ``w_*``
+     - west
+     - as their east partners
+     - as their east partners
+   * - ``VDD``, ``VSS``
+     - over the tile
+     - M6
+     - straps at a 5.4 um pitch
+
+Supply
+======
+
+The block has one supply pair, and its pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Extent
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the top's own rows
+   * - M5, M6
+     - 0.120, 0.288
+     - 5.4
+     - straps over the top's rows, and the tile's own straps in each tile, whose M6 holds its supply pins
+   * - M7
+     - 0.544
+     - 10.8
+     - over the whole L, down onto the tiles' M6 pins
+   * - M8, M9
+     - 1.6
+     - 20.0
+     - mesh over the whole L with VDD and VSS 0.4 um apart, M9 vertical and carrying the block pins
+
+The SRAMs' M4 supply pins are joined by M5 straps at a 2.16 um pitch, which meet the core grid's M6.
+
+The sign-off feeds each net along the whole length of its M9 pins. On that basis the static drop on
+the workload is 1.60% on VDD (11.2 mV) and 1.51% on VSS (10.6 mV) in the top (top whole run 2), and
+0.27% (1.9 mV) in the tile (tile whole run 4), against shares of 2% and 1% of the 3% per rail.
+The top draws 126.1 mW on the workload at the typical corner (top whole run 2), with each SRAM taken at 3 mW.
+The plan feeds M9 from bumps at a 40 um pitch. The drop from the bumps to the straps is not in these
+figures, and it must fit in what the chip leaves of the 3%.
+
+Clocks
+======
+
+``clk`` is the core clock, 1.0 ns in ``func``. ``ring_clk`` is the ring clock, 10 ns and asynchronous
+to ``clk``. In ``shift`` both run at 10 ns. Both enter on the west edge, and every crossing between
+them is inside the block.
+
+The port budgets count from the mean clock arrival at the block's port registers. The chip sees the
+block's clock pins with these insertion delays.
+
+.. list-table:: Mean clock arrival at the port registers, from the clock pin (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``, top
+     - 459.2
+     - 345.0
+     - 280.8
+     - top whole run 2
+   * - ``ring_clk``, top
+     - 443.0
+     - 327.3
+     - 262.7
+     - top whole run 2
+   * - ``clk``, tile
+     - 212.0
+     - 160.2
+     - 131.7
+     - tile whole run 4
+   * - ``ring_clk``, tile
+     - 170.6
+     - 126.7
+     - 102.9
+     - tile whole run 4
+
+The registers that talk to the block's ports (link block, fitter, ring host) must be clocked at the
+same arrival, or the difference comes out of the port budgets.
+
+- Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
+  early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
+  in that.
+- The skew over the top's registers is 93.9 ps, and its port registers spread 72.8 ps at SS against
+  a 50 ps limit (top whole run 2, a miss).
+- Over all 35,711 core flops the skew is 106.6 ps at SS and 107.9 ps at FF against 100 ps, with
+  35.4 ps inside a tile and 28.8 ps between tile clock pins (``scripts/flat_timing`` on the clean
+  rebuild, a miss).
+- Every clock pin is timed as driven by ``BUFx2_ASAP7_75t_R``.
+
+Port budgets
+============
+
+These are the delays the block assumes outside it, counted from the mean arrivals of `Clocks`_.
+Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes (top whole
+run 2: setup +15.9 ps at SS, hold +2.4 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 14 14 10 20
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max delay
+     - Min delay
+     - Load
+   * - ``stub_valid``, ``stub_data``
+     - in
+     - ``clk``
+     - 400 ps
+     - 0 ps
+     -
+   * - ``stub_ready``
+     - out
+     - ``clk``
+     - 400 ps
+     - 0 ps
+     - 4 fF
+   * - ``trk_tready``
+     - in
+     - ``clk``
+     - 550 ps
+     - 0 ps
+     -
+   * - ``trk_tvalid``, ``trk_tdata``, ``trk_tlast``
+     - out
+     - ``clk``
+     - 550 ps
+     - 0 ps
+     - 10 fF
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - ``ring_clk``
+     - 4.5 ns
+     - 0 ns
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - 4.5 ns
+     - 0 ns
+     - 4 fF
+   * - ``scan_in[k]``
+     - in
+     - ``ring_clk`` for k = 3, 7, 9, else ``clk``
+     - 100 ps
+     - 0 ps
+     -
+   * - ``scan_out[k]``
+     - out
+     - as ``scan_in[k]``
+     - 500 ps, 5 ns in ``shift``
+     - 0 ps
+     - 4 fF
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - 500 ps, 5 ns in ``shift``
+     - 0 ps
+     -
+
+The link block, in the notch, thus has 400 ps from its clock to the block's pins and 400 ps from
+``stub_ready`` to its own registers. The fitter, across the die, has 550 ps each way.
+A min delay of 0 ps means that no input may change before the edge reaches the port registers.
+In ``shift`` the stub, track and ring ports keep these delays against the 10 ns clocks.
+
+Resets
+======
+
+``rst_n`` resets the core and is the interface reset of the stub lanes and the track stream, so the
+link block's lane senders and the fitter's receiver must reset with it. ``ring_rst_n`` resets the ring.
+Both are active low, asserted asynchronously and released through synchronizers inside the block.
+Each port is timed with a maximum delay of 1,000 ps to its synchronizers and no hold check, and
+``shift`` holds both inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Reset
+     - Asserted for at least
+     - After the release
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - ``stub_ready`` rises within 8 ``clk`` cycles
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - a frame is taken from the third rising edge of ``ring_clk``
+   * - both (power-on)
+     - both together for 4 ``ring_clk`` cycles, and each for its own minimum
+     - the staged configuration is cleared, and the host writes and commits it before the first event
+
+A core reset alone keeps the staged configuration, and a commit frame alone restores it afterwards. A ring
+reset alone can lose a commit in flight, and *Cobia-RTF interface*, section Recovery after a ring
+reset, gives the host's steps. The minimum lengths are derived in *Cobia-RTF specification*, section Resets.
+
+Scan
+====
+
+``scan_en`` is 1 for the whole of ``shift`` and 0 in ``func``, and it is also the test enable of
+every clock gate. In ``shift`` both clocks run at 10 ns and both resets are held high. Every flop is
+a scan flop except the two-flop reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 14 24
+
+   * - Chain
+     - Route
+     - Clock
+     - Flops
+   * - 0, 1, 2
+     - tile chain k through the north row, east to west
+     - ``clk``
+     - 5,200 each
+   * - 3
+     - tile chain 3 through the north row
+     - ``ring_clk``
+     - 1,340
+   * - 4, 5, 6
+     - tile chain k - 4 through the south row
+     - ``clk``
+     - 5,200 each
+   * - 7
+     - tile chain 3 through the south row
+     - ``ring_clk``
+     - 1,340
+   * - 8
+     - top flops
+     - ``clk``
+     - 5,029
+   * - 9
+     - top flops
+     - ``ring_clk``
+     - 351
+
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. A full load takes 5,200 shift cycles.
+The lengths come from ``scripts/scan_shift`` on the clean rebuild, which shifted 5,400 cycles at
+100 MHz through all 39,260 flops without a mismatch.
+``scan_in[8]`` reaches the first register of chain 8 with no port buffer (top whole run 2, open).
+
+Configuration ring
+==================
+
+The host talks to the block over ``ring_in_valid`` and ``ring_in_data[15:0]`` and hears back on
+``ring_out_valid`` and ``ring_out_data[15:0]``, all on ``ring_clk`` at the west edge.
+A frame is two words in consecutive cycles, and the formats, responses and register maps are in
+*Cobia-RTF interface*, section Configuration ring.
+Inside, the ring runs through the top's node, the north row from tile (3, 0) west, back through the
+top, the south row from tile (3, 1) west, and back to ``ring_out``. Each node takes two ring cycles.
+Frames leave in the order in which they entered, and a host may send them back to back.
+
+What rests on the SRAM's typical-only model
+===========================================
+
+The kit gives ``fakeram7_256x32`` a Liberty file at the typical corner only. The SDCs derate its
+delays by 10% either way, and the sign-off times it with that file at every corner. These figures are
+therefore estimates:
+
+- setup and hold on every path into and out of the SRAMs at SS and FF, and the top's slacks where
+  those paths are the worst
+- the 25 ps hold margin at the SRAM inputs and the 78 delay cells it took (top whole run 2)
+- the SRAMs' share of the power and of the drop, at 3 mW each as the specification takes them
+
+The SRAM has no layout in the kit either (see `Views`_), and DRC and LVS do not see inside it.
+
+What the tile's timing models carry
+===================================
+
+Each model gives one delay or constraint per arc and one insertion range for each clock. The hand-off
+check times the models with the tile's own sign-off constraints, clocks and derates, and compares
+them with the sign-off's slacks at four inputs, four outputs and the worst ports, at SS, TT and FF
+(``make handoff`` on the databases of tile whole run 4).
+
+- Inputs read up to 35.3 ps optimistic (hold at SS) and 27.0 ps on setup, because the model carries
+  neither the derates inside the tile nor each port register's own clock arrival.
+- Outputs read up to 23.7 ps pessimistic, because the single clock-to-output table is derated again.
+- Every difference is within the check's tolerance of 40 ps, whose reason ``scripts/handoff_timing.tcl`` gives.
+- ``VDD`` and ``VSS`` appear in the models as plain inputs without timing.
+- A tool that keeps the clocks ideal subtracts the insertion range from every arc. The models are to
+  be read with propagated clocks.
+
+The top's own run times the tiles through these models. Flat timing with the tiles' netlists and
+parasitics (``scripts/flat_timing``) covers what they leave out.
+
+What is not signed off
+======================
+
+The top's whole run reads SIGNOFF FAIL, and ``signoff/pending`` lists each miss with its figure.
+The figures are those of top whole run 2 and of the own checks on the clean rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - Figure
+     - Run
+   * - routing and LVS
+     - one short on M6 between ``net4572`` and the pin ``west_out[803]`` of ``u_tile_c0_r0`` at
+       (5.04, 175.62) um, in the west margin beside the north-west tile
+     - top whole run 2
+   * - slew
+     - 6 pins of the top's ring node over 0.32 ns at SS, worst 0.420 ns
+     - top whole run 2
+   * - clock slew
+     - 66.6 ps against 60 ps at TT, 1 of 5,386 register clock pins
+     - top whole run 2
+   * - port skew
+     - 72.8 ps against 50 ps at SS, ``gen_receiver[1].u_receiver/credit``
+     - top whole run 2
+   * - port buffers
+     - ``scan_in[8]`` without a buffer
+     - top whole run 2
+   * - flat timing
+     - setup -533.1 ps at SS on the south-east tile's scan inputs, whose top exception the flat
+       analysis does not apply, and hold -4.4 ps at FF to ``ring_out_data[12]``
+     - ``scripts/flat_timing``
+   * - skew
+     - 106.6 ps at SS against 100 ps over all core flops
+     - ``scripts/flat_timing``
+   * - tile-to-tile nets
+     - 6 of 2,748 routed with a jog and a layer change, none longer than the channel plus 2 um
+     - ``scripts/check_layout.tcl``
+
+No ECO has been taken on either level, and the whole run of the top has not been repeated with the
+corrected ``signoff/pending``.
