@@ -48,6 +48,10 @@ export SRAM_CHANNEL = 8.0
 export SRAM_EAST_SPACE = 20.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+# Repair leaves room on slew and load, because routing detours made six ring-node nets 30% longer than
+# placement had estimated them.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_VIEW_DIR)/rtf_tile.lef
@@ -72,19 +76,20 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Smaller leaf clusters than the tool's own, since one leaf that reached far registers broke the clock
+# slew limit and left one port register 73 ps late.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 export TILE_VIEW_DIR
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
-# Global routing keeps going where it cannot clear the last overflow, so that detailed routing shows
-# where the design is short of tracks. With the corridors (corridors.tcl) 23 units were left, all in the
-# west margin beside the north-west tile.
+# The tile-to-tile nets are drawn straight before global routing (grt.tcl). With the top's logic kept out
+# of the west margin (corridors.tcl), the probe left no overflow on signal nets. Global routing still
+# keeps going where it cannot clear the last overflow, so that detailed routing would show where the
+# design is short of tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt.tcl
-# No antenna repair after global routing: with the overflow kept (23 units), its rerouting leaves the
-# stage without routes (EST-0005, seen again with the corridors). Antennas are repaired after detailed
-# routing.
-export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

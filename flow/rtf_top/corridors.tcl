@@ -88,7 +88,12 @@ if {$ring_cells != 34 || $ring_drivers != 17} {
 }
 
 # Tie cells
+# A tie cell of a tile pin in the row channel goes to the channel's mouth in the west or east margin,
+# whichever is nearer. Every other one is held 2 um outside the tile edge that carries its pin, level
+# with the pin, since the margins keep the top's logic out (MARGINS below) and would otherwise push the
+# ties away from their pins.
 set ties 0
+set edge_ties 0
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue
@@ -99,12 +104,32 @@ foreach inst [$block getInsts] {
       continue
     }
     foreach load [$net getITerms] {
+      set tile [$load getInst]
+      if {[[$tile getMaster] getName] ne "rtf_tile"} {
+        continue
+      }
       if {[corridor_channel_pin $load $south_top]} {
         set x [expr {[[$load getBBox] xMin] < $array_middle ? $west_x : $east_x}]
         corridor_hold $inst $x $channel_y
         incr ties
         break
       }
+      set pin [$load getBBox]
+      set box [$tile getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$pin xMin] <= [$box xMin]} {
+        set x [expr {[$box xMin] - 2 * $dbu}]
+      } elseif {[$pin xMax] >= [$box xMax]} {
+        set x [expr {[$box xMax] + 2 * $dbu}]
+      } elseif {[$pin yMin] <= [$box yMin]} {
+        set y [expr {[$box yMin] - 2 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + 2 * $dbu}]
+      }
+      corridor_hold $inst $x $y
+      incr edge_ties
+      break
     }
   }
 }
@@ -161,4 +186,21 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 
 global_connect
-utl::info FLW 915 "Corridors: $ring_cells ring pass registers, $ring_drivers ring drivers and $ties tie cells held."
+utl::info FLW 915 "Corridors: $ring_cells ring pass registers, $ring_drivers ring drivers, $ties channel and $edge_ties edge tie cells held."
+
+# MARGINS
+# The south row's result and ring buses climb the west margin to the leg, beside the north-west tile's own
+# pins. Placement had filled that margin with the south row's result receiver, whose wiring then left the
+# routers short of tracks there. Global placement keeps the top's logic out of the west and south margins,
+# under blockages at 5% density that scan.tcl removes again after it, since legalization would refuse the
+# held ties any place inside them.
+set um [expr {1.0 / $dbu}]
+set core_x0 [expr {[$core xMin] * $um}]
+set core_y0 [expr {[$core yMin] * $um}]
+set ::margin_regions [list \
+  [list $core_x0 [expr {$array_y0 * $um}] [expr {$array_x0 * $um}] [expr {$south_top * $um}]] \
+  [list $core_x0 [expr {$north_bottom * $um}] [expr {$array_x0 * $um}] [expr {$array_y1 * $um}]] \
+  [list $core_x0 $core_y0 [expr {[$core xMax] * $um}] [expr {$array_y0 * $um}]]]
+foreach region $::margin_regions {
+  create_blockage -region $region -max_density 5
+}
