@@ -8,7 +8,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Synthesis maps to LVT alone. Repair may then move cells to SLVT, which keeps its share of the cells low.
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The flow's stages run one at a time even under a parallel make, since each reads the one before.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(if $(2),$(2),$(DONT_USE))"
 
@@ -415,9 +416,23 @@ self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
 	scripts/flat_timing $(FLAT_FILES) --self-test
 	CHECK_BLOCK=rtf_tile CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 	CHECK_BLOCK=rtf_top CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
+	scripts/handoff --self-test
 
 # PICTURE
 # runs/top_place.png is written by this target from the placed top.
+.PHONY: top_picture route_pictures
 top_picture: $(TOP)/3_place.odb
 	PICTURE_ODB=$< PICTURE_TEXT=build/rtf_top/outline.txt openroad -no_init -exit scripts/layout_outline.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/rtf_top/outline.txt runs/top_place.png
+
+# runs/tile_route.png and runs/top_route.png are written by this target from the routed layouts.
+route_pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(TILE)/6_final.gds runs/tile_route.png 600
+	$(PYTHON_EXE) scripts/gds_picture.py $(TOP)/6_final.gds runs/top_route.png 900
+
+# HAND-OFF
+# The views come from the databases that make signoff judged, so nothing is rebuilt for them: the script
+# fails on a missing input and on any file whose hash differs from what the sign-off runs read.
+.PHONY: handoff
+handoff:
+	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) scripts/handoff
