@@ -261,7 +261,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/rtf_top/cts.tcl flow/rtf_top/post_cts.
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/rtf_top/grt.tcl $(STAMPS)/top_grt
 	$(call orfs,rtf_top) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/top_route
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb flow/rtf_top/drt.tcl $(STAMPS)/top_route
 	$(call orfs,rtf_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rtf_top/final_report.tcl $(STAMPS)/top_final

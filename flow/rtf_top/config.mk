@@ -92,6 +92,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt.tcl
 
 # DETAILED ROUTING
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/drt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # At most 21 passes (the value is the index of the last one), so that a route that does not converge
 # still ends and shows its violations.
