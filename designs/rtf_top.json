@@ -82,7 +82,8 @@
       "+test=poweron +seed=1",
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=1",
-      "+test=banks +seed=1"
+      "+test=banks +seed=1",
+      "+test=resets +seed=1 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,17 +138,19 @@ module rtf_top_tb;
   // FAILURES
   string failures [$];
   event  failure_raised;
+  string reset_case;
+  int    error_limit;
 
   task automatic fail(input string message);
     error_count++;
-    failures.push_back(message);
+    failures.push_back(reset_case == "" ? message : {reset_case, ": ", message});
     -> failure_raised;
   endtask
 
   always @(failure_raised) begin
     while (failures.size() > 0)
       $display("BENCH FAIL at %0.3f ns, clk cycle %0d: %s", $realtime, clk_cycle, failures.pop_front());
-    if (error_count >= 5) begin
+    if (error_count >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", error_count);
       $finish;
     end
@@ -642,7 +644,10 @@ module rtf_top_tb;
   ring_frame_t ring_outbox_frames [$];
   ring_frame_t ring_sent [$];
   logic [16:0] ring_ghost [$];
+  logic [16:0] ring_early [$];   // sent ahead of the outbox, at any edge after the ring reset
   int  ring_edge_count;
+  int  ring_reset_edges;
+  bit  ring_header_sent;
   bit  ring_rx_phase;
   logic [15:0] ring_rx_header;
   int  ring_latency;
@@ -721,8 +726,12 @@ module rtf_top_tb;
     ring_frame_t frame;
     logic [17:0] entry;
     logic [16:0] ghost;
+    ring_header_sent = 1'b0;
     if (!ring_rst_n) begin
       ring_edge_count = 0;
+      ring_reset_edges++;
+      if (ring_armed && ring_reset_edges >= 2 && ring_out_valid)
+        fail($sformatf("ring_out_valid is 1 at the ring edge %0d of the ring reset", ring_reset_edges));
       ring_rx_phase = 1'b0;
       while (ring_sent.size() > 0) begin
         frame = ring_sent.pop_front();
@@ -743,6 +752,7 @@ module rtf_top_tb;
       ring_in_data <= 16'(random_word());
     end else begin
       ring_edge_count++;
+      ring_reset_edges = 0;
 
       // receive
       if (ring_armed) begin
@@ -761,10 +771,15 @@ module rtf_top_tb;
       end
 
       // send, from the 3rd rising edge after the ring reset ends
-      if (ring_edge_count >= 2 && ring_outbox.size() > 0) begin
+      if (ring_early.size() > 0) begin
+        ghost = ring_early.pop_front();
+        ring_in_valid <= ghost[16];
+        ring_in_data <= ghost[15:0];
+      end else if (ring_edge_count >= 2 && ring_outbox.size() > 0) begin
         entry = ring_outbox.pop_front();
         ring_in_valid <= entry[16];
         ring_in_data <= entry[16] ? entry[15:0] : 16'(random_word());
+        ring_header_sent = entry[17];
         if (entry[17]) begin
           frame = ring_outbox_frames.pop_front();
           frame.sent_edge = 32'(ring_edges + 1);
@@ -984,10 +999,10 @@ module rtf_top_tb;
     returned = reply_data[tags[NODE_TOP]][1];
   endtask
 
-  task automatic settle_commit();
+  task automatic settle_commit(input int rounds);
     logic [NODES-1:0] pending;
     logic returned;
-    for (int round = 0; round < 60; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       read_status_all(pending, returned);
       if (pending == '0 && returned)
         read_status_all(pending, returned);
@@ -1000,13 +1015,13 @@ module rtf_top_tb;
         return;
       end
     end
-    fail($sformatf("commit still pending (%b) after 60 STATUS rounds", pending));
+    fail($sformatf("commit still pending (%b) after %0d STATUS rounds", pending, rounds));
   endtask
 
   task automatic commit_and_settle();
     int tag;
     ring_commit(tag);
-    settle_commit();
+    settle_commit(60);
   endtask
 
   task automatic read_counters();
@@ -1056,7 +1071,7 @@ module rtf_top_tb;
           HOST_CONFIGURE:
             configure(argument);
           HOST_SETTLE:
-            settle_commit();
+            settle_commit(argument > 0 ? argument : 60);
           HOST_COMMIT_SETTLE:
             commit_and_settle();
           HOST_STATUS:
@@ -1082,7 +1097,14 @@ module rtf_top_tb;
   endtask
 
   // RESETS
+  int core_reset_mark;            // schedule length at the last core reset
+  int queue_at_reset;             // events queued as rst_n falls, to be offered as it rises
+
   task automatic core_reset_flush();
+    core_reset_mark = schedule.size();
+    if (queue_at_reset > 0)
+      queue_events(random_below(case_events), queue_at_reset, 1);
+    queue_at_reset = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_position[lane] = schedule.size();
       lane_word[lane] = 0;
@@ -1714,6 +1736,621 @@ module rtf_top_tb;
     ring_read_value(NODE_TOP, ADDR_EVENTS, value);
   endtask
 
+  // RESET MATRIX
+  int  ring_traffic;              // 0 off, 1 reads and unchanged writes, 2 reads and new values
+  bit  first_access_armed;
+  logic [15:0] counters_expected [7];
+
+  always @(posedge ring_clk) begin
+    int tag;
+    int node;
+    int address;
+    if (ring_traffic != 0 && ring_outbox.size() < 4) begin
+      node = random_below(NODES);
+      address = node == NODE_TOP ? ADDR_WIN_LO + random_below(8) : ADDR_A + random_below(26);
+      if (random_below(2) == 0 && !commit_outstanding) begin
+        if (ring_traffic == 2) begin
+          ring_write(node, address, 16'(random_word()), tag);
+          staged_config = NO_CONFIG;
+        end else begin
+          ring_write(node, address, staged[node][address], tag);
+        end
+      end else begin
+        ring_read(node, address, tag);
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (first_access_armed) begin
+      @(posedge clk);
+      #0.1;
+      if (stub_valid != 4'hF)
+        fail($sformatf("lanes offer %b in the first clk cycle after rst_n rose, the case needs all four", stub_valid));
+      first_access_armed = 1'b0;
+    end
+  end
+
+  string case_label;
+
+  task automatic begin_case(input string label);
+    case_label = label;
+    reset_case = label;
+    $display("reset case at %0.0f ns: %s", $realtime, label);
+  endtask
+
+  task automatic sweep_point(input string point);
+    reset_case = {case_label, ", ", point};
+  endtask
+
+  task automatic quiet_ring();
+    ring_traffic = 0;
+    while (ring_outbox.size() > 0 || ring_sent.size() > 0)
+      @(posedge ring_clk);
+  endtask
+
+  // Writes only the lines that differ from the staged configuration, which needs files of one layout.
+  task automatic configure_change(input int config_id, input bit wait_reply);
+    logic [31:0] word;
+    int tag;
+    if (staged_config != CONFIG_A && staged_config != CONFIG_C) begin
+      host(HOST_CONFIGURE, config_id);
+      return;
+    end
+    for (int line = 0; line < CONFIG_LINES; line++) begin
+      word = config_word(config_id, line);
+      if (word == 32'h0)
+        break;
+      if (word != config_word(staged_config, line))
+        ring_write(int'(word[27:24]), int'(word[23:16]), word[15:0], tag);
+    end
+    if (wait_reply)
+      ring_wait(tag);
+    staged_config = config_id;
+  endtask
+
+  task automatic take_counters();
+    wait_ring(16);
+    host(HOST_COUNTERS, 0);
+    counters_expected[0] = events_read;
+    counters_expected[1] = bad_stubs_read;
+    counters_expected[2] = truncated_read;
+    counters_expected[3] = unmatched_read;
+    counters_expected[4] = interval_read;
+    counters_expected[5] = latency_min_read;
+    counters_expected[6] = latency_max_read;
+  endtask
+
+  task automatic compare_counters(input string when);
+    logic [15:0] seen [7];
+    string names [7];
+    names = '{"EVENTS", "BAD_STUBS", "TRUNCATED", "UNMATCHED", "INTERVAL", "LATENCY_MIN", "LATENCY_MAX"};
+    wait_ring(16);
+    host(HOST_COUNTERS, 0);
+    seen = '{events_read, bad_stubs_read, truncated_read, unmatched_read, interval_read, latency_min_read,
+             latency_max_read};
+    for (int index = 0; index < 7; index++)
+      if (seen[index] != counters_expected[index])
+        fail($sformatf("%s reads %0d %s, expected %0d", names[index], seen[index], when, counters_expected[index]));
+  endtask
+
+  task automatic check_power_on_state(input bit whole_map);
+    int tag;
+    host(HOST_STATUS, 0);
+    if (status_pending != '0 || status_returned)
+      fail($sformatf("requests %b returned %0d after both resets", status_pending, status_returned));
+    if (whole_map) begin
+      for (int node = 0; node < NODE_TOP; node++)
+        for (int address = ADDR_A; address <= ADDR_THRESHOLD; address++)
+          ring_read(node, address, tag);
+      for (int address = ADDR_WIN_LO; address < ADDR_WIN_HI + 4; address++)
+        ring_read(NODE_TOP, address, tag);
+      ring_wait(tag);
+    end else begin
+      host(HOST_SAMPLE, 8);
+    end
+  endtask
+
+  // Runs only under the reset configuration of a case without bad stubs, truncation or gaps in the windows.
+  task automatic check_counters_since_reset();
+    int since_reset;
+    since_reset = schedule.size() - core_reset_mark;
+    take_counters();
+    if (int'(events_read) != since_reset || bad_stubs_read != 16'd0 || truncated_read != 16'd0
+        || unmatched_read != 16'd0)
+      fail($sformatf("EVENTS %0d BAD_STUBS %0d TRUNCATED %0d UNMATCHED %0d after %0d events since the core reset",
+                     events_read, bad_stubs_read, truncated_read, unmatched_read, since_reset));
+    if (since_reset == 0 && (latency_min_read != 16'hFFFF || latency_max_read != 16'd0 || interval_read != 16'd0))
+      fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d INTERVAL %0d with no event since the core reset",
+                     latency_min_read, latency_max_read, interval_read));
+    if (since_reset > 0 && (int'(latency_min_read) < UNCONTENDED_LATENCY || latency_max_read < latency_min_read))
+      fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d after %0d events", latency_min_read, latency_max_read,
+                     since_reset));
+  endtask
+
+  // Waits for a ring edge at which a header has just entered ring_in, with a lane and the stream in mid-event.
+  task automatic line_up_traffic();
+    bit lane_busy;
+    bit header_in;
+    header_in = 1'b0;
+    for (int edge_count = 0; edge_count < 5000; edge_count++) begin
+      @(posedge ring_clk);
+      #0.1;
+      lane_busy = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (stub_valid[lane] && lane_word[lane] > 0)
+          lane_busy = 1'b1;
+      if (header_in && lane_busy && trk_tvalid && received_words.size() > 0) begin
+        $display("traffic lined up: stub_valid %b, %0d words of an event received, a ring header in", stub_valid,
+                 received_words.size());
+        return;
+      end
+      header_in = ring_header_sent;
+    end
+    fail("lanes, stream and ring never were in mid-transfer together");
+  endtask
+
+  function automatic int event_words(input int event_index);
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      total += lane_event_length(lane, event_index);
+    return total;
+  endfunction
+
+  // Counts of one event: 0 stubs stored, 1 bad stubs, 2 truncated lanes.
+  function automatic int event_count(input int event_index, input int kind);
+    int count;
+    int total;
+    logic [31:0] word;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = 0;
+      for (int index = lane_event_first[lane][event_index]; index < lane_event_first[lane][event_index + 1]; index++) begin
+        word = stub_file[lane_line[lane][index]];
+        if (kind == 1 ? !word[22] && word[21] : !word[22] && !word[21])
+          count++;
+      end
+      if (kind == 2)
+        total += count > 256 ? 1 : 0;
+      else
+        total += kind == 0 && count > 256 ? 256 : count;
+    end
+    return total;
+  endfunction
+
+  task automatic fresh_engine(input string name, input int config_id);
+    stop_traffic();
+    wait_traffic_done();
+    quiet_ring();
+    load_case(name);
+    power_on();
+    host(HOST_CONFIGURE, config_id);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(config_id);
+  endtask
+
+  // random start
+  task automatic matrix_random_start();
+    begin_case("random start, both resets together at their minimum length");
+    #0.2;
+    $display("before reset: ring_out_data %04h trk_tdata %016h scan_out %03h", ring_out_data, trk_tdata, scan_out);
+    if (ring_out_data == 16'h0 && trk_tdata == 64'h0 && scan_out == 10'h0)
+      fail("every register at the ports reads 0 before the first reset, so the start state is not random");
+    load_case("small");
+    wait_clk(200 + random_below(100));
+    queue_at_reset = 6;
+    first_access_armed = 1'b1;
+    power_on();
+    check_power_on_state(1'b1);
+    wait_traffic_done();
+    check_counters_since_reset();
+    host(HOST_CONFIGURE, CONFIG_A);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_A);
+    queue_events(random_below(case_events), 4, 1);
+    wait_traffic_done();
+  endtask
+
+  // core reset in mid-traffic
+  task automatic matrix_core_reset_traffic();
+    int since_reset;
+    begin_case("rst_n alone at its minimum length in mid-traffic on lanes, stream and ring");
+    ready_mode = 1;
+    ready_gap_percent = 20;
+    lane_gap_percent = 10;
+    start_traffic(0);
+    wait_events(2);
+    ring_traffic = 2;
+    line_up_traffic();
+    lane_gap_percent = 0;
+    first_access_armed = 1'b1;
+    apply_reset(1'b1, 1'b0);
+    wait_clk(4);
+    lane_gap_percent = 10;
+    wait_events(3);
+    quiet_ring();
+    host(HOST_CONFIGURE, CONFIG_A);
+    host(HOST_COMMIT_SETTLE, 0);
+    wait_events(3);
+    check_switched();
+    stop_traffic();
+    wait_traffic_done();
+    since_reset = schedule.size() - core_reset_mark;
+    take_counters();
+    if (int'(events_read) != since_reset)
+      fail($sformatf("EVENTS reads %0d, %0d events were sent since the core reset", events_read, since_reset));
+    if (bad_stubs_read != 0 || truncated_read != 0 || unmatched_read != 0)
+      fail($sformatf("BAD_STUBS %0d TRUNCATED %0d UNMATCHED %0d, the case has none", bad_stubs_read, truncated_read,
+                     unmatched_read));
+    lane_gap_percent = 0;
+    ready_mode = 0;
+  endtask
+
+  // first stub after a core reset, commit sent during it
+  task automatic matrix_core_first_access();
+    int tag;
+    int unmatched_event;
+    int stored;
+    int bad;
+    int truncated;
+    begin_case("rst_n alone, commit during the reset and a stub offered in the first cycle after it");
+    stop_traffic();
+    wait_traffic_done();
+    quiet_ring();
+    load_case("limits");
+    host(HOST_CONFIGURE, CONFIG_B);
+    unmatched_event = int'(info_file[INFO_UNMATCHED_EVENT]);
+    stored = event_count(unmatched_event, 0);
+    bad = event_count(unmatched_event, 1);
+    truncated = event_count(unmatched_event, 2);
+    $display("event %0d: %0d stubs stored, %0d bad, %0d lanes truncated", unmatched_event, stored, bad, truncated);
+    #(0.013 + 0.001 * random_below(960));
+    rst_n = 1'b0;
+    core_reset_flush();
+    queue_events(unmatched_event, 1, 1);
+    ring_commit(tag);
+    ring_wait(tag);
+    wait_ring(3);
+    expect_config(CONFIG_B);
+    first_access_armed = 1'b1;
+    rst_n = 1'b1;
+    wait_traffic_done();
+    host(HOST_SETTLE, 0);
+    counters_expected = '{16'd1, 16'(bad), 16'(truncated > 0), 16'(stored), 16'd0, 16'hFFFF, 16'd0};
+    compare_counters("after one event that cfg_b leaves unmatched");
+  endtask
+
+  // ring reset in mid-traffic
+  task automatic matrix_ring_reset_traffic();
+    logic [15:0] events_expected;
+    logic [15:0] bad_expected;
+    logic [15:0] truncated_expected;
+    logic [15:0] unmatched_expected;
+    begin_case("ring_rst_n alone at its minimum length in mid-traffic on lanes, stream and ring");
+    fresh_engine("small", CONFIG_A);
+    take_counters();
+    ready_mode = 1;
+    ready_gap_percent = 20;
+    lane_gap_percent = 10;
+    start_traffic(0);
+    wait_events(2);
+    ring_traffic = 1;
+    line_up_traffic();
+    apply_reset(1'b0, 1'b1);
+    wait_events(3);
+    quiet_ring();
+    host(HOST_SAMPLE, 8);
+    stop_traffic();
+    wait_traffic_done();
+    events_expected = 16'(schedule.size() - core_reset_mark);
+    bad_expected = counters_expected[1];
+    truncated_expected = counters_expected[2];
+    unmatched_expected = counters_expected[3];
+    take_counters();
+    if (events_read != events_expected || bad_stubs_read != bad_expected || truncated_read != truncated_expected
+        || unmatched_read != unmatched_expected)
+      fail($sformatf("EVENTS %0d BAD_STUBS %0d TRUNCATED %0d UNMATCHED %0d after the ring reset, expected %0d %0d %0d %0d",
+                     events_read, bad_stubs_read, truncated_read, unmatched_read, events_expected, bad_expected,
+                     truncated_expected, unmatched_expected));
+    lane_gap_percent = 0;
+    ready_mode = 0;
+  endtask
+
+  // frames right after a ring reset
+  task automatic matrix_ring_first_access(input int header_edge);
+    logic [15:0] header;
+    logic [15:0] value;
+    int tag;
+    real start_ns;
+    begin_case($sformatf("ring_rst_n alone, a write whose header enters at ring edge %0d after the reset, then frames back to back",
+                         header_edge));
+    quiet_ring();
+    header = {2'b00, OP_WRITE, 4'(NODE_TOP), 8'(ADDR_WIN_LO + 1)};
+    value = ~staged[NODE_TOP][ADDR_WIN_LO + 1] & 16'h3FFF;
+    @(posedge ring_clk);
+    #(1.0 + 0.001 * random_below(8000));
+    ring_armed = 1'b1;
+    ring_rst_n = 1'b0;
+    start_ns = $realtime;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    while ($realtime - start_ns < RING_RESET_CYCLES * RING_PERIOD_NS)
+      @(posedge ring_clk);
+    if (header_edge == 1) begin
+      ring_ghost.push_back({1'b1, header});
+      @(posedge ring_clk);
+    end else begin
+      ring_early.push_back({1'b1, header});
+    end
+    #1.0;
+    ring_rst_n = 1'b1;
+    ring_early.push_back({1'b1, value});
+    ring_read(NODE_TOP, ADDR_WIN_LO + 1, tag);
+    ring_read(random_below(NODE_TOP), ADDR_A + random_below(26), tag);
+    ring_gap(2);
+    ring_read(NODE_TOP, ADDR_WIN_LO + 1, tag);
+    ring_wait(tag);
+  endtask
+
+  // both resets with the shortest overlap
+  task automatic apply_staggered(input bit core_first, input bit core_released_first);
+    real overlap_ns;
+    real lead_ns;
+    real tail_ns;
+    overlap_ns = RING_RESET_CYCLES * RING_PERIOD_NS + 0.05;
+    lead_ns = 1.0 + 0.001 * random_below(30000);
+    tail_ns = 1.0 + 0.001 * random_below(30000);
+    #(0.013 + 0.001 * random_below(960));
+    scramble = 1'b0;
+    if (core_first) begin
+      reset_armed = 1'b1;
+      rst_n = 1'b0;
+      core_reset_flush();
+    end else begin
+      ring_armed = 1'b1;
+      ring_rst_n = 1'b0;
+    end
+    #(lead_ns);
+    if (core_first) begin
+      ring_armed = 1'b1;
+      ring_rst_n = 1'b0;
+    end else begin
+      reset_armed = 1'b1;
+      rst_n = 1'b0;
+      core_reset_flush();
+    end
+    model_power_on();
+    #(overlap_ns);
+    if (core_released_first)
+      rst_n = 1'b1;
+    else
+      ring_rst_n = 1'b1;
+    #(tail_ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    $display("first reset %0.3f ns ahead, overlap %0.3f ns, first release %0.3f ns ahead", lead_ns, overlap_ns, tail_ns);
+  endtask
+
+  task automatic matrix_staggered();
+    string first_asserted;
+    string first_released;
+    for (int order = 0; order < 4; order++) begin
+      first_asserted = order < 2 ? "rst_n" : "ring_rst_n";
+      first_released = order % 2 == 0 ? "rst_n" : "ring_rst_n";
+      begin_case($sformatf("both resets overlapping for their minimum, %s asserted first and %s released first",
+                           first_asserted, first_released));
+      stop_traffic();
+      wait_traffic_done();
+      quiet_ring();
+      reset_armed = 1'b0;
+      ring_armed = 1'b0;
+      scramble = 1'b1;
+      wait_clk(150 + random_below(100));
+      queue_at_reset = 3;
+      first_access_armed = 1'b1;
+      apply_staggered(order < 2, order % 2 == 0);
+      first_access_armed = 1'b0;
+      check_power_on_state(1'b0);
+      wait_traffic_done();
+      check_counters_since_reset();
+    end
+    host(HOST_CONFIGURE, CONFIG_A);
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_A);
+    queue_events(0, 3, 1);
+    wait_traffic_done();
+  endtask
+
+  // ring reset across the commit handshake
+  task automatic matrix_ring_reset_commit();
+    int tag;
+    int status_tag;
+    int next;
+    bit pending;
+    bit returned;
+    begin_case("ring_rst_n in each ring cycle of the commit handshake");
+    next = staged_config == CONFIG_A ? CONFIG_C : CONFIG_A;
+    configure_change(next, 1'b1);
+    for (int offset = 0; offset <= ring_latency + 10; offset++) begin
+      sweep_point($sformatf("ring_rst_n %0d ring cycles after the commit entered", offset));
+      ring_commit(tag);
+      while (reply_sent_edge[tag] == 0 || ring_edges < reply_sent_edge[tag] + longint'(offset))
+        @(posedge ring_clk);
+      #(0.5 + 0.001 * random_below(9000));
+      ring_armed = 1'b1;
+      ring_rst_n = 1'b0;
+      #(RING_RESET_CYCLES * RING_PERIOD_NS + 0.05);
+      ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b0, 16'h0, 16'hFFFC, status_tag);
+      ring_rst_n = 1'b1;
+      ring_wait(status_tag);
+      pending = reply_data[status_tag][0];
+      returned = reply_data[status_tag][1];
+      if (offset >= 4 && offset <= ring_latency - 4 && !(pending && !returned))
+        fail($sformatf("top STATUS %04h, but the frame was lost", reply_data[status_tag]));
+      if (offset > ring_latency && pending && !returned)
+        fail($sformatf("top STATUS %04h, but the frame had returned", reply_data[status_tag]));
+      if (!(pending && returned))
+        ring_commit(tag);
+      wait_ring(ring_latency);
+      host(HOST_SETTLE, 0);
+      expect_config(next);
+
+      // A ring reset loses writes in flight, so the next ones must have returned before the commit.
+      next = next == CONFIG_A ? CONFIG_C : CONFIG_A;
+      configure_change(next, 1'b0);
+      queue_events(random_below(case_events), 1, 1);
+      wait_traffic_done();
+      quiet_ring();
+    end
+  endtask
+
+  // core reset across the commit handshake
+  // The core side changes state from the frame's return to the tiles' acknowledges, and again from the fall
+  // of the requests to the fall of the acknowledges. Offsets count from ring cycle latency - 4 of the commit.
+  task automatic matrix_core_reset_commit();
+    int tag;
+    int next;
+    longint anchor;
+    begin_case("rst_n in each clk cycle of the commit handshake, with the core idle");
+    next = CONFIG_A;
+    for (int offset = 26; offset <= 86; offset++) begin
+      if (offset == 47)
+        offset = 56;
+      sweep_point($sformatf("rst_n %0d clk cycles after ring cycle %0d of the commit", offset, ring_latency - 4));
+      next = next == CONFIG_A ? CONFIG_C : CONFIG_A;
+      configure_change(next, 1'b0);
+      ring_commit(tag);
+      while (reply_sent_edge[tag] == 0)
+        @(posedge ring_clk);
+      anchor = reply_sent_edge[tag] + longint'(ring_latency) - 4;
+      while (ring_edges < anchor)
+        @(posedge ring_clk);
+      wait_clk(offset);
+      apply_reset(1'b1, 1'b0);
+      host(HOST_SETTLE, 3);
+      if (commit_outstanding)
+        host(HOST_COMMIT_SETTLE, 0);
+      pending_config = next;
+      queue_events(random_below(case_events), 1, 1);
+      wait_traffic_done();
+    end
+  endtask
+
+  // core reset around a held apply
+  // With the stream held, seven events that each leave one empty word hold back the last swap token, and the
+  // apply of a returned commit waits behind it. Raising trk_tready then places the apply at a clk cycle that
+  // the bench chooses, at any phase of ring_clk.
+  task automatic matrix_core_reset_apply(input int first, input int last);
+    int tag;
+    int next;
+    int shortest;
+    begin_case("rst_n in each clk cycle around an apply held behind a swap token, at five phases of ring_clk");
+    shortest = 0;
+    for (int event_index = 1; event_index < case_events; event_index++)
+      if (event_words(event_index) < event_words(shortest))
+        shortest = event_index;
+    apply_reset(1'b1, 1'b0);
+    next = CONFIG_A;
+    for (int phase = 0; phase < 10; phase += 2) begin
+      for (int offset = first; offset <= last; offset++) begin
+        sweep_point($sformatf("trk_tready %0d clk cycles after a ring edge, rst_n %0d clk cycles after trk_tready", phase,
+                              offset));
+        next = next == CONFIG_A ? CONFIG_C : CONFIG_A;
+        fitter_hold = 1'b1;
+        queue_events(shortest, 7, 0);
+        configure_change(next, 1'b0);
+        ring_commit(tag);
+        wait_lanes_sent();
+        wait_clk(100);
+        ring_wait(tag);
+        wait_ring(3);
+        @(posedge ring_clk);
+        wait_clk(phase);
+        fitter_hold = 1'b0;
+        wait_clk(offset);
+        apply_reset(1'b1, 1'b0);
+        host(HOST_SETTLE, 2);
+        if (commit_outstanding)
+          host(HOST_COMMIT_SETTLE, 0);
+        pending_config = next;
+        queue_events(random_below(case_events), 1, 1);
+        wait_traffic_done();
+        apply_reset(1'b1, 1'b0);
+      end
+    end
+  endtask
+
+  // both resets across the commit handshake
+  task automatic matrix_power_on_commit();
+    int tag;
+    begin_case("both resets in each ring cycle of the commit handshake");
+    for (int offset = 0; offset <= ring_latency + 12; offset++) begin
+      sweep_point($sformatf("both resets %0d ring cycles after the commit entered", offset));
+      ring_write(NODE_ALL_TILES, ADDR_THRESHOLD, 16'(random_word()), tag);
+      ring_write(NODE_TOP, ADDR_WIN_HI + random_below(4), 16'(random_word()), tag);
+      ring_commit(tag);
+      while (reply_sent_edge[tag] == 0 || ring_edges < reply_sent_edge[tag] + longint'(offset))
+        @(posedge ring_clk);
+      #(0.5 + 0.001 * random_below(8000));
+      power_on();
+      host(HOST_STATUS, 0);
+      if (status_pending != '0 || status_returned)
+        fail($sformatf("requests %b returned %0d after both resets", status_pending, status_returned));
+      ring_read(random_below(NODE_TOP), ADDR_THRESHOLD, tag);
+      ring_read(NODE_TOP, ADDR_WIN_HI + random_below(4), tag);
+      if (offset % 4 == 0) begin
+        queue_events(random_below(case_events), 1, 1);
+        wait_traffic_done();
+      end
+    end
+  endtask
+
+  // resets across the snapshot handshake
+  task automatic matrix_snapshot();
+    begin_case("ring_rst_n in each ring cycle of the counter snapshot handshake");
+    fresh_engine("small", CONFIG_A);
+    queue_events(0, 3, 1);
+    wait_traffic_done();
+    take_counters();
+    for (int offset = 0; offset < 8; offset++) begin
+      sweep_point($sformatf("second ring_rst_n %0d ring cycles after the first", offset));
+      apply_reset(1'b0, 1'b1);
+      wait_ring(offset);
+      apply_reset(1'b0, 1'b1);
+      compare_counters("after the ring resets");
+    end
+
+    begin_case("rst_n in each clk cycle of the counter snapshot handshake");
+    // Every second reset is followed by an event, so a snapshot left from before the reset reads differently.
+    for (int offset = 0; offset < 30; offset++) begin
+      sweep_point($sformatf("rst_n %0d clk cycles after ring_rst_n rose", offset));
+      apply_reset(1'b0, 1'b1);
+      wait_clk(offset);
+      apply_reset(1'b1, 1'b0);
+      queue_events(random_below(case_events), offset % 2, 1);
+      wait_traffic_done();
+      check_counters_since_reset();
+    end
+  endtask
+
+  task automatic test_resets();
+    error_limit = 100;
+    matrix_random_start();
+    matrix_core_reset_traffic();
+    matrix_core_first_access();
+    matrix_ring_reset_traffic();
+    matrix_ring_first_access(1);
+    matrix_ring_first_access(2);
+    fresh_engine("small", CONFIG_A);
+    matrix_staggered();
+    matrix_ring_reset_commit();
+    matrix_core_reset_commit();
+    matrix_core_reset_apply(4, 8);
+    matrix_power_on_commit();
+    matrix_snapshot();
+    reset_case = "";
+  endtask
+
   // MAIN
   initial begin
     string period_text;
@@ -1729,6 +2366,12 @@ module rtf_top_tb;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     error_count = 0;
+    error_limit = 5;
+    ring_traffic = 0;
+    core_reset_mark = 0;
+    queue_at_reset = 0;
+    first_access_armed = 1'b0;
+    reset_case = "";
     clk_cycle = 0;
     ring_edges = 0;
     reset_armed = 1'b0;
@@ -1759,6 +2402,8 @@ module rtf_top_tb;
     events_checked = 0;
     switches = 0;
     ring_edge_count = 0;
+    ring_reset_edges = 0;
+    ring_header_sent = 1'b0;
     ring_rx_phase = 1'b0;
     ring_rx_header = '0;
     ring_latency = -1;
@@ -1815,6 +2460,8 @@ module rtf_top_tb;
       test_ring_reset();
     else if (test_name == "banks")
       test_banks();
+    else if (test_name == "resets")
+      test_resets();
     else
       fail($sformatf("unknown test %s", test_name));
 
