@@ -5,7 +5,6 @@ module rtf_commit_sync (
   input  logic commit,
   output logic pending,
   input  logic clk,
-  input  logic rst_n,
   output logic req_sync,
   input  logic applied
 );
@@ -53,10 +52,11 @@ module rtf_commit_sync (
     .q  (req_sync)
   );
 
+  // The acknowledge has no core reset. An apply taken just before a core reset must still clear the
+  // request, because the apply markers already sent complete in every node and no node may be left
+  // pending after the top's request has cleared.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack <= 1'b0;
-    end else if (applied) begin
+    if (applied) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
       ack <= 1'b0;

@@ -72,19 +72,20 @@ module rtf_tile
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      stub_valid   <= 1'b0;
-      swap_token   <= 1'b0;
-      apply_marker <= 1'b0;
+      stub_valid <= 1'b0;
+      swap_token <= 1'b0;
     end else begin
-      stub_valid   <= n_stub_valid;
-      swap_token   <= n_stub_swap;
-      apply_marker <= n_stub_apply;
+      stub_valid <= n_stub_valid;
+      swap_token <= n_stub_swap;
     end
   end
 
+  // The apply marker has no reset. A marker sent before a core reset must still reach every tile,
+  // because the top has taken the apply and its request will clear.
   always_ff @(posedge clk) begin
-    stub_phi   <= n_stub_phi;
-    stub_layer <= n_stub_layer;
+    stub_phi     <= n_stub_phi;
+    stub_layer   <= n_stub_layer;
+    apply_marker <= n_stub_apply;
   end
 
   // STUB OUTPUT REGISTER
@@ -92,17 +93,16 @@ module rtf_tile
     if (!core_rst_n) begin
       s_stub_valid <= 1'b0;
       s_stub_swap  <= 1'b0;
-      s_stub_apply <= 1'b0;
     end else begin
       s_stub_valid <= stub_valid;
       s_stub_swap  <= swap_token;
-      s_stub_apply <= apply_marker;
     end
   end
 
   always_ff @(posedge clk) begin
     s_stub_phi   <= stub_phi;
     s_stub_layer <= stub_layer;
+    s_stub_apply <= apply_marker;
   end
 
   // CONFIGURATION

@@ -174,7 +174,6 @@ module rtf_tile_config
     .commit     (commit),
     .pending    (pending),
     .clk        (clk),
-    .rst_n      (rst_n),
     .req_sync   (req_sync),
     .applied    (applied)
   );

@@ -20,17 +20,17 @@ module rtf_stub_feeder
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_swap  <= 1'b0;
-      out_apply <= 1'b0;
     end else begin
       out_valid <= in_valid;
       out_swap  <= in_swap;
-      out_apply <= in_apply;
     end
   end
 
+  // The apply marker has no reset, so that one sent before a core reset reaches the tiles.
   always_ff @(posedge clk) begin
     out_phi   <= in_phi;
     out_layer <= in_layer;
+    out_apply <= in_apply;
   end
 
 endmodule

@@ -89,12 +89,15 @@ module rtf_switch_column
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_swap  <= 1'b0;
-      out_apply <= 1'b0;
     end else begin
       out_valid <= granted;
       out_swap  <= swap;
-      out_apply <= apply;
     end
+  end
+
+  // An apply marker already sent is carried through a core reset, so that every tile takes it.
+  always_ff @(posedge clk) begin
+    out_apply <= apply;
   end
 
   always_ff @(posedge clk) begin

@@ -30,6 +30,10 @@ module rtf_top_config
   logic              pending;
   logic              returned;
   logic              lost;                // commit frame cleared from the ring by a ring reset
+  logic              in_open;             // a header at ring_in still waits for its data word
+  logic              in_valid_q;
+  logic              in_reset_q;
+  logic              node_in_valid;
   logic              ready_ring;
   logic [3:0][PHI_W-1:0] staged_low;
   logic [3:0][PHI_W-1:0] staged_high;
@@ -37,13 +41,32 @@ module rtf_top_config
   logic              primed;
   logic [6:0][15:0] counter;
 
+  // RING INPUT
+  // Words that enter during a ring reset are paired in order, idle cycles aside. When the last of them
+  // is a header, its data word enters at the first edge after the reset and is dropped, because the node
+  // would otherwise take it for the next header.
+  assign node_in_valid = ring_in_valid && !(in_reset_q && in_valid_q && in_open);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      in_open <= in_open ^ ring_in_valid;
+    end else begin
+      in_open <= node_in_valid && !(in_open && in_valid_q);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    in_valid_q <= ring_in_valid;
+    in_reset_q <= !ring_rst_n;
+  end
+
   // RING NODE
   rtf_ring_node u_node (
     .ring_clk  (ring_clk),
     .ring_rst_n(ring_rst_n),
     .node_id   (rtf_pkg::NODE_TOP),
     .accept_all(1'b0),
-    .in_valid  (ring_in_valid),
+    .in_valid  (node_in_valid),
     .in_data   (ring_in_data),
     .out_valid (ring_out_valid),
     .out_data  (ring_out_data),
@@ -82,7 +105,6 @@ module rtf_top_config
     .commit     (commit),
     .pending    (pending),
     .clk        (clk),
-    .rst_n      (rst_n),
     .req_sync   (commit_request),
     .applied    (apply)
   );
