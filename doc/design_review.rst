@@ -119,7 +119,7 @@ Second reading
      - No design change. The sign-off command loads each instance of a hardened block with the power of
        that block's own whole run unless the configuration names another figure, so every tile draws its
        measured power in the top's analysis. It needs the tile's whole run to exist first.
-     - top IR-drop check at sign-off, not run yet
+     - top IR-drop check at sign-off: VDD 1.60%, VSS 1.51% with each tile at its own run's power (top whole run 2)
    * - A second commit passes the top while its own commit is pending.
        It sets requests in tiles whose own handshake has already closed. No apply marker follows for these requests,
        so those tiles stay pending and refuse writes. Found by working the case through while writing the testbench.
@@ -127,3 +127,31 @@ Second reading
      - The top refuses a commit while its own is pending, sets bit 15 and clears the opcode, so no tile sees it.
        The host repeats it after pending clears. When a ring reset has lost the frame of the pending commit, a repeated commit is let through and completes the same handshake.
      - bench runs ``commits`` and ``ring_reset``
+
+Reset matrix
+============
+
+Writing the reset matrix into the testbench (every reset alone in mid-traffic, at its minimum length, from
+a random start, and in each cycle of the transfers between the clocks) found two faults in the frozen RTL.
+Both stay open in ``signoff/pending`` until the RTL is changed at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A ring frame whose header enters at the second ``ring_clk`` edge after ``ring_rst_n`` rises is lost,
+       as it may be, but its data word is then taken as a header, so the frames behind it come back shifted
+       by one word. The interface handles frames from the third edge on.
+     - serious
+     - None yet. The RTL is frozen, and a change to the ring node rebuilds both levels.
+     - bench run ``resets`` (fails)
+   * - A core reset within a few cycles of an apply that a stalled track stream held back leaves requests
+       pending on some tiles, or the two tile rows on different configurations, where a pending commit
+       must be applied right after the reset.
+     - serious
+     - None yet, for the same reason.
+     - bench run ``resets`` (fails)

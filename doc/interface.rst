@@ -262,6 +262,8 @@ The ring carries 16-bit words, each with a valid bit, on ``ring_clk``.
 A frame is exactly two valid words in consecutive cycles, a header and then a data word, and frames may follow each other back to back.
 A valid word after an idle cycle is always taken as a header.
 A header without its data word in the next cycle writes nothing.
+While ``ring_rst_n`` is low, the top pairs the words that enter its ring input in order, idle cycles aside.
+When the last of them is a header, its data word, which enters at the first ``ring_clk`` edge after the release, is dropped with it, so that it is not taken for the next header.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +566,8 @@ After the release they start with a new event on every lane, and no word from be
 A core reset returns the registers in use to their reset values.
 The host then sends a commit before the first event, and the staged values are still there for it.
 A commit that was pending at the core reset is applied right after it.
+When the top had already sent its apply marker to the tiles as the core reset came, the apply still completes in every node, but during the reset, so the nodes keep the reset configuration and pending clears.
+The commit that the host sends after every core reset covers both cases.
 
 With both resets asserted together, the staged registers also return to their reset values and every pending commit is cleared.
 

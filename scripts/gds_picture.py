@@ -33,8 +33,10 @@ outline.dither_pattern = 1
 outline.width = 1
 view.insert_layer(view.end_layers(), outline)
 
-view.zoom_fit()
-box = view.box()
+cellview = view.active_cellview()
+box = cellview.cell.dbbox()
 height = max(1, int(width * box.height() / box.width()))
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(png_file, width, height)
 print(f"{png_file}: {width} x {height} px from {gds_file}")

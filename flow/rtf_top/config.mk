@@ -76,10 +76,6 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Smaller leaf clusters than the tool's own, since one leaf that reached far registers broke the clock
-# slew limit and left one port register 73 ps late.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
 export TILE_VIEW_DIR
 
 # ROUTING
