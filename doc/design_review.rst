@@ -133,7 +133,8 @@ Reset matrix
 
 Writing the reset matrix into the testbench (every reset alone in mid-traffic, at its minimum length, from
 a random start, and in each cycle of the transfers between the clocks) found two faults in the frozen RTL.
-Both stay open in ``signoff/pending`` until the RTL is changed at both levels.
+Both were fixed in the RTL of both levels, which reopened the freeze, so both layouts must be built again
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +148,16 @@ Both stay open in ``signoff/pending`` until the RTL is changed at both levels.
        as it may be, but its data word is then taken as a header, so the frames behind it come back shifted
        by one word. The interface handles frames from the third edge on.
      - serious
-     - None yet. The RTL is frozen, and a change to the ring node rebuilds both levels.
-     - bench run ``resets`` (fails)
+     - The top's ring input follows the frame phase through the reset, pairing the words that enter in
+       order, and drops the data word of a header lost at the last reset edge (``rtf_top_config``). The
+       ring node itself is unchanged.
+     - bench run ``resets``
    * - A core reset within a few cycles of an apply that a stalled track stream held back leaves requests
        pending on some tiles, or the two tile rows on different configurations, where a pending commit
        must be applied right after the reset.
      - serious
-     - None yet, for the same reason.
-     - bench run ``resets`` (fails)
+     - The acknowledge of the commit handshake (``rtf_commit_sync``) and the apply-marker registers of the
+       switch columns, feeders and tiles have no core reset, so an apply once sent completes in every
+       node. One that lands during the reset leaves the reset configuration, and the host's commit after
+       every core reset brings the staged values in.
+     - bench run ``resets``

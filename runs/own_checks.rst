@@ -247,6 +247,48 @@ clock 246.2 ps from ``clk_tiles_c2_r1/Y`` to the flop, so the tile asks 81.6 ps 
 
 Not run: TT, which the flat check does not time.
 
+Results on top run 3
+--------------------
+
+Top whole run 3 (commits ``3699e57`` and ``0826e6e``, run record *Closing the top*) with the tile of tile
+whole run 4, by ``make -j5 top_signoff scan_shift scan_inputs four_state layout_checks`` and then
+``make flat_timing``. The self-tests were not repeated on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``scan_shift``
+     - PASS
+     - 39,260 scan flops on intact chains, 5,400 shift cycles, 0 mismatches (1,072 s)
+   * - ``four_state``
+     - PASS
+     - control outputs known from clk cycle 50, none unknown after the release
+   * - ``scan_inputs``
+     - PASS
+     - 4 scan inputs, each reaching one SI pin
+   * - ``check_layout.tcl`` tile
+     - PASS
+     - unchanged from the clean rebuild (same tile)
+   * - ``check_layout.tcl`` top
+     - PASS
+     - 2,748 of 2,748 tile-to-tile nets straight on the pin layer within channel + 2 um; utilization
+       52.3% final (50.9% placed); hold cells 2.09%; SLVT 0.14%; channels 5.046 to 5.142 um, empty
+   * - ``flat_timing`` timing
+     - pass in every class
+     - func setup +5.6 ps at SS (``u_reset/core_rst_n`` to ``u_tile_c2_r1/core_rst_n``), hold +1.9 ps at
+       FF (``ring_in_valid`` to ``u_config/u_node/word_valid``); shift +800.4 / +1.9 ps
+   * - ``flat_timing`` skew
+     - FAIL
+     - 113.1 ps at SS, 111.2 ps at FF over 35,711 flops; inside a tile 35.4 / 23.2, tile pins 36.7 / 46.5,
+       top beyond the tiles 24.1 / 31.9, tile insertion 218.3 / 141.9 ps
+
+The reset path into ``u_tile_c2_r1`` read -38.5 ps on the clean rebuild and +5.6 ps here, with the same
+tile and the same row-channel buffers; the margin there is small and rests on the slew at the south
+tiles' reset pins, which the tile's scalar setup in its slow view does not follow.
+
 Results on the layout of the previous build
 -------------------------------------------
 

@@ -255,6 +255,18 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 2 router markers (1 short), 0 DRC beyond stock
      - 4,587 (standard cells)
      - *Whole sign-off run of the top*
+   * - top 13
+     - top, 28
+     - top 12's synthesis, then floorplan to GDS with the margins kept free of logic during global placement, the
+       tile-to-tile nets drawn straight and antenna repair after global routing; 5 passes of detailed
+       routing; sign-off run 3 (FAIL: register clock slew and the bench's reset faults)
+     - +22.8 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0 (global route)
+     - 0 router markers, 0 DRC beyond stock
+     - 4,452 (standard cells)
+     - *Closing the top*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs
