@@ -7,76 +7,76 @@ distributed by phi to eight identical tiles (`rtf_tile`, four columns by two row
 and sends 64-bit track words on AXI4-Stream to the track fitter. Configuration comes over a register
 ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![placed top](runs/top_place.png)
+![routed top](runs/top_route.png)
 
-The tile is **signed off**: `signoff run` on the rebuilt tile reads SIGNOFF PASS (tile whole runs 4
-and 5). The top is **not signed off**: its whole run on the rebuilt top reads SIGNOFF FAIL, with one
-routing short in the west margin (and the same short in LVS), six ring-node pins over the slew limit,
-one register clock pin over the clock-slew limit, one port register outside the port-skew limit and
-one scan input without a port buffer (top whole run 2). Every miss is listed in `signoff/pending`
-with its figure and cause. Both levels were rebuilt to GDS in one clean clone of this repository (see
-*How the results were built*).
+The design is **not signed off at this commit**. The reset-matrix bench run found two faults in the
+frozen RTL, and both were fixed in the RTL of both levels (commit `8fc97a1`), so the tile and the top
+must be built again from it; no layout of the current RTL has been signed off yet. The last layouts were
+built from the RTL of `564908e`. On them the tile reads SIGNOFF PASS (tile whole runs 4 and 5), and the
+top reads SIGNOFF FAIL (top whole run 3): routing, LVS, DRC, IR, slack and the electrical checks pass,
+the register tree leaves 53 clock pins over the clock-slew limit at TT, and the bench's reset-matrix run
+failed there on the old RTL. Across both levels the clock skew over all core flops is 113.1 ps against
+100 ps. Every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Figures come from the clean rebuild (run records *Whole sign-off runs of the tile*, runs 3 and 4, and
-*Whole sign-off run of the top*, run 2; signoff 1.6d) unless the row says otherwise.
+Figures come from the layouts of the RTL of `564908e`: tile whole run 4 (run record *Whole sign-off
+runs of the tile*) and top whole run 3 (run record *Closing the top*), signoff 1.6d, unless the row says
+otherwise. Both levels must be rebuilt for the RTL of `8fc97a1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 4 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
 | core clock, tile | 1.0 GHz at SS | setup +3.4 ps at SS, hold +9.9 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole run 4 |
-| core clock, top | 1.0 GHz at SS | setup +15.9 ps at SS, hold +2.4 ps (FF +5.2 ps), both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup at SS except the south-east tiles' scan inputs, whose top exception the flat analysis does not apply (-533.1 ps), and hold is -4.4 ps at FF at the port `ring_out_data[12]` | top whole run 2, `scripts/flat_timing` |
+| core clock, top | 1.0 GHz at SS | setup +22.8 ps at SS, hold +1.9 ps, both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +5.6 ps, worst hold +1.9 ps) | top whole run 3, `scripts/flat_timing` |
 | cells per tile | about 28,000 | 29,538 synthesized, 33,015 placed after the tree, hold and timing repair | tile whole run 4 |
-| cells at the top | about 15,000 | 30,185 synthesized with the tile as a black box, 32,877 placed after the tree, hold and timing repair | top whole run 2 |
+| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 30,185 synthesized with the tile as a black box, 31,869 after the tree, hold and timing repair | top whole run 3 |
 | tile utilization | 58% | 56.2% placed, 62.3% routed (the tree, 3,044 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 4 |
-| top utilization over the leg | 52% | 50.9% placed, 53.3% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl` |
+| top utilization over the leg | 52% | 50.9% placed, 52.3% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top whole run 3 |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 4, top whole run 3 |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
-| skew across core flops | at most 100 ps | 106.6 ps at SS and 107.9 ps at FF (a miss; 35.4 ps inside a tile, 28.8 ps between tile clock pins, 24.8 ps beyond the tiles) | `scripts/flat_timing` on the final layouts |
+| skew across core flops | at most 100 ps | 113.1 ps at SS and 111.2 ps at FF (a miss; 35.4 ps inside a tile, 36.7 ps between tile clock pins, 24.1 ps beyond the tiles) | `scripts/flat_timing`, top whole run 3 |
 | tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 35.4 ps inside the tile; insertion 212 ps mean at SS (a miss) | tile whole run 4 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27%; top VDD 1.60%, VSS 1.51% (at most 2%) | whole runs |
-| hold buffers | under 8% of cell area | tile 6.87% (3,044 cells), top 2.73% (1,223 hold buffers and 78 SRAM delay cells) | `scripts/check_layout.tcl` on the final layouts |
-| SLVT share | at most 32% of cells | tile 2.50%, top 0.28% | `scripts/check_layout.tcl` on the final layouts |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate; 2,742 routed straight, 6 with a jog and a layer change (a miss), none over the channel plus 2 um | `scripts/check_layout.tcl` |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27%; top VDD 1.69%, VSS 1.53% (at most 2%) | tile whole run 4, top whole run 3 |
+| hold buffers | under 8% of cell area | tile 6.87% (3,044 cells), top 2.09% (854 hold buffers and 110 SRAM delay cells) | `scripts/check_layout.tcl`, top whole run 3 |
+| SLVT share | at most 32% of cells | tile 2.50%, top 0.14% | `scripts/check_layout.tcl`, top whole run 3 |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; none over the channel plus 2 um | `scripts/check_layout.tcl`, top whole run 3 |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
-generated cases, the self-checking testbench with eleven runs (all pass), line and branch coverage
-above 90% at both levels in CI, mutants at both levels, constraints by mode, the tile's pin order,
-floorplans, clock trees and routing of both levels, the scan chains, the project's own checks, and the
-tile's sign-off (SIGNOFF PASS, tile whole run 4).
+generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
+RTL of `8fc97a1`, `signoff run --only design,bench` on both levels), line and branch coverage above 90%
+at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans, clock
+trees and routing of both levels, the scan chains, the project's own checks, and the tile's sign-off on
+the RTL of `564908e` (SIGNOFF PASS, tile whole run 4). On the top, run 3 closed the routing (no
+global-routing overflow, no router violation after five passes, LVS and DRC clean), the ring node's
+slews, the port skew, the scan inputs' port buffers and the tile-to-tile nets (all 2,748 straight), and
+flat timing meets setup and hold in every path class (run record *Closing the top*). The hand-off
+(`make handoff`, `doc/integration.rst`) was run on the layouts of the clean rebuild.
 
 Open, each with its row in `signoff/pending` where the sign-off or an own check measures it:
 
-- One short on M6 at the top, `net4572` against the pin `west_out[803]` of the north-west tile at
-  (5.10, 175.63) um, left after 21 passes of detailed routing; LVS reports the same short. The west
-  margin beside that tile carries the result and ring nets up to the leg and keeps the top's last 23
-  units of global-routing overflow (run record *Routing the top*). The cure is more room there (a wider
-  west margin, or part of the result bus over the tile on M7).
-- Six gates of the top's ring node (`u_config/u_node`) over the 0.32 ns slew limit at SS after routing
-  (worst 0.420 ns).
-- The top's register tree: one clock pin at 66.6 ps against 60 ps at TT, and one port register
-  (`gen_receiver[1].u_receiver/credit`) 73 ps from the port registers' mean against 50 ps.
-- `scan_in[8]` meets the first register of its chain without a port buffer (the stitching adds buffers
-  to the scan outputs only).
-- Six of the 2,748 tile-to-tile nets route with a jog and a layer change (`scripts/check_layout.tcl`).
-- The tile's insertion delay is 212 ps at SS against the plan's 170 ps (run record *Clock trees*); the
-  top balances its registers to it, and the skew across all core flops is 106.6 ps at SS against 100 ps, with 28.8 ps between the tile clock pins against their 25 ps share.
-- Flat timing across both levels fails: the top's functional-mode false path to the tiles' scan inputs names tile pins, which the flat analysis (tiles flattened in) does not honour, so the south-east tile's scan inputs read -533.1 ps at SS; and hold at FF is -4.4 ps from `u_ring_return/out_data[12]` to the port `ring_out_data[12]`, which the top's own run meets. The flat script should apply the exception to the leaf SI pins that `scripts/scan_inputs.tcl` names.
-- The scripted ECO stage (`flow/lib/eco.tcl`, `make tile_eco` / `make top_eco`) exists but has not
-  produced a routed database: tried once on the signed-off tile with a 15 ps hold margin, it added 110
-  hold buffers and rewired 571 nets, and its detailed routing showed 529,751 violations 70% into the
-  first pass and was stopped (run table, tile ECO 2). No ECO was taken on either level.
-- The whole run of the top has not been repeated with the corrected `signoff/pending` (two rows were
-  added and one removed after it).
+- Both levels must be rebuilt and signed off on the RTL of `8fc97a1`, which fixes the two reset faults
+  that the reset-matrix run found (*Cobia-RTF design review*, Reset matrix).
+- The top's register tree: 53 clock pins over 60 ps of slew at TT in top run 3 (worst 74.1 ps), against
+  one pin at 66.6 ps in run 2. The smaller clusters set for run 3 caused it and were taken out again;
+  the next run has not been made.
+- Clock skew over all core flops: 113.1 ps at SS and 111.2 ps at FF against 100 ps. The south tiles'
+  clock pins are reached along 140 um of channel wire and see about 200 ps of slew, and the tile clock
+  pins spread by 36.7 ps at SS and 46.5 ps at FF against their 25 ps share. A tree whose south leaves
+  drop straight over the north tiles on M7 was probed; global routing laid those drops on M5 over the
+  tiles, where M5 has no capacity, so the tree was not taken.
+- The tile's insertion delay is 218 ps at SS against the plan's 170 ps share.
+- The scripted ECO stage (`flow/lib/eco.tcl`) has not been shown on a routed database; no ECO was taken.
+- `make signoff` has not been run as one command from a clean checkout, and release 1.0 has not been made.
 
-Known weaknesses: the top cell count is well above its estimate; the tile's setup margin is 3 ps and
-the top's hold margin 2 ps; the SRAM timing rests on the kit's typical-only Liberty and is an estimate;
-the south tiles' clock pins see a slew of about 200 ps at SS from the hand-drawn tile tree (within the
-electrical limit, and carried by the tile's views); three surviving mutants cannot be observed at any
-port (run record *Mutant survivors*).
+Known weaknesses: the tile's setup margin is 3 ps and the top's hold margin 2 ps; the flat setup margin
+of the core reset into the south tiles is 5.6 ps and rests on the slew at their reset pins, which the
+tile's slow view does not model; the SRAM timing rests on the kit's typical-only Liberty and is an
+estimate; the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot be
+observed at any port (run record *Mutant survivors*).
 
 ## How the results were built
 
@@ -92,15 +92,21 @@ the repository forward between them:
 | `make top_signoff` beside `scan_shift`, `scan_inputs`, `four_state`, `layout_checks` | `03ba888` | top whole run 2 and the own checks that read only the layouts |
 | `signoff run signoff/rtf_tile.toml --record --out build/signoff/rtf_tile_run5` | `03ba888` | tile whole run 5 (PASS), to record the tile's figures in `runs/signoff.csv` again |
 | `make flat_timing` | `40cb9d8` | flat timing and skew across both levels |
+| `make top_gds` in the working build of the clean rebuild (its tile and top synthesis reused) | `3699e57`, `0826e6e` | top run 3: floorplan to GDS with the closure changes |
+| `make -j5 top_signoff scan_shift scan_inputs four_state layout_checks`, then `make flat_timing` | `0826e6e` to `77579e0` (the bench's reset-matrix run added) | top whole run 3 and the own checks on it |
 
-`make signoff` runs the same steps in one command. It was not run as one command in the clean clone,
-because its tile run would have been repeated first after `signoff/pending` changed.
+`make signoff` runs the same steps in one command. It has not been run as one command from a clean
+checkout. Top run 3 was built in the working build that holds the clean rebuild, not in a clean clone.
 
 ## RTL freeze
 
-The RTL is frozen at commit `564908e` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
-mutants*). The whole runs called for no RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test, given in its commit.
+The RTL was frozen at commit `564908e` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
+mutants*), and the layouts above were built from it. The reset-matrix bench run then failed on two faults
+of that RTL, and the freeze was reopened once, at `8fc97a1`, for their fix (`rtf_commit_sync`,
+`rtf_tile`, `rtf_tile_config`, `rtf_top_config`, `rtf_switch_column`, `rtf_stub_feeder`; *Cobia-RTF
+design review*, Reset matrix). The RTL is frozen again at that commit. An RTL change needs a reason from
+a report, a review or a failing test, given in its commit. The outline is unchanged, and the locked
+limits bound both dies' areas to it.
 
 The outline that the utilization targets produced:
 
@@ -123,10 +129,10 @@ the link block is 148.5 x 62.1 um. The tiles stand at a pitch of 92.256 x 92.352
 | `model/` | reference model of the whole engine (Python) |
 | `constraints/` | SDC by block and mode (`func`, `shift`), and the flow's own SDC of each level |
 | `flow/` | Tcl flow library (`lib/`: scan, clock tree, repair, ECO) and per-block setup, floorplan, power, placement, corridors, scan and clock files |
-| `scripts/` | pin order generator, floorplan and layout checks, scan shift, scan-input proof, four-state run, flat timing and skew |
+| `scripts/` | pin order generator, floorplan and layout checks, scan shift, scan-input proof, four-state run, flat timing and skew, the hand-off (`handoff`), the top's cell table (`top_cells.tcl`) and the layout pictures |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits and `pending` |
-| `doc/` | specification, interface and design review (reStructuredText) |
-| `runs/` | run table, run records, `signoff.csv` and the layout picture |
+| `doc/` | specification, interface, design review and integration notes (reStructuredText) |
+| `runs/` | run table, run records, `signoff.csv` and the layout pictures (placed top, routed tile and top) |
 
 ## Tools
 
@@ -141,9 +147,10 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through
-global placement with the constraint, macro and supply checks, `signoff run --early` on both levels,
-and `scripts/check_floorplan` on the placed tile.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels beside the tile's flow
+through global placement with the constraint, macro and supply checks (two streams on half of
+`NUM_CORES` each), then `signoff run --early` on both levels, and `scripts/check_floorplan` on the
+placed tile.
 
 `make signoff` rebuilds both levels to GDS (tile, then its timing views, then the top), runs
 `signoff run --record` on `rtf_tile` (skipped while nothing it reads has changed) and then on
@@ -160,5 +167,7 @@ and `scripts/check_floorplan` on the placed tile.
 `make self_tests` shows each of them failing on a damaged copy of its input. Other targets:
 `make tile_place`, `make tile_gds`, `make tile_views`, `make top_gds`, `make tile_eco` and
 `make top_eco` (the scripted ECO, `flow/lib/eco.tcl`; `TILE_VARIANT=eco` or `TOP_VARIANT=eco` makes
-the sign-off read its result), `make top_picture`, `make tile_paths`, `make top_paths`.
+the sign-off read its result), `make handoff` (the views for chip integration, from the databases that
+`make signoff` judged, each checked against what its sign-off run read), `make top_picture`,
+`make route_pictures`, `make tile_paths`, `make top_paths`.
 `python3 tests/gen_cases.py --check` checks the committed cases against the model.
