@@ -8,10 +8,11 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-The tile is signed off (SIGNOFF PASS, tile whole run 4). The top is not (SIGNOFF FAIL, top whole run 2),
+The tile is signed off (SIGNOFF PASS, tile whole run 4). The top is not (SIGNOFF FAIL, top whole run 3),
 and its open items are listed under `What is not signed off`_.
-Figures below name the run that made them. Those of the top come from top whole run 2 (run table, top 12)
-and will change with the closure runs of the top.
+Figures below name the run that made them. Those of the top come from top whole run 3 (run table, top 13).
+Both layouts were built from the RTL of ``564908e``, and both levels must be built again for the reset
+fixes of ``8fc97a1`` before the block is signed off, so every figure here will be measured again.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -239,9 +240,9 @@ The block has one supply pair, and its pins are the M9 straps.
 The SRAMs' M4 supply pins are joined by M5 straps at a 2.16 um pitch, which meet the core grid's M6.
 
 The sign-off feeds each net along the whole length of its M9 pins. On that basis the static drop on
-the workload is 1.60% on VDD (11.2 mV) and 1.51% on VSS (10.6 mV) in the top (top whole run 2), and
+the workload is 1.69% on VDD (11.9 mV) and 1.53% on VSS (10.7 mV) in the top (top whole run 3), and
 0.27% (1.9 mV) in the tile (tile whole run 4), against shares of 2% and 1% of the 3% per rail.
-The top draws 126.1 mW on the workload at the typical corner (top whole run 2), with each SRAM taken at 3 mW.
+The top draws 123.4 mW on the workload at the typical corner (top whole run 3), with each SRAM taken at 3 mW.
 The plan feeds M9 from bumps at a 40 um pitch. The drop from the bumps to the straps is not in these
 figures, and it must fit in what the chip leaves of the 3%.
 
@@ -264,15 +265,15 @@ block's clock pins with these insertion delays.
      - FF
      - Run
    * - ``clk``, top
-     - 459.2
-     - 345.0
-     - 280.8
-     - top whole run 2
+     - 516.8
+     - 378.0
+     - 301.5
+     - top whole run 3
    * - ``ring_clk``, top
-     - 443.0
-     - 327.3
-     - 262.7
-     - top whole run 2
+     - 441.0
+     - 326.5
+     - 262.4
+     - top whole run 3
    * - ``clk``, tile
      - 212.0
      - 160.2
@@ -290,11 +291,10 @@ same arrival, or the difference comes out of the port budgets.
 - Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
-- The skew over the top's registers is 93.9 ps, and its port registers spread 72.8 ps at SS against
-  a 50 ps limit (top whole run 2, a miss).
-- Over all 35,711 core flops the skew is 106.6 ps at SS and 107.9 ps at FF against 100 ps, with
-  35.4 ps inside a tile and 28.8 ps between tile clock pins (``scripts/flat_timing`` on the clean
-  rebuild, a miss).
+- The top's port registers spread 20.7 ps at SS against a 50 ps limit (top whole run 3).
+- Over all 35,711 core flops the skew is 113.1 ps at SS and 111.2 ps at FF against 100 ps, with
+  35.4 ps inside a tile and 36.7 ps between tile clock pins (``scripts/flat_timing`` on top whole
+  run 3, a miss).
 - Every clock pin is timed as driven by ``BUFx2_ASAP7_75t_R``.
 
 Port budgets
@@ -302,7 +302,7 @@ Port budgets
 
 These are the delays the block assumes outside it, counted from the mean arrivals of `Clocks`_.
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes (top whole
-run 2: setup +15.9 ps at SS, hold +2.4 ps).
+run 3: setup +22.8 ps at SS, hold +1.9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ a scan flop except the two-flop reset synchronizers.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. A full load takes 5,200 shift cycles.
 The lengths come from ``scripts/scan_shift`` on the clean rebuild, which shifted 5,400 cycles at
 100 MHz through all 39,260 flops without a mismatch.
-``scan_in[8]`` reaches the first register of chain 8 with no port buffer (top whole run 2, open).
+Each scan input and output has a port buffer (top whole run 3).
 
 Configuration ring
 ==================
@@ -469,7 +469,7 @@ therefore estimates:
 
 - setup and hold on every path into and out of the SRAMs at SS and FF, and the top's slacks where
   those paths are the worst
-- the 25 ps hold margin at the SRAM inputs and the 78 delay cells it took (top whole run 2)
+- the 25 ps hold margin at the SRAM inputs and the 110 delay cells it took (top whole run 3)
 - the SRAMs' share of the power and of the drop, at 3 mW each as the specification takes them
 
 The SRAM has no layout in the kit either (see `Views`_), and DRC and LVS do not see inside it.
@@ -497,7 +497,7 @@ What is not signed off
 ======================
 
 The top's whole run reads SIGNOFF FAIL, and ``signoff/pending`` lists each miss with its figure.
-The figures are those of top whole run 2 and of the own checks on the clean rebuild.
+The figures are those of top whole run 3 and of the own checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -506,32 +506,19 @@ The figures are those of top whole run 2 and of the own checks on the clean rebu
    * - Item
      - Figure
      - Run
-   * - routing and LVS
-     - one short on M6 between ``net4572`` and the pin ``west_out[803]`` of ``u_tile_c0_r0`` at
-       (5.04, 175.62) um, in the west margin beside the north-west tile
-     - top whole run 2
-   * - slew
-     - 6 pins of the top's ring node over 0.32 ns at SS, worst 0.420 ns
-     - top whole run 2
+   * - RTL
+     - both layouts come from the RTL of ``564908e``; the reset fixes of ``8fc97a1`` need both levels
+       built and signed off again
+     - reset-matrix bench run
    * - clock slew
-     - 66.6 ps against 60 ps at TT, 1 of 5,386 register clock pins
-     - top whole run 2
-   * - port skew
-     - 72.8 ps against 50 ps at SS, ``gen_receiver[1].u_receiver/credit``
-     - top whole run 2
-   * - port buffers
-     - ``scan_in[8]`` without a buffer
-     - top whole run 2
-   * - flat timing
-     - setup -533.1 ps at SS on the south-east tile's scan inputs, whose top exception the flat
-       analysis does not apply, and hold -4.4 ps at FF to ``ring_out_data[12]``
-     - ``scripts/flat_timing``
+     - 74.1 ps against 60 ps at TT, 53 of 5,386 register clock pins
+     - top whole run 3
    * - skew
-     - 106.6 ps at SS against 100 ps over all core flops
+     - 113.1 ps at SS and 111.2 ps at FF against 100 ps over all core flops, 36.7 ps between tile clock
+       pins against a 25 ps share
      - ``scripts/flat_timing``
-   * - tile-to-tile nets
-     - 6 of 2,748 routed with a jog and a layer change, none longer than the channel plus 2 um
-     - ``scripts/check_layout.tcl``
+   * - tile insertion
+     - 218 ps at SS against the plan's 170 ps share
+     - tile whole run 4
 
-No ECO has been taken on either level, and the whole run of the top has not been repeated with the
-corrected ``signoff/pending``.
+No ECO has been taken on either level.
