@@ -142,9 +142,49 @@ proc scan_stitch {chains} {
 
     set count [llength $own]
     set total [llength $sorted]
+    set bands {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend bands [lrange $sorted [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    }
+
+    # A band with no register that may end its chain takes the nearest one to its scan output from a
+    # band that has more than one.
+    for {set index 0} {$index < $count} {incr index} {
+      set band [lindex $bands $index]
+      if {[lsearch -exact [lmap inst $band {scan_can_end $inst $clock}] 1] >= 0} {
+        continue
+      }
+      lassign [scan_port_location $block [lindex $own $index 2]] out_x out_y
+      set best ""
+      for {set other 0} {$other < $count} {incr other} {
+        if {$other == $index} {
+          continue
+        }
+        set enders [lmap inst [lindex $bands $other] {expr {[scan_can_end $inst $clock] ? $inst : [continue]}}]
+        if {[llength $enders] < 2} {
+          continue
+        }
+        foreach inst $enders {
+          lassign [$inst getLocation] x y
+          set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other $inst]
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "no register can end the chain to [lindex $own $index 2]"
+      }
+      lassign $best distance other inst
+      set donor [lindex $bands $other]
+      lset bands $other [lreplace $donor [lsearch -exact $donor $inst] [lsearch -exact $donor $inst]]
+      lset bands $index [concat $band [list $inst]]
+      utl::info FLW 903 "Scan chain to [lindex $own $index 2]: [$inst getName] taken from chain [lindex $own $other 2] to end it."
+    }
+
     for {set index 0} {$index < $count} {incr index} {
       lassign [lindex $own $index] clock_name scan_in scan_out
-      set band [lrange $sorted [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+      set band [lindex $bands $index]
       set in_bterm [$block findBTerm $scan_in]
       set out_bterm [$block findBTerm $scan_out]
       set order [scan_order $band [scan_port_location $block $scan_in] [scan_port_location $block $scan_out] [expr {3 * $dbu}]]
