@@ -22,4 +22,4 @@ foreach net [$block getNets] {
   odb::dbGuide_create $net $layer $layer $span 0
   incr guided
 }
-utl::info FLW 920 "Tile-to-tile nets: $guided guides added."
+utl::info FLW 922 "Tile-to-tile nets: $guided guides added."
