@@ -90,7 +90,9 @@ placement estimate (M5 resistance) the south pins saw 112 ps of slew against 200
 run 2, and the arrivals spread by 37.6 ps. Global routing, however, laid every south drop on M5 across
 the north tile, where M5 has no capacity (1,218 units of overflow, all on those 16 nets), rather than
 on M7. Routed alone with the layers limited to M6 and M7 the same nets took M7 with no overflow, but
-the full route assigned them to M5 again. The tree of run 2 was kept for run 3, so the south pins keep
+the full route assigned them to M5 again, and so did a probe with the clock layers limited to M6 and M7
+(``MIN_CLK_ROUTING_LAYER = M6``, again 1,218 units on the same 16 nets), since global routing does not
+count these hand-made nets among its clock nets. The tree of run 2 was kept for run 3, so the south pins keep
 their slow edge (200.7 ps at SS at the clock-tree estimate, spread 31.7 ps between the eight pins).
 
 Register tree and electrical
