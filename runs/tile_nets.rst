@@ -1,0 +1,41 @@
+Tile-to-tile nets on the routed top
+===================================
+
+The requirements measure one result on the layout: every net between two tiles joins facing pins and
+runs straight across its channel, on the pins' layer, no longer than the channel plus 2 um.
+``scripts/check_layout.tcl`` (``make layout_checks``) reads it from the top's final database. The figures
+below are from top whole run 3 (run record *Closing the top*), whose tile-to-tile nets were drawn straight
+before global routing (``flow/rtf_top/grt.tcl``) and kept through detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - nets between two tiles
+     - 2,748: 1,884 east-west across the three column channels, 864 north-south across the row channel
+   * - layers
+     - east-west 942 on M4 and 942 on M6, north-south 864 on M5, each on its pins' layer
+   * - facing check
+     - 0 of 2,748 with pins off one layer and coordinate
+   * - jogs or layer changes
+     - 0 of 2,748 (top whole run 2: 6)
+   * - nets through a repeater of the top
+     - 0
+   * - longest routed length
+     - east-west 5.238 um against 5.046 + 2 um; north-south 5.334 um against 5.142 + 2 um
+
+From the check's report on top whole run 3::
+
+    PASS tile-to-tile pins final: 2,748 nets (1,884 east-west, 864 north-south), 0 not facing on one layer and coordinate
+         final: 0 tile links pass through repeaters at the top and are not tile-to-tile nets
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
+
+and from its list of nets (``build/layout_check/rtf_top_final_tile_nets.txt``)::
+
+    east_in\[226\] pins u_tile_c2_r1/e_bdr_i[0] u_tile_c3_r1/w_bdr_o[0] east_west M6 89.360 / M6 89.360 channel 5.046 routed 5.238 straight
+    stub_valid_in\[6\] pins u_tile_c0_r1/n_stub_valid u_tile_c0_r0/s_stub_valid north_south M5 45.756 / M5 45.756 channel 5.142 routed 5.334 straight
+
+The routed length runs from pin centre to pin centre, so it exceeds the channel by the pins' depth into
+the tiles. The check was seen to fail on a damaged copy of its input (``make self_tests``, run record
+*Own checks*); its self-test was not repeated on this layout.

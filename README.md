@@ -54,7 +54,9 @@ the RTL of `564908e` (SIGNOFF PASS, tile whole run 4). On the top, run 3 closed 
 global-routing overflow, no router violation after five passes, LVS and DRC clean), the ring node's
 slews, the port skew, the scan inputs' port buffers and the tile-to-tile nets (all 2,748 straight), and
 flat timing meets setup and hold in every path class (run record *Closing the top*). The hand-off
-(`make handoff`, `doc/integration.rst`) was run on the layouts of the clean rebuild.
+(`make handoff`, `doc/integration.rst`) reads HANDOFF PASS on top whole run 3 and tile whole run 4
+(run record *Hand-off run on top run 3*), and the tile-to-tile nets are recorded in *Tile-to-tile nets on
+the routed top*.
 
 Open, each with its row in `signoff/pending` where the sign-off or an own check measures it:
 
