@@ -8,7 +8,7 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-The tile is signed off (SIGNOFF PASS, tile whole run 4). The top is not (SIGNOFF FAIL, top whole run 3),
+The tile is signed off (SIGNOFF PASS, tile whole run 4, and on the fixed RTL tile whole run 6). The top is not (SIGNOFF FAIL, top whole run 3),
 and its open items are listed under `What is not signed off`_.
 Figures below name the run that made them. Those of the top come from top whole run 3 (run table, top 13).
 Both layouts were built from the RTL of ``564908e``, and both levels must be built again for the reset

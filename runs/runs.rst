@@ -267,6 +267,17 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0 router markers, 0 DRC beyond stock
      - 4,452 (standard cells)
      - *Closing the top*
+   * - tile 10
+     - tile, 28
+     - the RTL of the reset fixes, clean clone, synthesis to GDS (``ef20ddb``); detailed route 63 min on
+       10 threads, 7 passes; sign-off run 6 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -1,19 +1,19 @@
 name,figure,value
 rtf_tile,bench_event_interval_cycles,406
 rtf_tile,bench_stub_latency_cycles,13
-rtf_tile,cell_area_um2,4509.54
+rtf_tile,cell_area_um2,4505.61
 rtf_tile,core_area_um2,7242.69
 rtf_tile,die_area_um2,7605.58
 rtf_tile,excepted_endpoints,1160
 rtf_tile,exceptions,9
-rtf_tile,hold_slack_ns,0.009924
+rtf_tile,hold_slack_ns,0.009205
 rtf_tile,max_delays_ns,1
 rtf_tile,period_ns,1
-rtf_tile,power_mw,8.06855
-rtf_tile,setup_slack_ns,0.003373
-rtf_tile,synth_cells,29538
+rtf_tile,power_mw,8.02628
+rtf_tile,setup_slack_ns,0.000749
+rtf_tile,synth_cells,29651
 rtf_tile,timed_endpoints,18191
-rtf_tile,wire_length_um,144566
+rtf_tile,wire_length_um,145330
 rtf_top,bench_event_interval_cycles,406
 rtf_top,bench_stub_latency_cycles,13
 rtf_top,cell_area_um2,4451.83

@@ -115,3 +115,57 @@ build/signoff/rtf_tile_run5``, 3 cores, beside the top's run), because run 4's l
 ``runs/signoff.csv`` were lost when the clone's copy of that file was reset before a pull. Verdict
 **SIGNOFF PASS**, 26 checks passed, with the same figures; its lines are the tile's in
 ``runs/signoff.csv``.
+
+Run 6: the tile on the RTL of the reset fixes
+---------------------------------------------
+
+The reset fixes (``8fc97a1``) changed the tile's RTL: the apply-marker registers lost their reset and
+the commit handshake's acknowledge its core reset. The tile was built again in a clean clone, from
+synthesis to GDS, by ``make tile_signoff NUM_CORES=10`` at ``ef20ddb``, whose scan stitching lets a band
+without a register that may end its chain take one from its neighbour (the first build stopped in global
+placement on ``no register can end the chain to w_scan_out[0]``; chains 0 to 2 are now 1,301, 1,299 and
+1,300 long). Detailed routing took 63 minutes on 10 threads and ended with no violation after 7 passes.
+The sign-off run (run 6, signoff 1.6d, 27 minutes) read::
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Tile whole runs 4 and 6
+   :header-rows: 1
+
+   * - Figure
+     - Run 4 (RTL ``564908e``)
+     - Run 6 (RTL ``8fc97a1``)
+   * - setup, SS
+     - +3.4 ps
+     - +0.7 ps (``e_bdr_i[83]`` to ``u_border/east_in[83]``)
+   * - hold, FF
+     - +9.9 ps
+     - +9.2 ps
+   * - clock skew / insertion at SS
+     - 35.4 / 212 ps
+     - 36.1 / 213.7 ps
+   * - port skew, SS
+     - 15.7 ps
+     - 17.0 ps
+   * - clock slew, TT
+     - 46 ps
+     - 39.8 ps
+   * - IR drop
+     - 0.27%
+     - 0.26%
+   * - power, TT workload
+     - 8.07 mW
+     - 8.03 mW
+   * - synthesized cells / utilization
+     - 29,538 / 62.3%
+     - 29,651 / 62.7%
+   * - die area (goal at most 7,610 um2)
+     - 7,605.6 um2
+     - 7,605.6 um2
+
+The setup margin is down to 0.7 ps on an input port path, which the port's budget sets. The top has not
+yet been built on this tile.

@@ -10,35 +10,34 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 ![routed top](runs/top_route.png)
 
 The design is **not signed off at this commit**. The reset-matrix bench run found two faults in the
-frozen RTL, and both were fixed in the RTL of both levels (commit `8fc97a1`), so the tile and the top
-must be built again from it; no layout of the current RTL has been signed off yet. The last layouts were
-built from the RTL of `564908e`. On them the tile reads SIGNOFF PASS (tile whole runs 4 and 5), and the
-top reads SIGNOFF FAIL (top whole run 3): routing, LVS, DRC, IR, slack and the electrical checks pass,
-the register tree leaves 53 clock pins over the clock-slew limit at TT, and the bench's reset-matrix run
-failed there on the old RTL. Across both levels the clock skew over all core flops is 113.1 ps against
+frozen RTL, and both were fixed in the RTL of both levels (commit `8fc97a1`). The tile, rebuilt from it
+in a clean clone, reads SIGNOFF PASS (tile whole run 6). The top has not been built on it yet. Its last
+layout comes from the RTL of `564908e` and reads SIGNOFF FAIL (top whole run 3): routing, LVS, DRC, IR,
+slack and the electrical checks pass, the register tree leaves 53 clock pins over the clock-slew limit
+at TT, and the bench's reset-matrix run failed there on the old RTL. Across both levels the clock skew over all core flops is 113.1 ps against
 100 ps. Every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Figures come from the layouts of the RTL of `564908e`: tile whole run 4 (run record *Whole sign-off
-runs of the tile*) and top whole run 3 (run record *Closing the top*), signoff 1.6d, unless the row says
-otherwise. Both levels must be rebuilt for the RTL of `8fc97a1`.
+Figures come from tile whole run 6 (RTL of `8fc97a1`, run record *Whole sign-off runs of the tile*)
+and top whole run 3 (RTL of `564908e` with tile whole run 4, run record *Closing the top*), signoff
+1.6d, unless the row says otherwise. The top must be rebuilt on the RTL of `8fc97a1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 4 |
+| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 6 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock, tile | 1.0 GHz at SS | setup +3.4 ps at SS, hold +9.9 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole run 4 |
+| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS (run 4 on the old RTL: +3.4 / +9.9 ps) | tile whole run 6 |
 | core clock, top | 1.0 GHz at SS | setup +22.8 ps at SS, hold +1.9 ps, both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +5.6 ps, worst hold +1.9 ps) | top whole run 3, `scripts/flat_timing` |
-| cells per tile | about 28,000 | 29,538 synthesized, 33,015 placed after the tree, hold and timing repair | tile whole run 4 |
+| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole run 6 |
 | cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 30,185 synthesized with the tile as a black box, 31,869 after the tree, hold and timing repair | top whole run 3 |
 | tile utilization | 58% | 56.2% placed, 62.3% routed (the tree, 3,044 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 4 |
 | top utilization over the leg | 52% | 50.9% placed, 52.3% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top whole run 3 |
-| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 4, top whole run 3 |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 6, top whole run 3 |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
 | skew across core flops | at most 100 ps | 113.1 ps at SS and 111.2 ps at FF (a miss; 35.4 ps inside a tile, 36.7 ps between tile clock pins, 24.1 ps beyond the tiles) | `scripts/flat_timing`, top whole run 3 |
-| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 35.4 ps inside the tile; insertion 212 ps mean at SS (a miss) | tile whole run 4 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27%; top VDD 1.69%, VSS 1.53% (at most 2%) | tile whole run 4, top whole run 3 |
+| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 213.7 ps mean at SS (a miss) | tile whole run 6 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.69%, VSS 1.53% (at most 2%) | tile whole run 6, top whole run 3 |
 | hold buffers | under 8% of cell area | tile 6.87% (3,044 cells), top 2.09% (854 hold buffers and 110 SRAM delay cells) | `scripts/check_layout.tcl`, top whole run 3 |
 | SLVT share | at most 32% of cells | tile 2.50%, top 0.14% | `scripts/check_layout.tcl`, top whole run 3 |
 | tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; none over the channel plus 2 um | `scripts/check_layout.tcl`, top whole run 3 |
@@ -50,7 +49,7 @@ generated cases, the self-checking testbench with twelve runs including the rese
 RTL of `8fc97a1`, `signoff run --only design,bench` on both levels), line and branch coverage above 90%
 at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans, clock
 trees and routing of both levels, the scan chains, the project's own checks, and the tile's sign-off on
-the RTL of `564908e` (SIGNOFF PASS, tile whole run 4). On the top, run 3 closed the routing (no
+the RTL of `8fc97a1` (SIGNOFF PASS, tile whole run 6, built from synthesis in a clean clone). On the top, run 3 closed the routing (no
 global-routing overflow, no router violation after five passes, LVS and DRC clean), the ring node's
 slews, the port skew, the scan inputs' port buffers and the tile-to-tile nets (all 2,748 straight), and
 flat timing meets setup and hold in every path class (run record *Closing the top*). The hand-off
@@ -60,8 +59,8 @@ the routed top*.
 
 Open, each with its row in `signoff/pending` where the sign-off or an own check measures it:
 
-- Both levels must be rebuilt and signed off on the RTL of `8fc97a1`, which fixes the two reset faults
-  that the reset-matrix run found (*Cobia-RTF design review*, Reset matrix).
+- The top must be rebuilt and signed off on the RTL of `8fc97a1`, which fixes the two reset faults
+  that the reset-matrix run found (*Cobia-RTF design review*, Reset matrix), and on tile whole run 6.
 - The top's register tree: 53 clock pins over 60 ps of slew at TT in top run 3 (worst 74.1 ps), against
   one pin at 66.6 ps in run 2. The smaller clusters set for run 3 caused it and were taken out again;
   the next run has not been made.
@@ -74,7 +73,7 @@ Open, each with its row in `signoff/pending` where the sign-off or an own check 
 - The scripted ECO stage (`flow/lib/eco.tcl`) has not been shown on a routed database; no ECO was taken.
 - `make signoff` has not been run as one command from a clean checkout, and release 1.0 has not been made.
 
-Known weaknesses: the tile's setup margin is 3 ps and the top's hold margin 2 ps; the flat setup margin
+Known weaknesses: the tile's setup margin is 0.7 ps and the top's hold margin 2 ps; the flat setup margin
 of the core reset into the south tiles is 5.6 ps and rests on the slew at their reset pins, which the
 tile's slow view does not model; the SRAM timing rests on the kit's typical-only Liberty and is an
 estimate; the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot be
@@ -96,6 +95,7 @@ the repository forward between them:
 | `make flat_timing` | `40cb9d8` | flat timing and skew across both levels |
 | `make top_gds` in the working build of the clean rebuild (its tile and top synthesis reused) | `3699e57`, `0826e6e` | top run 3: floorplan to GDS with the closure changes |
 | `make -j5 top_signoff scan_shift scan_inputs four_state layout_checks`, then `make flat_timing` | `0826e6e` to `77579e0` (the bench's reset-matrix run added) | top whole run 3 and the own checks on it |
+| `make tile_signoff` in a new clean clone | `8fc97a1`, then `ef20ddb` | the tile on the fixed RTL from synthesis to GDS, and tile whole run 6 (PASS) |
 
 `make signoff` runs the same steps in one command. It has not been run as one command from a clean
 checkout. Top run 3 was built in the working build that holds the clean rebuild, not in a clean clone.
