@@ -129,18 +129,21 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 # the main run (base); TILE_VARIANT=eco or TOP_VARIANT=eco makes it read the ECO variant instead.
 TILE_VARIANT ?= base
 TOP_VARIANT ?= base
-ECO_SETUP_MARGIN ?= 0
-# Margins in the SDC's unit (ps on this kit).
+# Margins in the SDC's unit (ps on this kit). repair_timing times the nets that it adds without their
+# extracted wires, which gave an input hop of the tile 3 ps more setup slack than the extraction did,
+# and sign-off reads setup 1.4 ps below the extraction, so the ECO keeps 5 ps of it.
+ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(STAMPS)/tile_eco: flow/lib/eco.tcl FORCE
 	$(call stamp,echo '$(eco_env)')
 
-$(TILE_ECO)/5_route.odb: $(TILE)/5_route.odb $(STAMPS)/tile_eco
+$(TILE_ECO)/5_route.odb: $(TILE)/5_route.odb $(TILE)/6_final.odb $(STAMPS)/tile_eco
 	mkdir -p $(TILE_ECO)
 	cp $(TILE)/5_route.odb $(TILE_ECO)/5_eco_in.odb
 	cp $(TILE)/5_route.sdc $(TILE_ECO)/5_eco_in.sdc
+	cp $(TILE)/6_final.spef $(TILE_ECO)/5_eco_in.spef
 	$(eco_env) $(call orfs,rtf_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/5_route.odb $(STAMPS)/tile_final
@@ -275,10 +278,11 @@ TOP_ECO = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/eco
 .PHONY: top_eco
 top_eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/5_route.odb: $(TOP)/5_route.odb flow/lib/eco.tcl
+$(TOP_ECO)/5_route.odb: $(TOP)/5_route.odb $(TOP)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/5_route.odb $(TOP_ECO)/5_eco_in.odb
 	cp $(TOP)/5_route.sdc $(TOP_ECO)/5_eco_in.sdc
+	cp $(TOP)/6_final.spef $(TOP_ECO)/5_eco_in.spef
 	$(eco_env) $(call orfs,rtf_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route.odb flow/rtf_top/final_report.tcl
