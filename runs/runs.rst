@@ -267,6 +267,18 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0 router markers, 0 DRC beyond stock
      - 4,452 (standard cells)
      - *Closing the top*
+   * - tile ECO 3
+     - tile, 28
+     - ``flow/lib/eco.tcl`` on tile 9 with a 14 ps hold margin: 52 hold cells, 106 nets rerouted, 33,380
+       untouched nets with identical shapes; 4 passes (76, 5, 5, 0); partial sign-off
+       (placement, routing, drc, lvs, slack) PASS
+     - +4.7 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     -
+     - 0
+     -
+     - *Scripted ECO on the routed tile*
    * - tile 10
      - tile, 28
      - the RTL of the reset fixes, clean clone, synthesis to GDS (``ef20ddb``); detailed route 63 min on

@@ -70,7 +70,10 @@ Open, each with its row in `signoff/pending` where the sign-off or an own check 
   drop straight over the north tiles on M7 was probed; global routing laid those drops on M5 over the
   tiles, where M5 has no capacity, so the tree was not taken.
 - The tile's insertion delay is 218 ps at SS against the plan's 170 ps share.
-- The scripted ECO stage (`flow/lib/eco.tcl`) has not been shown on a routed database; no ECO was taken.
+- The scripted ECO stage (`flow/lib/eco.tcl`) now routes incrementally: on tile 9 it added 52 hold cells, rerouted
+  106 nets and left 0 violations after 4 passes, and a partial sign-off of the result passed (run record
+  *Scripted ECO on the routed tile*). It has not been run on the top, and no ECO was taken into a
+  signed-off layout.
 - `make signoff` has not been run as one command from a clean checkout, and release 1.0 has not been made.
 
 Known weaknesses: the tile's setup margin is 0.7 ps and the top's hold margin 2 ps; the flat setup margin
