@@ -354,11 +354,12 @@ clean:
 OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks
 
 .PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
-# The top's run and the own checks that read only the layouts run side by side; flat timing and skew read
-# the two sign-off runs' netlists and parasitics, so they come last.
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views. The top's run and the
+# own checks that read only the layouts then run side by side; flat timing and skew read the two sign-off
+# runs' netlists and parasitics, so they come last.
 signoff:
 	status=0; \
-	$(MAKE) tile_signoff || status=1; \
+	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds || status=1; \
 	$(MAKE) -j5 --keep-going --output-sync=target top_signoff scan_shift scan_inputs four_state layout_checks || status=1; \
 	$(MAKE) flat_timing || status=1; \
 	exit $$status
