@@ -77,6 +77,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TILE_VIEW_DIR
+# The register tree is aligned to the tiles' flops, and the core reset register is clocked early
+# (post_cts.tcl, TILE LATENCY and EARLY CLOCK PINS).
+export TILE_INSERTION_EDGE = 40
+export EARLY_CLOCK_PINS = u_reset/core_rst_n*/CLK
+export EARLY_CLOCK_LEVELS = 2
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

@@ -62,8 +62,13 @@ global_connect
 detailed_placement
 
 # TILE LATENCY
-# The top's registers must reach the mean arrival at the tile clock pins plus the mean insertion that the
-# tile's slow view gives. Each register tree is delayed at its root until it does.
+# The top's registers must reach the mean arrival of the tiles' flops: the mean arrival at the tile clock
+# pins, plus the mean insertion that the tile's slow view gives, plus TILE_INSERTION_EDGE. The view's
+# clock-tree path is a scalar taken without the edge that the top's tree brings to the pin, and flat timing
+# of top whole run 3 read the tiles' flops 40 ps later than it (218.3 ps against 178.4 at SS), which left
+# the top's registers 24 ps ahead of the earliest tile flop and the skew at 113 ps. The skew limit holds for
+# the core flops of clk, so ring_clk keeps the view's figure. Each register tree is delayed at its root
+# until it reaches the target.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -99,6 +104,9 @@ foreach clock {clk ring_clk} {
     }
   }
   set target [expr {[mean_arrival $tile_pins] + [tile_insertion $clock]}]
+  if {$clock eq "clk"} {
+    set target [expr {$target + $::env(TILE_INSERTION_EDGE)}]
+  }
   set count 0
   while {[mean_arrival $register_pins] < $target - 12} {
     set loads {}
@@ -122,8 +130,54 @@ foreach clock {clk ring_clk} {
 }
 detailed_placement
 
+# EARLY CLOCK PINS
+# The core reset register drives every tile's reset input across the die (flat slack 5.6 ps at SS in top
+# whole run 3, mostly the tile's own hold cells on that input). Once the register tree sits on the tiles'
+# flops, that path loses what the tree gained, so each register in EARLY_CLOCK_PINS is hung on a buffer of
+# its own, EARLY_CLOCK_LEVELS buffers up the tree from its leaf: it is clocked that many levels early.
+# Its paths into the top's registers get hold repair below with the rest.
+foreach pattern $::env(EARLY_CLOCK_PINS) {
+  foreach pin [get_pins $pattern] {
+    set before [get_property $pin arrival_max_rise]
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    for {set level 0} {$level <= $::env(EARLY_CLOCK_LEVELS)} {incr level} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        error "[get_full_name $pin]: no clock buffer $level levels above its leaf"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set name early_clkbuf_[regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
+    set flop [$iterm getInst]
+    lassign [$flop getLocation] x y
+    set buffer [odb::dbInst_create $block $::buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation $x [expr {$y + 270}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    puts [format "%s: clock arrival %.1f ps, %.1f ps before, on %s from %s" [get_full_name $pin] \
+      [get_property [get_pins [get_full_name $pin]] arrival_max_rise] $before $name [$net getName]]
+  }
+}
+detailed_placement
+
 # SRAM CLOCKS
-# Each SRAM clock pin joins the output of the nearest leaf buffer of the register tree of its clock.
+# Each SRAM clock pin gets a driver of its own, beside the pin: a copy of the nearest leaf buffer of the
+# register tree of its clock, fed from that leaf's input net, so that it sits at the leaf's level of the
+# tree. Hung on the leaf's output instead (top whole runs 2 and 3), the two SRAM pins of a pair and their
+# wire loaded that leaf, and its registers' clock pins saw 66.6 ps of slew at TT against 60.
+set sram_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm clock_net
   set inst [$iterm getInst]
@@ -146,10 +200,28 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no leaf buffer of $clock_net for [$inst getName]"
   }
-  set leaf_net [[$best findITerm Y] getNet]
-  $iterm connect $leaf_net
-  puts [format "%s/clk on %s (%.1f um away)" [$inst getName] [$leaf_net getName] [expr {$best_distance / 1000.0}]]
+  # The driver stands 2 um outside the macro's edge nearest the pin; detailed placement legalizes it.
+  set macro [$inst getBBox]
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - 2000 - [[$best getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + 2000}]
+  }
+  set name sram_clkbuf_$sram_count
+  set driver [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  $driver setLocation $x $pin_y
+  $driver setPlacementStatus PLACED
+  incr sram_count
+  puts [format "%s/clk driven by %s beside it, fed as %s (%.1f um away)" [$inst getName] $name [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
+global_connect
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # As in the tile's flow.
