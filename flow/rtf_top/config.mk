@@ -81,7 +81,7 @@ export TILE_VIEW_DIR
 # (post_cts.tcl, TILE LATENCY and EARLY CLOCK PINS).
 export TILE_INSERTION_EDGE = 40
 export EARLY_CLOCK_PINS = u_reset/core_rst_n*/CLK
-export EARLY_CLOCK_LEVELS = 2
+export EARLY_CLOCK_LEVELS = 1
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

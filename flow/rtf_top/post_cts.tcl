@@ -135,7 +135,9 @@ detailed_placement
 # whole run 3, mostly the tile's own hold cells on that input). Once the register tree sits on the tiles'
 # flops, that path loses what the tree gained, so each register in EARLY_CLOCK_PINS is hung on a buffer of
 # its own, EARLY_CLOCK_LEVELS buffers up the tree from its leaf: it is clocked that many levels early.
-# Its paths into the top's registers get hold repair below with the rest.
+# The skew limit counts this register too, so one level (about 40 ps at SS) is all it gets: two levels
+# (95 ps) made it the earliest core flop by far in a flat estimate at global routing. Its paths into the
+# top's registers get hold repair below with the rest.
 foreach pattern $::env(EARLY_CLOCK_PINS) {
   foreach pin [get_pins $pattern] {
     set before [get_property $pin arrival_max_rise]
