@@ -82,6 +82,7 @@ export TILE_VIEW_DIR
 export TILE_INSERTION_EDGE = 40
 export EARLY_CLOCK_PINS = u_reset/core_rst_n*/CLK
 export EARLY_CLOCK_LEVELS = 1
+export EARLY_CLOCK_ADVANCE = 30
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

@@ -132,16 +132,17 @@ detailed_placement
 
 # EARLY CLOCK PINS
 # The core reset register drives every tile's reset input across the die (flat slack 5.6 ps at SS in top
-# whole run 3, mostly the tile's own hold cells on that input). Once the register tree sits on the tiles'
-# flops, that path loses what the tree gained, so each register in EARLY_CLOCK_PINS is hung on a buffer of
-# its own, EARLY_CLOCK_LEVELS buffers up the tree from its leaf: it is clocked that many levels early.
-# The skew limit counts this register too, so one level (about 40 ps at SS) is all it gets: two levels
-# (95 ps) made it the earliest core flop by far in a flat estimate at global routing. Its paths into the
-# top's registers get hold repair below with the rest.
+# whole run 3, mostly the tile's own delay cells on that input). Once the register tree sits on the tiles'
+# flops, that path loses what the tree gained, so each register in EARLY_CLOCK_PINS gets a driver of its
+# own, fed from the net EARLY_CLOCK_LEVELS buffers above its leaf, and buffers are added in front of that
+# driver until it is clocked at most EARLY_CLOCK_ADVANCE ps early at the estimate. The skew limit counts
+# this register too: one level up with no added buffer took 69 ps, two levels 95 ps, and either made it the
+# earliest core flop. Its paths into the top's registers get hold repair below with the rest.
 foreach pattern $::env(EARLY_CLOCK_PINS) {
   foreach pin [get_pins $pattern] {
+    set pin_name [get_full_name $pin]
     set before [get_property $pin arrival_max_rise]
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [$block findITerm $pin_name]
     set net [$iterm getNet]
     for {set level 0} {$level <= $::env(EARLY_CLOCK_LEVELS)} {incr level} {
       set driver ""
@@ -151,11 +152,11 @@ foreach pattern $::env(EARLY_CLOCK_PINS) {
         }
       }
       if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        error "[get_full_name $pin]: no clock buffer $level levels above its leaf"
+        error "$pin_name: no clock buffer $level levels above its leaf"
       }
       set net [[$driver findITerm A] getNet]
     }
-    set name early_clkbuf_[regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
+    set name early_clkbuf_[regsub -all {[^A-Za-z0-9]} $pin_name _]
     set flop [$iterm getInst]
     lassign [$flop getLocation] x y
     set buffer [odb::dbInst_create $block $::buffer_master $name]
@@ -168,8 +169,19 @@ foreach pattern $::env(EARLY_CLOCK_PINS) {
     $buffer setLocation $x [expr {$y + 270}]
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    puts [format "%s: clock arrival %.1f ps, %.1f ps before, on %s from %s" [get_full_name $pin] \
-      [get_property [get_pins [get_full_name $pin]] arrival_max_rise] $before $name [$net getName]]
+    set added 0
+    while {$before - [get_property [get_pins $pin_name] arrival_max_rise] > $::env(EARLY_CLOCK_ADVANCE)} {
+      if {$added == 6} {
+        error "$pin_name: still more than $::env(EARLY_CLOCK_ADVANCE) ps early after $added buffers"
+      }
+      insert_buffer -buffer_cell [$::buffer_master getName] -load_pins [get_pins $name/A] \
+        -location [list [expr {$x / 1000.0}] [expr {($y + 540) / 1000.0}]] \
+        -buffer_name ${name}_delay_$added -net_name ${name}_delay_net_$added
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "%s: clock arrival %.1f ps, %.1f ps before, on %s from %s with %d buffers in front" $pin_name \
+      [get_property [get_pins $pin_name] arrival_max_rise] $before $name [$net getName] $added]
   }
 }
 detailed_placement
