@@ -83,6 +83,8 @@ export TILE_INSERTION_EDGE = 40
 export EARLY_CLOCK_PINS = u_reset/core_rst_n*/CLK
 export EARLY_CLOCK_LEVELS = 1
 export EARLY_CLOCK_ADVANCE = 30
+# A register clock pin over this slew at SS at the estimate gets a buffer of its own (post_cts.tcl).
+export CLOCK_PIN_SLEW = 60
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

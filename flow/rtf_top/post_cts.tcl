@@ -237,6 +237,38 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+# SHARP CLOCK EDGES
+# The tree builder can hang a register that stands apart on an upper level of the tree, with a long wire
+# and no buffer of its own: in top 16 gen_receiver[1].u_receiver/beat_valid sat on clkbuf_5_6_0_clk
+# (fanout 22) and read 123.5 ps of clock slew at TT at the estimate and 116.8 ps in sign-off, against
+# 60 ps. Each register clock pin over CLOCK_PIN_SLEW ps at the slow corner's estimate gets a buffer
+# beside it, which adds one buffer's delay to that register alone.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set sharpened 0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in {rtf_tile fakeram7_256x32}} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(CLOCK_PIN_SLEW)} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set pin_name [get_full_name $pin]
+  insert_buffer -buffer_cell [$::buffer_master getName] -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {($y + 270) / 1000.0}]] \
+    -buffer_name clock_pin_buf_$sharpened -net_name clock_pin_net_$sharpened
+  estimate_parasitics -placement
+  puts [format "%s: clock slew %.1f ps at the estimate, %.1f ps with clock_pin_buf_%d" $pin_name $slew \
+    [get_property [get_pins $pin_name] slew_max] $sharpened]
+  incr sharpened
+}
+puts "Register clock pins given a buffer of their own: $sharpened"
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # As in the tile's flow.
 set ::clock_tree_built 1
