@@ -8,11 +8,14 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-The tile is signed off (SIGNOFF PASS, tile whole run 4, and on the fixed RTL tile whole run 6). The top is not (SIGNOFF FAIL, top whole run 3),
-and its open items are listed under `What is not signed off`_.
-Figures below name the run that made them. Those of the top come from top whole run 3 (run table, top 13).
-Both layouts were built from the RTL of ``564908e``, and both levels must be built again for the reset
-fixes of ``8fc97a1`` before the block is signed off, so every figure here will be measured again.
+The tile is signed off (SIGNOFF PASS, tile whole run 4, and on the fixed RTL tile whole runs 6 and 7).
+The top is not, and its open items are listed under `What is not signed off`_.
+Figures below name the run that made them. Most of those of the top come from top whole run 3 (run
+table, top 13), built from the RTL of ``564908e`` before the reset fixes of ``8fc97a1``. The top has since
+been rebuilt on the fixed RTL with a reworked clock tree (top 16, run record *Top clock tree: register
+slew and skew*), and where top 16 changed a figure of this document the new figure is given with its
+run. The hand-off views of the final layouts will be taken, and every figure measured again, from the
+one ``make signoff`` run that signs the block off.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -292,9 +295,12 @@ same arrival, or the difference comes out of the port budgets.
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
 - The top's port registers spread 20.7 ps at SS against a 50 ps limit (top whole run 3).
-- Over all 35,711 core flops the skew is 113.1 ps at SS and 111.2 ps at FF against 100 ps, with
-  35.4 ps inside a tile and 36.7 ps between tile clock pins (``scripts/flat_timing`` on top whole
-  run 3, a miss).
+- Over all 35,711 core flops the skew is 92.2 ps at SS and 90.1 ps at FF against 100 ps, with
+  36.1 ps inside a tile and 38.7 ps between tile clock pins at SS (``scripts/flat_timing`` on top 16;
+  top whole run 3 read 113.1 ps).
+- The top's register tree of ``clk`` is aligned to the tiles' flops, each SRAM clock pin has a driver
+  of its own, and the core reset register, which drives every tile's reset input, is clocked about
+  22 ps early (run record *Top clock tree: register slew and skew*).
 - Every clock pin is timed as driven by ``BUFx2_ASAP7_75t_R``.
 
 Port budgets
@@ -496,8 +502,9 @@ parasitics (``scripts/flat_timing``) covers what they leave out.
 What is not signed off
 ======================
 
-The top's whole run reads SIGNOFF FAIL, and ``signoff/pending`` lists each miss with its figure.
-The figures are those of top whole run 3 and of the own checks on it.
+The top is not signed off. ``signoff/pending`` is empty at this commit, because every item that the
+last top runs show open is fixed in the flow; the block is signed off only when one ``make signoff``
+reads SIGNOFF PASS at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -506,19 +513,19 @@ The figures are those of top whole run 3 and of the own checks on it.
    * - Item
      - Figure
      - Run
-   * - RTL
-     - both layouts come from the RTL of ``564908e``; the reset fixes of ``8fc97a1`` need both levels
-       built and signed off again
-     - reset-matrix bench run
+   * - one-command sign-off
+     - not run on this commit; the release run at ``0422952`` built both levels in one ``make signoff``
+       but its top predates the last clock-tree changes
+     - release run (tile whole run 7, top 15)
    * - clock slew
-     - 74.1 ps against 60 ps at TT, 53 of 5,386 register clock pins
-     - top whole run 3
-   * - skew
-     - 113.1 ps at SS and 111.2 ps at FF against 100 ps over all core flops, 36.7 ps between tile clock
-       pins against a 25 ps share
-     - ``scripts/flat_timing``
+     - one register clock pin at 116.8 ps against 60 ps at TT; the flow's guard of ``64c7b03`` took it
+       to 17.8 ps at SS at the estimate, not yet routed
+     - top 16, top 17
+   * - DRC and simulations of the rebuilt top
+     - not run on top 16 (its sign-off ran the layout checks only)
+     - top 16
    * - tile insertion
-     - 218 ps at SS against the plan's 170 ps share
-     - tile whole run 4
+     - 213.7 ps at SS against the plan's 170 ps share (the skew limit is met)
+     - tile whole run 7
 
 No ECO has been taken on either level.

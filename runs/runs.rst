@@ -290,6 +290,61 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,506
      - *Whole sign-off runs of the tile*
+   * - top 14
+     - top, 28
+     - SRAM clock drivers, register tree on the tiles' flops, reset register two levels early
+       (``0422952``); clock tree and global route on tile 10's results, flat estimate at global route
+     - +1.3
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     - *Top clock tree: register slew and skew*
+   * - tile 11
+     - tile, 28
+     - the release run's tile: ``make signoff`` at ``0422952`` in a clean clone; netlist identical to
+       tile 10; detailed route 78 min on 10 threads, 7 passes; sign-off run 7 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*
+   * - top 15
+     - top, 28
+     - the release run's top (``0422952``, as top 14) on tile 11: RESULT_TOP15
+     - RESULT_TOP15_WNS
+     - 0
+     - RESULT_TOP15_HOLD
+     - 0
+     - RESULT_TOP15_DRC
+     - RESULT_TOP15_AREA
+     - *Whole sign-off run of the top*, *Top clock tree: register slew and skew*
+   * - top 16
+     - top, 28
+     - ``ebdfee7``: reset register at most 30 ps early, 110 ps of flow uncertainty at the tile clock
+       pins; synthesis to GDS on tile 10's results, ``NUM_CORES=5``, detailed route 97 min; sign-off of the
+       layout checks (one register clock pin at 116.8 ps), own checks and flat timing PASS (skew 92.2 ps)
+     - +29.2 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0 router violations (5 passes); DRC not run
+     - 4,518
+     - *Top clock tree: register slew and skew*
+   * - top 17
+     - top, 28
+     - ``64c7b03``: the clock-pin slew guard, clock tree and global route on top 16's placement,
+       ``NUM_CORES=5``; worst register clock pin 28.3 ps at TT at the estimate
+     - +1.3
+     - 0
+     - +10.0
+     - RESULT_TOP17_OVF
+     -
+     -
+     - *Top clock tree: register slew and skew*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -169,3 +169,20 @@ The sign-off run (run 6, signoff 1.6d, 27 minutes) read::
 
 The setup margin is down to 0.7 ps on an input port path, which the port's budget sets. The top has not
 yet been built on this tile.
+
+Run 7: the tile in one ``make signoff`` from a clean checkout
+--------------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``0422952`` with ``build/``
+empty (the release run, which also builds top 15). Its first step builds the tile from synthesis to GDS
+and signs it off beside the top's flow. The tile's sources and flow are those of run 6, and at the same
+thread count the build repeated exactly: the final netlist (``6_final.v``) is byte for byte that of run
+6. Detailed routing took 78 minutes on 10 threads beside another top's routing, 7 passes (10,761, 1,324,
+887, 26, 1, 1, 0). The sign-off run (run 7, signoff 1.6d, 19 minutes) read the figures of run 6::
+
+    PASS  slack        30 of 30 items passed, 141 s
+    PASS  clocks       16 of 16 items passed, 547 s
+    PASS  drc          3 of 3 items passed, 1082 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -1,0 +1,187 @@
+Top clock tree: register slew and skew
+======================================
+
+Top whole run 3 left two clock classes open: 53 register clock pins over the 60 ps slew limit at TT
+(with the tree builder's clusters set to 20 registers over 40 um; run 2, with the builder's own
+clustering, had one pin at 66.6 ps), and the skew over all core flops of ``clk`` at 113.1 ps at SS and
+111.2 ps at FF against 100 ps (``scripts/flat_timing``). This record gives the cause of each, the
+change made in ``flow/rtf_top/post_cts.tcl`` and ``constraints/rtf_top_flow.sdc``, and the probes that
+decided it. The top runs of this record were built on the tile of tile whole run 6 (the RTL of
+``8fc97a1``): top 14 and top 16 in a working clone on copies of that tile's results, top 15 by the
+release run, one ``make signoff`` from a clean checkout of ``0422952``, whose tile (tile 11, tile whole
+run 7) repeated tile whole run 6 exactly.
+
+.. list-table:: Runs of this record
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Built
+   * - top 14
+     - ``0422952``: SRAM clock drivers, register tree on the tiles' flops, reset register two levels early
+     - clock tree and global routing, ``make top_grt NUM_CORES=5``; a flat estimate at global routing
+   * - top 15
+     - ``0422952``, as top 14
+     - the release run: ``make signoff NUM_CORES=10`` in a clean clone, ``build/`` empty
+   * - top 16
+     - ``ebdfee7``: the reset register at most 30 ps early, 110 ps of flow uncertainty at the tile clock pins
+     - ``make top_gds NUM_CORES=5`` from synthesis, then the top's sign-off, own checks and flat timing
+   * - top 17
+     - ``64c7b03``: a buffer beside each register clock pin over 60 ps at SS at the estimate
+     - clock tree and global routing on top 16's placement, ``make top_grt NUM_CORES=5``
+
+Register clock slew
+-------------------
+
+``scripts/clock_slew.tcl`` reads a top database at TT and prints the register clock pins' slew. On the
+final database of top whole run 2 with its SPEF it gave the sign-off's figure, 66.6 ps at
+``gen_lane[0].u_lane/u_fill/word[10]``, and 69.6 ps at the clock-tree estimate of the same run, so the
+estimate is a fair judge. The worst pins hung on four leaf buffers (``clkbuf_leaf_268``, ``273``,
+``430`` and ``431``), and each of those drove the clock pins of an SRAM pair as well as its registers:
+the flow hung every SRAM clock pin on the nearest leaf's output, and ``clkbuf_leaf_431`` reached two
+SRAMs of lane 3 and three registers of lane 0.
+
+Each SRAM clock pin now gets a driver of its own, a copy of the nearest leaf, placed 2 um outside the
+SRAM's edge next to the pin and fed from that leaf's input net, so that it sits at the leaf's level of
+the tree. At the clock-tree estimate of top 14 (below) the worst register clock pin read 32.1 ps at TT,
+with none over 45 ps (run 2's database: 38 over 45 ps, one over 60).
+
+Skew
+----
+
+Flat timing of top whole run 3 (``build/flat_timing/func_slow/clock_arrival.txt``) put the top's 5,031
+registers between 505.7 and 541.4 ps at SS (median 516.1) and the tiles' 30,680 flops between 529.8 and
+618.8 ps (median 569.7). The skew's span of 113.1 ps ran from a top register to a south tile's flop; the
+tiles' flops alone spread over 89.0 ps (79.2 ps at FF). The top's registers sat 54 ps ahead of the
+tiles' flops although the flow had aligned them: the flow delays the register tree at its root until
+its mean arrival reaches the mean arrival at the tile clock pins plus the mean clock-tree path of the
+tile's slow view, and that view's path (178.4 ps for the tile of run 3) is a scalar taken without the
+edge that the top's tree brings to the pin. Flat timing read the tiles' insertion at 218.3 ps, 40 ps
+more. For the tile of tile whole run 6 the view gives 155.4 to 198.7 ps and the tile's sign-off 213.7 ps.
+
+The register tree of ``clk`` now aims at the tiles' flops: its target adds ``TILE_INSERTION_EDGE`` =
+40 ps to the view's figure. ``ring_clk`` keeps the view's figure, since the skew limit counts the core
+flops of ``clk``. A flat estimate at global routing of top 14 (the top's netlist with the placement
+estimate's parasitics, the tile's sign-off netlist and SPEF, ``scripts/flat_timing``) put the top's
+registers at a median of 409.4 ps and the tiles' flops at 409.4 ps. That estimate cannot judge the
+spread between the tile clock pins (91 ps, since the estimate leaves the tile tree's long channel wires
+unannotated), so the skew itself is read only on the routed runs.
+
+The core reset path
+-------------------
+
+Aligning the register tree costs the paths from the top into the tiles what it moves the registers.
+Flat timing of top whole run 3 had one such path close to the limit: ``u_reset/core_rst_n`` to the
+reset input of ``u_tile_c2_r1``, 5.6 ps at SS. Every other path into a tile had over 170 ps in the flat
+estimate of top 14. The top's own timing of run 3, through the tile's slow view, gave that path 86.9 ps:
+the view reads it 81 ps more optimistic than flat timing, because the delay cells on the tile's reset
+input are slower under the edge that the top's long reset net brings (three ``HB4xp67`` cells, 476 ps
+flat).
+
+Two changes keep that path. The flow's constraints give the tile clock pins 110 ps of setup uncertainty
+instead of 30 (``constraints/rtf_top_flow.sdc``), so that the flow's repair sees the 80 ps that the view
+hides; sign-off keeps its own 30 ps. And the core reset register is clocked a little early
+(``EARLY_CLOCK_PINS``): it gets a driver of its own, fed from the net one buffer above its leaf, with
+buffers in front of that driver until it is at most ``EARLY_CLOCK_ADVANCE`` = 30 ps ahead. The skew
+limit counts this register too, which bounds the advance:
+
+.. list-table:: Advance of the core reset register at the clock-tree estimate
+   :header-rows: 1
+
+   * - Setting
+     - Advance at SS
+     - Result
+   * - two levels above the leaf (top 14)
+     - 95.1 ps
+     - the earliest core flop by 64 ps in the flat estimate; rejected
+   * - one level above the leaf (top 16, first clock-tree run)
+     - 69.4 ps
+     - still ahead of the earliest tile flop that run 3 read; rejected
+   * - one level, buffers in front, at most 30 ps (top 16)
+     - 22.2 ps (two buffers)
+     - kept
+
+At the clock-tree stage of top 16 the view gives the reset path 6.6 ps against 110 ps of uncertainty,
+which is 86.6 ps against sign-off's 30 ps: about 5 ps flat, if the view's 81 ps of optimism holds.
+
+Top 16
+------
+
+Top 16 was built from synthesis to GDS by ``make top_gds NUM_CORES=5`` on the flow of ``ebdfee7`` and
+the results of tile 10. Global routing left no overflow. Detailed routing took 97 minutes on 5 threads,
+beside the release run, and ended after five passes with no violation (9,084, 759, 338, 2, 0). The
+top's sign-off was run with the checks that read the layout (``signoff run signoff/rtf_top.toml --only
+lock,placement,grid,size,structure,crossings,design,parasitics,electrical,slack,corners,equiv,lvs,routing,
+clocks,constrained,exceptions,sdc,power,ir,goals,macros,antenna,levels``, 11 minutes); DRC and the
+simulations (bench, coverage, mutants, gatesim) were not run on it. Then ``scan_shift``,
+``scan_inputs``, ``four_state`` and ``layout_checks``, and ``make flat_timing``::
+
+    PASS  slack        39 of 39 items passed, 433 s
+    PASS  electrical   13 of 13 items passed, 429 s
+    PASS  routing      6 of 6 items passed, 581 s
+    PASS  lvs          7 of 7 items passed, 640 s
+    FAIL  clocks       14 of 16 items passed, 645 s
+            fail slew/func/TT: 116.78 ps (at most 60), gen_receiver[1].u_receiver/beat_valid$_SDFF_PN0_/CLK; 1 of 5389 pins over
+    PASS  ir           2 of 2 items passed, 682 s
+    SIGNOFF FAIL rtf_top (not signed off): 21 passed; failed: clocks, goals; not applicable: antenna; not run: bench, coverage, mutants, gatesim, rtl, frozen, drc, rebuilt, faults, record
+
+``goals`` failed only because the bench was not run, so its two figures were missing. Flat timing::
+
+    clock skew of clk over every core flop (ps, limit 100)
+                                                        inside    tile     top    tile
+    session      flops     min     max    mean  spread  a tile    pins  beyond  insert  result
+    func slow    35711   443.3   535.5   486.4    92.2    36.1    38.7     0.0   217.7  pass
+    func fast    35711   275.5   365.6   317.9    90.1    24.5    47.7     8.1   141.3  pass
+    FLAT TIMING PASS in 375 s
+
+.. list-table:: Before and after, by class
+   :header-rows: 1
+
+   * - Class
+     - Top whole run 3
+     - Top 16
+   * - register clock slew, TT
+     - 53 pins over 60 ps, worst 74.1 ps
+     - 1 pin, 116.8 ps (``beat_valid``, on an upper net of the tree); every other pin at most 24.8 ps
+   * - skew over all core flops, SS / FF
+     - 113.1 / 111.2 ps
+     - 92.2 / 90.1 ps
+   * - top registers beyond the tiles' flops, SS / FF
+     - 24.1 / 31.9 ps
+     - 0.0 / 8.1 ps
+   * - tile clock pins' spread, SS / FF
+     - 36.7 / 46.5 ps
+     - 38.7 / 47.7 ps
+   * - flat setup, worst path into a tile
+     - +5.6 ps (core reset)
+     - +73.4 ps
+   * - flat setup / hold, worst
+     - +5.6 / +1.9 ps
+     - +29.1 / +2.6 ps (hold inside a tile at FF)
+   * - sign-off setup SS / hold FF
+     - +22.8 / +1.9 ps
+     - +29.2 / +3.1 ps
+   * - port skew, SS
+     - 20.7 ps
+     - 31.5 ps
+   * - IR drop, VDD / VSS
+     - 1.69% / 1.53%
+     - 1.61% / 1.68%
+   * - power, TT workload
+     - 123.4 mW
+     - 125.5 mW
+
+The one register over the slew limit stood apart from every cluster, and the tree builder hung it on a
+net of the tree's fifth level (``clkbuf_5_6_0_clk``, fanout 22); the estimate had shown it (123.5 ps at
+TT). The release run's top, built from the same flow at 10 threads, has no such pin (32.2 ps at most at
+the estimate), so the builder's choice is not repeatable. ``64c7b03`` gives each register clock pin over
+``CLOCK_PIN_SLEW`` = 60 ps at SS at the estimate a buffer beside it: on top 16's clock-tree database
+that took the pin from 144.7 ps at SS to 17.8 ps, and it touched no other pin. Top 17 reran top 16's
+clock tree and global routing with it (``make top_grt NUM_CORES=5`` at ``64c7b03``): the guard buffered
+that one pin in the flow, and ``scripts/clock_slew.tcl`` then read 28.3 ps at most at TT at the estimate,
+with setup +1.3 ps and hold +10.0 ps in the flow's view after the tree. Top 17 was not routed.
+
+The tile clock pins still spread by 38.7 ps at SS and 47.7 ps at FF, against the plan's 25 ps share:
+the south pins are reached along the row channel with a slow edge (*Closing the top*, Tile clock tree).
+The skew now meets its limit with 7.8 ps to spare at SS and 9.9 ps at FF, and a shorter south branch
+remains the way to more margin.

@@ -9,78 +9,86 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![routed top](runs/top_route.png)
 
-The design is **not signed off at this commit**. The reset-matrix bench run found two faults in the
-frozen RTL, and both were fixed in the RTL of both levels (commit `8fc97a1`). The tile, rebuilt from it
-in a clean clone, reads SIGNOFF PASS (tile whole run 6). The top has not been built on it yet. Its last
-layout comes from the RTL of `564908e` and reads SIGNOFF FAIL (top whole run 3): routing, LVS, DRC, IR,
-slack and the electrical checks pass, the register tree leaves 53 clock pins over the clock-slew limit
-at TT, and the bench's reset-matrix run failed there on the old RTL. Across both levels the clock skew over all core flops is 113.1 ps against
-100 ps. Every miss is listed in `signoff/pending` with its figure and cause.
+The design is **not signed off at this commit**. The tile reads SIGNOFF PASS on the RTL of `8fc97a1`
+(tile whole run 6, and again as tile whole run 7 inside one `make signoff` from a clean checkout, with
+the same netlist). The top was rebuilt on that RTL with a reworked clock tree (run record *Top clock
+tree: register slew and skew*). Top 16, on the flow of `ebdfee7`, meets setup and hold at sign-off and
+in flat timing, and the skew over all core flops is 92.2 ps against 100; one register clock pin read
+116.8 ps of slew against 60, which `64c7b03` fixes in the flow (seen at the clock-tree estimate of top
+17, not yet routed). DRC and the simulations were not run on top 16. The one-command run from a clean
+checkout (`make signoff` at `0422952`) built tile 11 and top 15; top 15 still has the reset register
+clocked two levels early, which the later commits correct. RESULT_README_TOP15
 
 ## Targets and measured results
 
-Figures come from tile whole run 6 (RTL of `8fc97a1`, run record *Whole sign-off runs of the tile*)
-and top whole run 3 (RTL of `564908e` with tile whole run 4, run record *Closing the top*), signoff
-1.6d, unless the row says otherwise. The top must be rebuilt on the RTL of `8fc97a1`.
+Figures come from tile whole run 7 (RTL of `8fc97a1`, the same netlist as tile whole run 6, run record
+*Whole sign-off runs of the tile*) and top 16 (flow of `ebdfee7` on that tile, run record *Top clock
+tree: register slew and skew*), signoff 1.6d, unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 6 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS (run 4 on the old RTL: +3.4 / +9.9 ps) | tile whole run 6 |
-| core clock, top | 1.0 GHz at SS | setup +22.8 ps at SS, hold +1.9 ps, both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +5.6 ps, worst hold +1.9 ps) | top whole run 3, `scripts/flat_timing` |
-| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole run 6 |
-| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 30,185 synthesized with the tile as a black box, 31,869 after the tree, hold and timing repair | top whole run 3 |
-| tile utilization | 58% | 56.2% placed, 62.3% routed (the tree, 3,044 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 4 |
-| top utilization over the leg | 52% | 50.9% placed, 52.3% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top whole run 3 |
-| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 6, top whole run 3 |
+| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS (run 4 on the old RTL: +3.4 / +9.9 ps) | tile whole runs 6 and 7 |
+| core clock, top | 1.0 GHz at SS | setup +29.2 ps at SS, hold +3.1 ps at FF, both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +29.1 ps, worst hold +2.6 ps, inside a tile at FF) | top 16, `scripts/flat_timing` |
+| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 and 7 |
+| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,198 after the tree, hold and timing repair | top 16 |
+| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 7 |
+| top utilization over the leg | 52% | 51.0% placed, 53.0% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 16 |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 7, top 16 |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
-| skew across core flops | at most 100 ps | 113.1 ps at SS and 111.2 ps at FF (a miss; 35.4 ps inside a tile, 36.7 ps between tile clock pins, 24.1 ps beyond the tiles) | `scripts/flat_timing`, top whole run 3 |
-| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 213.7 ps mean at SS (a miss) | tile whole run 6 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.69%, VSS 1.53% (at most 2%) | tile whole run 6, top whole run 3 |
-| hold buffers | under 8% of cell area | tile 6.87% (3,044 cells), top 2.09% (854 hold buffers and 110 SRAM delay cells) | `scripts/check_layout.tcl`, top whole run 3 |
-| SLVT share | at most 32% of cells | tile 2.50%, top 0.14% | `scripts/check_layout.tcl`, top whole run 3 |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; none over the channel plus 2 um | `scripts/check_layout.tcl`, top whole run 3 |
+| skew across core flops | at most 100 ps | 92.2 ps at SS and 90.1 ps at FF (36.1 ps inside a tile, 38.7 ps between tile clock pins, the top's registers within the tiles' span at SS and 8.1 ps beyond it at FF); top whole run 3 read 113.1 ps | `scripts/flat_timing`, top 16 |
+| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 213.7 ps mean at SS (a miss of the plan's share; the skew limit above is met) | tile whole run 7 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.61%, VSS 1.68% (at most 2%) | tile whole run 7, top 16 |
+| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 1.95% (821 hold buffers and 87 SRAM delay cells) | `scripts/check_layout.tcl`, tile whole run 7, top 16 |
+| SLVT share | at most 32% of cells | tile 2.41%, top 0.28% | `scripts/check_layout.tcl`, tile whole run 7, top 16 |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; none over the channel plus 2 um | `scripts/check_layout.tcl`, top 16 (and top whole run 3) |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
 generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
-RTL of `8fc97a1`, `signoff run --only design,bench` on both levels), line and branch coverage above 90%
-at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans, clock
-trees and routing of both levels, the scan chains, the project's own checks, and the tile's sign-off on
-the RTL of `8fc97a1` (SIGNOFF PASS, tile whole run 6, built from synthesis in a clean clone). On the top, run 3 closed the routing (no
-global-routing overflow, no router violation after five passes, LVS and DRC clean), the ring node's
-slews, the port skew, the scan inputs' port buffers and the tile-to-tile nets (all 2,748 straight), and
-flat timing meets setup and hold in every path class (run record *Closing the top*). The hand-off
-(`make handoff`, `doc/integration.rst`) reads HANDOFF PASS on top whole run 3 and tile whole run 4
-(run record *Hand-off run on top run 3*), and the tile-to-tile nets are recorded in *Tile-to-tile nets on
-the routed top*.
+RTL of `8fc97a1`, in the sign-off of tile whole run 7 and RESULT_README_BENCH), line and branch coverage
+above 90% at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans,
+clock trees and routing of both levels, the scan chains, the project's own checks, and the tile's
+sign-off on the RTL of `8fc97a1` (SIGNOFF PASS, tile whole runs 6 and 7, both from synthesis in a clean
+clone, the second inside one `make signoff`). On the top, run 3 closed the routing, the ring node's
+slews, the port skew, the scan inputs' port buffers and the tile-to-tile nets (run record *Closing the
+top*). Top 16 closed the skew (92.2 ps at SS, 90.1 ps at FF against 100) and, but for one pin that
+`64c7b03` fixes, the register clock slew; its sign-off checks of the layout, the own checks and flat
+timing pass (run record *Top clock tree: register slew and skew*). The hand-off (`make handoff`,
+`doc/integration.rst`) reads HANDOFF PASS on top whole run 3 and tile whole run 4 (run record *Hand-off
+run on top run 3*).
 
-Open, each with its row in `signoff/pending` where the sign-off or an own check measures it:
+Open:
 
-- The top must be rebuilt and signed off on the RTL of `8fc97a1`, which fixes the two reset faults
-  that the reset-matrix run found (*Cobia-RTF design review*, Reset matrix), and on tile whole run 6.
-- The top's register tree: 53 clock pins over 60 ps of slew at TT in top run 3 (worst 74.1 ps), against
-  one pin at 66.6 ps in run 2. The smaller clusters set for run 3 caused it and were taken out again;
-  the next run has not been made.
-- Clock skew over all core flops: 113.1 ps at SS and 111.2 ps at FF against 100 ps. The south tiles'
-  clock pins are reached along 140 um of channel wire and see about 200 ps of slew, and the tile clock
-  pins spread by 36.7 ps at SS and 46.5 ps at FF against their 25 ps share. A tree whose south leaves
-  drop straight over the north tiles on M7 was probed; global routing laid those drops on M5 over the
-  tiles, where M5 has no capacity, so the tree was not taken.
-- The tile's insertion delay is 218 ps at SS against the plan's 170 ps share.
-- The scripted ECO stage (`flow/lib/eco.tcl`) now routes incrementally: on tile 9 it added 52 hold cells, rerouted
-  106 nets and left 0 violations after 4 passes, and a partial sign-off of the result passed (run record
-  *Scripted ECO on the routed tile*). It has not been run on the top, and no ECO was taken into a
-  signed-off layout.
-- `make signoff` has not been run as one command from a clean checkout, and release 1.0 has not been made.
+- One `make signoff` from a clean checkout of this commit, with SIGNOFF PASS at both levels and every own
+  check passing: not run. The last one-command run was made at `0422952` (the release run,
+  RESULT_README_RELEASE). Its top has the core reset register two levels early, which `ebdfee7`
+  corrects, and `signoff/pending` at that commit still listed the register clock slew, the skew and
+  flat timing.
+- The register clock slew guard of `64c7b03` has been seen only at the clock-tree estimate (top 17, 28.3
+  ps at most at TT). `signoff/pending` is empty at this commit: every item that top 16 and top 17 show
+  open is fixed in the flow, and a run that still misses one fails.
+- The tile clock pins spread by 38.7 ps at SS and 47.7 ps at FF against the plan's 25 ps share, and the
+  skew's margin is 7.8 ps at SS. The south pins are reached along the row channel with a slow edge; a
+  south branch dropped over the north tile on M7 was probed at global routing and not taken (*Closing
+  the top*, Tile clock tree).
+- The tile's insertion delay is 213.7 ps at SS against the plan's 170 ps share.
+- The scripted ECO stage (`flow/lib/eco.tcl`) routes incrementally: on tile 9 it added 52 hold cells,
+  rerouted 106 nets and left 0 violations after 4 passes, and a partial sign-off of the result passed
+  (run record *Scripted ECO on the routed tile*). It has not been run on the top, and no ECO was taken
+  into a signed-off layout, since no run has left a violation for it.
+- The hand-off views and the integration notes' figures are those of top whole run 3, and release 1.0
+  has not been made.
 
-Known weaknesses: the tile's setup margin is 0.7 ps and the top's hold margin 2 ps; the flat setup margin
-of the core reset into the south tiles is 5.6 ps and rests on the slew at their reset pins, which the
-tile's slow view does not model; the SRAM timing rests on the kit's typical-only Liberty and is an
-estimate; the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot be
-observed at any port (run record *Mutant survivors*).
+Known weaknesses: the tile's setup margin is 0.7 ps (an input port path, set by the port's budget) and
+the top's hold margin 3.1 ps; flat hold inside a tile is 2.6 ps at FF; the core reset register is
+clocked 22 ps early at the estimate to keep its path into the tiles, and the tile's slow view reads that
+path 81 ps more optimistic than flat timing, which the flow's 110 ps of setup uncertainty at the tile
+clock pins stands in for; the SRAM timing rests on the kit's typical-only Liberty and is an estimate;
+the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot be observed
+at any port (run record *Mutant survivors*).
 
 ## How the results were built
 
@@ -100,8 +108,14 @@ the repository forward between them:
 | `make -j5 top_signoff scan_shift scan_inputs four_state layout_checks`, then `make flat_timing` | `0826e6e` to `77579e0` (the bench's reset-matrix run added) | top whole run 3 and the own checks on it |
 | `make tile_signoff` in a new clean clone | `8fc97a1`, then `ef20ddb` | the tile on the fixed RTL from synthesis to GDS, and tile whole run 6 (PASS) |
 
-`make signoff` runs the same steps in one command. It has not been run as one command from a clean
-checkout. Top run 3 was built in the working build that holds the clean rebuild, not in a clean clone.
+| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `0422952` | the release run: tile 11 and tile whole run 7 (PASS), top 15 and its sign-off, the own checks and flat timing |
+| `make top_gds NUM_CORES=5` in a working clone on copies of tile whole run 6's results | `ebdfee7` | top 16 from synthesis to GDS |
+| `signoff run signoff/rtf_top.toml --only` (the layout checks, without DRC and the simulations), the own checks, `make flat_timing` | `ebdfee7` | the sign-off checks, own checks and flat timing of top 16 |
+| `make top_grt NUM_CORES=5` in the same clone | `64c7b03` | top 17: top 16's clock tree and global routing again, with the clock-pin slew guard |
+
+`make signoff` runs every step in one command. It was run so once, from a clean checkout of `0422952`
+(the release run); the top's clock tree has changed since (`ebdfee7`, `64c7b03`), and the one command
+has not been run on this commit. Top 16 and top 17 were built in a working clone, not a clean one.
 
 ## RTL freeze
 
