@@ -9,6 +9,8 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![routed top](runs/top_route.png)
 
+*The routed top of top 16 (`scripts/gds_picture.py` on its GDS, as `make route_pictures` writes it).*
+
 The design is **not signed off at this commit**. The tile reads SIGNOFF PASS on the RTL of `8fc97a1`
 (tile whole run 6, and again as tile whole run 7 inside one `make signoff` from a clean checkout, with
 the same netlist). The top was rebuilt on that RTL with a reworked clock tree (run record *Top clock
