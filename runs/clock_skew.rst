@@ -179,9 +179,22 @@ the estimate), so the builder's choice is not repeatable. ``64c7b03`` gives each
 that took the pin from 144.7 ps at SS to 17.8 ps, and it touched no other pin. Top 17 reran top 16's
 clock tree and global routing with it (``make top_grt NUM_CORES=5`` at ``64c7b03``): the guard buffered
 that one pin in the flow, and ``scripts/clock_slew.tcl`` then read 28.3 ps at most at TT at the estimate,
-with setup +1.3 ps and hold +10.0 ps in the flow's view after the tree. Top 17 was not routed.
+with setup +1.3 ps and hold +10.0 ps in the flow's view after the tree, and global routing left no
+overflow (setup +0.7 ps, hold +10.0 ps after its repair). Top 17 was not routed.
 
 The tile clock pins still spread by 38.7 ps at SS and 47.7 ps at FF, against the plan's 25 ps share:
 the south pins are reached along the row channel with a slow edge (*Closing the top*, Tile clock tree).
 The skew now meets its limit with 7.8 ps to spare at SS and 9.9 ps at FF, and a shorter south branch
 remains the way to more margin.
+
+Top 15, the release run
+-----------------------
+
+Top 15 was built by the one ``make signoff`` from a clean checkout of ``0422952``, whose flow clocks the
+core reset register two levels early (run record *Whole sign-off run of the top*, Run 4). Its sign-off
+passed every check on its figures, with the worst register clock pin at 31.8 ps at TT and the port skew
+at 21.4 ps, and failed only on the stale pending row of the register clock slew. Flat timing met setup
+and hold in every class and put the skew at 156.7 ps at SS and 138.5 ps at FF, with the reset register
+the earliest core flop by 71 ps at SS, as the flat estimate of top 14 had shown. Without that register
+the span is 85.6 ps at SS and 96.6 ps at FF, so the alignment of the register tree holds at 10 threads
+too, with less margin at FF than top 16's 90.1 ps.

@@ -314,13 +314,14 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - *Whole sign-off runs of the tile*
    * - top 15
      - top, 28
-     - the release run's top (``0422952``, as top 14) on tile 11: RESULT_TOP15
-     - RESULT_TOP15_WNS
+     - the release run's top (``0422952``, as top 14) on tile 11; detailed route 51 min on 10 threads, 7 passes;
+       top whole run 4: every check passes, FAIL on a stale pending row; flat skew 156.7 ps (reset register)
+     - +28.9 (sign-off)
      - 0
-     - RESULT_TOP15_HOLD
+     - +5.5 (sign-off)
      - 0
-     - RESULT_TOP15_DRC
-     - RESULT_TOP15_AREA
+     - 0
+     - 4,523
      - *Whole sign-off run of the top*, *Top clock tree: register slew and skew*
    * - top 16
      - top, 28
@@ -338,10 +339,10 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - top, 28
      - ``64c7b03``: the clock-pin slew guard, clock tree and global route on top 16's placement,
        ``NUM_CORES=5``; worst register clock pin 28.3 ps at TT at the estimate
-     - +1.3
+     - +0.7 (global route)
      - 0
      - +10.0
-     - RESULT_TOP17_OVF
+     - 0
      -
      -
      - *Top clock tree: register slew and skew*

@@ -127,3 +127,48 @@ corrected list has not been read by another whole run of the top (the run takes 
      - 126.1 mW, 1.07 mW
    * - Line and branch coverage
      - 99.8% and 98.6%
+
+Run 4: the release run (top 15)
+-------------------------------
+
+``make signoff NUM_CORES=10`` was run once, as one command, in a new clone of ``0422952`` with
+``build/`` empty (started 20:18, ended 00:29 UTC). It built the tile (tile 11, tile whole run 7, SIGNOFF
+PASS, run record *Whole sign-off runs of the tile*) and, beside the tile's sign-off, the top from
+synthesis to GDS on the tile's views (top 15). Global routing left no overflow; detailed routing took
+51 minutes on 10 threads, 7 passes (9,353, 727, 410, 5, 1, 1, 0). The top's sign-off (top whole run 4,
+signoff 1.6d, ``--record``, about 50 minutes) then ran beside ``scan_shift``, ``scan_inputs``,
+``four_state`` and ``layout_checks``, and ``make flat_timing`` came last. The command exited with status
+2, on the two failures below.
+
+::
+
+    PASS  slack        39 of 39 items passed, 178 s
+    PASS  bench        16 of 16 items passed, 428 s
+    FAIL  clocks       16 of 17 items passed, 581 s
+            fail pending/slew/*: nothing fails under the pending row rtf_top:clocks:slew/*: remove the row
+    PASS  routing      6 of 6 items passed, 743 s
+    PASS  lvs          7 of 7 items passed, 1151 s
+    PASS  drc          3 of 3 items passed, 3025 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_event_interval_cycles=406 bench_stub_latency_cycles=13 synth_cells=29971 die_area_um2=95037 core_area_um2=93712 cell_area_um2=4523 wire_length_um=2.0244e+05 power_mw=124.88 period_ns=1 setup_slack_ns=0.02894 hold_slack_ns=0.005502 ...
+    SIGNOFF FAIL rtf_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the top passed on its figures. The one failure is the row of ``signoff/pending`` at
+``0422952`` that still listed the register clock slew of top whole run 3: the SRAM clock drivers took
+the worst register clock pin to 31.8 ps at TT, and the sign-off fails a pending row that nothing
+matches. Setup +28.9 ps at SS, hold +5.5 ps, port skew 21.4 ps, IR drop 1.64% (VDD) and 1.66% (VSS),
+124.9 mW, line and branch coverage 99.8% and 98.65%, DRC with no marker beyond stock. The own checks
+passed: ``scan_shift`` (39,263 scan flops on intact chains, 5,404 shift cycles), ``scan_inputs``,
+``four_state`` and ``layout_checks`` (all 2,748 tile-to-tile nets straight). Flat timing met setup and
+hold in every path class (worst setup +28.9 ps, worst hold +2.7 ps inside a tile at FF) and failed on
+the skew::
+
+    func slow    35711   386.8   543.5   496.0   156.7    36.1    30.8    73.1   217.6  FAIL
+                earliest u_reset/core_rst_n$_DFF_P_/CLK
+    func fast    35711   235.7   374.2   327.7   138.5    24.5    41.9    62.9   141.3  FAIL
+                earliest u_reset/core_rst_n$_DFF_P_/CLK
+
+The core reset register, clocked two tree levels early in the flow of ``0422952``, is the earliest core
+flop by 71 ps at SS; without it the span is 85.6 ps at SS and 96.6 ps at FF. The flow of ``ebdfee7``
+takes that register to at most 30 ps early, and top 16 read 92.2 and 90.1 ps (run record *Top clock
+tree: register slew and skew*).

@@ -19,7 +19,7 @@ in flat timing, and the skew over all core flops is 92.2 ps against 100; one reg
 116.8 ps of slew against 60, which `64c7b03` fixes in the flow (seen at the clock-tree estimate of top
 17, not yet routed). DRC and the simulations were not run on top 16. The one-command run from a clean
 checkout (`make signoff` at `0422952`) built tile 11 and top 15; top 15 still has the reset register
-clocked two levels early, which the later commits correct. RESULT_README_TOP15
+clocked two levels early, which the later commits correct. Top 15's sign-off (top whole run 4) passed every check on its figures and failed only on a row of `signoff/pending` that nothing matched any more (the register clock slew, 31.8 ps at most); its flat skew read 156.7 ps, the early reset register being the earliest core flop by 71 ps.
 
 ## Targets and measured results
 
@@ -50,7 +50,7 @@ tree: register slew and skew*), signoff 1.6d, unless the row says otherwise.
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
 generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
-RTL of `8fc97a1`, in the sign-off of tile whole run 7 and RESULT_README_BENCH), line and branch coverage
+RTL of `8fc97a1`, in the sign-offs of tile whole run 7 and top whole run 4), line and branch coverage
 above 90% at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans,
 clock trees and routing of both levels, the scan chains, the project's own checks, and the tile's
 sign-off on the RTL of `8fc97a1` (SIGNOFF PASS, tile whole runs 6 and 7, both from synthesis in a clean
@@ -66,7 +66,7 @@ Open:
 
 - One `make signoff` from a clean checkout of this commit, with SIGNOFF PASS at both levels and every own
   check passing: not run. The last one-command run was made at `0422952` (the release run,
-  RESULT_README_RELEASE). Its top has the core reset register two levels early, which `ebdfee7`
+  started 20:18 and ended 00:29 UTC on 10 threads, exit status 2). Its top has the core reset register two levels early, which `ebdfee7`
   corrects, and `signoff/pending` at that commit still listed the register clock slew, the skew and
   flat timing.
 - The register clock slew guard of `64c7b03` has been seen only at the clock-tree estimate (top 17, 28.3
