@@ -268,15 +268,15 @@ block's clock pins with these insertion delays.
      - FF
      - Run
    * - ``clk``, top
-     - 516.8
-     - 378.0
-     - 301.5
-     - top whole run 3
+     - 482.0
+     - 359.7
+     - 290.7
+     - top 16 (top whole run 3: 516.8, 378.0, 301.5)
    * - ``ring_clk``, top
-     - 441.0
-     - 326.5
-     - 262.4
-     - top whole run 3
+     - 461.6
+     - 341.2
+     - 273.7
+     - top 16 (top whole run 3: 441.0, 326.5, 262.4)
    * - ``clk``, tile
      - 212.0
      - 160.2
@@ -294,7 +294,8 @@ same arrival, or the difference comes out of the port budgets.
 - Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
-- The top's port registers spread 20.7 ps at SS against a 50 ps limit (top whole run 3).
+- The top's port registers spread 31.5 ps at SS against a 50 ps limit (top 16; top whole run 3 read
+  20.7 ps).
 - Over all 35,711 core flops the skew is 92.2 ps at SS and 90.1 ps at FF against 100 ps, with
   36.1 ps inside a tile and 38.7 ps between tile clock pins at SS (``scripts/flat_timing`` on top 16;
   top whole run 3 read 113.1 ps).
