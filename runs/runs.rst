@@ -315,7 +315,8 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
    * - top 15
      - top, 28
      - the release run's top (``0422952``, as top 14) on tile 11; detailed route 51 min on 10 threads, 7 passes;
-       top whole run 4: every check passes, FAIL on a stale pending row; flat skew 156.7 ps (reset register)
+       top whole run 4: every check passes, FAIL on a stale pending row; run 5 with the row removed: PASS;
+       flat skew 156.7 ps (reset register)
      - +28.9 (sign-off)
      - 0
      - +5.5 (sign-off)

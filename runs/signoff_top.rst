@@ -172,3 +172,22 @@ The core reset register, clocked two tree levels early in the flow of ``0422952`
 flop by 71 ps at SS; without it the span is 85.6 ps at SS and 96.6 ps at FF. The flow of ``ebdfee7``
 takes that register to at most 30 ps early, and top 16 read 92.2 and 90.1 ps (run record *Top clock
 tree: register slew and skew*).
+
+Run 5: top 15 against the emptied pending list
+----------------------------------------------
+
+The same layout was signed off again with ``signoff/pending`` emptied, as it is from ``4a7133b`` on
+(``signoff run -j 14 signoff/rtf_top.toml -D variant=base --out build/signoff/rtf_top_pending_empty``
+in the release clone, with its ``signoff/pending`` emptied by hand; 40 minutes)::
+
+    PASS  slack        39 of 39 items passed, 154 s
+    PASS  clocks       16 of 16 items passed, 523 s
+    PASS  lvs          7 of 7 items passed, 1036 s
+    PASS  drc          3 of 3 items passed, 2367 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is the first top layout that the sign-off passes. It is not signed off as the block: flat timing on
+it fails the skew limit (156.7 ps, run 4 above), which the project's own check measures, and its flow
+(``0422952``) is not that of this commit.

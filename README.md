@@ -19,7 +19,7 @@ in flat timing, and the skew over all core flops is 92.2 ps against 100; one reg
 116.8 ps of slew against 60, which `64c7b03` fixes in the flow (seen at the clock-tree estimate of top
 17, not yet routed). DRC and the simulations were not run on top 16. The one-command run from a clean
 checkout (`make signoff` at `0422952`) built tile 11 and top 15; top 15 still has the reset register
-clocked two levels early, which the later commits correct. Top 15's sign-off (top whole run 4) passed every check on its figures and failed only on a row of `signoff/pending` that nothing matched any more (the register clock slew, 31.8 ps at most); its flat skew read 156.7 ps, the early reset register being the earliest core flop by 71 ps.
+clocked two levels early, which the later commits correct. Top 15's sign-off (top whole run 4) passed every check on its figures and failed only on a row of `signoff/pending` that nothing matched any more (the register clock slew, 31.8 ps at most); its flat skew read 156.7 ps, the early reset register being the earliest core flop by 71 ps. Signed off again with the emptied pending list of this commit, the same layout reads SIGNOFF PASS (top whole run 5), but its skew keeps it from being signed off.
 
 ## Targets and measured results
 
