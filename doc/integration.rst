@@ -8,14 +8,13 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-The tile is signed off (SIGNOFF PASS, tile whole run 4, and on the fixed RTL tile whole runs 6 and 7).
-The top is not, and its open items are listed under `What is not signed off`_.
-Figures below name the run that made them. Most of those of the top come from top whole run 3 (run
-table, top 13), built from the RTL of ``564908e`` before the reset fixes of ``8fc97a1``. The top has since
-been rebuilt on the fixed RTL with a reworked clock tree (top 16, run record *Top clock tree: register
-slew and skew*), and where top 16 changed a figure of this document the new figure is given with its
-run. The hand-off views of the final layouts will be taken, and every figure measured again, from the
-one ``make signoff`` run that signs the block off.
+The tile is signed off (SIGNOFF PASS, tile whole runs 6 to 8 on the RTL of ``8fc97a1``). The top is
+not, and its open items are listed under `What is not signed off`_.
+Figures below name the run that made them. Most of those of the top come from top 18 and its sign-off,
+top whole run 6: the second one-command run, ``make signoff`` in a clean clone of ``917230c``, whose
+views ``make handoff`` then collected. Top 18's sign-off failed on the port skew of one register, and
+its flat skew at FF; the flow has changed since in its clock tree (run record *Top clock tree: register
+slew and skew*), so the top's clock figures below will move with the next layout.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -243,9 +242,9 @@ The block has one supply pair, and its pins are the M9 straps.
 The SRAMs' M4 supply pins are joined by M5 straps at a 2.16 um pitch, which meet the core grid's M6.
 
 The sign-off feeds each net along the whole length of its M9 pins. On that basis the static drop on
-the workload is 1.69% on VDD (11.9 mV) and 1.53% on VSS (10.7 mV) in the top (top whole run 3), and
-0.27% (1.9 mV) in the tile (tile whole run 4), against shares of 2% and 1% of the 3% per rail.
-The top draws 123.4 mW on the workload at the typical corner (top whole run 3), with each SRAM taken at 3 mW.
+the workload is 1.62% on VDD (11.3 mV) and 1.65% on VSS (11.6 mV) in the top (top whole run 6), and
+0.26% (1.8 mV) in the tile (tile whole run 8), against shares of 2% and 1% of the 3% per rail.
+The top draws 124.7 mW on the workload at the typical corner (top whole run 6), with each SRAM taken at 3 mW.
 The plan feeds M9 from bumps at a 40 um pitch. The drop from the bumps to the straps is not in these
 figures, and it must fit in what the chip leaves of the 3%.
 
@@ -268,25 +267,25 @@ block's clock pins with these insertion delays.
      - FF
      - Run
    * - ``clk``, top
-     - 482.0
-     - 359.7
-     - 290.7
-     - top 16 (top whole run 3: 516.8, 378.0, 301.5)
+     - 471.3
+     - 351.8
+     - 284.0
+     - top whole run 6 (top 16: 482.0, 359.7, 290.7)
    * - ``ring_clk``, top
-     - 461.6
-     - 341.2
-     - 273.7
-     - top 16 (top whole run 3: 441.0, 326.5, 262.4)
+     - 447.9
+     - 329.9
+     - 264.1
+     - top whole run 6 (top 16: 461.6, 341.2, 273.7)
    * - ``clk``, tile
-     - 212.0
-     - 160.2
-     - 131.7
-     - tile whole run 4
+     - 213.7
+     - 161.4
+     - 132.5
+     - tile whole run 8
    * - ``ring_clk``, tile
-     - 170.6
-     - 126.7
-     - 102.9
-     - tile whole run 4
+     - 167.8
+     - 125.0
+     - 101.7
+     - tile whole run 8
 
 The registers that talk to the block's ports (link block, fitter, ring host) must be clocked at the
 same arrival, or the difference comes out of the port budgets.
@@ -294,14 +293,16 @@ same arrival, or the difference comes out of the port budgets.
 - Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
-- The top's port registers spread 31.5 ps at SS against a 50 ps limit (top 16; top whole run 3 read
-  20.7 ps).
-- Over all 35,711 core flops the skew is 92.2 ps at SS and 90.1 ps at FF against 100 ps, with
-  36.1 ps inside a tile and 38.7 ps between tile clock pins at SS (``scripts/flat_timing`` on top 16;
-  top whole run 3 read 113.1 ps).
-- The top's register tree of ``clk`` is aligned to the tiles' flops, each SRAM clock pin has a driver
-  of its own, and the core reset register, which drives every tile's reset input, is clocked about
-  22 ps early (run record *Top clock tree: register slew and skew*).
+- The top's port registers are limited to 50 ps about their mean. Top whole run 6 read 74.1 ps at SS,
+  on one register behind a buffer on a long leaf wire (the other 167 were within the limit); top 16
+  read 31.5 ps and top 15 21.4 ps. The flow now gives such a register a driver of its own.
+- Over all 35,711 core flops the skew is limited to 100 ps. Top 18 read 95.5 ps at SS and 104.6 ps at
+  FF, with 36.1 ps inside a tile and 36.6 ps (SS) and 45.6 ps (FF) between tile clock pins
+  (``scripts/flat_timing``); top 16 read 92.2 and 90.1 ps.
+- The top's register tree of ``clk`` is aligned to the tiles' flops, each SRAM clock pin and each slow
+  or late register clock pin has a driver of its own, and the core reset register, which drives every
+  tile's reset input, is clocked about 27 ps early at the estimate (run record *Top clock tree: register
+  slew and skew*).
 - Every clock pin is timed as driven by ``BUFx2_ASAP7_75t_R``.
 
 Port budgets
@@ -309,7 +310,7 @@ Port budgets
 
 These are the delays the block assumes outside it, counted from the mean arrivals of `Clocks`_.
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes (top whole
-run 3: setup +22.8 ps at SS, hold +1.9 ps).
+run 6: setup +19.4 ps at SS on ``trk_tready``, hold +2.3 ps at FF on ``stub_data[5]``).
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +455,7 @@ a scan flop except the two-flop reset synchronizers.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. A full load takes 5,200 shift cycles.
 The lengths come from ``scripts/scan_shift`` on the clean rebuild, which shifted 5,400 cycles at
 100 MHz through all 39,260 flops without a mismatch.
-Each scan input and output has a port buffer (top whole run 3).
+Each scan input and output has a port buffer (top 18; ``scripts/scan_shift`` on its final netlists shifted 5,404 cycles through all 39,263 scan flops on intact chains).
 
 Configuration ring
 ==================
@@ -476,7 +477,7 @@ therefore estimates:
 
 - setup and hold on every path into and out of the SRAMs at SS and FF, and the top's slacks where
   those paths are the worst
-- the 25 ps hold margin at the SRAM inputs and the 110 delay cells it took (top whole run 3)
+- the 25 ps hold margin at the SRAM inputs and the 68 delay cells it took (top 18)
 - the SRAMs' share of the power and of the drop, at 3 mW each as the specification takes them
 
 The SRAM has no layout in the kit either (see `Views`_), and DRC and LVS do not see inside it.
@@ -487,11 +488,11 @@ What the tile's timing models carry
 Each model gives one delay or constraint per arc and one insertion range for each clock. The hand-off
 check times the models with the tile's own sign-off constraints, clocks and derates, and compares
 them with the sign-off's slacks at four inputs, four outputs and the worst ports, at SS, TT and FF
-(``make handoff`` on the databases of tile whole run 4).
+(``make handoff`` on the databases of tile whole run 8).
 
-- Inputs read up to 35.3 ps optimistic (hold at SS) and 27.0 ps on setup, because the model carries
-  neither the derates inside the tile nor each port register's own clock arrival.
-- Outputs read up to 23.7 ps pessimistic, because the single clock-to-output table is derated again.
+- Inputs read up to 37.3 ps optimistic (setup at SS on ``tile_col[0]``) and 36.3 ps on hold, because
+  the model carries neither the derates inside the tile nor each port register's own clock arrival.
+- Outputs read up to 24.5 ps pessimistic (hold at SS on ``e_res_credit``), because the single clock-to-output table is derated again.
 - Every difference is within the check's tolerance of 40 ps, whose reason ``scripts/handoff_timing.tcl`` gives.
 - ``VDD`` and ``VSS`` appear in the models as plain inputs without timing.
 - A tool that keeps the clocks ideal subtracts the insertion range from every arc. The models are to
@@ -503,9 +504,9 @@ parasitics (``scripts/flat_timing``) covers what they leave out.
 What is not signed off
 ======================
 
-The top is not signed off. ``signoff/pending`` is empty at this commit, because every item that the
-last top runs show open is fixed in the flow; the block is signed off only when one ``make signoff``
-reads SIGNOFF PASS at both levels.
+The top is not signed off. ``signoff/pending`` is empty at this commit: no limit misstates the
+requirements and no item is a fault of the ``signoff`` command, so the block is signed off only when one
+``make signoff`` reads SIGNOFF PASS at both levels with every own check passing.
 
 .. list-table::
    :header-rows: 1
@@ -515,18 +516,17 @@ reads SIGNOFF PASS at both levels.
      - Figure
      - Run
    * - one-command sign-off
-     - not run on this commit; the release run at ``0422952`` built both levels in one ``make signoff``
-       but its top predates the last clock-tree changes
-     - release run (tile whole run 7, top 15)
-   * - clock slew
-     - one register clock pin at 116.8 ps against 60 ps at TT; the flow's guard of ``64c7b03`` took it
-       to 17.8 ps at SS at the estimate, not yet routed
-     - top 16, top 17
-   * - DRC and simulations of the rebuilt top
-     - not run on top 16 (its sign-off ran the layout checks only)
-     - top 16
+     - not run on this commit; the run at ``917230c`` signed the tile off and failed the top on the two
+       items below, which this commit's clock tree answers (seen at global routing only, tops 19 to 21)
+     - tile whole run 8, top whole run 6
+   * - port skew
+     - 74.1 ps at SS against 50 ps, one register (``gen_lane[2].u_lane/u_fill/word[22]``)
+     - top whole run 6
+   * - skew over the core flops
+     - 95.5 ps at SS and 104.6 ps at FF against 100 ps; the tiles' flops alone span 89.5 and 79.5 ps
+     - top 18, ``scripts/flat_timing``
    * - tile insertion
-     - 213.7 ps at SS against the plan's 170 ps share (the skew limit is met)
-     - tile whole run 7
+     - 217.7 ps at SS in flat timing against the plan's 170 ps share
+     - top 18, ``scripts/flat_timing``
 
 No ECO has been taken on either level.

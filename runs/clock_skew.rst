@@ -198,3 +198,113 @@ and hold in every class and put the skew at 156.7 ps at SS and 138.5 ps at FF, w
 the earliest core flop by 71 ps at SS, as the flat estimate of top 14 had shown. Without that register
 the span is 85.6 ps at SS and 96.6 ps at FF, so the alignment of the register tree holds at 10 threads
 too, with less margin at FF than top 16's 90.1 ps.
+
+Top 18, the second one-command run, and tops 19 to 21
+------------------------------------------------------
+
+Top 18 was built by ``make signoff NUM_CORES=10`` from a clean checkout of ``917230c`` (run record *Whole
+sign-off run of the top*, Run 6). Its sign-off failed the port skew on one register, and flat timing the
+skew at FF:
+
+- ``gen_lane[2].u_lane/u_fill/word[22]``, a port register, hung on ``clknet_leaf_215_clk`` although
+  ``clkbuf_leaf_212_clk`` stood 7.3 um from it, and read 82.8 ps of slew and 583.5 ps of arrival at the
+  estimate against a register mean of 536.9 ps. The guard of ``64c7b03`` put a buffer beside it on the
+  same wire: the edge became sharp, but the register was clocked 74.1 ps after the port registers' mean at
+  SS in sign-off (50 ps allowed) and was the latest core flop in flat timing (545.3 ps).
+- The tiles' flops alone spread 89.5 ps at SS (455.6 to 545.1 ps) and 79.5 ps at FF (296.6 to 376.1 ps).
+  The top's registers sat from 449.8 ps (the core reset register, clocked early on purpose) to 493.8 ps
+  at SS, and from 271.5 to 300.1 ps at FF, 25.1 ps before the earliest tile flop: skew 95.5 ps at SS and
+  104.6 ps at FF.
+
+``build/flat_timing/func_{slow,fast}/clock_arrival.txt`` of top 15, 16 and 18 give the top's registers
+against the tiles' flops (means in ps, top minus tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SS
+     - FF
+     - top registers' first and last against the tiles' span, SS
+     - the same, FF
+   * - top 15 (reset register two levels early)
+     - -15.4
+     - -39.4
+     - -
+     - -
+   * - top 16
+     - -5.1
+     - -31.7
+     - +14.0, -2.7
+     - -8.1, -29.1
+   * - top 18
+     - -26.8
+     - -50.0
+     - -5.8 (reset register), -51.3 without ``word[22]`` (+0.2 with it)
+     - -25.1, -76.0 without it (-38.1 with it)
+
+The top's registers move about 24 ps further ahead of the tiles at FF than at SS, and where they land at
+SS varies by about 20 ps from run to run at the same edge. Top 16's last registers at SS were four on
+one leaf (``gen_feeder[3].u_feeder/out_valid``, ``out_swap``, ``out_apply`` and
+``gen_column[3].u_column/out_apply``, 531.5 to 532.8 ps against a top mean of 482.0 ps).
+
+Two changes to the flow follow (``flow/rtf_top/post_cts.tcl``, ``flow/rtf_top/config.mk``):
+
+- SHARP CLOCK EDGES: a register clock pin over ``CLOCK_PIN_SLEW`` = 60 ps at SS at the estimate, or more
+  than ``CLOCK_PIN_LATE`` = 35 ps after the mean of its clock's registers, gets a driver of its own as an
+  SRAM clock pin does: a copy of the leaf buffer of its clock nearest to it, fed from that leaf's input
+  net, placed beside the register. It is clocked at the leaf level of the tree instead of after a long
+  wire and a buffer.
+- TILE LATENCY: ``TILE_INSERTION_EDGE`` 40 to 55 ps, which adds one delay buffer (about 23 ps at SS) at
+  the root of the register tree. On top 18's figures that puts the top's registers inside the tiles' span
+  at both corners; on top 16's, too, once its four late registers have their own drivers. Two buffers
+  (an edge of 70 ps, top 20) would push top 16's late registers past the latest tile flop at SS.
+
+Tops 19 to 21 reran top 18's clock tree and global routing on its placement, on copies of its build at 10
+threads (``make top_grt NUM_CORES=10``):
+
+- Top 19, the new driver alone: ``word[22]`` went from 82.8 ps of slew and 583.5 ps of arrival to 12.5
+  ps and 530.6 ps on ``clock_pin_buf_0``, a copy of ``clkbuf_leaf_212_clk``; no other pin was over either
+  bound. With the far register gone, its old leaf's other registers
+  (``gen_feeder[3].u_feeder/out_apply``, ``out_swap``) came 23 ps earlier too. The latest register at the
+  estimate after global routing is 27.4 ps after the mean at SS (top 18: 86.1 ps). Global routing left
+  no overflow.
+- Top 20, edge 70 ps: two delay buffers more than top 18 (registers 583.8 ps at the estimate against
+  536.9). Stopped after the clock tree.
+- Top 21, both changes as committed: nine delay buffers (registers 560.4 ps against a target of 562.8),
+  the same one register given its own driver (12.5 ps, 555.8 ps), the core reset register 538.3 ps
+  (27 ps early). Global routing left no overflow; after its repair setup is +0.1 ps in the flow's view
+  (110 ps of uncertainty at the tile clock pins) and hold +10.0 ps (55 hold buffers; top 18: 62).
+
+``scripts/clock_arrivals.tcl`` (a probe, not a check) gives the clock arrivals at the placement estimate
+on the global-routing database, for the top's registers of ``clk`` and the eight tile clock pins (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - registers SS, min / mean / max
+     - tile pins SS, mean
+     - registers FF, min / mean / max
+     - tile pins FF, mean
+   * - top 18
+     - 513.3 / 540.4 / 626.5
+     - 331.0
+     - 308.8 / 323.5 / 385.9
+     - 221.0
+   * - top 19
+     - 513.3 / 540.4 / 567.8
+     - 331.0
+     - 308.8 / 323.5 / 341.9
+     - 221.0
+   * - top 21
+     - 538.4 / 565.6 / 593.0
+     - 332.2
+     - 323.8 / 338.5 / 356.9
+     - 221.4
+
+Against the tile pins, top 21's registers moved 24.0 ps later at SS and 14.6 ps at FF. Applied to top
+18's flat arrivals, with ``word[22]`` among its neighbours, the top's registers would span 473.8 to
+517.8 ps at SS and 286.1 to 314.7 ps at FF, and the skew would be the tiles' own 89.5 ps at SS and 90.0
+ps at FF. That is an estimate: no top with these changes has been routed, and the run-to-run spread seen
+above is as large as the margin left.

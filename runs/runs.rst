@@ -347,6 +347,64 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      -
      -
      - *Top clock tree: register slew and skew*
+   * - tile 12
+     - tile, 28
+     - the second one-command run: ``make signoff`` at ``917230c`` in a clean clone; netlist and views
+       identical to tile 11; detailed route 82 min on 10 threads, 7 passes; sign-off run 8 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*
+   * - top 18
+     - top, 28
+     - the second one-command run's top (``917230c``) on tile 12; detailed route 54.5 min on 10 threads,
+       5 passes; top whole run 6: FAIL on the port skew of one register (74.1 ps, the slew guard's buffer);
+       flat skew 95.5 ps at SS and 104.6 ps at FF (FAIL); every other check and own check passes
+     - +19.4 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 4,493
+     - *Whole sign-off run of the top*, *Top clock tree: register slew and skew*
+   * - top 19
+     - top, 28
+     - a slow or late register clock pin gets a copy of the nearest leaf buffer as its own driver; clock
+       tree and global route on top 18's placement, ``NUM_CORES=10``; latest register 27.4 ps after the
+       mean at the estimate (top 18: 86.1 ps)
+     - +0.2 (global route)
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     - *Top clock tree: register slew and skew*
+   * - top 20
+     - top, 28
+     - ``TILE_INSERTION_EDGE`` 70 ps on top 18's placement: two more delay buffers at the register tree's
+       root (583.8 ps against 536.9 at the estimate); stopped after the clock tree, not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top clock tree: register slew and skew*
+   * - top 21
+     - top, 28
+     - both changes as committed (edge 55 ps, one more delay buffer), clock tree and global route on top
+       18's placement; the top's registers 24.0 ps later against the tile pins at SS and 14.6 ps at FF at
+       the estimate; not routed
+     - +0.1 (global route)
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     - *Top clock tree: register slew and skew*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

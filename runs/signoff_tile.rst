@@ -186,3 +186,20 @@ thread count the build repeated exactly: the final netlist (``6_final.v``) is by
     PASS  goals        1 of 1 items passed, 0 s
     figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
     SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Run 8: the tile in the second one-command run
+---------------------------------------------
+
+``make signoff NUM_CORES=10`` was run again as one command, in a new clone of ``917230c`` with
+``build/`` empty (started 01:46 UTC; the same command builds top 18, run record *Whole sign-off run of
+the top*). The tile's sources and flow are those of runs 6 and 7, and at the same thread count the build
+repeated exactly once more: the final netlist and the three timing views and the abstract are byte for
+byte those of run 7. Detailed routing took 82 minutes on 10 threads, 7 passes (10,761, 1,324, 887, 26,
+1, 1, 0). The sign-off run (run 8, signoff 1.6d, 16 minutes) read the figures of runs 6 and 7::
+
+    PASS  slack        30 of 30 items passed, 133 s
+    PASS  clocks       16 of 16 items passed, 531 s
+    PASS  drc          3 of 3 items passed, 995 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

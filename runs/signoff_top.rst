@@ -191,3 +191,57 @@ in the release clone, with its ``signoff/pending`` emptied by hand; 40 minutes):
 This is the first top layout that the sign-off passes. It is not signed off as the block: flat timing on
 it fails the skew limit (156.7 ps, run 4 above), which the project's own check measures, and its flow
 (``0422952``) is not that of this commit.
+
+Run 6: the second one-command run (top 18)
+------------------------------------------
+
+``make signoff NUM_CORES=10`` was run again as one command, in a new clone of ``917230c`` with
+``build/`` empty (started 01:46, ended 06:03 UTC, exit status 2). It built the tile (tile 12, tile whole
+run 8, SIGNOFF PASS, the same netlist and views as tile whole run 7) and then the top on the tile's views
+(top 18). Global routing left no overflow; detailed routing took 54.5 minutes on 10 threads, 5 passes
+(8,721, 743, 374, 3, 0). The top's sign-off (top whole run 6, signoff 1.6d, ``--record``, 47 minutes)
+ran beside the own checks, and ``make flat_timing`` came last::
+
+    PASS  slack        39 of 39 items passed, 148 s
+    PASS  bench        16 of 16 items passed, 475 s
+    FAIL  clocks       13 of 16 items passed, 500 s
+            fail port_skew/func/SS/clk: 0.074062 ns (at most 0.05), gen_lane[2].u_lane/u_fill/word[22]$_DFF_P_/CLK at 0.5453, mean 0.4713; 1 of 168 port registers over
+            fail port_skew/func/TT/clk: 0.061695 ns (at most 0.05), gen_lane[2].u_lane/u_fill/word[22]$_DFF_P_/CLK at 0.4135, mean 0.3518; 1 of 168 port registers over
+            fail port_skew/func/FF/clk: 0.053925 ns (at most 0.05), gen_lane[2].u_lane/u_fill/word[22]$_DFF_P_/CLK at 0.338, mean 0.284; 1 of 168 port registers over
+    PASS  routing      6 of 6 items passed, 683 s
+    PASS  lvs          7 of 7 items passed, 1007 s
+    PASS  drc          3 of 3 items passed, 2846 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... cell_area_um2=4493.4 wire_length_um=2.006e+05 power_mw=124.7 period_ns=1 setup_slack_ns=0.019377 hold_slack_ns=0.002309 ...
+    SIGNOFF FAIL rtf_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: setup +19.4 ps at SS (``trk_tready`` into the output register, a port path),
+hold +2.3 ps at FF (``stub_data[5]`` into the fill register), worst register clock slew 30.9 ps at TT,
+IR drop 1.62% (VDD) and 1.65% (VSS), 124.7 mW, DRC with no marker beyond stock, LVS clean, bench,
+coverage (99.8% of lines, 98.65% of branches), mutants and gate-level simulation. The own checks
+``scan_shift`` (39,263 scan flops on intact chains), ``scan_inputs``, ``four_state`` and
+``layout_checks`` (2,748 of 2,748 tile-to-tile nets straight) passed. Flat timing met setup and hold in
+every path class (worst setup +19.4 ps, worst hold +2.1 ps at FF on the same port path as the sign-off's)
+and failed on the skew at FF::
+
+    func slow    35711   449.8   545.3   494.3    95.5    36.1    36.6     6.0   217.7  pass
+                earliest u_reset/core_rst_n$_DFF_P_/CLK
+                latest   gen_lane[2].u_lane/u_fill/word[22]$_DFF_P_/CLK
+    func fast    35711   271.5   376.1   327.0   104.6    24.5    45.6    25.1   141.3  FAIL
+                earliest gen_column[2].u_column/gen_queue[1].u_queue/entry[0][0]$_DFFE_PP_/CLK
+                latest   u_tile_c3_r1/g_row[1].g_column[2].u_cell/search_sum[3]$_SDFF_PP0_/CLK
+
+Two causes, both in the top's clock tree (run record *Top clock tree: register slew and skew*, Top 18):
+
+- The port register ``gen_lane[2].u_lane/u_fill/word[22]`` hung on a leaf 7 um further than the nearest
+  one, with 82.8 ps of clock slew at the estimate, and the slew guard of ``64c7b03`` put a buffer beside
+  it on the same long wire. Its edge was sharp (16.3 ps), but the buffer's delay came on top of the
+  wire's: the register was clocked 74.1 ps after the mean of the port registers at SS.
+- The tiles' flops spread 89.5 ps at SS and 79.5 ps at FF by themselves. The top's registers, aligned to
+  the tiles at SS with an edge of 40 ps, sat at the early end of that span at SS and 25.1 ps before it at
+  FF, since the top's tree shortens more from SS to FF than the tiles' insertion does.
+
+The flow now answers both (a driver of its own at the leaf level for a slow or late register clock pin,
+and one more delay buffer at the root of the register tree). They were seen only at the clock tree and
+global routing on top 18's placement (tops 19 to 21), where the estimate puts the skew near 90 ps at both
+corners; the one command has not been run on them.

@@ -4,8 +4,10 @@ Tile-to-tile nets on the routed top
 The requirements measure one result on the layout: every net between two tiles joins facing pins and
 runs straight across its channel, on the pins' layer, no longer than the channel plus 2 um.
 ``scripts/check_layout.tcl`` (``make layout_checks``) reads it from the top's final database. The figures
-below are from top whole run 3 (run record *Closing the top*), whose tile-to-tile nets were drawn straight
-before global routing (``flow/rtf_top/grt.tcl``) and kept through detailed routing.
+below are from top 18, the top of the second one-command run at ``917230c`` (``make signoff``, which
+runs ``make layout_checks`` on the final databases; run record *Whole sign-off run of the top*, Run 6).
+Its tile-to-tile nets were drawn straight before global routing (``flow/rtf_top/grt.tcl``) and kept
+through detailed routing. Top whole run 3 (run record *Closing the top*) gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ before global routing (``flow/rtf_top/grt.tcl``) and kept through detailed routi
    * - longest routed length
      - east-west 5.238 um against 5.046 + 2 um; north-south 5.334 um against 5.142 + 2 um
 
-From the check's report on top whole run 3::
+From the check's report on top 18::
 
     PASS tile-to-tile pins final: 2,748 nets (1,884 east-west, 864 north-south), 0 not facing on one layer and coordinate
          final: 0 tile links pass through repeaters at the top and are not tile-to-tile nets
@@ -34,7 +36,7 @@ From the check's report on top whole run 3::
 and from its list of nets (``build/layout_check/rtf_top_final_tile_nets.txt``)::
 
     east_in\[226\] pins u_tile_c2_r1/e_bdr_i[0] u_tile_c3_r1/w_bdr_o[0] east_west M6 89.360 / M6 89.360 channel 5.046 routed 5.238 straight
-    stub_valid_in\[6\] pins u_tile_c0_r1/n_stub_valid u_tile_c0_r0/s_stub_valid north_south M5 45.756 / M5 45.756 channel 5.142 routed 5.334 straight
+    north_in\[0\] pins u_tile_c3_r1/n_bdr_i[0] u_tile_c3_r0/s_bdr_o[0] north_south M5 296.460 / M5 296.460 channel 5.142 routed 5.334 straight
 
 The routed length runs from pin centre to pin centre, so it exceeds the channel by the pins' depth into
 the tiles. The check was seen to fail on a damaged copy of its input (``make self_tests``, run record

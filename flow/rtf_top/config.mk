@@ -78,13 +78,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TILE_VIEW_DIR
 # The register tree is aligned to the tiles' flops, and the core reset register is clocked early
-# (post_cts.tcl, TILE LATENCY and EARLY CLOCK PINS).
-export TILE_INSERTION_EDGE = 40
+# (post_cts.tcl, TILE LATENCY and EARLY CLOCK PINS). With an edge of 40 ps, flat timing put the top's
+# registers 5.8 ps before the earliest tile flop at SS and 25.1 ps before it at FF in top 18 (skew 104.6
+# ps at FF), but 14.0 ps after it at SS and 8.1 ps before it at FF in top 16, whose latest register, at the
+# end of a long leaf wire, stood 2.7 ps before the latest tile flop at SS. Each delay buffer at the root
+# moves the registers by about 23 ps at SS at the estimate (top 20), and by about 14 ps at FF if the
+# tree keeps its FF to SS ratio of 0.60. One buffer more than with an edge of 40 puts
+# both runs' registers inside the tiles' span at both corners (top 16 once its four late registers get
+# drivers of their own, below); two, as an edge of 70 gave on top 18's placement (top 20), would push top 16's
+# past the latest tile flop at SS.
+export TILE_INSERTION_EDGE = 55
 export EARLY_CLOCK_PINS = u_reset/core_rst_n*/CLK
 export EARLY_CLOCK_LEVELS = 1
 export EARLY_CLOCK_ADVANCE = 30
-# A register clock pin over this slew at SS at the estimate gets a buffer of its own (post_cts.tcl).
+# A register clock pin over this slew at SS at the estimate, or later than this after the mean of its
+# clock's registers, gets a driver of its own (post_cts.tcl, SHARP CLOCK EDGES).
 export CLOCK_PIN_SLEW = 60
+export CLOCK_PIN_LATE = 35
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

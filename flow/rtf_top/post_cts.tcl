@@ -238,35 +238,96 @@ global_connect
 detailed_placement
 
 # SHARP CLOCK EDGES
-# The tree builder can hang a register that stands apart on an upper level of the tree, with a long wire
-# and no buffer of its own: in top 16 gen_receiver[1].u_receiver/beat_valid sat on clkbuf_5_6_0_clk
-# (fanout 22) and read 123.5 ps of clock slew at TT at the estimate and 116.8 ps in sign-off, against
-# 60 ps. Each register clock pin over CLOCK_PIN_SLEW ps at the slow corner's estimate gets a buffer
-# beside it, which adds one buffer's delay to that register alone.
+# The tree builder can hang a register that stands apart at the end of a long wire: in top 16
+# gen_receiver[1].u_receiver/beat_valid sat on clkbuf_5_6_0_clk (fanout 22) and read 123.5 ps of clock
+# slew at TT at the estimate and 116.8 ps in sign-off, against 60 ps. A buffer inserted beside the pin on
+# that same wire (64c7b03) sharpened the edge but put its own delay on top of the long wire's: in top 18
+# it made gen_lane[2].u_lane/u_fill/word[22] 74.1 ps later than the mean of the port registers at SS,
+# against a port skew of 50 ps. So each register clock pin over CLOCK_PIN_SLEW ps at the slow corner's
+# estimate gets, as the SRAM clock pins do, a driver of its own beside it: a copy of the leaf buffer of its
+# clock nearest to the register, fed from that leaf's input net, so that the register is clocked at the
+# leaf level of the tree like its neighbours. A register clocked more than CLOCK_PIN_LATE ps after the
+# mean of its clock's register pins at the estimate gets one too: in top 16
+# gen_feeder[3].u_feeder/out_valid, at the end of a long leaf wire, was the latest core flop at SS in flat
+# timing, 50.8 ps after the mean of the top's registers.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_property $clock name]
+}
+# Longest names first, so that ring_clk is not read as clk.
+set clock_names [lsort -decreasing -command {apply {{a b} {expr {[string length $a] - [string length $b]}}}} $clock_names]
+set slow_pins {}
+foreach clock [all_clocks] {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {rtf_tile fakeram7_256x32}} {
+      lappend pins $pin
+    }
+  }
+  set late [expr {[mean_arrival $pins] + $::env(CLOCK_PIN_LATE)}]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$slew > $::env(CLOCK_PIN_SLEW) || $arrival > $late} {
+      lappend slow_pins [list [get_full_name $pin] $slew $arrival]
+    }
+  }
+}
 set sharpened 0
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] in {rtf_tile fakeram7_256x32}} {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  if {$slew <= $::env(CLOCK_PIN_SLEW)} {
-    continue
-  }
+foreach entry $slow_pins {
+  lassign $entry pin_name slew arrival
+  set pin [get_pins $pin_name]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set net_name [[$iterm getNet] getName]
+  set clock_net ""
+  foreach name $clock_names {
+    if {[string match *_$name $net_name]} {
+      set clock_net $name
+      break
+    }
+  }
+  if {$clock_net eq ""} {
+    error "$pin_name: its clock net $net_name names none of the clocks $clock_names"
+  }
   lassign [$inst getLocation] x y
-  set pin_name [get_full_name $pin]
-  insert_buffer -buffer_cell [$::buffer_master getName] -load_pins $pin \
-    -location [list [expr {$x / 1000.0}] [expr {($y + 270) / 1000.0}]] \
-    -buffer_name clock_pin_buf_$sharpened -net_name clock_pin_net_$sharpened
+  set best ""
+  set best_distance 1e18
+  foreach buffer [$block getInsts] {
+    if {![regexp "^clkbuf_leaf_\\d+_${clock_net}\$" [$buffer getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of $clock_net for $pin_name"
+  }
+  set name clock_pin_buf_$sharpened
+  set driver [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  $driver setLocation $x [expr {$y + 270}]
+  $driver setPlacementStatus PLACED
   estimate_parasitics -placement
-  puts [format "%s: clock slew %.1f ps at the estimate, %.1f ps with clock_pin_buf_%d" $pin_name $slew \
-    [get_property [get_pins $pin_name] slew_max] $sharpened]
+  set pin [get_pins $pin_name]
+  puts [format "%s: clock slew %.1f ps and arrival %.1f ps at the estimate on %s; %.1f ps and %.1f ps with %s, a copy of %s fed as it (%.1f um away)" \
+    $pin_name $slew $arrival $net_name [get_property $pin slew_max] [get_property $pin arrival_max_rise] $name \
+    [$best getName] [expr {$best_distance / 1000.0}]]
   incr sharpened
 }
-puts "Register clock pins given a buffer of their own: $sharpened"
+puts "Register clock pins given a driver of their own: $sharpened"
+global_connect
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

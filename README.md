@@ -9,94 +9,99 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![routed top](runs/top_route.png)
 
-*The routed top of top 16 (`scripts/gds_picture.py` on its GDS, as `make route_pictures` writes it).*
+*The routed top of top 18, from the second one-command run (`scripts/gds_picture.py` on its GDS, as `make route_pictures` writes it).*
 
-The design is **not signed off at this commit**. The tile reads SIGNOFF PASS on the RTL of `8fc97a1`
-(tile whole run 6, and again as tile whole run 7 inside one `make signoff` from a clean checkout, with
-the same netlist). The top was rebuilt on that RTL with a reworked clock tree (run record *Top clock
-tree: register slew and skew*). Top 16, on the flow of `ebdfee7`, meets setup and hold at sign-off and
-in flat timing, and the skew over all core flops is 92.2 ps against 100; one register clock pin read
-116.8 ps of slew against 60, which `64c7b03` fixes in the flow (seen at the clock-tree estimate of top
-17, not yet routed). DRC and the simulations were not run on top 16. The one-command run from a clean
-checkout (`make signoff` at `0422952`) built tile 11 and top 15; top 15 still has the reset register
-clocked two levels early, which the later commits correct. Top 15's sign-off (top whole run 4) passed every check on its figures and failed only on a row of `signoff/pending` that nothing matched any more (the register clock slew, 31.8 ps at most); its flat skew read 156.7 ps, the early reset register being the earliest core flop by 71 ps. Signed off again with the emptied pending list of this commit, the same layout reads SIGNOFF PASS (top whole run 5), but its skew keeps it from being signed off.
+The design is **not signed off at this commit**, and release 1.0 has not been made. The second
+one-command run (`make signoff NUM_CORES=10` in a clean clone of `917230c` with `build/` empty, 01:46 to
+06:03 UTC on 2026-12-26) signed the tile off again (tile whole run 8, SIGNOFF PASS, the netlist of tile
+whole runs 6 and 7). Its top (top 18, top whole run 6) passed every check of the sign-off but one: the
+port register `gen_lane[2].u_lane/u_fill/word[22]` was clocked 74.1 ps after the mean of the port
+registers at SS against 50 ps, behind the buffer that the clock-pin slew guard of `64c7b03` had put on its
+long leaf wire. The own checks passed except flat timing, which met setup and hold in every path class
+and read the skew over all core flops at 95.5 ps at SS and 104.6 ps at FF against 100. The flow at this
+commit gives such a register a driver of its own at the leaf level of the tree and clocks the top's
+registers one delay buffer later (run record *Top clock tree: register slew and skew*, Top 18); both
+were seen only at the clock tree and global routing on top 18's placement (tops 19 to 21), where the
+estimate puts the skew near 90 ps at both corners. The one command has not been run on this commit.
 
 ## Targets and measured results
 
-Figures come from tile whole run 7 (RTL of `8fc97a1`, the same netlist as tile whole run 6, run record
-*Whole sign-off runs of the tile*) and top 16 (flow of `ebdfee7` on that tile, run record *Top clock
-tree: register slew and skew*), signoff 1.6d, unless the row says otherwise.
+Figures come from the second one-command run at `917230c`: tile whole run 8 (the same netlist as tile
+whole runs 6 and 7, run record *Whole sign-off runs of the tile*) and top 18 with its sign-off, top whole
+run 6 (run record *Whole sign-off run of the top*, Run 6), signoff 1.6d, unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 6 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS (run 4 on the old RTL: +3.4 / +9.9 ps) | tile whole runs 6 and 7 |
-| core clock, top | 1.0 GHz at SS | setup +29.2 ps at SS, hold +3.1 ps at FF, both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +29.1 ps, worst hold +2.6 ps, inside a tile at FF) | top 16, `scripts/flat_timing` |
-| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 and 7 |
-| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,198 after the tree, hold and timing repair | top 16 |
-| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 7 |
-| top utilization over the leg | 52% | 51.0% placed, 53.0% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 16 |
-| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 7, top 16 |
+| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS (run 4 on the old RTL: +3.4 / +9.9 ps) | tile whole runs 6 to 8 |
+| core clock, top | 1.0 GHz at SS | setup +19.4 ps at SS, hold +2.3 ps at FF, both modes, extracted (both on port paths); flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +19.4 ps, worst hold +2.1 ps at FF, the same port path) | top 18, `scripts/flat_timing` |
+| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 8 |
+| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,043 after the tree, hold and timing repair | top 18 |
+| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 8 |
+| top utilization over the leg | 52% | 50.9% placed, 52.8% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 18 |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 8, top whole run 6 |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
-| skew across core flops | at most 100 ps | 92.2 ps at SS and 90.1 ps at FF (36.1 ps inside a tile, 38.7 ps between tile clock pins, the top's registers within the tiles' span at SS and 8.1 ps beyond it at FF); top whole run 3 read 113.1 ps | `scripts/flat_timing`, top 16 |
-| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 213.7 ps mean at SS (a miss of the plan's share; the skew limit above is met) | tile whole run 7 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.61%, VSS 1.68% (at most 2%) | tile whole run 7, top 16 |
-| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 1.95% (821 hold buffers and 87 SRAM delay cells) | `scripts/check_layout.tcl`, tile whole run 7, top 16 |
-| SLVT share | at most 32% of cells | tile 2.41%, top 0.28% | `scripts/check_layout.tcl`, tile whole run 7, top 16 |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; none over the channel plus 2 um | `scripts/check_layout.tcl`, top 16 (and top whole run 3) |
+| skew across core flops | at most 100 ps | **missed**: 95.5 ps at SS and 104.6 ps at FF (36.1 ps inside a tile, 36.6 / 45.6 ps between tile clock pins; the tiles' flops alone span 89.5 / 79.5 ps, and the top's registers stood 25.1 ps before the earliest tile flop at FF); top 16 read 92.2 / 90.1 ps | `scripts/flat_timing`, top 18 |
+| port skew | at most 50 ps over the top's port registers | **missed**: 74.1 ps at SS, one register (`gen_lane[2].u_lane/u_fill/word[22]`) behind the slew guard's buffer; the other 167 within 50 ps; top 16 read 31.5 ps and top 15 21.4 ps | top whole run 6 |
+| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 217.7 ps mean at SS in flat timing (a miss of the plan's share) | tile whole run 8, `scripts/flat_timing` on top 18 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.62%, VSS 1.65% (at most 2%) | tile whole run 8, top whole run 6 |
+| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 2.03% (865 hold buffers and 68 other delay cells) | `scripts/check_layout.tcl`, tile whole run 8, top 18 |
+| SLVT share | at most 32% of cells | tile 2.41%, top 0.32% | `scripts/check_layout.tcl`, tile whole run 8, top 18 |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 18 (run record *Tile-to-tile nets on the routed top*) |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
 generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
-RTL of `8fc97a1`, in the sign-offs of tile whole run 7 and top whole run 4), line and branch coverage
+RTL of `8fc97a1`, in the sign-offs of tile whole run 8 and top whole run 6), line and branch coverage
 above 90% at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans,
 clock trees and routing of both levels, the scan chains, the project's own checks, and the tile's
-sign-off on the RTL of `8fc97a1` (SIGNOFF PASS, tile whole runs 6 and 7, both from synthesis in a clean
-clone, the second inside one `make signoff`). On the top, run 3 closed the routing, the ring node's
-slews, the port skew, the scan inputs' port buffers and the tile-to-tile nets (run record *Closing the
-top*). Top 16 closed the skew (92.2 ps at SS, 90.1 ps at FF against 100) and, but for one pin that
-`64c7b03` fixes, the register clock slew; its sign-off checks of the layout, the own checks and flat
-timing pass (run record *Top clock tree: register slew and skew*). The hand-off (`make handoff`,
-`doc/integration.rst`) reads HANDOFF PASS on top whole run 3 and tile whole run 4 (run record *Hand-off
-run on top run 3*).
+sign-off on the RTL of `8fc97a1` (SIGNOFF PASS, tile whole runs 6 to 8, all from synthesis in a clean
+clone, runs 7 and 8 inside one `make signoff`, with the same netlist each time). On the top, run 3 closed
+the routing, the ring node's slews, the scan inputs' port buffers and the tile-to-tile nets (run record
+*Closing the top*), and the SRAM clock drivers closed the register clock slew (30.9 ps at most at TT in
+top whole run 6). Top 18's sign-off passed every check but the port skew of one register: setup, hold,
+DRC, LVS, IR drop, power, bench, coverage, mutants and gate-level simulation. The hand-off (`make
+handoff`, `doc/integration.rst`) reads HANDOFF PASS on the databases of tile whole run 8 and top 18 (run
+record *Hand-off run on the second one-command run*); the top's views are those of an unsigned layout.
 
 Open:
 
 - One `make signoff` from a clean checkout of this commit, with SIGNOFF PASS at both levels and every own
-  check passing: not run. The last one-command run was made at `0422952` (the release run,
-  started 20:18 and ended 00:29 UTC on 10 threads, exit status 2). Its top has the core reset register two levels early, which `ebdfee7`
-  corrects, and `signoff/pending` at that commit still listed the register clock slew, the skew and
-  flat timing.
-- The register clock slew guard of `64c7b03` has been seen only at the clock-tree estimate (top 17, 28.3
-  ps at most at TT). `signoff/pending` is empty at this commit: every item that top 16 and top 17 show
-  open is fixed in the flow, and a run that still misses one fails.
-- The tile clock pins spread by 38.7 ps at SS and 47.7 ps at FF against the plan's 25 ps share, and the
-  skew's margin is 7.8 ps at SS. The south pins are reached along the row channel with a slow edge; a
-  south branch dropped over the north tile on M7 was probed at global routing and not taken (*Closing
-  the top*, Tile clock tree).
-- The tile's insertion delay is 213.7 ps at SS against the plan's 170 ps share.
+  check passing: not run. The second one-command run, at `917230c`, failed on the top's port skew (74.1
+  ps on one register) and on the flat skew at FF (104.6 ps); run record *Whole sign-off run of the top*,
+  Run 6. The flow's answer to both (a leaf-level driver of its own for a slow or late register clock pin,
+  and `TILE_INSERTION_EDGE` 55 ps) has been seen only at the clock tree and global routing (tops 19 to
+  21), where it estimates the skew near 90 ps at both corners.
+- The skew's margin stays thin whatever the top's registers do: the tiles' flops alone span 89.5 ps at
+  SS and 79.5 ps at FF (top 18), and where the top's registers land against them varies by about 20 ps
+  from run to run. The tile clock pins spread by 36.6 ps at SS and 45.6 ps at FF against the plan's 25 ps
+  share: the south pins are reached along the row channel with a slow edge. A south branch dropped over
+  the north tile on M7 was probed at global routing and not taken (*Closing the top*, Tile clock tree);
+  it is the way to more margin.
+- The tile's insertion delay is 217.7 ps at SS in flat timing against the plan's 170 ps share.
 - The scripted ECO stage (`flow/lib/eco.tcl`) routes incrementally: on tile 9 it added 52 hold cells,
   rerouted 106 nets and left 0 violations after 4 passes, and a partial sign-off of the result passed
-  (run record *Scripted ECO on the routed tile*). It has not been run on the top, and no ECO was taken
-  into a signed-off layout, since no run has left a violation for it.
-- The hand-off views and the integration notes' figures are those of top whole run 3, and release 1.0
-  has not been made.
+  (run record *Scripted ECO on the routed tile*). It has not been run on the top, and `make signoff` does
+  not use it: the misses of top 18 arise in the clock tree and are fixed there.
+- Release 1.0 has not been made. `signoff/pending` is empty: no limit misstates the requirements, and no
+  item is a fault of the `signoff` command.
 
 Known weaknesses: the tile's setup margin is 0.7 ps (an input port path, set by the port's budget) and
-the top's hold margin 3.1 ps; flat hold inside a tile is 2.6 ps at FF; the core reset register is
-clocked 22 ps early at the estimate to keep its path into the tiles, and the tile's slow view reads that
-path 81 ps more optimistic than flat timing, which the flow's 110 ps of setup uncertainty at the tile
-clock pins stands in for; the SRAM timing rests on the kit's typical-only Liberty and is an estimate;
-the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot be observed
-at any port (run record *Mutant survivors*).
+the top's hold margin 2.3 ps at FF (a port input path); flat hold inside a tile is 2.6 ps at FF; the core
+reset register is clocked about 27 ps early at the estimate to keep its path into the tiles, and the
+tile's slow view reads that path 81 ps more optimistic than flat timing, which the flow's 110 ps of setup
+uncertainty at the tile clock pins stands in for; the tile's timing models differ from its sign-off by
+up to 37.3 ps against a 40 ps tolerance; the SRAM timing rests on the kit's typical-only Liberty and is
+an estimate; the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot
+be observed at any port (run record *Mutant survivors*).
 
 ## How the results were built
 
-Every result above comes from one clean clone of this repository, with `build/` empty at the start.
-The steps of `make signoff` were run there as their own targets, each from committed files, pulling
-the repository forward between them:
+The figures above come from the second one-command run: `make signoff NUM_CORES=10` in a clean clone
+of `917230c` with `build/` empty, followed by `make handoff` there. The steps that built the earlier
+results of `runs/`, in order:
 
 | step | commit | what it did |
 |---|---|---|
@@ -109,15 +114,17 @@ the repository forward between them:
 | `make top_gds` in the working build of the clean rebuild (its tile and top synthesis reused) | `3699e57`, `0826e6e` | top run 3: floorplan to GDS with the closure changes |
 | `make -j5 top_signoff scan_shift scan_inputs four_state layout_checks`, then `make flat_timing` | `0826e6e` to `77579e0` (the bench's reset-matrix run added) | top whole run 3 and the own checks on it |
 | `make tile_signoff` in a new clean clone | `8fc97a1`, then `ef20ddb` | the tile on the fixed RTL from synthesis to GDS, and tile whole run 6 (PASS) |
-
 | `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `0422952` | the release run: tile 11 and tile whole run 7 (PASS), top 15 and its sign-off, the own checks and flat timing |
 | `make top_gds NUM_CORES=5` in a working clone on copies of tile whole run 6's results | `ebdfee7` | top 16 from synthesis to GDS |
 | `signoff run signoff/rtf_top.toml --only` (the layout checks, without DRC and the simulations), the own checks, `make flat_timing` | `ebdfee7` | the sign-off checks, own checks and flat timing of top 16 |
 | `make top_grt NUM_CORES=5` in the same clone | `64c7b03` | top 17: top 16's clock tree and global routing again, with the clock-pin slew guard |
+| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `917230c` | the second one-command run: tile 12 and tile whole run 8 (PASS), top 18 and top whole run 6 (FAIL on the port skew of one register), the own checks, flat timing (FAIL on the skew at FF) |
+| `make handoff` in the same clone | `917230c` | the hand-off views of tile whole run 8 and top 18 (HANDOFF PASS) |
+| `make top_grt NUM_CORES=10` in working clones on copies of top 18's build | this commit's flow | tops 19 to 21: top 18's clock tree and global routing with the leaf-level driver for slow or late register clock pins and the later register tree |
 
-`make signoff` runs every step in one command. It was run so once, from a clean checkout of `0422952`
-(the release run); the top's clock tree has changed since (`ebdfee7`, `64c7b03`), and the one command
-has not been run on this commit. Top 16 and top 17 were built in a working clone, not a clean one.
+`make signoff` runs every step in one command. It was run so twice, from clean checkouts of `0422952`
+and `917230c`; the top's clock tree has changed since (this commit), and the one command has not been
+run on this commit. Tops 16, 17 and 19 to 21 were built in working clones, not clean ones.
 
 ## RTL freeze
 
