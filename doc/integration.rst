@@ -517,7 +517,8 @@ requirements and no item is a fault of the ``signoff`` command, so the block is 
      - Run
    * - one-command sign-off
      - not run on this commit; the run at ``917230c`` signed the tile off and failed the top on the two
-       items below, which this commit's clock tree answers (seen at global routing only, tops 19 to 21)
+       items below, which this commit's clock tree answers (top 21, routed in a working clone: port skew
+       23.6 ps, flat skew 88.0 ps at SS and 92.4 ps at FF; the rest of its sign-off not run)
      - tile whole run 8, top whole run 6
    * - port skew
      - 74.1 ps at SS against 50 ps, one register (``gen_lane[2].u_lane/u_fill/word[22]``)

@@ -306,5 +306,24 @@ on the global-routing database, for the top's registers of ``clk`` and the eight
 Against the tile pins, top 21's registers moved 24.0 ps later at SS and 14.6 ps at FF. Applied to top
 18's flat arrivals, with ``word[22]`` among its neighbours, the top's registers would span 473.8 to
 517.8 ps at SS and 286.1 to 314.7 ps at FF, and the skew would be the tiles' own 89.5 ps at SS and 90.0
-ps at FF. That is an estimate: no top with these changes has been routed, and the run-to-run spread seen
-above is as large as the margin left.
+ps at FF. That was the estimate at global routing.
+
+Top 21 was then routed in its working clone (``make top_gds NUM_CORES=14`` after the clock tree and
+global routing at 10 threads; detailed routing 42.9 minutes, 7 passes, 0 violations), its layout checked
+by ``signoff run signoff/rtf_top.toml --only parasitics,clocks`` and flat timing run on it with tile whole
+run 8's netlist and parasitics (``make flat_timing``)::
+
+    PASS  parasitics   3 of 3 items passed, 138 s
+    PASS  clocks       16 of 16 items passed, 377 s
+        port_skew/func/SS/clk 0.02363 ns (at most 0.05), gen_lane[0].u_lane/u_fill/word[21]$_DFF_P_/CLK at 0.5181, mean 0.4944
+        slew/func/TT 27.719 ps (at most 60), u_reset/cfg_clear_n$_DFF_P_/CLK; 0 of 5389 pins over
+
+    func slow    35711   459.3   547.4   499.9    88.0    36.1    35.2     0.0   217.7  pass
+    func fast    35711   285.1   377.5   330.4    92.4    24.5    44.7    13.8   141.3  pass
+    FLAT TIMING PASS in 324 s
+
+Flat timing met setup and hold in every class (worst setup +14.7 ps at SS on ``trk_tready`` into the
+output register, worst hold +2.6 ps inside a tile at FF). The skew, 88.0 ps at SS and 92.4 ps at FF,
+is within 2.5 ps of the estimate above. At FF the top's registers still stand 13.8 ps before the earliest
+tile flop, so the margin is 7.6 ps at FF. The rest of the sign-off (DRC, LVS, slack, IR drop, the
+simulations) was not run on top 21, and it was built in a working clone, not by one ``make signoff``.

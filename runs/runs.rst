@@ -396,13 +396,14 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
    * - top 21
      - top, 28
      - both changes as committed (edge 55 ps, one more delay buffer), clock tree and global route on top
-       18's placement; the top's registers 24.0 ps later against the tile pins at SS and 14.6 ps at FF at
-       the estimate; not routed
-     - +0.1 (global route)
+       18's placement at 10 threads, detailed route at 14 (42.9 min, 7 passes); sign-off ``--only
+       parasitics,clocks`` PASS (port skew 23.6 ps, slew 27.7 ps); flat timing PASS, skew 88.0 ps at SS and
+       92.4 ps at FF, worst setup +14.7 ps, hold +2.6 ps
+     - +0.1 (global route); +14.7 (flat)
      - 0
-     - +10.0
+     - +10.0; +2.6 (flat)
      - 0
-     -
+     - 0 router violations (7 passes); DRC not run
      -
      - *Top clock tree: register slew and skew*
    * - bench

@@ -242,6 +242,7 @@ Two causes, both in the top's clock tree (run record *Top clock tree: register s
   FF, since the top's tree shortens more from SS to FF than the tiles' insertion does.
 
 The flow now answers both (a driver of its own at the leaf level for a slow or late register clock pin,
-and one more delay buffer at the root of the register tree). They were seen only at the clock tree and
-global routing on top 18's placement (tops 19 to 21), where the estimate puts the skew near 90 ps at both
-corners; the one command has not been run on them.
+and one more delay buffer at the root of the register tree). On top 18's placement (tops 19 to 21)
+the estimate at global routing put the skew near 90 ps at both corners, and top 21, routed in a working
+clone, read port skew 23.6 ps and register clock slew 27.7 ps (``--only parasitics,clocks``, PASS) and
+flat skew 88.0 ps at SS and 92.4 ps at FF (FLAT TIMING PASS). The one command has not been run on them.

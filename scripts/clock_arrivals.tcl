@@ -1,10 +1,11 @@
 # Probe of the clock arrivals of clk at the top's registers and at the eight tile clock pins, at one corner,
-# on a top database with the placement estimate and the clock wires on M5 as the flow sets them. It prints
+# on a top database with its SPEF when SPEF is set, and otherwise with the placement estimate and the clock
+# wires on M5 as the flow sets them. It prints
 # count, earliest, latest and mean of each, and the three earliest and four latest registers. Tiles and
 # SRAMs are left out of the registers. It is a probe for comparing clock trees of one placement, not a
 # check, and decides nothing by itself (run record *Top clock tree: register slew and skew*).
 #
-#   ODB=.../5_1_grt.odb SDC=.../5_1_grt.sdc VIEWS=build/rtf_tile/views CORNER=SS|FF \
+#   ODB=.../5_1_grt.odb SDC=.../5_1_grt.sdc VIEWS=build/rtf_tile/views CORNER=SS|FF [SPEF=.../6_final.spef] \
 #     openroad -no_init -exit scripts/clock_arrivals.tcl
 foreach name {ODB SDC VIEWS CORNER} {
   if {![info exists ::env($name)]} {
@@ -24,9 +25,13 @@ read_liberty $::env(VIEWS)/rtf_tile_${tag}.lib
 read_db $::env(ODB)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set regs {}
 foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "is_clock==1"] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ni {rtf_tile fakeram7_256x32}} {

@@ -20,9 +20,11 @@ registers at SS against 50 ps, behind the buffer that the clock-pin slew guard o
 long leaf wire. The own checks passed except flat timing, which met setup and hold in every path class
 and read the skew over all core flops at 95.5 ps at SS and 104.6 ps at FF against 100. The flow at this
 commit gives such a register a driver of its own at the leaf level of the tree and clocks the top's
-registers one delay buffer later (run record *Top clock tree: register slew and skew*, Top 18); both
-were seen only at the clock tree and global routing on top 18's placement (tops 19 to 21), where the
-estimate puts the skew near 90 ps at both corners. The one command has not been run on this commit.
+registers one delay buffer later (run record *Top clock tree: register slew and skew*, Top 18). Top 21,
+top 18's placement rebuilt from the clock tree with both changes and routed in a working clone, read
+port skew 23.6 ps and register clock slew 27.7 ps at sign-off (`--only parasitics,clocks`, PASS) and
+flat skew 88.0 ps at SS and 92.4 ps at FF (FLAT TIMING PASS); the rest of its sign-off was not run. The
+one command has not been run on this commit.
 
 ## Targets and measured results
 
@@ -72,8 +74,8 @@ Open:
   check passing: not run. The second one-command run, at `917230c`, failed on the top's port skew (74.1
   ps on one register) and on the flat skew at FF (104.6 ps); run record *Whole sign-off run of the top*,
   Run 6. The flow's answer to both (a leaf-level driver of its own for a slow or late register clock pin,
-  and `TILE_INSERTION_EDGE` 55 ps) has been seen only at the clock tree and global routing (tops 19 to
-  21), where it estimates the skew near 90 ps at both corners.
+  and `TILE_INSERTION_EDGE` 55 ps) passed the clock checks and flat timing on top 21 (88.0 / 92.4 ps),
+  routed in a working clone; DRC, LVS, slack, IR and the simulations were not run on it.
 - The skew's margin stays thin whatever the top's registers do: the tiles' flops alone span 89.5 ps at
   SS and 79.5 ps at FF (top 18), and where the top's registers land against them varies by about 20 ps
   from run to run. The tile clock pins spread by 36.6 ps at SS and 45.6 ps at FF against the plan's 25 ps
