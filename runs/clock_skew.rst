@@ -325,5 +325,27 @@ run 8's netlist and parasitics (``make flat_timing``)::
 Flat timing met setup and hold in every class (worst setup +14.7 ps at SS on ``trk_tready`` into the
 output register, worst hold +2.6 ps inside a tile at FF). The skew, 88.0 ps at SS and 92.4 ps at FF,
 is within 2.5 ps of the estimate above. At FF the top's registers still stand 13.8 ps before the earliest
-tile flop, so the margin is 7.6 ps at FF. The rest of the sign-off (DRC, LVS, slack, IR drop, the
-simulations) was not run on top 21, and it was built in a working clone, not by one ``make signoff``.
+tile flop, so the margin is 7.6 ps at FF. Top 21 was built in a working clone, not by one ``make
+signoff``.
+
+The rest of the sign-off was then run on top 21's layout, with the tile whole run 8 record beside it
+(``signoff run -j 4 signoff/rtf_top.toml --only`` every check but lock, bench, coverage, mutants,
+rebuilt, faults and record; 94 minutes). The RTL-only checks were left out because the RTL and bench
+are those of top whole run 6::
+
+    PASS  slack        39 of 39 items passed, 458 s
+    PASS  clocks       16 of 16 items passed, 779 s
+    PASS  routing      6 of 6 items passed, 805 s
+    PASS  lvs          7 of 7 items passed, 867 s
+    PASS  ir           2 of 2 items passed, 1230 s
+    PASS  gatesim      24 of 24 items passed, 1564 s
+    PASS  drc          3 of 3 items passed, 5660 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        1 of 3 items passed, 0 s
+            error bench_event_interval_cycles: this run measured no figure bench_event_interval_cycles; ...
+    figures: ... setup_slack_ns=0.015269 hold_slack_ns=0.004889 ...
+
+All 24 checks that ran passed, goals aside, which errs only on the two bench figures that the left-out
+bench measures: setup +15.3 ps at SS, hold +4.9 ps at FF (top 18: +19.4 / +2.3 ps), IR drop 1.65%,
+124.7 mW, DRC with no marker beyond stock, LVS clean, gate-level simulation of all twelve runs on the
+synthesized and final netlists.

@@ -398,14 +398,27 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - both changes as committed (edge 55 ps, one more delay buffer), clock tree and global route on top
        18's placement at 10 threads, detailed route at 14 (42.9 min, 7 passes); sign-off ``--only
        parasitics,clocks`` PASS (port skew 23.6 ps, slew 27.7 ps); flat timing PASS, skew 88.0 ps at SS and
-       92.4 ps at FF, worst setup +14.7 ps, hold +2.6 ps
-     - +0.1 (global route); +14.7 (flat)
+       92.4 ps at FF, worst setup +14.7 ps, hold +2.6 ps; then every check but lock, bench, coverage,
+       mutants, rebuilt, faults and record (``-j 4``, 94 min): 24 pass, goals errors only on the two bench
+       figures that the left-out bench measures
+     - +0.1 (global route); +15.3 (sign-off); +14.7 (flat)
      - 0
-     - +10.0; +2.6 (flat)
+     - +10.0; +4.9 (sign-off); +2.6 (flat)
      - 0
-     - 0 router violations (7 passes); DRC not run
-     -
+     - 0 router violations (7 passes); 0 DRC markers beyond stock
+     - 4,496
      - *Top clock tree: register slew and skew*
+   * - tile 13
+     - tile, 28
+     - the third one-command run: ``make signoff`` at ``abb4492`` in a clean clone; netlist and views
+       identical to tile 12; detailed route 74 min on 10 threads, 7 passes; sign-off run 9 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

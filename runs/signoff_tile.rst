@@ -203,3 +203,24 @@ byte those of run 7. Detailed routing took 82 minutes on 10 threads, 7 passes (1
     PASS  goals        1 of 1 items passed, 0 s
     figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
     SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Run 9: the tile in the third one-command run
+--------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``abb4492`` with ``build/`` empty
+(started 07:48 UTC on 2026-12-26; the same command builds top 22, run record *Whole sign-off run of the
+top*, Run 7). The tile's sources and flow are those of runs 6 to 8, and the build repeated exactly: the
+synthesized and final netlists, the abstract and the three timing views are byte for byte those of run
+8. Detailed routing took 74 minutes on 10 threads, 7 passes (10,761, 1,324, 887, 26, 1, 1, 0). The
+sign-off run (run 9, signoff 1.6d, 17 minutes) read the figures of runs 6 to 8::
+
+    PASS  slack        30 of 30 items passed, 131 s
+    PASS  clocks       16 of 16 items passed, 486 s
+    PASS  drc          3 of 3 items passed, 914 s
+    PASS  mutants      2 of 2 items passed, 995 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
+0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered.
