@@ -125,16 +125,20 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 
 # ECO
 # The last setup and hold misses of a routed block are mended by flow/lib/eco.tcl on its database, in a
-# flow variant of its own, which then goes through fill, the final report and the GDS. The sign-off reads
-# the main run (base); TILE_VARIANT=eco or TOP_VARIANT=eco makes it read the ECO variant instead.
+# flow variant of its own, which then goes through fill, the final report and the GDS. The tile's sign-off
+# reads the main run (base) and the top's the ECO variant, whose script changes nothing where nothing is
+# missed; TILE_VARIANT=eco or TOP_VARIANT=base chooses the other. The own checks and the hand-off follow.
 TILE_VARIANT ?= base
-TOP_VARIANT ?= base
+TOP_VARIANT ?= eco
 # Margins in the SDC's unit (ps on this kit). repair_timing times the nets that it adds without their
 # extracted wires, which gave an input hop of the tile 3 ps more setup slack than the extraction did,
 # and sign-off reads setup 1.4 ps below the extraction, so the ECO keeps 5 ps of it.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
-eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# Percent under the Liberty slew and capacitance limits. Top 22's routed ring nets read 7 to 9% over the
+# slew limit at SS where the main run's estimate had them under; 10% leaves room for extraction.
+ECO_SLEW_MARGIN ?= 10
+eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 $(STAMPS)/tile_eco: flow/lib/eco.tcl FORCE
 	$(call stamp,echo '$(eco_env)')
@@ -384,16 +388,18 @@ top_signoff: $(TOP:base=$(TOP_VARIANT))/6_final.gds $(TILE)/6_final.gds $(TILE_V
 
 own_checks: $(OWN_CHECKS)
 
-FINAL_NETLISTS = $(TOP)/6_final.v $(TILE)/6_final.v
+TOP_FINAL = $(TOP:base=$(TOP_VARIANT))/6_final
+TILE_FINAL = $(TILE:base=$(TILE_VARIANT))/6_final
+FINAL_NETLISTS = $(TOP_FINAL).v $(TILE_FINAL).v
 
 scan_shift: $(FINAL_NETLISTS)
-	scripts/scan_shift
+	scripts/scan_shift --top $(TOP_FINAL).v --tile $(TILE_FINAL).v
 
 four_state: $(FINAL_NETLISTS)
-	scripts/four_state
+	scripts/four_state --top $(TOP_FINAL).v --tile $(TILE_FINAL).v
 
 # Proof of the top's functional-mode exception on the tiles' scan inputs.
-scan_inputs: $(TILE)/6_final.odb
+scan_inputs: $(TILE_FINAL).odb
 	SCAN_INPUTS_ODB=$< openroad -no_init -exit scripts/scan_inputs.tcl
 
 # Flat timing and skew read each level's netlist and parasitics from its sign-off run, and prove the
@@ -408,9 +414,9 @@ flat_timing:
 
 skew: flat_timing
 
-layout_checks: $(TILE)/6_final.odb $(TOP)/6_final.odb
-	CHECK_BLOCK=rtf_tile openroad -no_init -exit scripts/check_layout.tcl
-	CHECK_BLOCK=rtf_top openroad -no_init -exit scripts/check_layout.tcl
+layout_checks: $(TILE_FINAL).odb $(TOP_FINAL).odb
+	CHECK_BLOCK=rtf_tile CHECK_FINAL=$(TILE_FINAL).odb openroad -no_init -exit scripts/check_layout.tcl
+	CHECK_BLOCK=rtf_top CHECK_FINAL=$(TOP_FINAL).odb openroad -no_init -exit scripts/check_layout.tcl
 
 # Each own check is seen to fail once on a damaged copy of its input.
 .PHONY: self_tests

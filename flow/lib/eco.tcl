@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# Slew and capacitance first: a gate whose routed net came out slower than the estimate of the main
+# run is resized or buffered here, against the Liberty limits less ECO_SLEW_MARGIN percent.
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 log_cmd repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
 detailed_placement
