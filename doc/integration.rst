@@ -8,13 +8,14 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-The tile is signed off (SIGNOFF PASS, tile whole runs 6 to 8 on the RTL of ``8fc97a1``). The top is
-not, and its open items are listed under `What is not signed off`_.
-Figures below name the run that made them. Most of those of the top come from top 18 and its sign-off,
-top whole run 6: the second one-command run, ``make signoff`` in a clean clone of ``917230c``, whose
-views ``make handoff`` then collected. Top 18's sign-off failed on the port skew of one register, and
-its flat skew at FF; the flow has changed since in its clock tree (run record *Top clock tree: register
-slew and skew*), so the top's clock figures below will move with the next layout.
+Both levels are signed off (SIGNOFF PASS): the tile in tile whole runs 6 to 9 on the RTL of
+``8fc97a1``, and the top in top whole run 8, on top 22 in its ECO variant. Top 22 was built by the
+third one-command run, ``make signoff`` in a clean clone of ``abb4492``, whose own sign-off of the top
+(top whole run 7) failed on the slew of two ring-pass inverters. ``make signoff`` at ``b1d7c2e`` in
+the same clone took the scripted ECO on it and signed it off, and ``make handoff`` collected its views
+there. Release 1.0 waits for one ``make signoff`` from an empty ``build/`` (see `What is not signed
+off`_). Figures below name the run that made them; those of the top come from top whole run 8 and its
+layout unless the text names another.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -242,9 +243,9 @@ The block has one supply pair, and its pins are the M9 straps.
 The SRAMs' M4 supply pins are joined by M5 straps at a 2.16 um pitch, which meet the core grid's M6.
 
 The sign-off feeds each net along the whole length of its M9 pins. On that basis the static drop on
-the workload is 1.62% on VDD (11.3 mV) and 1.65% on VSS (11.6 mV) in the top (top whole run 6), and
-0.26% (1.8 mV) in the tile (tile whole run 8), against shares of 2% and 1% of the 3% per rail.
-The top draws 124.7 mW on the workload at the typical corner (top whole run 6), with each SRAM taken at 3 mW.
+the workload is 1.60% on VDD (11.2 mV) and 1.66% on VSS (11.7 mV) in the top (top whole run 8), and
+0.26% (1.8 mV) in the tile (tile whole run 9), against shares of 2% and 1% of the 3% per rail.
+The top draws 124.8 mW on the workload at the typical corner (top whole run 8), with each SRAM taken at 3 mW.
 The plan feeds M9 from bumps at a 40 um pitch. The drop from the bumps to the straps is not in these
 figures, and it must fit in what the chip leaves of the 3%.
 
@@ -267,25 +268,25 @@ block's clock pins with these insertion delays.
      - FF
      - Run
    * - ``clk``, top
-     - 471.3
-     - 351.8
-     - 284.0
-     - top whole run 6 (top 16: 482.0, 359.7, 290.7)
+     - 555.9
+     - 409.9
+     - 327.9
+     - top whole run 8 (top whole run 6: 471.3, 351.8, 284.0)
    * - ``ring_clk``, top
-     - 447.9
-     - 329.9
-     - 264.1
-     - top whole run 6 (top 16: 461.6, 341.2, 273.7)
+     - 466.4
+     - 345.2
+     - 277.5
+     - top whole run 8 (top whole run 6: 447.9, 329.9, 264.1)
    * - ``clk``, tile
      - 213.7
      - 161.4
      - 132.5
-     - tile whole run 8
+     - tile whole runs 8 and 9
    * - ``ring_clk``, tile
      - 167.8
      - 125.0
      - 101.7
-     - tile whole run 8
+     - tile whole runs 8 and 9
 
 The registers that talk to the block's ports (link block, fitter, ring host) must be clocked at the
 same arrival, or the difference comes out of the port budgets.
@@ -293,12 +294,12 @@ same arrival, or the difference comes out of the port budgets.
 - Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
-- The top's port registers are limited to 50 ps about their mean. Top whole run 6 read 74.1 ps at SS,
-  on one register behind a buffer on a long leaf wire (the other 167 were within the limit); top 16
-  read 31.5 ps and top 15 21.4 ps. The flow now gives such a register a driver of its own.
-- Over all 35,711 core flops the skew is limited to 100 ps. Top 18 read 95.5 ps at SS and 104.6 ps at
-  FF, with 36.1 ps inside a tile and 36.6 ps (SS) and 45.6 ps (FF) between tile clock pins
-  (``scripts/flat_timing``); top 16 read 92.2 and 90.1 ps.
+- The top's port registers are limited to 50 ps about their mean. Top whole run 8 read 15.4 ps at SS.
+  Top whole run 6 (top 18) had missed with 74.1 ps, on one register behind a buffer on a long leaf
+  wire; the flow now gives such a register a driver of its own.
+- Over all 35,711 core flops the skew is limited to 100 ps. Top 22's ECO variant read 91.2 ps at SS and
+  85.5 ps at FF, with 36.1 ps (SS) and 24.5 ps (FF) inside a tile and 37.4 ps and 48.4 ps between tile clock pins
+  (``scripts/flat_timing``); top 18 had missed at FF with 104.6 ps.
 - The top's register tree of ``clk`` is aligned to the tiles' flops, each SRAM clock pin and each slow
   or late register clock pin has a driver of its own, and the core reset register, which drives every
   tile's reset input, is clocked about 27 ps early at the estimate (run record *Top clock tree: register
@@ -310,7 +311,8 @@ Port budgets
 
 These are the delays the block assumes outside it, counted from the mean arrivals of `Clocks`_.
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes (top whole
-run 6: setup +19.4 ps at SS on ``trk_tready``, hold +2.3 ps at FF on ``stub_data[5]``).
+run 8: worst setup +11.2 ps at SS, on ``trk_tready``; worst hold +7.7 ps at FF, inside the top, and
++40.4 ps on an output; top whole run 6 read +19.4 ps and +2.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +457,7 @@ a scan flop except the two-flop reset synchronizers.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. A full load takes 5,200 shift cycles.
 The lengths come from ``scripts/scan_shift`` on the clean rebuild, which shifted 5,400 cycles at
 100 MHz through all 39,260 flops without a mismatch.
-Each scan input and output has a port buffer (top 18; ``scripts/scan_shift`` on its final netlists shifted 5,404 cycles through all 39,263 scan flops on intact chains).
+Each scan input and output has a port buffer (top 22; ``scripts/scan_shift`` on the final netlists of tile whole run 9 and top 22's ECO variant shifted 5,404 cycles through all 39,263 scan flops on intact chains).
 
 Configuration ring
 ==================
@@ -488,7 +490,7 @@ What the tile's timing models carry
 Each model gives one delay or constraint per arc and one insertion range for each clock. The hand-off
 check times the models with the tile's own sign-off constraints, clocks and derates, and compares
 them with the sign-off's slacks at four inputs, four outputs and the worst ports, at SS, TT and FF
-(``make handoff`` on the databases of tile whole run 8).
+(``make handoff`` on the databases of tile whole run 9, whose views are those of tile whole run 8).
 
 - Inputs read up to 37.3 ps optimistic (setup at SS on ``tile_col[0]``) and 36.3 ps on hold, because
   the model carries neither the derates inside the tile nor each port register's own clock arrival.
@@ -504,9 +506,9 @@ parasitics (``scripts/flat_timing``) covers what they leave out.
 What is not signed off
 ======================
 
-The top is not signed off. ``signoff/pending`` is empty at this commit: no limit misstates the
-requirements and no item is a fault of the ``signoff`` command, so the block is signed off only when one
-``make signoff`` reads SIGNOFF PASS at both levels with every own check passing.
+Both levels read SIGNOFF PASS with every own check passing (tile whole run 9, top whole run 8).
+``signoff/pending`` is empty: no limit misstates the requirements and no item is a fault of the
+``signoff`` command. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -515,19 +517,25 @@ requirements and no item is a fault of the ``signoff`` command, so the block is 
    * - Item
      - Figure
      - Run
-   * - one-command sign-off
-     - not run on this commit; the run at ``917230c`` signed the tile off and failed the top on the two
-       items below, which this commit's clock tree answers (top 21, routed in a working clone: port skew
-       23.6 ps, flat skew 88.0 ps at SS and 92.4 ps at FF; the rest of its sign-off not run)
-     - tile whole run 8, top whole run 6
-   * - port skew
-     - 74.1 ps at SS against 50 ps, one register (``gen_lane[2].u_lane/u_fill/word[22]``)
-     - top whole run 6
-   * - skew over the core flops
-     - 95.5 ps at SS and 104.6 ps at FF against 100 ps; the tiles' flops alone span 89.5 and 79.5 ps
-     - top 18, ``scripts/flat_timing``
+   * - release 1.0
+     - the passing sign-off came from two ``make signoff`` runs in one clone (``abb4492`` from an
+       empty ``build/``, then ``b1d7c2e`` on its build); one run from an empty ``build/`` is still due
+     - tile whole run 9, top whole runs 7 and 8
+   * - ring-pass slew
+     - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps, passing by 0.65 ps
+     - top whole run 8
+   * - ring inputs of the east column
+     - up to 1.73 ns of slew at SS at the tiles' east ring inputs, which no limit judges (a probe with
+       a design-wide limit); the driving pins meet the limit and the 100 MHz ring meets timing
+     - probe of top 22
    * - tile insertion
-     - 217.7 ps at SS in flat timing against the plan's 170 ps share
-     - top 18, ``scripts/flat_timing``
+     - 219.4 ps at SS in flat timing against the plan's 170 ps share
+     - top 22, ``scripts/flat_timing``
+   * - tile clock pins
+     - 37.4 ps at SS and 48.4 ps at FF against the plan's 25 ps share; the skew over all core flops
+       holds (91.2 and 85.5 ps against 100)
+     - top 22, ``scripts/flat_timing``
 
-No ECO has been taken on either level.
+The top's ECO (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and one delay
+cell of top 22 and rerouted six nets. No ECO has been taken on the tile.
+

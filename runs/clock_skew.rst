@@ -349,3 +349,21 @@ All 24 checks that ran passed, goals aside, which errs only on the two bench fig
 bench measures: setup +15.3 ps at SS, hold +4.9 ps at FF (top 18: +19.4 / +2.3 ps), IR drop 1.65%,
 124.7 mW, DRC with no marker beyond stock, LVS clean, gate-level simulation of all twelve runs on the
 synthesized and final netlists.
+
+Top 22: the clock tree in a one-command run
+-------------------------------------------
+
+The third one-command run (``make signoff`` at ``abb4492`` in a clean clone) built top 22 with this
+clock tree from placement on, at 10 threads throughout. Its sign-off (top whole run 7) read port skew
+15.5 ps at SS and register clock slew 29.0 ps at TT, and its flat timing passed (run record *Whole
+sign-off run of the top*, Run 7)::
+
+    func slow    35711   508.1   599.3   547.7    91.2    36.1    37.4     0.0   219.4  pass
+    func fast    35711   314.9   400.6   349.2    85.6    24.5    48.4     3.1   142.0  pass
+
+The top's registers stand 3.1 ps before the earliest tile flop at FF (top 18: 25.1 ps, top 21: 13.8 ps),
+and the skew is the tiles' own span at SS. The margin to 100 ps is 8.8 ps at SS and 14.4 ps at FF.
+All arrivals are 49 to 52 ps later than top 21's at SS; the cause was not traced (top 21 was rebuilt
+from the clock tree on in a working clone on top 18's placement and routed at 14 threads). The limit
+judges the spread, which moved less. The ECO of ``b1d7c2e`` resized
+three data-path cells of top 22 and touched no clock net.

@@ -259,4 +259,36 @@ Not checked
 - New wires beside the clock tree keep the LEF's spacing to it, not the tree's double spacing.
 - The rest of the sign-off (function, logic, power, IR, clocks, electrical) was not run on the ECO
   variant.
-- The top's ECO was not run.
+- The top's ECO was not run at the time; it ran later on top 22 (section The ECO on top 22).
+
+The ECO on top 22
+-----------------
+
+Top 22, the top of the third one-command run (``abb4492``), failed its sign-off on the slew of two
+ring-pass inverters at SS (run record *Whole sign-off run of the top*, Run 7). The stage gained a slew
+and capacitance repair for that (``b1d7c2e``): ``repair_design -slew_margin 10 -cap_margin 10`` ahead
+of the timing repair, and ``make signoff`` now signs off the top's ECO variant. The stage was run on
+top 22's routed database in the clone of the one-command run (``make top_eco NUM_CORES=10``, 12:01 to
+12:30 UTC), from its log::
+
+    ECO before
+    worst slack max 16.0693
+    worst slack min 6.9991
+    repair_design -slew_margin 10 -cap_margin 10
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0039] Resized 3 instances.
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0920] ECO: 0 cells added (), 6 nets rerouted.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO after
+    worst slack max 16.0584
+    worst slack min 6.9967
+
+The three resized cells are ``u_ring_pass/_55_`` and ``u_ring_pass/_59_`` (INVx2 to INVx3) and the
+delay cell ``hold5270`` (HB4xp67 to HB1xp67); no cell moved. Detailed routing took two passes (about 12
+and 9 minutes: each pass sweeps the whole die). Every other net kept its wires. The flow's timing moved
+by 0.01 ps. The note above that ``$(TOP_ECO)/5_route.odb`` depends on ``flow/lib/eco.tcl`` alone still
+stands: ``ECO_SLEW_MARGIN`` on make's command line does not rerun it.

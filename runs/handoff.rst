@@ -1,16 +1,15 @@
-Hand-off run on the second one-command run
-==========================================
+Hand-off run
+============
 
-``make handoff`` (``scripts/handoff``) was run in the clone of ``917230c`` right after its ``make
-signoff`` (run record *Whole sign-off run of the top*, Run 6), on the databases of tile whole run 8 and
-top 18 (top whole run 6). It collected the views in ``build/handoff`` in 2 minutes 37 seconds and read
-HANDOFF PASS: each view loaded in the tool that reads it (the abstracts and the three timing models in
-OpenROAD, both GDS in KLayout, the netlists linked with the libraries and read with their SPEF and SDC at
-SS, TT and FF, and the powered netlists), and every handed file equals the one its sign-off run read or
-wrote. The manifest records that the top's sign-off run read SIGNOFF FAIL (the port skew of one
-register): these views are those of an unsigned top, and the tile's are those of a signed-off tile. The
-one tracked file that the manifest counts as changed is ``runs/signoff.csv``, which the sign-off runs
-rewrite with ``--record``.
+``make handoff`` (``scripts/handoff``) was run in the clone of the third one-command run right after
+``make signoff`` at ``b1d7c2e`` (run record *Whole sign-off run of the top*, Run 8), on the databases of
+tile whole run 9 and top 22's ECO variant (top whole run 8), both signed off. It collected the views in
+``build/handoff`` in about 2 minutes (13:09 to 13:11 UTC) and read HANDOFF PASS: each view loaded in the
+tool that reads it (the abstracts and the three timing models in OpenROAD, both GDS in KLayout, the
+netlists linked with the libraries and read with their SPEF and SDC at SS, TT and FF, and the powered
+netlists), and every handed file equals the one its sign-off run read or wrote. The manifest records
+SIGNOFF PASS for both runs. The one tracked file that it counts as changed is ``runs/signoff.csv``,
+which the sign-off runs rewrite with ``--record``.
 
 The loads, from the run's log::
 
@@ -47,19 +46,19 @@ notes*, section What the tile's timing models carry).
 
 The manifest's head as the run wrote it (sha256 of each file follows in ``build/handoff/MANIFEST``)::
 
-    
-    commit    917230cbf5a1790e48cffab53f3687da5bed2536 (1 tracked files changed)
-    variants  rtf_tile base, rtf_top base
-    written   2026-12-26 06:11:42 UTC
-    
+    commit    b1d7c2e5739799acab1a756eb560ac8dbf03668d (1 tracked files changed)
+    variants  rtf_tile base, rtf_top eco
+    written   2026-12-26 13:11:28 UTC
+
     Sign-off runs
     rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
-              written 2026-12-26 03:56:09 UTC, sha256 27dd129dc8582e066abdb18d60459fc921e7b08c3f82c355fa6cd63b1396a9ea
+              written 2026-12-26 09:49:17 UTC, sha256 c34a87886736a87e3b0146ec132a91ad150c7dee908445be464f543be893d894
               every input of the run is unchanged in this checkout
-    rtf_top  SIGNOFF FAIL, signoff 1.6d, build/signoff/rtf_top/report.json
-              written 2026-12-26 05:58:19 UTC, sha256 780fd0b93919e20d515fd8c6b1bc98ae6cd3b41a2fe88bf12ef5a86c297820f5
-              checks not passed: clocks
+    rtf_top  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_top/report.json
+              written 2026-12-26 13:05:52 UTC, sha256 ca7e6151b28fc996230045ed95667b934cead6faa441bd38d79abe0ee2e8b67e
               every input of the run is unchanged in this checkout
 
-The first hand-off run (``3aa4305``, on top whole run 3 and tile whole run 4, before the reset fixes of
-``8fc97a1``) also read HANDOFF PASS; its views are superseded by these.
+The tile's timing models and abstract are byte for byte those of the second hand-off run (``917230c``,
+tile whole run 8 and top 18, an unsigned top), so the 72 comparisons above are the same as there. The
+first hand-off run (``3aa4305``, on top whole run 3 and tile whole run 4, before the reset fixes of
+``8fc97a1``) also read HANDOFF PASS. The views of both are superseded by these.

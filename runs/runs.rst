@@ -419,6 +419,30 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,506
      - *Whole sign-off runs of the tile*
+   * - top 22
+     - top, 28
+     - the third one-command run's top (``abb4492``) on tile 13; detailed route 54.3 min on 10 threads,
+       5 passes; top whole run 7: FAIL on the slew of two ring-pass inverters at SS (348.2 and 342.5 ps
+       against 320); every other check and own check passes, flat skew 91.2 ps at SS and 85.6 ps at FF
+     - +11.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 4,502
+     - *Whole sign-off run of the top*, Run 7
+   * - top 22 ECO
+     - top, 28
+     - the ECO stage of ``b1d7c2e`` on top 22 (two inverters and a delay cell resized, 6 nets rerouted,
+       2 detailed-routing passes); ``make signoff`` in the same clone: top whole run 8 SIGNOFF PASS, own
+       checks and flat timing pass
+     - +11.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 4,502
+     - *Whole sign-off run of the top*, Run 8; *Scripted ECO on the routed tile*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -246,3 +246,89 @@ and one more delay buffer at the root of the register tree). On top 18's placeme
 the estimate at global routing put the skew near 90 ps at both corners, and top 21, routed in a working
 clone, read port skew 23.6 ps and register clock slew 27.7 ps (``--only parasitics,clocks``, PASS) and
 flat skew 88.0 ps at SS and 92.4 ps at FF (FLAT TIMING PASS). The one command has not been run on them.
+
+Run 7: the third one-command run (top 22)
+-----------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``abb4492`` with ``build/`` empty
+(started 07:48, ended 11:44 UTC on 2026-12-26, exit status 2). It built the tile (tile 13, tile whole
+run 9, SIGNOFF PASS, the netlist and views of tile 12) and then the top on the tile's views with the
+clock tree of ``957b5e6`` (top 22). Global routing left no overflow; detailed routing took 54.3 minutes
+on 10 threads, 5 passes (8,845, 732, 351, 12, 0). The top's sign-off (top whole run 7, signoff 1.6d,
+``--record``, 38 minutes) ran beside the own checks, and ``make flat_timing`` came last::
+
+    FAIL  electrical   11 of 13 items passed, 131 s
+            fail slew/func/SS: 2 pins over; worst u_ring_pass/_55_/Y 0.3482 ns (at most 0.32), u_ring_pass/_59_/Y 0.3425 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; worst u_ring_pass/_55_/Y 0.3482 ns (at most 0.32), u_ring_pass/_59_/Y 0.3425 ns (at most 0.32)
+    PASS  slack        39 of 39 items passed, 134 s
+    PASS  clocks       16 of 16 items passed, 452 s
+    PASS  lvs          7 of 7 items passed, 939 s
+    PASS  drc          3 of 3 items passed, 2254 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL rtf_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: setup +11.8 ps at SS (``trk_tready`` into the output register), hold +7.7
+ps at FF, port skew 15.5 ps, register clock slew 29.0 ps at TT, IR drop 1.66%, 124.8 mW, DRC with no
+marker beyond stock, LVS clean, bench, coverage (99.8% of lines, 98.65% of branches), mutants and
+gate-level simulation. The own checks passed: ``scan_shift`` (39,263 scan flops on intact chains),
+``scan_inputs``, ``four_state`` and ``layout_checks`` (2,748 of 2,748 tile-to-tile nets straight). Flat
+timing passed, with the skew inside the limit at both corners for the first time in a one-command run::
+
+    func slow    35711   508.1   599.3   547.7    91.2    36.1    37.4     0.0   219.4  pass
+    func fast    35711   314.9   400.6   349.2    85.6    24.5    48.4     3.1   142.0  pass
+    FLAT TIMING PASS in 219 s
+
+Its worst setup is +11.8 ps (the same port path) and its worst hold +1.5 ps at FF inside a tile
+(``u_tile_c0_r1``, a scan-input path); top 18 read +2.1 ps there.
+
+The two inverters of the ring pass (``u_ring_pass``, at the strip's east end beside the notch) drive
+``pass_data[14]`` and ``pass_data[10]`` down the east margin to the ring inputs of ``u_tile_c3_r1``. The
+flow's own extraction of top 22 reads the same slews (348.2 and 342.5 ps at SS); top 21, the same flow on
+top 18's placement routed at 14 threads, had them under the limit. The main run's repair sizes these
+gates against the estimate at global routing, and the routed wires came out slower. That is the class
+of miss that the scripted ECO stage exists for: the stage now runs ``repair_design`` against the
+Liberty limits less 10% ahead of its timing repair, and ``make signoff`` signs off the top's ECO
+variant (Run 8).
+
+Run 8: the top's ECO variant (top 22), signed off
+-------------------------------------------------
+
+Commit ``b1d7c2e`` gave the ECO stage its slew repair and made ``make signoff`` sign off the top's ECO
+variant. In the clone of Run 7, ``make top_eco NUM_CORES=10`` took the ECO on top 22 (12:01 to 12:30
+UTC; run record *Scripted ECO on the routed tile*, The ECO on top 22), and ``make signoff
+NUM_CORES=10`` followed (12:30 to 13:09 UTC, exit status 0). It rebuilt nothing, since no input of the
+built stages had changed by content: the tile's sign-off (tile whole run 9) stood, and the top's
+sign-off (top whole run 8, signoff 1.6d, ``--record``, 36 minutes) ran beside the own checks on the ECO
+variant, with ``make flat_timing`` last::
+
+    PASS  electrical   13 of 13 items passed, 103 s
+    PASS  slack        39 of 39 items passed, 109 s
+    PASS  clocks       16 of 16 items passed, 329 s
+    PASS  lvs          7 of 7 items passed, 727 s
+    PASS  mutants      2 of 2 items passed, 827 s
+    PASS  drc          3 of 3 items passed, 2139 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=124.78 period_ns=1 setup_slack_ns=0.011236 hold_slack_ns=0.00771 ...
+    SIGNOFF PASS rtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +11.2 ps at SS (``trk_tready`` into the output register), hold +7.7 ps at FF (inside
+``u_counters``), port skew 15.4 ps at SS, register clock slew 29.0 ps at TT, IR drop 1.60% (VDD) and
+1.66% (VSS), 124.8 mW, lines 99.8% and branches 98.65% covered. The worst slew of a driven pin is now
+``u_ring_pass/_63_/Y`` at 319.3 ps at SS against 320 ps, a pass by 0.65 ps. The ECO's repair, which
+reported 4 slew violations against its 10% margin and resized 3 cells, left that inverter as it was;
+why was not traced (the repair warned that it had no estimated parasitics and used wire-load models).
+
+The own checks on the ECO variant: ``scan_shift`` (SCAN PASS, 39,263 scan flops on intact chains, 5,404
+shift cycles), ``scan_inputs`` (SCAN INPUTS PASS), ``four_state`` (FOUR-STATE PASS) and ``layout_checks``
+(2,748 of 2,748 tile-to-tile nets straight, run record *Tile-to-tile nets on the routed top*). Flat
+timing::
+
+    func slow    35711   508.0   599.2   547.6    91.2    36.1    37.4     0.0   219.4  pass
+    func fast    35711   315.0   400.5   349.2    85.5    24.5    48.4     3.1   142.0  pass
+    FLAT TIMING PASS in 211 s
+
+with worst setup +11.9 ps (the same port path) and worst hold +1.5 ps at FF inside a tile.
+
+Both levels thus read SIGNOFF PASS with every own check passing. The two ``make signoff`` runs shared
+one build: the first from an empty ``build/`` at ``abb4492``, the second at ``b1d7c2e``. One run from
+an empty ``build/`` at ``b1d7c2e`` has not been made.

@@ -4,10 +4,12 @@ Tile-to-tile nets on the routed top
 The requirements measure one result on the layout: every net between two tiles joins facing pins and
 runs straight across its channel, on the pins' layer, no longer than the channel plus 2 um.
 ``scripts/check_layout.tcl`` (``make layout_checks``) reads it from the top's final database. The figures
-below are from top 18, the top of the second one-command run at ``917230c`` (``make signoff``, which
-runs ``make layout_checks`` on the final databases; run record *Whole sign-off run of the top*, Run 6).
-Its tile-to-tile nets were drawn straight before global routing (``flow/rtf_top/grt.tcl``) and kept
-through detailed routing. Top whole run 3 (run record *Closing the top*) gave the same figures.
+below are from the final top: top 22, the top of the third one-command run at ``abb4492``, in the ECO
+variant that ``make signoff`` at ``b1d7c2e`` signed off (``make signoff`` runs ``make layout_checks`` on
+the databases that the sign-off judges; run record *Whole sign-off run of the top*, Run 8). Its
+tile-to-tile nets were drawn straight before global routing (``flow/rtf_top/grt.tcl``), kept through
+detailed routing, and untouched by the ECO. Top 18 (top whole run 6) and top whole run 3 (run record
+*Closing the top*) gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ through detailed routing. Top whole run 3 (run record *Closing the top*) gave th
    * - longest routed length
      - east-west 5.238 um against 5.046 + 2 um; north-south 5.334 um against 5.142 + 2 um
 
-From the check's report on top 18::
+From the check's report on top 22's ECO variant::
 
     PASS tile-to-tile pins final: 2,748 nets (1,884 east-west, 864 north-south), 0 not facing on one layer and coordinate
          final: 0 tile links pass through repeaters at the top and are not tile-to-tile nets

@@ -9,101 +9,99 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![routed top](runs/top_route.png)
 
-*The routed top of top 18, from the second one-command run (`scripts/gds_picture.py` on its GDS, as `make route_pictures` writes it).*
+*The routed top of top 22 in its ECO variant, the layout signed off by top whole run 8
+(`scripts/gds_picture.py` on its GDS, as `make route_pictures` writes it).*
 
-The design is **not signed off at this commit**, and release 1.0 has not been made. The second
-one-command run (`make signoff NUM_CORES=10` in a clean clone of `917230c` with `build/` empty, 01:46 to
-06:03 UTC on 2026-12-26) signed the tile off again (tile whole run 8, SIGNOFF PASS, the netlist of tile
-whole runs 6 and 7). Its top (top 18, top whole run 6) passed every check of the sign-off but one: the
-port register `gen_lane[2].u_lane/u_fill/word[22]` was clocked 74.1 ps after the mean of the port
-registers at SS against 50 ps, behind the buffer that the clock-pin slew guard of `64c7b03` had put on its
-long leaf wire. The own checks passed except flat timing, which met setup and hold in every path class
-and read the skew over all core flops at 95.5 ps at SS and 104.6 ps at FF against 100. The flow at this
-commit gives such a register a driver of its own at the leaf level of the tree and clocks the top's
-registers one delay buffer later (run record *Top clock tree: register slew and skew*, Top 18). Top 21,
-top 18's placement rebuilt from the clock tree with both changes and routed in a working clone, read
-port skew 23.6 ps and register clock slew 27.7 ps at sign-off (`--only parasitics,clocks`, PASS) and
-flat skew 88.0 ps at SS and 92.4 ps at FF (FLAT TIMING PASS); the rest of its sign-off was not run. The
-one command has not been run on this commit.
+Both levels read **SIGNOFF PASS** at commit `b1d7c2e`, with every own check passing: the tile in tile
+whole run 9 and the top in top whole run 8 (signoff 1.6d). They come from the third one-command run,
+`make signoff NUM_CORES=10` in a clean clone of `abb4492` with `build/` empty (07:48 to 11:44 UTC on
+2026-12-26). That run signed the tile off and failed the top on one item: two ring-pass inverters at
+348 and 342 ps of slew at SS against 320 ps (top whole run 7). Commit `b1d7c2e` gave the scripted ECO
+stage a slew repair and made `make signoff` sign off the top's ECO variant. In the same clone, `make
+top_eco` at `b1d7c2e` took the ECO on top 22 (two inverters and one delay cell resized, six nets
+rerouted), and `make signoff NUM_CORES=10` then rebuilt nothing, since no input of the built stages had
+changed, and read SIGNOFF PASS at both levels, with the own checks and flat timing passing. `make
+handoff` followed there and read HANDOFF PASS.
+
+**Release 1.0 has not been declared.** The release bar is one `make signoff` from a clean checkout with
+`build/` empty. The passing sign-off above came from two `make signoff` runs in one clone, the second
+at the next commit. A run of `b1d7c2e` from an empty `build/` takes about four hours and has not been
+made; release 1.0 waits for it.
 
 ## Targets and measured results
 
-Figures come from the second one-command run at `917230c`: tile whole run 8 (the same netlist as tile
-whole runs 6 and 7, run record *Whole sign-off runs of the tile*) and top 18 with its sign-off, top whole
-run 6 (run record *Whole sign-off run of the top*, Run 6), signoff 1.6d, unless the row says otherwise.
+Figures come from the third one-command run and the `make signoff` that followed it at `b1d7c2e` (see
+above): tile whole run 9 (the netlist of tile whole runs 6 to 8, run record *Whole sign-off runs of the
+tile*) and top 22 in its ECO variant with its sign-off, top whole run 8 (run record *Whole sign-off run
+of the top*, Run 8), signoff 1.6d, unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 6 |
+| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 9, top whole run 8 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS (run 4 on the old RTL: +3.4 / +9.9 ps) | tile whole runs 6 to 8 |
-| core clock, top | 1.0 GHz at SS | setup +19.4 ps at SS, hold +2.3 ps at FF, both modes, extracted (both on port paths); flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst setup +19.4 ps, worst hold +2.1 ps at FF, the same port path) | top 18, `scripts/flat_timing` |
-| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 8 |
-| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,043 after the tree, hold and timing repair | top 18 |
-| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 8 |
-| top utilization over the leg | 52% | 50.9% placed, 52.8% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 18 |
-| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 8, top whole run 6 |
-| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl` |
-| skew across core flops | at most 100 ps | **missed**: 95.5 ps at SS and 104.6 ps at FF (36.1 ps inside a tile, 36.6 / 45.6 ps between tile clock pins; the tiles' flops alone span 89.5 / 79.5 ps, and the top's registers stood 25.1 ps before the earliest tile flop at FF); top 16 read 92.2 / 90.1 ps | `scripts/flat_timing`, top 18 |
-| port skew | at most 50 ps over the top's port registers | **missed**: 74.1 ps at SS, one register (`gen_lane[2].u_lane/u_fill/word[22]`) behind the slew guard's buffer; the other 167 within 50 ps; top 16 read 31.5 ps and top 15 21.4 ps | top whole run 6 |
-| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 217.7 ps mean at SS in flat timing (a miss of the plan's share) | tile whole run 8, `scripts/flat_timing` on top 18 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.62%, VSS 1.65% (at most 2%) | tile whole run 8, top whole run 6 |
-| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 2.03% (865 hold buffers and 68 other delay cells) | `scripts/check_layout.tcl`, tile whole run 8, top 18 |
-| SLVT share | at most 32% of cells | tile 2.41%, top 0.32% | `scripts/check_layout.tcl`, tile whole run 8, top 18 |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 18 (run record *Tile-to-tile nets on the routed top*) |
+| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole runs 6 to 9 |
+| core clock, top | 1.0 GHz at SS | setup +11.2 ps at SS (`trk_tready`, a port path), hold +7.7 ps at FF (inside `u_counters`), both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst hold +1.5 ps at FF inside a tile) | top whole run 8, `scripts/flat_timing` on it |
+| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 9 |
+| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,096 after the tree, hold and timing repair | top 22 |
+| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 9 |
+| top utilization over the leg | 52% | 50.9% placed, 52.9% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 22 (ECO variant) |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 9, top whole run 8 |
+| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl`, top 22 |
+| skew across core flops | at most 100 ps | 91.2 ps at SS and 85.5 ps at FF (36.1 / 24.5 ps inside a tile, 37.4 / 48.4 ps between tile clock pins; the top's registers stand 3.1 ps before the earliest tile flop at FF); top 18 missed at FF with 104.6 ps | `scripts/flat_timing` on top whole run 8 |
+| port skew | at most 50 ps over the top's port registers | 15.4 ps at SS; top 18 missed with 74.1 ps | top whole run 8 |
+| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 219.4 ps mean at SS in flat timing (a miss of the plan's share, within the skew limit) | tile whole run 9, `scripts/flat_timing` on top whole run 8 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.60%, VSS 1.66% (at most 2%) | tile whole run 9, top whole run 8 |
+| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 2.01% (846 hold buffers and 90 other delay cells) | `scripts/check_layout.tcl`, tile whole run 9, top 22 (ECO variant) |
+| SLVT share | at most 32% of cells | tile 2.41%, top 0.32% | `scripts/check_layout.tcl`, tile whole run 9, top 22 (ECO variant) |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 22 (ECO variant; run record *Tile-to-tile nets on the routed top*) |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
 generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
-RTL of `8fc97a1`, in the sign-offs of tile whole run 8 and top whole run 6), line and branch coverage
+RTL of `8fc97a1`, in the sign-offs of tile whole run 9 and top whole run 8), line and branch coverage
 above 90% at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans,
-clock trees and routing of both levels, the scan chains, the project's own checks, and the tile's
-sign-off on the RTL of `8fc97a1` (SIGNOFF PASS, tile whole runs 6 to 8, all from synthesis in a clean
-clone, runs 7 and 8 inside one `make signoff`, with the same netlist each time). On the top, run 3 closed
-the routing, the ring node's slews, the scan inputs' port buffers and the tile-to-tile nets (run record
-*Closing the top*), and the SRAM clock drivers closed the register clock slew (30.9 ps at most at TT in
-top whole run 6). Top 18's sign-off passed every check but the port skew of one register: setup, hold,
-DRC, LVS, IR drop, power, bench, coverage, mutants and gate-level simulation. The hand-off (`make
-handoff`, `doc/integration.rst`) reads HANDOFF PASS on the databases of tile whole run 8 and top 18 (run
-record *Hand-off run on the second one-command run*); the top's views are those of an unsigned layout.
+clock trees and routing of both levels, the scan chains, the project's own checks, the tile's sign-off
+(SIGNOFF PASS, tile whole runs 6 to 9, all from synthesis in a clean clone, runs 7 to 9 inside one `make
+signoff`, with the same netlist each time), and the top's sign-off on top 22's ECO variant (SIGNOFF PASS,
+top whole run 8), with the own checks and flat timing passing on it. The scripted ECO stage ran inside
+`make signoff` for the first time there (run record *Scripted ECO on the routed tile*, The ECO on top
+22). The hand-off (`make handoff`, `doc/integration.rst`) reads HANDOFF PASS on the databases of tile
+whole run 9 and top 22's ECO variant (run record *Hand-off run*).
 
 Open:
 
-- One `make signoff` from a clean checkout of this commit, with SIGNOFF PASS at both levels and every own
-  check passing: not run. The second one-command run, at `917230c`, failed on the top's port skew (74.1
-  ps on one register) and on the flat skew at FF (104.6 ps); run record *Whole sign-off run of the top*,
-  Run 6. The flow's answer to both (a leaf-level driver of its own for a slow or late register clock pin,
-  and `TILE_INSERTION_EDGE` 55 ps) passed the clock checks and flat timing on top 21 (88.0 / 92.4 ps),
-  routed in a working clone; DRC, LVS, slack, IR and the simulations were not run on it.
-- The skew's margin stays thin whatever the top's registers do: the tiles' flops alone span 89.5 ps at
-  SS and 79.5 ps at FF (top 18), and where the top's registers land against them varies by about 20 ps
-  from run to run. The tile clock pins spread by 36.6 ps at SS and 45.6 ps at FF against the plan's 25 ps
-  share: the south pins are reached along the row channel with a slow edge. A south branch dropped over
-  the north tile on M7 was probed at global routing and not taken (*Closing the top*, Tile clock tree);
-  it is the way to more margin.
-- The tile's insertion delay is 217.7 ps at SS in flat timing against the plan's 170 ps share.
-- The scripted ECO stage (`flow/lib/eco.tcl`) routes incrementally: on tile 9 it added 52 hold cells,
-  rerouted 106 nets and left 0 violations after 4 passes, and a partial sign-off of the result passed
-  (run record *Scripted ECO on the routed tile*). It has not been run on the top, and `make signoff` does
-  not use it: the misses of top 18 arise in the clock tree and are fixed there.
-- Release 1.0 has not been made. `signoff/pending` is empty: no limit misstates the requirements, and no
-  item is a fault of the `signoff` command.
+- Release 1.0: one `make signoff` of `b1d7c2e` or later from a clean checkout with `build/` empty, then
+  `make handoff`. Not run (see the first paragraph).
+- Thin margins on the signed-off layout: the ring-pass inverter `u_ring_pass/_63_` has 319.3 ps of slew at
+  SS against 320 ps (the ECO's repair left it; why was not traced); the tile's setup margin is 0.7
+  ps (an input port path, set by the port's budget); flat hold inside a tile is 1.5 ps at FF; the skew
+  over the core flops is 91.2 ps against 100 at SS.
+- The tile clock pins spread by 37.4 ps at SS and 48.4 ps at FF against the plan's 25 ps share: the
+  south pins are reached along the row channel with a slow edge. A south branch dropped over the north
+  tile on M7 was probed at global routing and not taken (*Closing the top*, Tile clock tree); it is the
+  way to more skew margin. The tiles' flops alone span about 90 ps.
+- The tile's insertion delay is 219.4 ps at SS in flat timing against the plan's 170 ps share.
+- The ring inputs on the east edge of the east column's tiles see slews of up to 1.73 ns at SS at the
+  far end of their long nets from the ring node at the strip's west end (a probe of top 22 with a
+  design-wide limit of 300 ps; the driving pins meet the limit). Neither the sign-off nor the flow
+  judges a hardened block's input pin, whose Liberty view has no slew limit. The ring runs at 100 MHz
+  and its timing is met; a repeater at the east end of the strip is the fix, and it needs a new run.
+- `signoff/pending` is empty: no limit misstates the requirements, and no item is a fault of the
+  `signoff` command.
 
-Known weaknesses: the tile's setup margin is 0.7 ps (an input port path, set by the port's budget) and
-the top's hold margin 2.3 ps at FF (a port input path); flat hold inside a tile is 2.6 ps at FF; the core
-reset register is clocked about 27 ps early at the estimate to keep its path into the tiles, and the
-tile's slow view reads that path 81 ps more optimistic than flat timing, which the flow's 110 ps of setup
-uncertainty at the tile clock pins stands in for; the tile's timing models differ from its sign-off by
-up to 37.3 ps against a 40 ps tolerance; the SRAM timing rests on the kit's typical-only Liberty and is
-an estimate; the top's abstract is a rectangle with the notch obstructed; three surviving mutants cannot
-be observed at any port (run record *Mutant survivors*).
+Known weaknesses: the core reset register is clocked about 27 ps early at the estimate to keep its path
+into the tiles, and the tile's slow view reads that path 81 ps more optimistic than flat timing, which
+the flow's 110 ps of setup uncertainty at the tile clock pins stands in for; the tile's timing models
+differ from its sign-off by up to 37.3 ps against a 40 ps tolerance; the SRAM timing rests on the kit's
+typical-only Liberty and is an estimate; the top's abstract is a rectangle with the notch obstructed;
+three surviving mutants cannot be observed at any port (run record *Mutant survivors*).
 
 ## How the results were built
 
-The figures above come from the second one-command run: `make signoff NUM_CORES=10` in a clean clone
-of `917230c` with `build/` empty, followed by `make handoff` there. The steps that built the earlier
-results of `runs/`, in order:
+The figures above come from the third one-command run, `make signoff NUM_CORES=10` in a clean clone of
+`abb4492` with `build/` empty, and from `make signoff NUM_CORES=10` at `b1d7c2e` in the same clone,
+followed by `make handoff` there. The steps that built the results of `runs/`, in order:
 
 | step | commit | what it did |
 |---|---|---|
@@ -122,11 +120,16 @@ results of `runs/`, in order:
 | `make top_grt NUM_CORES=5` in the same clone | `64c7b03` | top 17: top 16's clock tree and global routing again, with the clock-pin slew guard |
 | `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `917230c` | the second one-command run: tile 12 and tile whole run 8 (PASS), top 18 and top whole run 6 (FAIL on the port skew of one register), the own checks, flat timing (FAIL on the skew at FF) |
 | `make handoff` in the same clone | `917230c` | the hand-off views of tile whole run 8 and top 18 (HANDOFF PASS) |
-| `make top_grt NUM_CORES=10` in working clones on copies of top 18's build | this commit's flow | tops 19 to 21: top 18's clock tree and global routing with the leaf-level driver for slow or late register clock pins and the later register tree |
+| `make top_grt NUM_CORES=10` in working clones on copies of top 18's build | `957b5e6` | tops 19 to 21: top 18's clock tree and global routing with the leaf-level driver for slow or late register clock pins and the later register tree |
+| `make top_gds NUM_CORES=14` and `signoff run -j 4 signoff/rtf_top.toml --only` (every check but lock, bench, coverage, mutants and the record) in the clone of top 21 | `957b5e6` | top 21 routed and checked: 24 checks pass |
+| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `abb4492` | the third one-command run: tile 13 and tile whole run 9 (PASS), top 22 and top whole run 7 (FAIL on the slew of two ring-pass inverters), the own checks and flat timing (PASS) |
+| `make top_eco NUM_CORES=10`, then `make signoff NUM_CORES=10`, in the same clone | `b1d7c2e` | the top's ECO on top 22, top whole run 8 (PASS), the own checks and flat timing on it (PASS); nothing else rebuilt |
+| `make handoff` in the same clone | `b1d7c2e` | the hand-off views of tile whole run 9 and top 22's ECO variant |
 
-`make signoff` runs every step in one command. It was run so twice, from clean checkouts of `0422952`
-and `917230c`; the top's clock tree has changed since (this commit), and the one command has not been
-run on this commit. Tops 16, 17 and 19 to 21 were built in working clones, not clean ones.
+`make signoff` runs every step in one command. It was run so three times from clean checkouts with
+`build/` empty (`0422952`, `917230c`, `abb4492`), and once more at `b1d7c2e` on the build of the third,
+where it added the top's ECO. It has not been run from an empty `build/` at `b1d7c2e`. Tops 16, 17 and
+19 to 21 were built in working clones, not clean ones.
 
 ## RTL freeze
 
@@ -182,9 +185,9 @@ through global placement with the constraint, macro and supply checks (two strea
 `NUM_CORES` each), then `signoff run --early` on both levels, and `scripts/check_floorplan` on the
 placed tile.
 
-`make signoff` rebuilds both levels to GDS (tile, then its timing views, then the top), runs
-`signoff run --record` on `rtf_tile` (skipped while nothing it reads has changed) and then on
-`rtf_top` beside the own checks that read only the layouts, and then flat timing:
+`make signoff` rebuilds both levels to GDS (tile, then its timing views, then the top, then the top's
+ECO variant), runs `signoff run --record` on `rtf_tile` (skipped while nothing it reads has changed) and
+then on the top's ECO variant beside the own checks that read only the layouts, and then flat timing:
 
 | script | checks |
 |---|---|
@@ -196,8 +199,9 @@ placed tile.
 
 `make self_tests` shows each of them failing on a damaged copy of its input. Other targets:
 `make tile_place`, `make tile_gds`, `make tile_views`, `make top_gds`, `make tile_eco` and
-`make top_eco` (the scripted ECO, `flow/lib/eco.tcl`; `TILE_VARIANT=eco` or `TOP_VARIANT=eco` makes
-the sign-off read its result), `make handoff` (the views for chip integration, from the databases that
+`make top_eco` (the scripted ECO, `flow/lib/eco.tcl`, whose slew, capacitance and timing repair
+changes nothing where nothing is missed; `make signoff` signs off the top's ECO variant and the tile's
+main run, and `TOP_VARIANT=base` or `TILE_VARIANT=eco` chooses the other), `make handoff` (the views for chip integration, from the databases that
 `make signoff` judged, each checked against what its sign-off run read), `make top_picture`,
 `make route_pictures`, `make tile_paths`, `make top_paths`.
 `python3 tests/gen_cases.py --check` checks the committed cases against the model.
