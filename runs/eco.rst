@@ -292,3 +292,49 @@ delay cell ``hold5270`` (HB4xp67 to HB1xp67); no cell moved. Detailed routing to
 and 9 minutes: each pass sweeps the whole die). Every other net kept its wires. The flow's timing moved
 by 0.01 ps. The note above that ``$(TOP_ECO)/5_route.odb`` depends on ``flow/lib/eco.tcl`` alone still
 stands: ``ECO_SLEW_MARGIN`` on make's command line does not rerun it.
+
+Why the ECO on top 22 left ``u_ring_pass/_63_``
+------------------------------------------------
+
+After the ECO, the worst slew of a driven pin at SS is ``u_ring_pass/_63_/Y`` at 319.3 ps against 320
+ps. A probe in OpenROAD on the stage's input (``5_eco_in.odb`` of top 22 with its SPEF read at both
+corners, the libraries of the stage's log, propagated clocks) traced why the repair left it. Every
+output pin above the repair's target (320 ps less 10%, 288 ps) at SS on that input::
+
+    u_ring_pass/_55_/Y INVx2_ASAP7_75t_R 348.154877
+    u_ring_pass/_59_/Y INVx2_ASAP7_75t_R 342.472565
+    u_ring_pass/_63_/Y INVx2_ASAP7_75t_R 319.349304
+    hold5270/Y HB4xp67_ASAP7_75t_R 288.682434
+    count 4
+
+These are the four violations that the stage's ``repair_design`` reported (RSZ-0034). Run again with
+``-verbose`` in the probe, it resized three of them and left ``_63_``::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0039] Resized 3 instances.
+    u_ring_pass/_55_/Y after INVx3_ASAP7_75t_R 266.031250
+    u_ring_pass/_59_/Y after INVx3_ASAP7_75t_R 246.938721
+    u_ring_pass/_63_/Y after INVx2_ASAP7_75t_R 319.349304
+
+The cause: the repair finds a violation from the timing that the SPEF annotates, but picks the new size
+from its own estimate of the load, which with no estimated parasitics has no wire (EST-0027). The net
+of ``_63_`` is one long wire to a single pin, ``u_tile_c3_r1/e_ring_data[6]``, so without its wire the
+inverter's load is one pin and INVx2 already meets the target. The nets of ``_55_`` and ``_59_`` were
+sized up all the same; the probe did not trace which estimate decided them. The same probe with
+``replace_cell u_ring_pass/_63_ INVx3_ASAP7_75t_R`` on the SPEF gives::
+
+    input driver u_ring_pass/place4541/Y BUFx3_ASAP7_75t_L slew 97.038155
+    fanout of _63_/Y: 1
+      load u_tile_c3_r1/e_ring_data[6] slew 404.610016
+    after INVx3: _63_/Y 229.258087 driver 99.488831
+      load u_tile_c3_r1/e_ring_data[6] slew 337.458344
+
+so one size up clears the driver pin with 91 ps to spare, and the ring path stays met (setup slack 9.0
+ns and hold slack 0.70 ns on ``ring_clk``). The far end of the net, the tile's ring input, reads 404.6
+ps before and 337.5 ps after: the east column's ring inputs are the weakness listed in the README and
+the integration notes, which no check of the sign-off judges. The fix for the stage, not made at
+``6ea1bfa``: size each flagged driver by trial on the SPEF (``replace_cell``, keeping the smallest size
+under the target), or give the repair estimated parasitics (``estimate_parasitics -global_routing``)
+before it sizes. The probe was run by hand on the build of the third one-command run and is not part of
+the flow.

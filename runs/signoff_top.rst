@@ -316,7 +316,8 @@ Setup +11.2 ps at SS (``trk_tready`` into the output register), hold +7.7 ps at 
 1.66% (VSS), 124.8 mW, lines 99.8% and branches 98.65% covered. The worst slew of a driven pin is now
 ``u_ring_pass/_63_/Y`` at 319.3 ps at SS against 320 ps, a pass by 0.65 ps. The ECO's repair, which
 reported 4 slew violations against its 10% margin and resized 3 cells, left that inverter as it was;
-why was not traced (the repair warned that it had no estimated parasitics and used wire-load models).
+the repair sized from a load estimate without the wire (run record *Scripted ECO on the routed tile*,
+Why the ECO on top 22 left ``u_ring_pass/_63_``).
 
 The own checks on the ECO variant: ``scan_shift`` (SCAN PASS, 39,263 scan flops on intact chains, 5,404
 shift cycles), ``scan_inputs`` (SCAN INPUTS PASS), ``four_state`` (FOUR-STATE PASS) and ``layout_checks``

@@ -74,7 +74,7 @@ Open:
 - Release 1.0: one `make signoff` of `b1d7c2e` or later from a clean checkout with `build/` empty, then
   `make handoff`. Not run (see the first paragraph).
 - Thin margins on the signed-off layout: the ring-pass inverter `u_ring_pass/_63_` has 319.3 ps of slew at
-  SS against 320 ps (the ECO's repair left it; why was not traced); the tile's setup margin is 0.7
+  SS against 320 ps (the ECO's repair sized it on a load without its wire, run record *Scripted ECO on the routed tile*); the tile's setup margin is 0.7
   ps (an input port path, set by the port's budget); flat hold inside a tile is 1.5 ps at FF; the skew
   over the core flops is 91.2 ps against 100 at SS.
 - The tile clock pins spread by 37.4 ps at SS and 48.4 ps at FF against the plan's 25 ps share: the
