@@ -358,12 +358,12 @@ clean:
 OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks
 
 .PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
-# The tile's sign-off runs beside the top's flow, which needs only the tile's views. The top's run and the
-# own checks that read only the layouts then run side by side; flat timing and skew read the two sign-off
-# runs' netlists and parasitics, so they come last.
+# The tile's sign-off runs beside the top's flow and the top's chosen variant, which need only the tile's
+# views. The top's run and the own checks that read only the layouts then run side by side; flat timing
+# and skew read the two sign-off runs' netlists and parasitics, so they come last.
 signoff:
 	status=0; \
-	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds || status=1; \
+	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds $(TOP_FINAL).gds || status=1; \
 	$(MAKE) -j5 --keep-going --output-sync=target top_signoff scan_shift scan_inputs four_state layout_checks || status=1; \
 	$(MAKE) flat_timing || status=1; \
 	exit $$status
@@ -391,6 +391,11 @@ own_checks: $(OWN_CHECKS)
 TOP_FINAL = $(TOP:base=$(TOP_VARIANT))/6_final
 TILE_FINAL = $(TILE:base=$(TILE_VARIANT))/6_final
 FINAL_NETLISTS = $(TOP_FINAL).v $(TILE_FINAL).v
+
+# The finish stage writes each variant's netlist beside its database. Without this rule the own checks
+# of a build from empty found no way to make the ECO variant's netlist, which the top's sign-off was
+# still building beside them.
+$(FINAL_NETLISTS): %.v: %.odb ;
 
 scan_shift: $(FINAL_NETLISTS)
 	scripts/scan_shift --top $(TOP_FINAL).v --tile $(TILE_FINAL).v
