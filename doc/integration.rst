@@ -8,14 +8,14 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-Both levels are signed off (SIGNOFF PASS): the tile in tile whole runs 6 to 9 on the RTL of
-``8fc97a1``, and the top in top whole run 8, on top 22 in its ECO variant. Top 22 was built by the
-third one-command run, ``make signoff`` in a clean clone of ``abb4492``, whose own sign-off of the top
-(top whole run 7) failed on the slew of two ring-pass inverters. ``make signoff`` at ``b1d7c2e`` in
-the same clone took the scripted ECO on it and signed it off, and ``make handoff`` collected its views
-there. Release 1.0 waits for one ``make signoff`` from an empty ``build/`` (see `What is not signed
-off`_). Figures below name the run that made them; those of the top come from top whole run 8 and its
-layout unless the text names another.
+Both levels are signed off (SIGNOFF PASS): the tile in tile whole runs 6 to 10 on the RTL of
+``8fc97a1``, and the top in its ECO variant, in top whole run 9 (top 23) and before it top whole run 8
+(top 22), the same layout built twice. Top 23 was built by the fourth one-command run, ``make signoff``
+in a clean clone of ``6ea1bfa`` with ``build/`` empty, which signed off both levels and was followed by
+``make handoff`` (HANDOFF PASS); the command failed only because two own checks did not start, a fault
+of its Makefile that ``98de358`` fixes. Release 1.0 waits for one ``make signoff`` from an empty
+``build/`` that passes as a whole (see `What is not signed off`_). Figures below name the run that made
+them; those of the top come from top whole runs 8 and 9 and their layout unless the text names another.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -506,8 +506,8 @@ parasitics (``scripts/flat_timing``) covers what they leave out.
 What is not signed off
 ======================
 
-Both levels read SIGNOFF PASS with every own check passing (tile whole run 9, top whole run 8).
-``signoff/pending`` is empty: no limit misstates the requirements and no item is a fault of the
+Both levels read SIGNOFF PASS (tile whole runs 9 and 10, top whole runs 8 and 9), and every own check
+passes on their layout. ``signoff/pending`` is empty: no limit misstates the requirements and no item is a fault of the
 ``signoff`` command. What remains open:
 
 .. list-table::
@@ -518,24 +518,27 @@ Both levels read SIGNOFF PASS with every own check passing (tile whole run 9, to
      - Figure
      - Run
    * - release 1.0
-     - the passing sign-off came from two ``make signoff`` runs in one clone (``abb4492`` from an
-       empty ``build/``, then ``b1d7c2e`` on its build); one run from an empty ``build/`` is still due
-     - tile whole run 9, top whole runs 7 and 8
+     - the one ``make signoff`` from an empty ``build/`` at ``6ea1bfa`` signed off both levels and passed
+       flat timing, ``scan_inputs`` and ``layout_checks``, but ``scan_shift`` and ``four_state`` did not
+       start (no make rule for the ECO netlist, fixed at ``98de358``); one run of the fixed recipe from
+       an empty ``build/`` is still due
+     - tile whole run 10, top whole run 9
    * - ring-pass slew
-     - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps, passing by 0.65 ps
-     - top whole run 8
+     - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps, passing by 0.65 ps; the ECO's repair
+       sized it on a load without its wire, and INVx3 reads 229.3 ps on the same SPEF
+     - top whole runs 8 and 9
    * - ring inputs of the east column
      - up to 1.73 ns of slew at SS at the tiles' east ring inputs, which no limit judges (a probe with
        a design-wide limit); the driving pins meet the limit and the 100 MHz ring meets timing
      - probe of top 22
    * - tile insertion
      - 219.4 ps at SS in flat timing against the plan's 170 ps share
-     - top 22, ``scripts/flat_timing``
+     - tops 22 and 23, ``scripts/flat_timing``
    * - tile clock pins
      - 37.4 ps at SS and 48.4 ps at FF against the plan's 25 ps share; the skew over all core flops
        holds (91.2 and 85.5 ps against 100)
-     - top 22, ``scripts/flat_timing``
+     - tops 22 and 23, ``scripts/flat_timing``
 
 The top's ECO (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and one delay
-cell of top 22 and rerouted six nets. No ECO has been taken on the tile.
+cell of top 22, and the same three on top 23, and rerouted six nets. No ECO has been taken on the tile.
 

@@ -367,3 +367,7 @@ All arrivals are 49 to 52 ps later than top 21's at SS; the cause was not traced
 from the clock tree on in a working clone on top 18's placement and routed at 14 threads). The limit
 judges the spread, which moved less. The ECO of ``b1d7c2e`` resized
 three data-path cells of top 22 and touched no clock net.
+
+Top 23 repeated top 22: the fourth one-command run (``make signoff`` at ``6ea1bfa`` in a clean clone)
+wrote the same netlist, DEF and SPEF for the top's ECO variant, and its flat timing read 91.2 ps at SS
+and 85.5 ps at FF, as on top 22's ECO variant (run record *Whole sign-off run of the top*, Run 9).

@@ -338,3 +338,13 @@ the integration notes, which no check of the sign-off judges. The fix for the st
 under the target), or give the repair estimated parasitics (``estimate_parasitics -global_routing``)
 before it sizes. The probe was run by hand on the build of the third one-command run and is not part of
 the flow.
+
+The ECO on top 23
+-----------------
+
+The fourth one-command run (``6ea1bfa``, run record *Whole sign-off run of the top*, Run 9) took the
+stage inside ``make signoff`` for the first time on a top built in the same command (16:01 to 16:23
+UTC). Its log reads as on top 22: 4 slew violations found, 3 instances resized, no setup or hold
+violation, ``ECO: 0 cells added (), 6 nets rerouted``, and two detailed-routing passes (6, then 0).
+The resulting netlist, DEF and SPEF (its date line aside) are those of the ECO on top 22 byte for
+byte, so ``u_ring_pass/_63_`` stands at 319.3 ps again, for the cause above.

@@ -1,6 +1,9 @@
 Hand-off run
 ============
 
+The latest hand-off is that of the fourth one-command run (section The hand-off at ``6ea1bfa`` below). The
+sections before it describe the hand-off of the third run, whose views and comparisons it repeated.
+
 ``make handoff`` (``scripts/handoff``) was run in the clone of the third one-command run right after
 ``make signoff`` at ``b1d7c2e`` (run record *Whole sign-off run of the top*, Run 8), on the databases of
 tile whole run 9 and top 22's ECO variant (top whole run 8), both signed off. It collected the views in
@@ -62,3 +65,26 @@ The tile's timing models and abstract are byte for byte those of the second hand
 tile whole run 8 and top 18, an unsigned top), so the 72 comparisons above are the same as there. The
 first hand-off run (``3aa4305``, on top whole run 3 and tile whole run 4, before the reset fixes of
 ``8fc97a1``) also read HANDOFF PASS. The views of both are superseded by these.
+
+The hand-off at ``6ea1bfa``
+---------------------------
+
+``make handoff`` followed the fourth one-command run in its clone (run record *Whole sign-off run of the
+top*, Run 9), on the databases of tile whole run 10 and top 23's ECO variant (top whole run 9), both
+signed off, in a checkout with no tracked file changed. It ran from 17:07:40 to 17:09:31 UTC and read
+HANDOFF PASS, with the same fourteen loads passing as above. The manifest's head::
+
+    commit    6ea1bfa5ea97c3473ae9c60fddec85f04cfdb19d (clean tree)
+    variants  rtf_tile base, rtf_top eco
+    written   2026-12-26 17:09:27 UTC
+
+    Sign-off runs
+    rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
+              written 2026-12-26 15:06:06 UTC, sha256 79f5c130f853540c599fb20df03433077ee1c83588ccaba6657f87e2acd27154
+              every input of the run is unchanged in this checkout
+    rtf_top  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_top/report.json
+              written 2026-12-26 17:03:47 UTC, sha256 e4df5375e7488d3560fbb0a5865bd9d9017c0ece47d7333ea4e5ff314be8ee40
+              every input of the run is unchanged in this checkout
+
+The tile's model comparison file (``rtf_tile_model_check.txt``) is that of the third run's hand-off byte
+for byte: 72 comparisons, largest difference +37.3 ps against the 40 ps tolerance.

@@ -443,6 +443,53 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,502
      - *Whole sign-off run of the top*, Run 8; *Scripted ECO on the routed tile*
+   * - tile 14
+     - tile, 28
+     - the fourth one-command run: ``make signoff`` at ``6ea1bfa`` in a clean clone; netlist, DEF, SPEF
+       and views identical to tile 13; detailed route 56 min on 10 threads, 7 passes; sign-off run 10
+       (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Run 10
+   * - top 23
+     - top, 28
+     - the fourth one-command run's top (``6ea1bfa``) on tile 14; global-routing log as top 22's,
+       detailed route 40.5 min on 10 threads, 5 passes; netlist identical to top 22's
+     - +16.1 (flow, extracted)
+     - 0
+     - +7.0 (flow, extracted)
+     - 0
+     - 0
+     - 4,502
+     - *Whole sign-off run of the top*, Run 9
+   * - top 23 ECO
+     - top, 28
+     - the ECO stage on top 23 inside the same ``make signoff`` (the same three cells resized and 6 nets
+       rerouted as on top 22; netlist, DEF and SPEF identical to top 22 ECO); top whole run 9 SIGNOFF
+       PASS; ``scan_inputs``, ``layout_checks`` and flat timing pass; ``scan_shift`` and ``four_state``
+       not run (no make rule for the ECO netlist, fixed in ``98de358``), command exit 2
+     - +11.2 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 4,502
+     - *Whole sign-off run of the top*, Run 9
+   * - top 23 ECO, again
+     - top, 28
+     - ``make signoff`` at ``98de358`` on the build of the fourth run: nothing rebuilt; top whole run 10
+       SIGNOFF PASS; all four own checks and flat timing pass; exit 0
+     - +11.2 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 4,502
+     - *Whole sign-off run of the top*, Run 10
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -224,3 +224,26 @@ sign-off run (run 9, signoff 1.6d, 17 minutes) read the figures of runs 6 to 8::
 
 Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
 0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered.
+
+Run 10: the tile in the fourth one-command run
+----------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``6ea1bfa`` with ``build/`` empty
+(started 13:30:53 UTC on 2026-12-26; the same command builds top 23, run record *Whole sign-off run of
+the top*, Run 9). The tile's sources and flow are those of runs 6 to 9, and the build repeated exactly
+again: the final netlist, DEF and SPEF (its date line aside), the abstract and the three timing views
+are those of run 9 byte for byte. Detailed routing took 56 minutes on 10 threads, 7 passes (10,761,
+1,324, 887, 26, 1, 1, 0), against 74 minutes in run 9, which had shared the machine with other runs. The
+sign-off run (run 10, signoff 1.6d, 16 minutes, 14:50 to 15:06 UTC) read the figures of runs 6 to 9::
+
+    PASS  slack        30 of 30 items passed, 130 s
+    PASS  clocks       16 of 16 items passed, 549 s
+    PASS  drc          3 of 3 items passed, 892 s
+    PASS  ir           2 of 2 items passed, 931 s
+    PASS  mutants      2 of 2 items passed, 965 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
+0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered.

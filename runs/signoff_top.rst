@@ -333,3 +333,84 @@ with worst setup +11.9 ps (the same port path) and worst hold +1.5 ps at FF insi
 Both levels thus read SIGNOFF PASS with every own check passing. The two ``make signoff`` runs shared
 one build: the first from an empty ``build/`` at ``abb4492``, the second at ``b1d7c2e``. One run from
 an empty ``build/`` at ``b1d7c2e`` has not been made.
+
+Run 9: the fourth one-command run (top 23)
+------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``6ea1bfa`` with ``build/``
+empty (started 13:30:53, ended 17:07:39 UTC on 2026-12-26, exit status 2). It built the tile (tile 14,
+tile whole run 10, SIGNOFF PASS), the top on the tile's views (top 23), the top's ECO variant, and then
+ran the top's sign-off on the ECO variant (top whole run 9, signoff 1.6d, ``--record``, 16:26 to 17:04
+UTC) beside the own checks, with ``make flat_timing`` last. Global routing left no overflow and its log
+is the third run's line for line; detailed routing took 40.5 minutes on 10 threads, 5 passes (8,845,
+732, 351, 12, 0). The ECO stage found the same four slews over its target, resized the same three
+cells, added none and rerouted 6 nets (16:01 to 16:23 UTC). The final netlists of the base and ECO
+variants, the ECO variant's DEF and its SPEF (the date line aside) are those of top 22 and its ECO byte
+for byte, so the layout judged here is the one that top whole run 8 judged::
+
+    PASS  electrical   13 of 13 items passed, 143 s
+    PASS  slack        39 of 39 items passed, 151 s
+    PASS  clocks       16 of 16 items passed, 486 s
+    PASS  ir           2 of 2 items passed, 713 s
+    PASS  lvs          7 of 7 items passed, 865 s
+    PASS  mutants      2 of 2 items passed, 960 s
+    PASS  drc          3 of 3 items passed, 2212 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=124.78 period_ns=1 setup_slack_ns=0.011236 hold_slack_ns=0.00771 ...
+    SIGNOFF PASS rtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures line is that of top whole run 8 item for item (setup +11.2 ps at SS, hold +7.7 ps at FF,
+124.78 mW, 29,971 cells synthesized), and ``--record`` wrote the same rows to ``runs/signoff.csv``.
+``scan_inputs`` (SCAN INPUTS PASS) and ``layout_checks`` (2,748 of 2,748 tile-to-tile nets straight on
+the pin layer, utilization 52.9%) passed, and flat timing passed::
+
+    func slow    35711   508.0   599.2   547.6    91.2    36.1    37.4     0.0   219.4  pass
+    func fast    35711   315.0   400.5   349.2    85.5    24.5    48.4     3.1   142.0  pass
+    FLAT TIMING PASS in 226 s
+
+Two own checks did not run, and the command failed on them::
+
+    make[1]: *** No rule to make target 'build/rtf_top/results/asap7/rtf_top/eco/6_final.v', needed by 'scan_shift'.
+    make[1]: Target 'scan_shift' not remade because of errors.
+    make[1]: Target 'four_state' not remade because of errors.
+    make: *** [Makefile:365: signoff] Error 1
+
+The recipe of ``make signoff`` built the top's ECO variant only as a prerequisite of the top's sign-off,
+in the same ``make -j5`` as the own checks. ``scan_shift`` and ``four_state`` read the ECO variant's
+netlist, which that make had no rule for and which did not exist yet. The runs before had never shown
+it: in the third one-command run the ECO variant did not yet exist, and at ``b1d7c2e`` it had been
+built before ``make signoff``. ``98de358`` builds the chosen variant in the recipe's first step, beside
+the tile's sign-off, and declares each final netlist as written with its database. ``make -n signoff``
+in a clone with ``build/`` empty reads the fault at ``6ea1bfa`` (exit 2, the same two lines) and none
+at ``98de358`` (exit 0). ``make handoff`` followed the run at ``6ea1bfa`` and read HANDOFF PASS (run
+record *Hand-off run*).
+
+Run 10: the fixed recipe on the build of Run 9
+----------------------------------------------
+
+In the clone of Run 9, checked out at ``98de358``, ``make signoff NUM_CORES=10`` ran once more (17:15:00
+to 17:55:15 UTC, exit status 0). No stage was rebuilt (``'build/rtf_top/results/asap7/rtf_top/eco/
+6_final.gds' is up to date``), the tile's sign-off stood (tile whole run 10), and the top's sign-off
+(top whole run 10, signoff 1.6d, ``--record``) ran on the same ECO variant beside all four own checks,
+with flat timing last::
+
+    PASS  electrical   13 of 13 items passed, 127 s
+    PASS  slack        39 of 39 items passed, 131 s
+    PASS  clocks       16 of 16 items passed, 523 s
+    PASS  drc          3 of 3 items passed, 2208 s
+    figures: ... power_mw=124.78 period_ns=1 setup_slack_ns=0.011236 hold_slack_ns=0.00771 ...
+    SIGNOFF PASS rtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    39263 scan flops in the design, 39263 on intact chains. 5404 shift cycles at 100 MHz, simulated in 973 s.
+    SCAN PASS
+    FOUR-STATE PASS
+    SCAN INPUTS PASS: 4 scan inputs
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
+    func slow    35711   508.0   599.2   547.6    91.2    36.1    37.4     0.0   219.4  pass
+    func fast    35711   315.0   400.5   349.2    85.5    24.5    48.4     3.1   142.0  pass
+    FLAT TIMING PASS in 195 s
+
+Port skew 15.4 ps at SS, register clock slew 29.0 ps at TT, IR drop 1.66% on the worse rail, lines
+99.8% and branches 98.65% covered, as in Runs 8 and 9. The two own checks that Run 9 could not start
+pass on its layout. This is again a second ``make signoff`` on one build, as Run 8 was, and not the
+one run from an empty ``build/`` that release 1.0 asks for.

@@ -9,7 +9,9 @@ variant that ``make signoff`` at ``b1d7c2e`` signed off (``make signoff`` runs `
 the databases that the sign-off judges; run record *Whole sign-off run of the top*, Run 8). Its
 tile-to-tile nets were drawn straight before global routing (``flow/rtf_top/grt.tcl``), kept through
 detailed routing, and untouched by the ECO. Top 18 (top whole run 6) and top whole run 3 (run record
-*Closing the top*) gave the same figures.
+*Closing the top*) gave the same figures. Top 23, the top of the fourth one-command run at ``6ea1bfa``,
+in its ECO variant (top whole run 9), has the layout of top 22's ECO variant, and its
+``make layout_checks`` wrote the same list of nets byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -9,74 +9,80 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![routed top](runs/top_route.png)
 
-*The routed top of top 22 in its ECO variant, the layout signed off by top whole run 8
+*The routed top of top 22 in its ECO variant, the layout signed off by top whole runs 8 and 9
 (`scripts/gds_picture.py` on its GDS, as `make route_pictures` writes it).*
 
-Both levels read **SIGNOFF PASS** at commit `b1d7c2e`, with every own check passing: the tile in tile
-whole run 9 and the top in top whole run 8 (signoff 1.6d). They come from the third one-command run,
-`make signoff NUM_CORES=10` in a clean clone of `abb4492` with `build/` empty (07:48 to 11:44 UTC on
-2026-12-26). That run signed the tile off and failed the top on one item: two ring-pass inverters at
-348 and 342 ps of slew at SS against 320 ps (top whole run 7). Commit `b1d7c2e` gave the scripted ECO
-stage a slew repair and made `make signoff` sign off the top's ECO variant. In the same clone, `make
-top_eco` at `b1d7c2e` took the ECO on top 22 (two inverters and one delay cell resized, six nets
-rerouted), and `make signoff NUM_CORES=10` then rebuilt nothing, since no input of the built stages had
-changed, and read SIGNOFF PASS at both levels, with the own checks and flat timing passing. `make
-handoff` followed there and read HANDOFF PASS.
+Both levels read **SIGNOFF PASS** (signoff 1.6d) on a build made from an empty `build/`: the fourth
+one-command run, `make signoff NUM_CORES=10` in a clean clone of `6ea1bfa` (13:31 to 17:08 UTC on
+2026-12-26), signed off the tile (tile whole run 10) and the top's ECO variant (top whole run 9). Flat
+timing, `scan_inputs` and `layout_checks` passed in the same command, and `make handoff` then read
+HANDOFF PASS. The command itself exited with status 2: two own checks, `scan_shift` and `four_state`,
+did not start, because the Makefile had no rule for the ECO variant's netlist while the top's sign-off
+in the same `make -j5` was still building it. Commit `98de358` fixes the recipe (`make -n signoff` from
+an empty `build/`: exit 2 before, 0 after). `make signoff NUM_CORES=10` at `98de358` on that build then
+rebuilt nothing and exited 0: top whole run 10 read SIGNOFF PASS again, and all four own checks and flat
+timing passed (17:15 to 17:55 UTC). The layouts are those of the third one-command run with its ECO
+byte for byte (netlists, DEF and SPEF), whose sign-off was top whole run 8.
 
-**Release 1.0 has not been declared.** The release bar is one `make signoff` from a clean checkout with
-`build/` empty. The passing sign-off above came from two `make signoff` runs in one clone, the second
-at the next commit. A run of `b1d7c2e` from an empty `build/` takes about four hours and has not been
-made; release 1.0 waits for it.
+**Release 1.0 has not been declared.** Its bar is one `make signoff` from a clean checkout with
+`build/` empty that passes as a whole, then `make handoff`. The run of `6ea1bfa` missed that bar on the
+Makefile fault alone; a run of `98de358` from an empty `build/` takes about 3 h 40 min and did not fit
+in the time left after it.
 
 ## Targets and measured results
 
-Figures come from the third one-command run and the `make signoff` that followed it at `b1d7c2e` (see
-above): tile whole run 9 (the netlist of tile whole runs 6 to 8, run record *Whole sign-off runs of the
-tile*) and top 22 in its ECO variant with its sign-off, top whole run 8 (run record *Whole sign-off run
-of the top*, Run 8), signoff 1.6d, unless the row says otherwise.
+Figures come from the fourth one-command run (see above): tile whole run 10 and top 23 in its ECO
+variant with its sign-off, top whole run 9 (run records *Whole sign-off runs of the tile*, Run 10, and
+*Whole sign-off run of the top*, Run 9), signoff 1.6d, unless the row says otherwise. They equal those of
+tile whole run 9 and top whole run 8, which judged the same layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole run 9, top whole run 8 |
+| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole runs 9 and 10, top whole runs 8 and 9 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole runs 6 to 9 |
-| core clock, top | 1.0 GHz at SS | setup +11.2 ps at SS (`trk_tready`, a port path), hold +7.7 ps at FF (inside `u_counters`), both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst hold +1.5 ps at FF inside a tile) | top whole run 8, `scripts/flat_timing` on it |
-| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 9 |
-| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,096 after the tree, hold and timing repair | top 22 |
-| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 9 |
-| top utilization over the leg | 52% | 50.9% placed, 52.9% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 22 (ECO variant) |
-| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 9, top whole run 8 |
-| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl`, top 22 |
-| skew across core flops | at most 100 ps | 91.2 ps at SS and 85.5 ps at FF (36.1 / 24.5 ps inside a tile, 37.4 / 48.4 ps between tile clock pins; the top's registers stand 3.1 ps before the earliest tile flop at FF); top 18 missed at FF with 104.6 ps | `scripts/flat_timing` on top whole run 8 |
-| port skew | at most 50 ps over the top's port registers | 15.4 ps at SS; top 18 missed with 74.1 ps | top whole run 8 |
-| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 219.4 ps mean at SS in flat timing (a miss of the plan's share, within the skew limit) | tile whole run 9, `scripts/flat_timing` on top whole run 8 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.60%, VSS 1.66% (at most 2%) | tile whole run 9, top whole run 8 |
-| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 2.01% (846 hold buffers and 90 other delay cells) | `scripts/check_layout.tcl`, tile whole run 9, top 22 (ECO variant) |
-| SLVT share | at most 32% of cells | tile 2.41%, top 0.32% | `scripts/check_layout.tcl`, tile whole run 9, top 22 (ECO variant) |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 22 (ECO variant; run record *Tile-to-tile nets on the routed top*) |
+| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole runs 6 to 10 |
+| core clock, top | 1.0 GHz at SS | setup +11.2 ps at SS (`trk_tready`, a port path), hold +7.7 ps at FF (inside `u_counters`), both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst hold +1.5 ps at FF inside a tile) | top whole runs 8 and 9, `scripts/flat_timing` on them |
+| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 10 |
+| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,096 after the tree, hold and timing repair | tops 22 and 23 |
+| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole runs 9 and 10 |
+| top utilization over the leg | 52% | 50.9% placed, 52.9% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 22 and top 23 (ECO variants) |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole runs 9 and 10, top whole runs 8 and 9 |
+| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl`, tops 22 and 23 |
+| skew across core flops | at most 100 ps | 91.2 ps at SS and 85.5 ps at FF (36.1 / 24.5 ps inside a tile, 37.4 / 48.4 ps between tile clock pins; the top's registers stand 3.1 ps before the earliest tile flop at FF); top 18 missed at FF with 104.6 ps | `scripts/flat_timing` on top whole runs 8 and 9 |
+| port skew | at most 50 ps over the top's port registers | 15.4 ps at SS; top 18 missed with 74.1 ps | top whole runs 8 and 9 |
+| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 219.4 ps mean at SS in flat timing (a miss of the plan's share, within the skew limit) | tile whole runs 9 and 10, `scripts/flat_timing` on top whole runs 8 and 9 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.60%, VSS 1.66% (at most 2%) | tile whole runs 9 and 10, top whole runs 8 and 9 |
+| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 2.01% (846 hold buffers and 90 other delay cells) | `scripts/check_layout.tcl`, tile whole runs 9 and 10, top 22 and top 23 (ECO variants) |
+| SLVT share | at most 32% of cells | tile 2.41%, top 0.32% | `scripts/check_layout.tcl`, tile whole runs 9 and 10, top 22 and top 23 (ECO variants) |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 22 and top 23 (ECO variants; run record *Tile-to-tile nets on the routed top*) |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
 generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
-RTL of `8fc97a1`, in the sign-offs of tile whole run 9 and top whole run 8), line and branch coverage
+RTL of `8fc97a1`, in the sign-offs of tile whole run 10 and top whole run 9), line and branch coverage
 above 90% at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans,
 clock trees and routing of both levels, the scan chains, the project's own checks, the tile's sign-off
-(SIGNOFF PASS, tile whole runs 6 to 9, all from synthesis in a clean clone, runs 7 to 9 inside one `make
-signoff`, with the same netlist each time), and the top's sign-off on top 22's ECO variant (SIGNOFF PASS,
-top whole run 8), with the own checks and flat timing passing on it. The scripted ECO stage ran inside
-`make signoff` for the first time there (run record *Scripted ECO on the routed tile*, The ECO on top
-22). The hand-off (`make handoff`, `doc/integration.rst`) reads HANDOFF PASS on the databases of tile
-whole run 9 and top 22's ECO variant (run record *Hand-off run*).
+(SIGNOFF PASS, tile whole runs 6 to 10, all from synthesis in a clean clone, runs 7 to 10 inside one
+`make signoff`, with the same netlist each time), and the top's sign-off on its ECO variant (SIGNOFF
+PASS, top whole run 8 on top 22 and top whole run 9 on top 23, the same layout built twice), with the
+own checks and flat timing passing on it. The scripted ECO stage ran inside `make signoff` on a top
+built in the same command for the first time in the fourth run (run record *Scripted ECO on the routed
+tile*, The ECO on top 23). The hand-off (`make handoff`, `doc/integration.rst`) reads HANDOFF PASS on
+the databases of tile whole run 10 and top 23's ECO variant at `6ea1bfa` in a clean tree (run record
+*Hand-off run*).
 
 Open:
 
-- Release 1.0: one `make signoff` of `b1d7c2e` or later from a clean checkout with `build/` empty, then
-  `make handoff`. Not run (see the first paragraph).
-- Thin margins on the signed-off layout: the ring-pass inverter `u_ring_pass/_63_` has 319.3 ps of slew at
-  SS against 320 ps (the ECO's repair sized it on a load without its wire, run record *Scripted ECO on the routed tile*); the tile's setup margin is 0.7
-  ps (an input port path, set by the port's budget); flat hold inside a tile is 1.5 ps at FF; the skew
-  over the core flops is 91.2 ps against 100 at SS.
+- Release 1.0: one `make signoff` of `98de358` or later from a clean checkout with `build/` empty, then
+  `make handoff`. The run of `6ea1bfa` from empty signed both levels off and failed only because two own
+  checks did not start (see the first paragraph); the fixed recipe has not been run from empty.
+- Thin margins on the signed-off layout: the ring-pass inverter `u_ring_pass/_63_` has 319.3 ps of slew
+  at SS against 320 ps. The ECO's repair found it over its target but sized it on a load without its
+  wire (EST-0027); INVx3 would read 229.3 ps on the same SPEF (run record *Scripted ECO on the routed
+  tile*, Why the ECO on top 22 left `u_ring_pass/_63_`). The tile's setup margin is 0.7 ps (an input
+  port path, set by the port's budget); flat hold inside a tile is 1.5 ps at FF; the skew over the core
+  flops is 91.2 ps against 100 at SS.
 - The tile clock pins spread by 37.4 ps at SS and 48.4 ps at FF against the plan's 25 ps share: the
   south pins are reached along the row channel with a slow edge. A south branch dropped over the north
   tile on M7 was probed at global routing and not taken (*Closing the top*, Tile clock tree); it is the
@@ -99,9 +105,9 @@ three surviving mutants cannot be observed at any port (run record *Mutant survi
 
 ## How the results were built
 
-The figures above come from the third one-command run, `make signoff NUM_CORES=10` in a clean clone of
-`abb4492` with `build/` empty, and from `make signoff NUM_CORES=10` at `b1d7c2e` in the same clone,
-followed by `make handoff` there. The steps that built the results of `runs/`, in order:
+The figures above come from the fourth one-command run, `make signoff NUM_CORES=10` in a clean clone of
+`6ea1bfa` with `build/` empty, followed there by `make handoff` and by `make signoff NUM_CORES=10` at
+`98de358`. The steps that built the results of `runs/`, in order:
 
 | step | commit | what it did |
 |---|---|---|
@@ -125,11 +131,15 @@ followed by `make handoff` there. The steps that built the results of `runs/`, i
 | `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `abb4492` | the third one-command run: tile 13 and tile whole run 9 (PASS), top 22 and top whole run 7 (FAIL on the slew of two ring-pass inverters), the own checks and flat timing (PASS) |
 | `make top_eco NUM_CORES=10`, then `make signoff NUM_CORES=10`, in the same clone | `b1d7c2e` | the top's ECO on top 22, top whole run 8 (PASS), the own checks and flat timing on it (PASS); nothing else rebuilt |
 | `make handoff` in the same clone | `b1d7c2e` | the hand-off views of tile whole run 9 and top 22's ECO variant |
+| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `6ea1bfa` | the fourth one-command run: tile 14 and tile whole run 10 (PASS), top 23, its ECO and top whole run 9 (PASS), `scan_inputs`, `layout_checks` and flat timing (PASS); `scan_shift` and `four_state` not run for want of a make rule, exit status 2 |
+| `make handoff` in the same clone | `6ea1bfa` | the hand-off views of tile whole run 10 and top 23's ECO variant (HANDOFF PASS, clean tree) |
+| `make signoff NUM_CORES=10` in the same clone | `98de358` | nothing rebuilt; top whole run 10 (PASS), all four own checks and flat timing (PASS), exit status 0 |
 
-`make signoff` runs every step in one command. It was run so three times from clean checkouts with
-`build/` empty (`0422952`, `917230c`, `abb4492`), and once more at `b1d7c2e` on the build of the third,
-where it added the top's ECO. It has not been run from an empty `build/` at `b1d7c2e`. Tops 16, 17 and
-19 to 21 were built in working clones, not clean ones.
+`make signoff` runs every step in one command. It was run so four times from clean checkouts with
+`build/` empty (`0422952`, `917230c`, `abb4492`, `6ea1bfa`), once at `b1d7c2e` on the build of the
+third, where it added the top's ECO, and once at `98de358` on the build of the fourth. It has not been
+run from an empty `build/` at `98de358`. Tops 16, 17 and 19 to 21 were built in working clones, not
+clean ones.
 
 ## RTL freeze
 
