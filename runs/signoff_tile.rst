@@ -233,7 +233,7 @@ Run 10: the tile in the fourth one-command run
 the top*, Run 9). The tile's sources and flow are those of runs 6 to 9, and the build repeated exactly
 again: the final netlist, DEF and SPEF (its date line aside), the abstract and the three timing views
 are those of run 9 byte for byte. Detailed routing took 56 minutes on 10 threads, 7 passes (10,761,
-1,324, 887, 26, 1, 1, 0), against 74 minutes in run 9, which had shared the machine with other runs. The
+1,324, 887, 26, 1, 1, 0), against 74 minutes in run 9. The
 sign-off run (run 10, signoff 1.6d, 16 minutes, 14:50 to 15:06 UTC) read the figures of runs 6 to 9::
 
     PASS  slack        30 of 30 items passed, 130 s
