@@ -95,6 +95,8 @@ export EARLY_CLOCK_ADVANCE = 30
 # clock's registers, gets a driver of its own (post_cts.tcl, SHARP CLOCK EDGES).
 export CLOCK_PIN_SLEW = 60
 export CLOCK_PIN_LATE = 35
+# At most this many register clock pins get a driver of their own; more stops the flow (post_cts.tcl).
+export CLOCK_PIN_MAX = 8
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

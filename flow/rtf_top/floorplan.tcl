@@ -27,12 +27,16 @@ foreach layer [$tech getLayers] {
 
 # PINS
 # Stub lanes face the notch on the leg's east edge. The track stream, the ring, clocks, resets and scan
-# use the leg's west edge, which is the die's. Pins alternate between M4 and M6, north first.
+# use the leg's west edge, which is the die's, each bus in bit order from bit 0 down. Pins alternate between
+# M4 and M6, north first.
 set west_ports {}
 foreach pattern {trk_tdata* trk_tlast trk_tvalid trk_tready ring_in_valid ring_in_data* ring_out_valid ring_out_data*
                  clk ring_clk rst_n ring_rst_n scan_en scan_in* scan_out*} {
-  foreach port [lsort -dictionary [get_ports $pattern]] {
-    lappend west_ports [get_name $port]
+  # Sort the names, not the port objects: an object sorts by its handle, which is an address, and that
+  # order changed from one run to the next (the bus bits of the fifth one-command run came out in another
+  # order than those of the third and fourth).
+  foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]] {
+    lappend west_ports $name
   }
 }
 set east_ports {}

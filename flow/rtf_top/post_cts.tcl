@@ -276,6 +276,19 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The step is for a few registers that stand apart. When many pins cross the thresholds, the register tree
+# itself has spread, and each copy, fed from a leaf's input net, loads that net and makes the next pin later:
+# in the fifth one-command run 250 pins of clk got a driver, after which they read 546 to 819 ps against the
+# tree's mean of 567 ps, later the more copies hung on one leaf's input net, and hold repair after global
+# routing left -195.7 ps on scan inputs. Stop there instead.
+if {[llength $slow_pins] > $::env(CLOCK_PIN_MAX)} {
+  set worst [lrange [lsort -real -decreasing -index 2 $slow_pins] 0 4]
+  error [format "%d register clock pins %s, more than CLOCK_PIN_MAX (%s): %s. Latest: %s" \
+    [llength $slow_pins] \
+    "stand over $::env(CLOCK_PIN_SLEW) ps of slew or $::env(CLOCK_PIN_LATE) ps after their clock's mean arrival" \
+    $::env(CLOCK_PIN_MAX) "the register tree has spread, which drivers at its leaves do not mend" \
+    [join [lmap entry $worst {format "%s %.1f ps" [lindex $entry 0] [lindex $entry 2]}] ", "]]
+}
 set sharpened 0
 foreach entry $slow_pins {
   lassign $entry pin_name slew arrival
