@@ -83,8 +83,9 @@ Review
      - At most 170 ps from the tile's clock pin to its flops at SS, carried in the tile's timing model.
        As built the tile's insertion is 219.4 ps at SS, a miss of that share; the top's register tree is
        aligned to the tiles' flops instead (``TILE_INSERTION_EDGE``).
-     - skew across all core flops in flat timing (``scripts/flat_timing``): 91.2 ps at SS and 85.5 ps
-       at FF on the signed-off top (top whole run 8); run record *Top clock tree: register slew and skew*
+     - skew across all core flops in flat timing (``scripts/flat_timing``): 83.0 ps at SS and 74.8 ps
+       at FF on top 25 (top whole run 11), 91.2 and 85.5 ps on top 22 (top whole run 8); run record
+       *Top clock tree: register slew and skew*
    * - The clock latency of the track stream's output registers was counted against the 550 ps budget.
      - not taken
      - Port budgets count from the mean clock arrival at the port registers, so the latency cancels.

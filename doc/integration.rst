@@ -8,14 +8,16 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-Both levels are signed off (SIGNOFF PASS): the tile in tile whole runs 6 to 10 on the RTL of
-``8fc97a1``, and the top in its ECO variant, in top whole run 9 (top 23) and before it top whole run 8
-(top 22), the same layout built twice. Top 23 was built by the fourth one-command run, ``make signoff``
-in a clean clone of ``6ea1bfa`` with ``build/`` empty, which signed off both levels and was followed by
-``make handoff`` (HANDOFF PASS); the command failed only because two own checks did not start, a fault
-of its Makefile that ``98de358`` fixes. Release 1.0 waits for one ``make signoff`` from an empty
-``build/`` that passes as a whole (see `What is not signed off`_). Figures below name the run that made
-them; those of the top come from top whole runs 8 and 9 and their layout unless the text names another.
+Both levels are signed off (SIGNOFF PASS): the tile in tile whole runs 6 to 11 on the RTL of
+``8fc97a1``, and the top in its ECO variant, in top whole run 11 on top 25, the layout that the current
+flow builds, with each bus in bit order on the west edge. Before it top whole runs 8 to 10 signed off
+tops 22 and 23, one layout built twice, whose bus bits came out in an order that depended on object
+addresses and that the flow no longer builds. The last hand-off (``make handoff`` at ``6ea1bfa``, HANDOFF
+PASS) holds top 23. Release 1.0 waits for one ``make signoff`` of ``98112c7`` or later from an empty
+``build/`` that passes as a whole, then ``make handoff`` (see `What is not signed off`_). Figures below
+name the run that made them; those of the top come from top whole runs 8 and 9 and their layout unless
+the text names another, and top 25's differ from them as run record *Whole sign-off run of the top*,
+Run 11, tabulates (setup +18.7 ps, hold +6.3 ps, skew 83.0 ps at SS, tile clock pins 29.5 ps).
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -99,7 +101,11 @@ Top
 ---
 
 Pins are 0.192 um deep, 0.024 um wide on M4 and 0.032 um on M6, and alternate between M4 and M6 from
-the north. The spans below are the pin centres, read from the top's final database (top 12).
+the north. Each bus runs in bit order, bit 0 northmost, from the floorplan of ``98112c7`` on (top 25);
+tops 22 and 23 had the bits of each bus in an order that came from object addresses and that the flow
+cannot build again (run record *Whole sign-off run of the top*, The fifth one-command run). The spans
+below are the pin centres, read from the top's final database (top 12); the bit order does not move
+them.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +512,9 @@ parasitics (``scripts/flat_timing``) covers what they leave out.
 What is not signed off
 ======================
 
-Both levels read SIGNOFF PASS (tile whole runs 9 and 10, top whole runs 8 and 9), and every own check
-passes on their layout. ``signoff/pending`` is empty: no limit misstates the requirements and no item is a fault of the
-``signoff`` command. What remains open:
+Both levels read SIGNOFF PASS (tile whole runs 9 to 11, top whole runs 8, 9 and 11), and every own
+check passes on their layouts. ``signoff/pending`` is empty: no limit misstates the requirements and no
+item is a fault of the ``signoff`` command. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -518,27 +524,28 @@ passes on their layout. ``signoff/pending`` is empty: no limit misstates the req
      - Figure
      - Run
    * - release 1.0
-     - the one ``make signoff`` from an empty ``build/`` at ``6ea1bfa`` signed off both levels and passed
-       flat timing, ``scan_inputs`` and ``layout_checks``, but ``scan_shift`` and ``four_state`` did not
-       start (no make rule for the ECO netlist, fixed at ``98de358``); one run of the fixed recipe from
-       an empty ``build/`` is still due
-     - tile whole run 10, top whole run 9
+     - no ``make signoff`` from an empty ``build/`` has passed as a whole: at ``6ea1bfa`` two own checks
+       did not start (no make rule, fixed at ``98de358``), and at ``d2cac48`` the top's west pins came
+       out in a new order and its clock tree broke (fixed at ``98112c7``); top 25, signed off, was built
+       in a working clone
+     - tile whole runs 10 and 11, top whole runs 9 and 11
    * - ring-pass slew
-     - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps, passing by 0.65 ps; the ECO's repair
-       sized it on a load without its wire, and INVx3 reads 229.3 ps on the same SPEF
-     - top whole runs 8 and 9
+     - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps in tops 22 and 23; the ECO's repair sized
+       it on a load without its wire, and INVx3 reads 229.3 ps on the same SPEF. Top 25's worst data
+       slew is 259.7 ps, and the repair's fault stays in the stage
+     - top whole runs 8, 9 and 11
    * - ring inputs of the east column
      - up to 1.73 ns of slew at SS at the tiles' east ring inputs, which no limit judges (a probe with
        a design-wide limit); the driving pins meet the limit and the 100 MHz ring meets timing
      - probe of top 22
    * - tile insertion
-     - 219.4 ps at SS in flat timing against the plan's 170 ps share
-     - tops 22 and 23, ``scripts/flat_timing``
+     - 217.6 ps at SS in flat timing (219.4 ps in tops 22 and 23) against the plan's 170 ps share
+     - top 25, ``scripts/flat_timing``
    * - tile clock pins
-     - 37.4 ps at SS and 48.4 ps at FF against the plan's 25 ps share; the skew over all core flops
-       holds (91.2 and 85.5 ps against 100)
-     - tops 22 and 23, ``scripts/flat_timing``
+     - 29.5 ps at SS and 40.1 ps at FF (37.4 and 48.4 ps in tops 22 and 23) against the plan's 25 ps
+       share; the skew over all core flops holds (83.0 and 74.8 ps against 100)
+     - top 25, ``scripts/flat_timing``
 
 The top's ECO (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and one delay
-cell of top 22, and the same three on top 23, and rerouted six nets. No ECO has been taken on the tile.
-
+cell of top 22, and the same three on top 23, and rerouted six nets; on top 25 it added two hold
+buffers and rerouted four nets. No ECO has been taken on the tile.

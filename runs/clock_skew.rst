@@ -371,3 +371,9 @@ three data-path cells of top 22 and touched no clock net.
 Top 23 repeated top 22: the fourth one-command run (``make signoff`` at ``6ea1bfa`` in a clean clone)
 wrote the same netlist, DEF and SPEF for the top's ECO variant, and its flat timing read 91.2 ps at SS
 and 85.5 ps at FF, as on top 22's ECO variant (run record *Whole sign-off run of the top*, Run 9).
+
+Top 25 (west pins in bit order, run record *Whole sign-off run of the top*, Run 11) read 83.0 ps at SS
+and 74.8 ps at FF in flat timing: 36.1 and 24.5 ps inside a tile, 29.5 and 40.1 ps between tile clock
+pins, tile insertion 217.6 ps at SS. Its tile tree reached the pins 331.1 ps after the port at the
+estimate, against 390.5 ps in top 23; why the same hand-drawn tree is faster on this placement was not
+traced.

@@ -348,3 +348,13 @@ UTC). Its log reads as on top 22: 4 slew violations found, 3 instances resized, 
 violation, ``ECO: 0 cells added (), 6 nets rerouted``, and two detailed-routing passes (6, then 0).
 The resulting netlist, DEF and SPEF (its date line aside) are those of the ECO on top 22 byte for
 byte, so ``u_ring_pass/_63_`` stands at 319.3 ps again, for the cause above.
+
+The ECO on top 25
+-----------------
+
+On top 25 (run record *Whole sign-off run of the top*, Run 11) the stage ran inside ``make signoff``
+(22:04 to 22:26 UTC). Its repair found no slew, capacitance or setup violation, two hold endpoints under
+its 5 ps margin, and inserted a hold buffer on each: ``ECO: 2 cells added (HB4xp67_ASAP7_75t_R 2), 4
+nets rerouted``, then two detailed-routing passes (9, then 0), 21.5 minutes of routing. Top 25 has no
+pin near the slew limit (worst 259.7 ps against 320), so the sizing fault described above for
+``u_ring_pass/_63_`` did not come into play; it stays in the stage.

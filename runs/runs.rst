@@ -490,6 +490,63 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,502
      - *Whole sign-off run of the top*, Run 10
+   * - tile 15
+     - tile, 28
+     - the fifth one-command run: ``make signoff`` at ``d2cac48`` in a clean clone; netlist, DEF and views
+       identical to tiles 13 and 14; detailed route 51 min on 10 threads, 7 passes; sign-off run 11 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Run 11
+   * - top 24
+     - top, 28
+     - the fifth one-command run's top on tile 15: west pins in another bus-bit order than top 23 (port
+       objects sorted by address), so placement and tree differed; 250 register clock pins got a driver;
+       stopped in detailed routing
+     - not timed
+     - not timed
+     - -182.3 (flow, after global routing, hold repair given up)
+     - 0
+     - not routed
+     - not measured
+     - *Whole sign-off run of the top*, The fifth one-command run
+   * - probe
+     - top, 28
+     - top 24's flow with the west pins written in top 23's order, on tile 15: global placement, detailed
+       placement and clock tree byte for byte top 23's; stopped in global routing
+     - as top 23
+     - as top 23
+     - as top 23
+     - not run
+     - not routed
+     - as top 23
+     - *Whole sign-off run of the top*, The fifth one-command run
+   * - top 25
+     - top, 28
+     - the flow of ``98112c7`` (west pins sorted by name, bus bits in order) on tile 15, in a working clone
+       on a copy of the fifth run's build; no register clock pin needed its own driver; global routing 0
+       overflow; detailed route 43.5 min on 10 threads, 7 passes
+     - not extracted
+     - 0
+     - not extracted
+     - 0
+     - 0
+     - not measured
+     - *Whole sign-off run of the top*, Run 11
+   * - top 25 ECO
+     - top, 28
+     - the ECO stage inside ``make signoff`` (2 hold buffers, 4 nets rerouted, 2 passes); top whole run 11
+       SIGNOFF PASS; all four own checks and flat timing pass (skew 83.0 ps SS, 74.8 ps FF); exit 0
+     - +18.7 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 4,498
+     - *Whole sign-off run of the top*, Run 11
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -16,16 +16,16 @@ rtf_tile,timed_endpoints,18191
 rtf_tile,wire_length_um,145330
 rtf_top,bench_event_interval_cycles,406
 rtf_top,bench_stub_latency_cycles,13
-rtf_top,cell_area_um2,4502.13
+rtf_top,cell_area_um2,4498.1
 rtf_top,core_area_um2,93712
 rtf_top,die_area_um2,95036.9
 rtf_top,excepted_endpoints,960
 rtf_top,exceptions,11
-rtf_top,hold_slack_ns,0.00771
+rtf_top,hold_slack_ns,0.006285
 rtf_top,max_delays_ns,1
 rtf_top,period_ns,1
-rtf_top,power_mw,124.777
-rtf_top,setup_slack_ns,0.011236
+rtf_top,power_mw,124.806
+rtf_top,setup_slack_ns,0.018667
 rtf_top,synth_cells,29971
 rtf_top,timed_endpoints,27926
-rtf_top,wire_length_um,201935
+rtf_top,wire_length_um,203234

@@ -247,3 +247,27 @@ sign-off run (run 10, signoff 1.6d, 16 minutes, 14:50 to 15:06 UTC) read the fig
 
 Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
 0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered.
+
+Run 11: the tile in the fifth one-command run
+---------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``d2cac48`` with ``build/`` empty
+(started 18:14:05 UTC on 2026-12-26; the run was stopped at 20:58 in the top's detailed routing, run
+record *Whole sign-off run of the top*, The fifth one-command run). The tile's sources and flow are
+those of runs 6 to 10, and the build repeated exactly once more: the final netlist and DEF are those of
+run 10 byte for byte, as are the abstract and the three timing views. Detailed routing took 51 minutes
+on 10 threads, 7 passes (10,761, 1,324, 887, 26, 1, 1, 0). The sign-off run (run 11, signoff 1.6d,
+``--record``, 15.5 minutes, to 19:48 UTC) read the figures of runs 6 to 10 and left ``runs/signoff.csv``
+unchanged::
+
+    PASS  slack        30 of 30 items passed, 143 s
+    PASS  clocks       16 of 16 items passed, 471 s
+    PASS  drc          3 of 3 items passed, 817 s
+    PASS  ir           2 of 2 items passed, 895 s
+    PASS  mutants      2 of 2 items passed, 930 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
+0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered.

@@ -414,3 +414,157 @@ Port skew 15.4 ps at SS, register clock slew 29.0 ps at TT, IR drop 1.66% on the
 99.8% and branches 98.65% covered, as in Runs 8 and 9. The two own checks that Run 9 could not start
 pass on its layout. This is again a second ``make signoff`` on one build, as Run 8 was, and not the
 one run from an empty ``build/`` that release 1.0 asks for.
+
+The fifth one-command run (top 24): stopped on a pin order that changed
+-----------------------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``d2cac48`` with ``build/`` empty
+(started 18:14:05 UTC on 2026-12-26), as the run that release 1.0 asks for. The tile repeated tile 14
+byte for byte and signed off (tile 15, tile whole run 11, SIGNOFF PASS; run record *Whole sign-off runs
+of the tile*, Run 11). The top (top 24) did not repeat top 23. Its synthesis was the same, but its first
+floorplan database differed, with a log that matched line for line; written out as DEF the two differed
+only in the places of west-edge pins. The floorplan script sorted the port objects of each bus, and the
+text of a port object is an address, so the bits came out in another order in this run than in the third
+and fourth (which had matched each other by chance)::
+
+    top 23  trk_tdata[41] trk_tdata[42] ... trk_tdata[35] ... ring_out_data[12] ring_out_data[1] ring_out_data[5] ...
+    top 24  trk_tdata[0] trk_tdata[10] ... trk_tdata[6]   ... ring_out_data[9] ring_out_data[6] ring_out_data[1] ...
+
+Global placement then differed from its first iteration, and so did the clock tree. The register tree of
+``clk`` came out with its pins further spread, and the step that gives a late or slow register clock pin
+a driver of its own (``post_cts.tcl``, SHARP CLOCK EDGES), which had acted on 0 or 1 pins in every top
+before, acted on 250::
+
+    clk: tile pins 343.9 ps, tile insertion 177.0 ps, registers 567.2 ps after 8 delay buffers
+    gen_column[0].u_column/gen_queue[0].u_queue/_812_/CLK: clock slew 24.4 ps and arrival 608.7 ps at the estimate on clknet_leaf_292_clk; 19.4 ps and 584.1 ps with clock_pin_buf_0, a copy of clkbuf_leaf_291_clk fed as it (2.2 um away)
+    ...
+    Register clock pins given a driver of their own: 250
+
+Each copy is fed from the input net of a leaf buffer, so every copy on one net made the next pin on it
+later: with its driver, each of the 250 pins read between 546 and 819 ps against the tree's mean of
+567 ps. Repair after the tree found 1,704 hold violations and inserted 5 buffers, and repair after
+global routing met the rest on scan inputs and stopped::
+
+    [INFO RSZ-0046] Found 519 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -192.101 | -15894.296 | gen_column[1].u_column/gen_queue[3].u_queue/_812_/SI
+        final |       0 |       4 |            0 |    +0.1% | -182.294 | -3705.410 | gen_lane[1].u_lane/u_fill/held[1]$_SDFF_PN0_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+
+The clock-tree stage took 37 minutes against 6 in the fourth run. The run was stopped at 20:58 UTC in
+the top's detailed routing, since a top with 182.3 ps of hold missing after global routing could not
+be signed off, and its layout would not have been the one a later run builds.
+
+Two probes settled the cause, each in a clone of ``d2cac48`` on copies of the fifth run's build (its
+tile reused, the top built again from synthesis), at 10 threads:
+
+- With the west pins written into the floorplan script in top 23's order, global placement, the resized
+  and the detailed placement, and the clock-tree database were top 23's byte for byte (``3_3_place_gp``
+  ``1cc94f5``, ``3_5_place_dp`` ``55194d2``, ``4_1_cts`` ``0441821``, the flow's own hashes), and the
+  log read ``Register clock pins given a driver of their own: 0`` and 846 hold violations with 773
+  buffers, as in top 23. The pin order was the only difference. The probe was stopped in global routing.
+- With the pins sorted by name (each bus in bit order, bit 0 northmost), the flow built top 25 (below).
+
+``98112c7`` sorts the names, and adds a guard to the clock-pin step: more than ``CLOCK_PIN_MAX`` (8)
+pins over the thresholds stops the flow, since that is the register tree's spread and not a pin at the
+end of a long wire. On the fifth run's placement, in its clone, the guarded stage stopped after 6
+minutes::
+
+    Error: cts.tcl, 90 250 register clock pins stand over 60 ps of slew or 35 ps after their clock's mean arrival, more than CLOCK_PIN_MAX (8): the register tree has spread, which drivers at its leaves do not mend. Latest: gen_lane[1].u_lane/u_fill/count[5]$_SDFFE_PP0P_/CLK 619.9 ps, ...
+    make: *** [Makefile:266: build/rtf_top/results/asap7/rtf_top/base/4_cts.odb] Error 2
+
+Run 11: top 25, the west pins in bit order
+------------------------------------------
+
+Top 25 is the flow of ``98112c7`` (the west pins sorted by name; the clock-pin guard, which did not
+fire, added after the run) on the fifth one-command run's tile (tile 15, tile whole run 11). It was
+built in a working clone of ``d2cac48`` holding the new floorplan script, on a copy of the fifth run's
+build, by ``make build/rtf_top/results/asap7/rtf_top/base/5_1_grt.odb NUM_CORES=10`` (20:51 to 21:17
+UTC, the top's synthesis repeated and the tile untouched) and then ``make signoff NUM_CORES=10`` (21:17
+to 23:06 UTC, exit status 0), which skipped the tile's sign-off, routed the top, took its ECO and ran
+the top's sign-off (top whole run 11, signoff 1.6d, ``--record``) beside the own checks, with flat
+timing last. It is not a one-command run from an empty ``build/``.
+
+The tree came out as in tops 22 and 23: no register clock pin needed a driver of its own, and repair
+after it found 831 hold violations and inserted 757 buffers::
+
+    clk: tile pins 331.1 ps, tile insertion 177.0 ps, registers 563.2 ps after 9 delay buffers
+    ring_clk: tile pins 373.6 ps, tile insertion 124.4 ps, registers 491.3 ps after 13 delay buffers
+    Register clock pins given a driver of their own: 0
+
+Global routing left no overflow (wire 243,785 um against top 23's 242,769 um), and repair after it fixed
+38 setup and 52 hold endpoints. Detailed routing took 43.5 minutes on 10 threads, 7 passes (9,082, 705,
+334, 10, 3, 3, 0). The ECO found no slew, capacitance or setup violation, put hold buffers on 2
+endpoints and rerouted 4 nets in 2 passes (9, then 0), 22 minutes. The sign-off::
+
+    PASS  electrical   13 of 13 items passed, 96 s
+    PASS  slack        39 of 39 items passed, 98 s
+    PASS  clocks       16 of 16 items passed, 355 s
+    PASS  ir           2 of 2 items passed, 565 s
+    PASS  lvs          7 of 7 items passed, 700 s
+    PASS  mutants      2 of 2 items passed, 763 s
+    PASS  drc          3 of 3 items passed, 1931 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=124.81 period_ns=1 setup_slack_ns=0.018667 hold_slack_ns=0.006285 ...
+    SIGNOFF PASS rtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    39263 scan flops in the design, 39263 on intact chains. 5404 shift cycles at 100 MHz, simulated in 848 s.
+    SCAN PASS
+    FOUR-STATE PASS
+    SCAN INPUTS PASS: 4 scan inputs
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
+    PASS utilization rtf_top final 52.8% (placed 50.9%), target 52%, accepted from 50.0 to 58.0%
+    func slow    35711   445.9   528.8   488.6    83.0    36.1    29.5     0.0   217.6  pass
+    func fast    35711   288.1   362.9   321.8    74.8    24.5    40.1     0.5   141.3  pass
+    FLAT TIMING PASS in 195 s
+
+Against top 23's ECO variant (Runs 9 and 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 23 ECO
+     - Top 25 ECO
+   * - setup at SS (sign-off)
+     - +11.2 ps, ``trk_tready``
+     - +18.7 ps, ``trk_tready`` to ``u_output/tdata[21]``
+   * - hold at FF (sign-off)
+     - +7.7 ps, inside ``u_counters``
+     - +6.3 ps, ``gen_lane[1].u_lane/u_fill/ready`` to ``word_valid``
+   * - worst data slew at SS
+     - 319.3 ps (``u_ring_pass/_63_``) against 320
+     - 259.7 ps (``gen_receiver[0].u_receiver/beat_data[52]``) against 320
+   * - port skew at SS
+     - 15.4 ps
+     - 13.8 ps
+   * - IR drop, worse rail
+     - 1.66%
+     - 1.67% (VSS; VDD 1.61%)
+   * - power
+     - 124.78 mW
+     - 124.81 mW
+   * - skew over core flops, SS / FF (flat)
+     - 91.2 / 85.5 ps
+     - 83.0 / 74.8 ps
+   * - tile clock pins, SS / FF (flat)
+     - 37.4 / 48.4 ps
+     - 29.5 / 40.1 ps
+   * - tile insertion at SS (flat)
+     - 219.4 ps
+     - 217.6 ps
+   * - worst flat hold, FF
+     - +1.5 ps inside a tile
+     - +2.7 ps inside a tile
+   * - worst flat setup, SS
+     - +11.9 ps (top)
+     - +16.5 ps (``u_reset/core_rst_n`` to ``u_tile_c1_r1``)
+   * - cells after repair; hold buffers
+     - 32,096; 2.01% of cell area
+     - 32,072; 1.93% (811 hold buffers, 81 other delay cells)
+
+The ring-pass inverter that top 23 passed by 0.65 ps is no longer the worst slew; every margin but the
+top's hold (6.3 ps against 7.7) is wider. The layout is a different one from top 23's, with the bus bits
+in order, so the hand-off of ``6ea1bfa`` (top 23) does not describe it and no hand-off was taken from
+this clone, whose flow files were not those of one commit. Release 1.0 waits for one ``make signoff``
+of ``98112c7`` or later from an empty ``build/``, which should build top 25 again.

@@ -11,7 +11,9 @@ tile-to-tile nets were drawn straight before global routing (``flow/rtf_top/grt.
 detailed routing, and untouched by the ECO. Top 18 (top whole run 6) and top whole run 3 (run record
 *Closing the top*) gave the same figures. Top 23, the top of the fourth one-command run at ``6ea1bfa``,
 in its ECO variant (top whole run 9), has the layout of top 22's ECO variant, and its
-``make layout_checks`` wrote the same list of nets byte for byte.
+``make layout_checks`` wrote the same list of nets byte for byte. Top 25, with the top's west pins in
+bit order (top whole run 11), wrote that list byte for byte again: the tile-to-tile nets are drawn by
+the flow, not placed by the router, and the pin order of the top's own ports does not touch them.
 
 .. list-table::
    :header-rows: 1

@@ -280,7 +280,7 @@ foreach clock [all_clocks] {
 # itself has spread, and each copy, fed from a leaf's input net, loads that net and makes the next pin later:
 # in the fifth one-command run 250 pins of clk got a driver, after which they read 546 to 819 ps against the
 # tree's mean of 567 ps, later the more copies hung on one leaf's input net, and hold repair after global
-# routing left -195.7 ps on scan inputs. Stop there instead.
+# routing gave up at -182.3 ps on scan inputs. Stop there instead.
 if {[llength $slow_pins] > $::env(CLOCK_PIN_MAX)} {
   set worst [lrange [lsort -real -decreasing -index 2 $slow_pins] 0 4]
   error [format "%d register clock pins %s, more than CLOCK_PIN_MAX (%s): %s. Latest: %s" \
