@@ -252,7 +252,7 @@ Run 11: the tile in the fifth one-command run
 ---------------------------------------------
 
 ``make signoff NUM_CORES=10`` was run as one command in a new clone of ``d2cac48`` with ``build/`` empty
-(started 18:14:05 UTC on 2026-12-26; the run was stopped at 20:58 in the top's detailed routing, run
+(started 18:14:05 UTC on 2026-12-26; the run was stopped at 20:50 in the top's detailed routing, run
 record *Whole sign-off run of the top*, The fifth one-command run). The tile's sources and flow are
 those of runs 6 to 10, and the build repeated exactly once more: the final netlist and DEF are those of
 run 10 byte for byte, as are the abstract and the three timing views. Detailed routing took 51 minutes

@@ -451,7 +451,7 @@ global routing met the rest on scan inputs and stopped::
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     [INFO RSZ-0032] Inserted 4 hold buffers.
 
-The clock-tree stage took 37 minutes against 6 in the fourth run. The run was stopped at 20:58 UTC in
+The clock-tree stage took 37 minutes against 6 in the fourth run. The run was stopped at 20:50 UTC in
 the top's detailed routing, since a top with 182.3 ps of hold missing after global routing could not
 be signed off, and its layout would not have been the one a later run builds.
 
