@@ -84,7 +84,7 @@ Review
        As built the tile's insertion is 219.4 ps at SS, a miss of that share; the top's register tree is
        aligned to the tiles' flops instead (``TILE_INSERTION_EDGE``).
      - skew across all core flops in flat timing (``scripts/flat_timing``): 83.0 ps at SS and 74.8 ps
-       at FF on top 25 (top whole run 11), 91.2 and 85.5 ps on top 22 (top whole run 8); run record
+       at FF on top 25 (top whole run 11) and on top 26 of release 1.0 (top whole run 12), 91.2 and 85.5 ps on top 22 (top whole run 8); run record
        *Top clock tree: register slew and skew*
    * - The clock latency of the track stream's output registers was counted against the 550 ps budget.
      - not taken

@@ -8,7 +8,7 @@ clustering, had one pin at 66.6 ps), and the skew over all core flops of ``clk``
 change made in ``flow/rtf_top/post_cts.tcl`` and ``constraints/rtf_top_flow.sdc``, and the probes that
 decided it. The top runs of this record were built on the tile of tile whole run 6 (the RTL of
 ``8fc97a1``): top 14 and top 16 in a working clone on copies of that tile's results, top 15 by the
-release run, one ``make signoff`` from a clean checkout of ``0422952``, whose tile (tile 11, tile whole
+first one-command run, one ``make signoff`` from a clean checkout of ``0422952``, whose tile (tile 11, tile whole
 run 7) repeated tile whole run 6 exactly.
 
 .. list-table:: Runs of this record
@@ -22,7 +22,7 @@ run 7) repeated tile whole run 6 exactly.
      - clock tree and global routing, ``make top_grt NUM_CORES=5``; a flat estimate at global routing
    * - top 15
      - ``0422952``, as top 14
-     - the release run: ``make signoff NUM_CORES=10`` in a clean clone, ``build/`` empty
+     - the first one-command run: ``make signoff NUM_CORES=10`` in a clean clone, ``build/`` empty
    * - top 16
      - ``ebdfee7``: the reset register at most 30 ps early, 110 ps of flow uncertainty at the tile clock pins
      - ``make top_gds NUM_CORES=5`` from synthesis, then the top's sign-off, own checks and flat timing
@@ -109,7 +109,7 @@ Top 16
 
 Top 16 was built from synthesis to GDS by ``make top_gds NUM_CORES=5`` on the flow of ``ebdfee7`` and
 the results of tile 10. Global routing left no overflow. Detailed routing took 97 minutes on 5 threads,
-beside the release run, and ended after five passes with no violation (9,084, 759, 338, 2, 0). The
+beside the first one-command run, and ended after five passes with no violation (9,084, 759, 338, 2, 0). The
 top's sign-off was run with the checks that read the layout (``signoff run signoff/rtf_top.toml --only
 lock,placement,grid,size,structure,crossings,design,parasitics,electrical,slack,corners,equiv,lvs,routing,
 clocks,constrained,exceptions,sdc,power,ir,goals,macros,antenna,levels``, 11 minutes); DRC and the
@@ -173,7 +173,7 @@ simulations (bench, coverage, mutants, gatesim) were not run on it. Then ``scan_
 
 The one register over the slew limit stood apart from every cluster, and the tree builder hung it on a
 net of the tree's fifth level (``clkbuf_5_6_0_clk``, fanout 22); the estimate had shown it (123.5 ps at
-TT). The release run's top, built from the same flow at 10 threads, has no such pin (32.2 ps at most at
+TT). The first one-command run's top, built from the same flow at 10 threads, has no such pin (32.2 ps at most at
 the estimate), so the builder's choice is not repeatable. ``64c7b03`` gives each register clock pin over
 ``CLOCK_PIN_SLEW`` = 60 ps at SS at the estimate a buffer beside it: on top 16's clock-tree database
 that took the pin from 144.7 ps at SS to 17.8 ps, and it touched no other pin. Top 17 reran top 16's
@@ -187,8 +187,8 @@ the south pins are reached along the row channel with a slow edge (*Closing the 
 The skew now meets its limit with 7.8 ps to spare at SS and 9.9 ps at FF, and a shorter south branch
 remains the way to more margin.
 
-Top 15, the release run
------------------------
+Top 15, the first one-command run
+---------------------------------
 
 Top 15 was built by the one ``make signoff`` from a clean checkout of ``0422952``, whose flow clocks the
 core reset register two levels early (run record *Whole sign-off run of the top*, Run 4). Its sign-off
@@ -377,3 +377,7 @@ and 74.8 ps at FF in flat timing: 36.1 and 24.5 ps inside a tile, 29.5 and 40.1 
 pins, tile insertion 217.6 ps at SS. Its tile tree reached the pins 331.1 ps after the port at the
 estimate, against 390.5 ps in top 23; why the same hand-drawn tree is faster on this placement was not
 traced.
+
+Top 26, the top of release 1.0 (the sixth one-command run at ``c8f3181``, run record *Whole sign-off run
+of the top*, Run 12), is top 25 byte for byte from synthesis to the ECO, and its flat timing read the
+same skew: 83.0 ps at SS and 74.8 ps at FF.

@@ -358,3 +358,7 @@ its 5 ps margin, and inserted a hold buffer on each: ``ECO: 2 cells added (HB4xp
 nets rerouted``, then two detailed-routing passes (9, then 0), 21.5 minutes of routing. Top 25 has no
 pin near the slew limit (worst 259.7 ps against 320), so the sizing fault described above for
 ``u_ring_pass/_63_`` did not come into play; it stays in the stage.
+
+The sixth one-command run (top 26, release 1.0, run record *Whole sign-off run of the top*, Run 12)
+repeated it: the same two hold buffers, the same four nets, passes of 9 and then 0, and a final DEF and
+netlist that are top 25's ECO byte for byte.

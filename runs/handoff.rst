@@ -1,8 +1,9 @@
 Hand-off run
 ============
 
-The latest hand-off is that of the fourth one-command run (section The hand-off at ``6ea1bfa`` below). The
-sections before it describe the hand-off of the third run, whose views and comparisons it repeated.
+The hand-off of release 1.0 is that of the sixth one-command run (section The hand-off at ``c8f3181``,
+release 1.0, below). The sections before it describe the hand-offs of the third and fourth runs, whose
+loads and comparisons it repeated on the top that the current flow builds.
 
 ``make handoff`` (``scripts/handoff``) was run in the clone of the third one-command run right after
 ``make signoff`` at ``b1d7c2e`` (run record *Whole sign-off run of the top*, Run 8), on the databases of
@@ -88,3 +89,31 @@ HANDOFF PASS, with the same fourteen loads passing as above. The manifest's head
 
 The tile's model comparison file (``rtf_tile_model_check.txt``) is that of the third run's hand-off byte
 for byte: 72 comparisons, largest difference +37.3 ps against the 40 ps tolerance.
+
+The hand-off at ``c8f3181``, release 1.0
+-----------------------------------------
+
+``make handoff NUM_CORES=10`` followed the sixth one-command run in its clone (run record *Whole sign-off
+run of the top*, Run 12), on the databases of tile whole run 12 and top 26's ECO variant (top whole run
+12), both signed off, in a checkout with no tracked file changed. It ran from 03:38:43 to 03:40:29 UTC
+on 2026-12-27 and read HANDOFF PASS, with the same fourteen loads passing as above and every handed file
+equal to the one its sign-off run read or wrote. The manifest's head::
+
+    commit    c8f3181065ed9ca9c9066c3b38b761795b07cc3a (clean tree)
+    variants  rtf_tile base, rtf_top eco
+    written   2026-12-27 03:40:24 UTC
+
+    Sign-off runs
+    rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
+              written 2026-12-27 01:26:26 UTC, sha256 0965e85179d2b2be373a95bba8dbdd29fc716ff67fa2a633358790c48f331763
+              every input of the run is unchanged in this checkout
+    rtf_top  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_top/report.json
+              written 2026-12-27 03:35:04 UTC, sha256 093db9e85523122f2b6af365157f3e6a5423b0c642b8144d0b7150a8e86e0564
+              every input of the run is unchanged in this checkout
+
+The tile's abstract, timing models and model comparison file are byte for byte those of the earlier
+hand-offs (72 comparisons, largest difference +37.3 ps against the 40 ps tolerance). The top's views
+are new against the hand-off at ``6ea1bfa``: they hold top 26, whose DEF and netlists are top 25's,
+with each west bus in bit order. These are the views of release 1.0, built from commit ``c8f3181``.
+Nothing built is committed; ``make signoff`` and then ``make handoff`` in a clean clone of that commit
+rebuild them.

@@ -303,7 +303,7 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - *Top clock tree: register slew and skew*
    * - tile 11
      - tile, 28
-     - the release run's tile: ``make signoff`` at ``0422952`` in a clean clone; netlist identical to
+     - the first one-command run's tile: ``make signoff`` at ``0422952`` in a clean clone; netlist identical to
        tile 10; detailed route 78 min on 10 threads, 7 passes; sign-off run 7 (PASS)
      - +0.7 (sign-off)
      - 0
@@ -314,7 +314,7 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - *Whole sign-off runs of the tile*
    * - top 15
      - top, 28
-     - the release run's top (``0422952``, as top 14) on tile 11; detailed route 51 min on 10 threads, 7 passes;
+     - the first one-command run's top (``0422952``, as top 14) on tile 11; detailed route 51 min on 10 threads, 7 passes;
        top whole run 4: every check passes, FAIL on a stale pending row; run 5 with the row removed: PASS;
        flat skew 156.7 ps (reset register)
      - +28.9 (sign-off)
@@ -547,6 +547,42 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,498
      - *Whole sign-off run of the top*, Run 11
+   * - tile 16
+     - tile, 28
+     - the sixth one-command run (release 1.0): ``make signoff`` at ``c8f3181`` in a clean clone; netlist,
+       DEF and views identical to tiles 13 to 15; detailed route 57 min on 10 threads, 7 passes; sign-off
+       run 12 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Run 12
+   * - top 26
+     - top, 28
+     - the sixth one-command run's top on tile 16: every stage's database top 25's byte for byte; no
+       register clock pin needed its own driver; global routing 0 overflow; detailed route 44.7 min on 10
+       threads, 7 passes
+     - not extracted
+     - 0
+     - not extracted
+     - 0
+     - 0
+     - not measured
+     - *Whole sign-off run of the top*, Run 12
+   * - top 26 ECO
+     - top, 28
+     - the ECO stage inside ``make signoff`` (2 hold buffers, 4 nets rerouted, 2 passes; DEF and netlist
+       top 25 ECO's); top whole run 12 SIGNOFF PASS; all four own checks and flat timing pass; exit 0;
+       ``make handoff`` HANDOFF PASS; release 1.0
+     - +18.7 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 4,498
+     - *Whole sign-off run of the top*, Run 12
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

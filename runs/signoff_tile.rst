@@ -174,7 +174,7 @@ Run 7: the tile in one ``make signoff`` from a clean checkout
 --------------------------------------------------------------
 
 ``make signoff NUM_CORES=10`` was run as one command in a new clone of ``0422952`` with ``build/``
-empty (the release run, which also builds top 15). Its first step builds the tile from synthesis to GDS
+empty (the first one-command run, which also builds top 15). Its first step builds the tile from synthesis to GDS
 and signs it off beside the top's flow. The tile's sources and flow are those of run 6, and at the same
 thread count the build repeated exactly: the final netlist (``6_final.v``) is byte for byte that of run
 6. Detailed routing took 78 minutes on 10 threads beside another top's routing, 7 passes (10,761, 1,324,
@@ -271,3 +271,25 @@ unchanged::
 
 Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
 0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered.
+
+Run 12: the tile in the sixth one-command run (release 1.0)
+-----------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``c8f3181`` with ``build/`` empty
+(23:46:16 UTC on 2026-12-26 to 03:38:43 UTC on 2026-12-27, exit status 0; run record *Whole sign-off run
+of the top*, Run 12). The tile's sources and flow are those of runs 6 to 11, and the build repeated
+once more: the final netlist and DEF are those of run 11 byte for byte, as are the abstract and the
+three timing views. Detailed routing took 57 minutes on 10 threads, 7 passes (10,761, 1,324, 887, 26,
+1, 1, 0), the same counts as run 11. The sign-off run (run 12, signoff 1.6d, ``--record``, about 17
+minutes, to 01:26 UTC) read the figures of runs 6 to 11 and left ``runs/signoff.csv`` unchanged::
+
+    PASS  drc          3 of 3 items passed, 897 s
+    PASS  gatesim      22 of 22 items passed, 906 s
+    PASS  mutants      2 of 2 items passed, 974 s
+    PASS  ir           2 of 2 items passed, 1003 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
+0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered. This is the tile of release 1.0.

@@ -128,8 +128,8 @@ corrected list has not been read by another whole run of the top (the run takes 
    * - Line and branch coverage
      - 99.8% and 98.6%
 
-Run 4: the release run (top 15)
--------------------------------
+Run 4: the first one-command run (top 15)
+-----------------------------------------
 
 ``make signoff NUM_CORES=10`` was run once, as one command, in a new clone of ``0422952`` with
 ``build/`` empty (started 20:18, ended 00:29 UTC). It built the tile (tile 11, tile whole run 7, SIGNOFF
@@ -568,3 +568,67 @@ top's hold (6.3 ps against 7.7) is wider. The layout is a different one from top
 in order, so the hand-off of ``6ea1bfa`` (top 23) does not describe it and no hand-off was taken from
 this clone, whose flow files were not those of one commit. Release 1.0 waits for one ``make signoff``
 of ``98112c7`` or later from an empty ``build/``, which should build top 25 again.
+
+Run 12: the sixth one-command run (top 26), release 1.0
+-------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``c8f3181`` with ``build/``
+empty (started 23:46:16 UTC on 2026-12-26, ended 03:38:43 UTC on 2026-12-27, exit status 0), and
+``make handoff NUM_CORES=10`` followed in the same clone (to 03:40:29 UTC, exit status 0, HANDOFF PASS;
+run record *Hand-off run*). The flow is that of ``98112c7`` (west pins by name, the clock-pin guard),
+with only records committed since. The command built the tile (tile 16, tile whole run 12, SIGNOFF
+PASS), the top on the tile's views (top 26), the top's ECO variant, and ran the top's sign-off on the
+ECO variant (top whole run 12, signoff 1.6d, ``--record``, about 02:55 to 03:35 UTC) beside the own
+checks, with flat timing last.
+
+Top 26 is top 25 rebuilt. Each stage of the top, synthesis to global routing, wrote the database of
+top 25's stage byte for byte (the stage table's hashes: ``1_synth`` d445ed5, ``2_1_floorplan``
+41525e4, ``3_3_place_gp`` 7e0c2b7, ``3_5_place_dp`` 1e5047f, ``4_1_cts`` fb93657, ``5_1_grt``
+d285de0), and so did detailed routing (``5_route.odb``) and the ECO (final DEF and netlist). The tree
+needed no extra register drivers, so the guard stayed quiet::
+
+    clk: tile pins 331.1 ps, tile insertion 177.0 ps, registers 563.2 ps after 9 delay buffers
+    ring_clk: tile pins 373.6 ps, tile insertion 124.4 ps, registers 491.3 ps after 13 delay buffers
+    Register clock pins given a driver of their own: 0
+
+Global routing left no overflow. Detailed routing took 44.7 minutes on 10 threads, 7 passes (9,082, 705,
+334, 10, 3, 3, 0), the counts of top 25. The ECO put hold buffers on 2 endpoints and rerouted 4 nets in
+2 passes (9, then 0), to 02:52 UTC::
+
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO FLW-0920] ECO: 2 cells added (HB4xp67_ASAP7_75t_R 2), 4 nets rerouted.
+
+The sign-off::
+
+    PASS  electrical   13 of 13 items passed, 110 s
+    PASS  slack        39 of 39 items passed, 113 s
+    PASS  clocks       16 of 16 items passed, 483 s
+    PASS  ir           2 of 2 items passed, 724 s
+    PASS  mutants      2 of 2 items passed, 863 s
+    PASS  lvs          7 of 7 items passed, 871 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=124.81 period_ns=1 setup_slack_ns=0.018667 hold_slack_ns=0.006285 ...
+    SIGNOFF PASS rtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of the report equals top whole run 11's but the bench's simulation time (45.8 s against
+34.8 s), and ``--record`` left ``runs/signoff.csv`` unchanged. The own checks passed::
+
+    39263 scan flops in the design, 39263 on intact chains. 5404 shift cycles at 100 MHz, simulated in 1004 s.
+    SCAN PASS
+    FOUR-STATE PASS
+    SCAN INPUTS PASS: 4 scan inputs
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
+    PASS utilization rtf_top final 52.8% (placed 50.9%), target 52%, accepted from 50.0 to 58.0%
+    FLAT TIMING PASS in 213 s
+
+Flat timing's summary is top 25's line for line but its run time: setup +16.5 ps at SS
+(``u_reset/core_rst_n`` to ``u_tile_c1_r1``), hold +2.7 ps at FF inside ``u_tile_c3_r1``, skew over the
+35,711 core flops of ``clk`` 83.0 ps at SS and 74.8 ps at FF.
+
+This run is release 1.0: both levels read SIGNOFF PASS and every own check passes, from one command on
+an empty ``build/``, with the hand-off taken from its databases. What stays open is listed in *Cobia-RTF
+integration notes*, What is not signed off: the thin margins (tile setup +0.7 ps, top hold +6.3 ps, flat
+hold inside a tile +2.7 ps), the tile's insertion and clock-pin spread against the plan's shares, the
+east-column ring-input slews that no check judges, and the ECO's repair sizing without wire.

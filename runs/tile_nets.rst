@@ -13,7 +13,11 @@ detailed routing, and untouched by the ECO. Top 18 (top whole run 6) and top who
 in its ECO variant (top whole run 9), has the layout of top 22's ECO variant, and its
 ``make layout_checks`` wrote the same list of nets byte for byte. Top 25, with the top's west pins in
 bit order (top whole run 11), wrote that list byte for byte again: the tile-to-tile nets are drawn by
-the flow, not placed by the router, and the pin order of the top's own ports does not touch them.
+the flow, not placed by the router, and the pin order of the top's own ports does not touch them. Top 26,
+the top of release 1.0 (top whole run 12, ``make signoff`` at ``c8f3181`` from an empty ``build/``), is
+top 25 byte for byte, and its ``make layout_checks`` passed with the same line::
+
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
 
 .. list-table::
    :header-rows: 1

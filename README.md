@@ -9,89 +9,78 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![routed top](runs/top_route.png)
 
-*The routed top of top 25 in its ECO variant, the layout signed off by top whole run 11
-(`scripts/gds_picture.py` on `build/rtf_top/results/asap7/rtf_top/eco/6_final.gds` at 900 px; `make
-route_pictures` draws the base variant the same way).*
+*The routed top of release 1.0, top 26 in its ECO variant (`scripts/gds_picture.py` on
+`build/rtf_top/results/asap7/rtf_top/eco/6_final.gds` of the release run at 900 px, the same picture
+byte for byte as top 25's; `make route_pictures` draws the base variant the same way).*
 
-Both levels read **SIGNOFF PASS** (signoff 1.6d) on the layouts that the current flow builds: the tile
-in tile whole run 11, in the fifth one-command run (`make signoff NUM_CORES=10` in a clean clone of
-`d2cac48` with `build/` empty, started 18:14 UTC on 2026-12-26), and the top's ECO variant in top whole
-run 11, on top 25, which `make signoff NUM_CORES=10` built with the flow of `98112c7` in a working clone
-on that run's tile (21:17 to 23:06 UTC, exit 0, all own checks and flat timing passing). The fifth run
-did not finish: the top's floorplan had sorted port objects, whose text is an address, so the bus bits
-on the west edge came out in another order than in the third and fourth runs, its clock tree gave 250
-register clock pins a driver of their own, and hold repair gave up at -182.3 ps after global routing.
-It was stopped in the top's detailed routing. `98112c7` places the pins by name, each bus in bit order,
-and stops the flow when more than eight clock pins would need a driver (run record *Whole sign-off run
-of the top*, The fifth one-command run).
-
-**Release 1.0 has not been declared.** Its bar is one `make signoff` from a clean checkout with
-`build/` empty that passes as a whole, then `make handoff`. The flow of `98112c7` has not yet run so:
-top 25 was built on a copy of the fifth run's build, in a clone whose flow files matched no commit, and
-no hand-off was taken from it. The last hand-off (HANDOFF PASS at `6ea1bfa`) holds top 23, whose bus
-bits are in an order no run can build again.
+**Release 1.0 is commit `c8f3181`.** Both levels read **SIGNOFF PASS** (signoff 1.6d) in the sixth
+one-command run: `make signoff NUM_CORES=10` in a clean clone of `c8f3181` with `build/` empty
+(23:46 UTC on 2026-12-26 to 03:38 UTC on 2026-12-27, exit status 0), in which the tile reads SIGNOFF
+PASS in tile whole run 12 and the top's ECO variant (top 26) in top whole run 12, and all four own
+checks and flat timing across both levels pass. `make handoff` followed in the same clone and read
+HANDOFF PASS on a clean tree (run records *Whole sign-off run of the top*, Run 12, and *Hand-off run*,
+The hand-off at `c8f3181`). Top 26 repeats top 25 (top whole run 11) byte for byte, from synthesis to
+the ECO. What is not signed off is listed under Open below: thin margins, two clock figures over the
+plan's shares within the skew limit, and ring-input slews that no check judges.
 
 ## Targets and measured results
 
-Figures come from tile whole run 11 (the fifth one-command run) and top 25 in its ECO variant with its
-sign-off, top whole run 11 (run records *Whole sign-off runs of the tile*, Run 11, and *Whole sign-off
-run of the top*, Run 11), signoff 1.6d, unless the row says otherwise. The tile's equal those of tile
-whole runs 6 to 10.
+Figures come from the release run, the sixth one-command run at `c8f3181`: tile whole run 12 and top
+26 in its ECO variant with its sign-off, top whole run 12 (run records *Whole sign-off runs of the
+tile*, Run 12, and *Whole sign-off run of the top*, Run 12), signoff 1.6d, unless the row says
+otherwise. The tile's equal those of tile whole runs 6 to 11, and the top's those of top 25 (top whole
+run 11).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole runs 10 and 11, top whole runs 9 and 11 |
+| event interval, evenly spread 1,024 stubs | at most 450 cycles | 406 cycles (400 sorted by phi, 394 one phi quarter per lane) | bench runs `workload`, `sorted`, `quarters`, tile whole runs 11 and 12, top whole runs 11 and 12 |
 | stub latency, SRAM read to accumulation | at most 14 cycles | 13 uncontended, plus a queue wait of up to 22 cycles (23 with every stub in one column); the 14 cycles are read as the pipeline latency (*Cobia-RTF specification*, Latency) | bench runs `workload`, `limits` |
-| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole runs 6 to 11 |
-| core clock, top | 1.0 GHz at SS | setup +18.7 ps at SS (`trk_tready`, a port path), hold +6.3 ps at FF (inside `gen_lane[1].u_lane/u_fill`), both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst hold +2.7 ps at FF inside a tile) | top whole run 11, `scripts/flat_timing` on it |
-| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 11 |
-| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,072 after the tree, hold and timing repair | top 25 |
-| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole runs 10 and 11 |
-| top utilization over the leg | 52% | 50.9% placed, 52.8% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 25 (ECO variant) |
-| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 11, top whole run 11 |
-| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl`, top 25 |
-| skew across core flops | at most 100 ps | 83.0 ps at SS and 74.8 ps at FF (36.1 / 24.5 ps inside a tile, 29.5 / 40.1 ps between tile clock pins; the top's registers stand 0.5 ps before the earliest tile flop at FF); top 23 read 91.2 and 85.5 ps, and top 18 missed at FF with 104.6 ps | `scripts/flat_timing` on top whole run 11 |
-| port skew | at most 50 ps over the top's port registers | 13.8 ps at SS; top 18 missed with 74.1 ps | top whole run 11 |
-| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 217.6 ps mean at SS in flat timing (a miss of the plan's share, within the skew limit) | tile whole run 11, `scripts/flat_timing` on top whole run 11 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.61%, VSS 1.67% (at most 2%) | tile whole run 11, top whole run 11 |
-| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 1.93% (811 hold buffers and 81 other delay cells) | `scripts/check_layout.tcl`, tile whole run 11, top 25 (ECO variant) |
-| SLVT share | at most 32% of cells | tile 2.41%, top 0.33% | `scripts/check_layout.tcl`, tile whole run 11, top 25 (ECO variant) |
-| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 25 (ECO variant; the same list of nets as tops 22 and 23; run record *Tile-to-tile nets on the routed top*) |
+| core clock, tile | 1.0 GHz at SS | setup +0.7 ps at SS, hold +9.2 ps at FF, both modes, extracted; SIGNOFF PASS | tile whole runs 6 to 12 |
+| core clock, top | 1.0 GHz at SS | setup +18.7 ps at SS (`trk_tready`, a port path), hold +6.3 ps at FF (inside `gen_lane[1].u_lane/u_fill`), both modes, extracted; flat across both levels (`scripts/flat_timing`) every path class meets setup and hold at SS and FF (worst hold +2.7 ps at FF inside a tile) | top whole run 12, `scripts/flat_timing` in the release run |
+| cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 12 |
+| cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,072 after the tree, hold and timing repair | top 26, as top 25 |
+| tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 12 |
+| top utilization over the leg | 52% | 50.9% placed, 52.8% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 26 (ECO variant) |
+| die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 12, top whole run 12 |
+| channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl`, top 26 |
+| skew across core flops | at most 100 ps | 83.0 ps at SS and 74.8 ps at FF (36.1 / 24.5 ps inside a tile, 29.5 / 40.1 ps between tile clock pins; the top's registers stand 0.5 ps before the earliest tile flop at FF); top 23 read 91.2 and 85.5 ps, and top 18 missed at FF with 104.6 ps | `scripts/flat_timing` in the release run (top 26) |
+| port skew | at most 50 ps over the top's port registers | 13.8 ps at SS; top 18 missed with 74.1 ps | top whole run 12 |
+| tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 217.6 ps mean at SS in flat timing (a miss of the plan's share, within the skew limit) | tile whole run 12, `scripts/flat_timing` in the release run |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.61%, VSS 1.67% (at most 2%) | tile whole run 12, top whole run 12 |
+| hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 1.93% (811 hold buffers and 81 other delay cells) | `scripts/check_layout.tcl`, tile whole run 12, top 26 (ECO variant) |
+| SLVT share | at most 32% of cells | tile 2.41%, top 0.33% | `scripts/check_layout.tcl`, tile whole run 12, top 26 (ECO variant) |
+| tile-to-tile nets | facing pins, straight, at most channel + 2 um | all 2,748 facing on one layer and coordinate and routed straight on the pin layer, each drawn before global routing; longest 5.238 um across a 5.046 um channel and 5.334 um across 5.142 um | `scripts/check_layout.tcl`, top 26 (ECO variant; the same list of nets as tops 22, 23 and 25; run record *Tile-to-tile nets on the routed top*) |
 
 ## Status
 
 Closed: RTL at full size for both levels (`CELLS_PER_TILE` 28, grid 16 by 14), the reference model and
 generated cases, the self-checking testbench with twelve runs including the reset matrix (all pass on the
-RTL of `8fc97a1`, in the sign-offs of tile whole run 11 and top whole run 11), line and branch coverage
+RTL of `8fc97a1`, in the sign-offs of tile whole run 12 and top whole run 12), line and branch coverage
 above 90% at both levels, mutants at both levels, constraints by mode, the tile's pin order, floorplans,
 clock trees and routing of both levels, the scan chains, the project's own checks, the tile's sign-off
-(SIGNOFF PASS, tile whole runs 6 to 11, all from synthesis in a clean clone, runs 7 to 11 inside one
-`make signoff`, with the same netlist each time), and the top's sign-off on its ECO variant (SIGNOFF
-PASS: top whole run 11 on top 25, the layout the current flow builds; before it top whole runs 8 to 10
-on tops 22 and 23, whose bus-bit order the flow no longer builds), with the own checks and flat timing
-passing on it. The scripted ECO stage runs inside `make signoff` (run record *Scripted ECO on the
+(SIGNOFF PASS, tile whole runs 6 to 12, all from synthesis in a clean clone, runs 7 to 12 inside one
+`make signoff`, with the same netlist each time), the top's sign-off on its ECO variant (SIGNOFF PASS,
+top whole run 12 on top 26 in the release run and top whole run 11 on top 25, the same layout; before
+them top whole runs 8 to 10 on tops 22 and 23, whose bus-bit order the flow no longer builds), with the
+own checks and flat timing passing on it, and release 1.0 (`c8f3181`, the sixth one-command run, from
+an empty `build/`). The scripted ECO stage runs inside `make signoff` (run record *Scripted ECO on the
 routed tile*, The ECO on top 25). The hand-off (`make handoff`, `doc/integration.rst`) read HANDOFF
-PASS on the databases of tile whole run 10 and top 23's ECO variant at `6ea1bfa` in a clean tree (run
-record *Hand-off run*); it has not been taken on top 25.
+PASS on the databases of the release run, tile whole run 12 and top 26's ECO variant, in a clean tree
+at `c8f3181` (run record *Hand-off run*, The hand-off at `c8f3181`).
 
 Open:
 
-- Release 1.0: one `make signoff` of `98112c7` or later from a clean checkout with `build/` empty, then
-  `make handoff`. No one-command run has yet passed as a whole from an empty `build/`: the fourth
-  (`6ea1bfa`) missed two own checks for want of a make rule, and the fifth (`d2cac48`) was stopped on
-  the pin-order fault (see the first paragraph). The next run should build top 25 again, since the only
-  flow change since it is a guard that did not fire.
 - Thin margins on the signed-off layouts: the tile's setup margin is 0.7 ps (an input port path, set by
   the port's budget); the top's hold is 6.3 ps at FF; flat hold inside a tile is 2.7 ps at FF. The
   ring-pass inverter `u_ring_pass/_63_` that top 23 passed by 0.65 ps of slew is not near the limit in
-  top 25 (worst data slew 259.7 ps against 320), but the ECO's repair still sizes on a load without
+  tops 25 and 26 (worst data slew 259.7 ps against 320), but the ECO's repair still sizes on a load without
   its wire (EST-0027; run record *Scripted ECO on the routed tile*, Why the ECO on top 22 left
   `u_ring_pass/_63_`).
-- The tile clock pins spread by 29.5 ps at SS and 40.1 ps at FF in top 25 (37.4 and 48.4 ps in top 23)
+- The tile clock pins spread by 29.5 ps at SS and 40.1 ps at FF in tops 25 and 26 (37.4 and 48.4 ps in top 23)
   against the plan's 25 ps share: the south pins are reached along the row channel with a slow edge. A
   south branch dropped over the north tile on M7 was probed at global routing and not taken (*Closing
   the top*, Tile clock tree). The skew over all core flops holds (83.0 ps at SS against 100).
-- The tile's insertion delay is 217.6 ps at SS in flat timing (top 25) against the plan's 170 ps share.
+- The tile's insertion delay is 217.6 ps at SS in flat timing (tops 25 and 26) against the plan's 170 ps share.
 - The ring inputs on the east edge of the east column's tiles see slews of up to 1.73 ns at SS at the
   far end of their long nets from the ring node at the strip's west end (a probe of top 22 with a
   design-wide limit of 300 ps; the driving pins meet the limit). Neither the sign-off nor the flow
@@ -112,10 +101,9 @@ three surviving mutants cannot be observed at any port (run record *Mutant survi
 
 ## How the results were built
 
-The figures above come from the fifth one-command run's tile (`make signoff NUM_CORES=10` in a clean
-clone of `d2cac48` with `build/` empty, stopped in the top's routing) and from top 25, built by
-`make signoff NUM_CORES=10` in a working clone with the floorplan of `98112c7` on a copy of that run's
-build. The steps that built the results of `runs/`, in order:
+The figures above come from the release run: `make signoff NUM_CORES=10`, one command, in a clean
+clone of `c8f3181` with `build/` empty, then `make handoff NUM_CORES=10` in the same clone. The steps
+that built the results of `runs/`, in order:
 
 | step | commit | what it did |
 |---|---|---|
@@ -128,7 +116,7 @@ build. The steps that built the results of `runs/`, in order:
 | `make top_gds` in the working build of the clean rebuild (its tile and top synthesis reused) | `3699e57`, `0826e6e` | top run 3: floorplan to GDS with the closure changes |
 | `make -j5 top_signoff scan_shift scan_inputs four_state layout_checks`, then `make flat_timing` | `0826e6e` to `77579e0` (the bench's reset-matrix run added) | top whole run 3 and the own checks on it |
 | `make tile_signoff` in a new clean clone | `8fc97a1`, then `ef20ddb` | the tile on the fixed RTL from synthesis to GDS, and tile whole run 6 (PASS) |
-| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `0422952` | the release run: tile 11 and tile whole run 7 (PASS), top 15 and its sign-off, the own checks and flat timing |
+| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `0422952` | the first one-command run: tile 11 and tile whole run 7 (PASS), top 15 and its sign-off, the own checks and flat timing |
 | `make top_gds NUM_CORES=5` in a working clone on copies of tile whole run 6's results | `ebdfee7` | top 16 from synthesis to GDS |
 | `signoff run signoff/rtf_top.toml --only` (the layout checks, without DRC and the simulations), the own checks, `make flat_timing` | `ebdfee7` | the sign-off checks, own checks and flat timing of top 16 |
 | `make top_grt NUM_CORES=5` in the same clone | `64c7b03` | top 17: top 16's clock tree and global routing again, with the clock-pin slew guard |
@@ -146,12 +134,14 @@ build. The steps that built the results of `runs/`, in order:
 | `make build/rtf_top/results/asap7/rtf_top/base/5_1_grt.odb NUM_CORES=10` in two working clones on copies of the fifth run's build | `d2cac48` with the west pins in top 23's order; `d2cac48` with the floorplan of `98112c7` | the probe (top 23's placement and clock tree byte for byte) and top 25 to global routing |
 | `make NUM_CORES=10 build/rtf_top/results/asap7/rtf_top/base/4_cts.odb` in the fifth run's clone, twice | `d2cac48` with the guard of `98112c7` | the clock-pin guard stops top 24's clock tree (250 pins, exit 2) |
 | `make signoff NUM_CORES=10` in the clone of top 25 | `d2cac48` with the floorplan of `98112c7` | top 25 routed, its ECO, top whole run 11 (PASS), all four own checks and flat timing (PASS), exit status 0; the tile's sign-off not rerun |
+| `make signoff NUM_CORES=10`, one command, in a new clean clone with `build/` empty | `c8f3181` | the sixth one-command run, release 1.0: tile 16 and tile whole run 12 (PASS), top 26 (top 25 byte for byte), its ECO and top whole run 12 (PASS), all four own checks and flat timing (PASS), exit status 0 |
+| `make handoff NUM_CORES=10` in the same clone | `c8f3181` | the hand-off views of release 1.0, tile whole run 12 and top 26's ECO variant (HANDOFF PASS, clean tree) |
 
-`make signoff` runs every step in one command. It was run so five times from clean checkouts with
-`build/` empty (`0422952`, `917230c`, `abb4492`, `6ea1bfa`, `d2cac48`, the last stopped), once at
-`b1d7c2e` on the build of the third, where it added the top's ECO, once at `98de358` on the build of
-the fourth, and once in the working clone of top 25. It has not been run from an empty `build/` at
-`98112c7` or later. Tops 16, 17, 19 to 21 and 25 were built in working clones, not clean ones.
+`make signoff` runs every step in one command. It was run so six times from clean checkouts with
+`build/` empty (`0422952`, `917230c`, `abb4492`, `6ea1bfa`, `d2cac48`, the fifth stopped, and
+`c8f3181`, the release run, the first to pass as a whole), once at `b1d7c2e` on the build of the third,
+where it added the top's ECO, once at `98de358` on the build of the fourth, and once in the working
+clone of top 25. Tops 16, 17, 19 to 21 and 25 were built in working clones, not clean ones.
 
 ## RTL freeze
 
