@@ -8,16 +8,14 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-Both levels are signed off (SIGNOFF PASS): the tile in tile whole runs 6 to 11 on the RTL of
-``8fc97a1``, and the top in its ECO variant, in top whole run 11 on top 25, the layout that the current
-flow builds, with each bus in bit order on the west edge. Before it top whole runs 8 to 10 signed off
-tops 22 and 23, one layout built twice, whose bus bits came out in an order that depended on object
-addresses and that the flow no longer builds. The last hand-off (``make handoff`` at ``6ea1bfa``, HANDOFF
-PASS) holds top 23. Release 1.0 waits for one ``make signoff`` of ``98112c7`` or later from an empty
-``build/`` that passes as a whole, then ``make handoff`` (see `What is not signed off`_). Figures below
-name the run that made them; those of the top come from top whole runs 8 and 9 and their layout unless
-the text names another, and top 25's differ from them as run record *Whole sign-off run of the top*,
-Run 11, tabulates (setup +18.7 ps, hold +6.3 ps, skew 83.0 ps at SS, tile clock pins 29.5 ps).
+Release 1.0 is commit ``c8f3181``. Both levels read SIGNOFF PASS in its release run, the sixth
+one-command run (``make signoff NUM_CORES=10`` in a clean clone with ``build/`` empty). The tile was
+signed off in tile whole run 12 on tile 16, and the top in its ECO variant in top whole run 12 on
+top 26, whose layout is byte for byte that of top 25 (top whole run 11). The ``make handoff`` that
+followed read HANDOFF PASS in a clean tree with ``c8f3181`` in its manifest, and these notes describe
+that hand-off. Figures below name the run that made them. Where the text names no other run, they
+come from top whole run 12 and tile whole run 12 and from the own checks and flat timing of the same
+one-command run.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -72,20 +70,22 @@ Outline
    * - Item
      - Value (um)
    * - die
-     - L with corners (0, 0), (374.058, 0), (374.058, 191.970), (225.558, 191.970), (225.558, 254.070), (0, 254.070)
+     - L with corners (0, 0), (374.058, 0), (374.058, 191.970), (224.694, 191.970), (224.694, 254.070), (0, 254.070)
    * - notch
-     - 148.500 by 62.100, from (225.558, 191.970) to (374.058, 254.070)
+     - 149.364 by 62.100, from (224.694, 191.970) to (374.058, 254.070)
    * - core
-     - 1.026 in from the die on the west and east, 1.080 on the south and north, inside corner at (224.532, 190.890)
+     - 1.026 in from the die on the west and east, 1.080 on the south and north, inside corner at (223.668, 190.890)
    * - leg
-     - 223.506 by 62.100 above the tile array, with the SRAMs in one row along its north edge
+     - 222.642 by 62.100 above the tile array, with the SRAMs in one row along its north edge
    * - tiles
      - 87.210 square, all R0, origins at x = 5.040, 97.296, 189.552, 281.808 and y = 97.536 (north row), 5.184 (south row)
    * - channels
      - 5.046 between columns, 5.142 between rows, no cells
 
-The outline has been fixed since RTL freeze (README, section RTL freeze), and the tile origins are
-read from the top's final database (top 12).
+The die's size, the tile origins and the channels are those of RTL freeze (README, section RTL
+freeze). The leg's width follows the top's synthesized area (``flow/rtf_top/outline.tcl``). In top 26
+it is 0.864 um narrower than at the freeze, so the notch starts at x = 224.694. The figures are read
+from the final database of top 26 and from its floorplan's log in the sixth one-command run.
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot state the L.
 ``rtf_top.lef`` is a rectangle of 374.058 by 254.070 um, and the notch carries an obstruction on every
@@ -101,11 +101,10 @@ Top
 ---
 
 Pins are 0.192 um deep, 0.024 um wide on M4 and 0.032 um on M6, and alternate between M4 and M6 from
-the north. Each bus runs in bit order, bit 0 northmost, from the floorplan of ``98112c7`` on (top 25);
-tops 22 and 23 had the bits of each bus in an order that came from object addresses and that the flow
-cannot build again (run record *Whole sign-off run of the top*, The fifth one-command run). The spans
-below are the pin centres, read from the top's final database (top 12); the bit order does not move
-them.
+the north. Each bus runs in bit order, bit 0 northmost, from the floorplan of ``98112c7`` on (tops 25
+and 26); tops 22 and 23 had the bits of each bus in an order that came from object addresses and that
+the flow cannot build again (run record *Whole sign-off run of the top*, The fifth one-command run).
+The spans below are the pin centres, read from the final database of top 26.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +146,7 @@ them.
      - 202.092 to 192.976
      -
    * - lane 0: ``stub_valid[0]``, ``stub_ready[0]``, ``stub_data[23:0]``
-     - leg east, x = 225.558
+     - leg east, x = 224.694
      - M4, M6
      - 253.068 to 238.480
      - faces the notch
@@ -249,9 +248,9 @@ The block has one supply pair, and its pins are the M9 straps.
 The SRAMs' M4 supply pins are joined by M5 straps at a 2.16 um pitch, which meet the core grid's M6.
 
 The sign-off feeds each net along the whole length of its M9 pins. On that basis the static drop on
-the workload is 1.60% on VDD (11.2 mV) and 1.66% on VSS (11.7 mV) in the top (top whole run 8), and
-0.26% (1.8 mV) in the tile (tile whole run 9), against shares of 2% and 1% of the 3% per rail.
-The top draws 124.8 mW on the workload at the typical corner (top whole run 8), with each SRAM taken at 3 mW.
+the workload is 1.61% on VDD (11.2 mV) and 1.67% on VSS (11.7 mV) in the top (top whole run 12), and
+0.26% (1.8 mV) in the tile (tile whole run 12), against shares of 2% and 1% of the 3% per rail.
+The top draws 124.8 mW on the workload at the typical corner (top whole run 12), with each SRAM taken at 3 mW.
 The plan feeds M9 from bumps at a 40 um pitch. The drop from the bumps to the straps is not in these
 figures, and it must fit in what the chip leaves of the 3%.
 
@@ -274,25 +273,25 @@ block's clock pins with these insertion delays.
      - FF
      - Run
    * - ``clk``, top
-     - 555.9
-     - 409.9
-     - 327.9
-     - top whole run 8 (top whole run 6: 471.3, 351.8, 284.0)
+     - 498.0
+     - 371.9
+     - 300.5
+     - top whole run 12
    * - ``ring_clk``, top
-     - 466.4
-     - 345.2
-     - 277.5
-     - top whole run 8 (top whole run 6: 447.9, 329.9, 264.1)
+     - 446.1
+     - 329.0
+     - 263.6
+     - top whole run 12
    * - ``clk``, tile
      - 213.7
      - 161.4
      - 132.5
-     - tile whole runs 8 and 9
+     - tile whole run 12
    * - ``ring_clk``, tile
      - 167.8
      - 125.0
      - 101.7
-     - tile whole runs 8 and 9
+     - tile whole run 12
 
 The registers that talk to the block's ports (link block, fitter, ring host) must be clocked at the
 same arrival, or the difference comes out of the port budgets.
@@ -300,25 +299,26 @@ same arrival, or the difference comes out of the port budgets.
 - Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
-- The top's port registers are limited to 50 ps about their mean. Top whole run 8 read 15.4 ps at SS.
-  Top whole run 6 (top 18) had missed with 74.1 ps, on one register behind a buffer on a long leaf
-  wire; the flow now gives such a register a driver of its own.
-- Over all 35,711 core flops the skew is limited to 100 ps. Top 22's ECO variant read 91.2 ps at SS and
-  85.5 ps at FF, with 36.1 ps (SS) and 24.5 ps (FF) inside a tile and 37.4 ps and 48.4 ps between tile clock pins
-  (``scripts/flat_timing``); top 18 had missed at FF with 104.6 ps.
-- The top's register tree of ``clk`` is aligned to the tiles' flops, each SRAM clock pin and each slow
-  or late register clock pin has a driver of its own, and the core reset register, which drives every
-  tile's reset input, is clocked about 27 ps early at the estimate (run record *Top clock tree: register
-  slew and skew*).
+- The top's port registers of ``clk`` are limited to 50 ps about their mean. Top whole run 12 read
+  11.1 ps at SS, and 13.8 ps on ``ring_clk``, whose limit is 500 ps. Top whole run 6 (top 18) had
+  missed with 74.1 ps, on one register behind a buffer on a long leaf wire; the flow now gives such a
+  register a driver of its own.
+- Over all 35,711 core flops the skew is limited to 100 ps. Top 26's ECO variant read 83.0 ps at SS and
+  74.8 ps at FF, with 36.1 ps (SS) and 24.5 ps (FF) inside a tile and 29.5 ps and 40.1 ps between tile
+  clock pins (``scripts/flat_timing`` on top whole run 12); top 18 had missed at FF with 104.6 ps.
+- The top's register tree of ``clk`` is aligned to the tiles' flops, and each SRAM clock pin has a
+  driver of its own. A slow or late register clock pin gets one as well, though top 26 had none. The
+  core reset register, which drives every tile's reset input, is clocked about 27 ps early at the
+  estimate (run record *Top clock tree: register slew and skew*).
 - Every clock pin is timed as driven by ``BUFx2_ASAP7_75t_R``.
 
 Port budgets
 ============
 
 These are the delays the block assumes outside it, counted from the mean arrivals of `Clocks`_.
-Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes (top whole
-run 8: worst setup +11.2 ps at SS, on ``trk_tready``; worst hold +7.7 ps at FF, inside the top, and
-+40.4 ps on an output; top whole run 6 read +19.4 ps and +2.3 ps).
+Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes. In top whole
+run 12 the worst setup slack is +18.7 ps at SS (on ``trk_tready``), the worst hold slack +6.3 ps at FF
+(inside the top), and the worst hold slack on an output +39.6 ps at FF (``ring_out_data[5]``).
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +438,7 @@ a scan flop except the two-flop reset synchronizers.
    * - 0, 1, 2
      - tile chain k through the north row, east to west
      - ``clk``
-     - 5,200 each
+     - 5,204, 5,196, 5,200
    * - 3
      - tile chain 3 through the north row
      - ``ring_clk``
@@ -446,7 +446,7 @@ a scan flop except the two-flop reset synchronizers.
    * - 4, 5, 6
      - tile chain k - 4 through the south row
      - ``clk``
-     - 5,200 each
+     - 5,204, 5,196, 5,200
    * - 7
      - tile chain 3 through the south row
      - ``ring_clk``
@@ -458,12 +458,14 @@ a scan flop except the two-flop reset synchronizers.
    * - 9
      - top flops
      - ``ring_clk``
-     - 351
+     - 354
 
-Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. A full load takes 5,200 shift cycles.
-The lengths come from ``scripts/scan_shift`` on the clean rebuild, which shifted 5,400 cycles at
-100 MHz through all 39,260 flops without a mismatch.
-Each scan input and output has a port buffer (top 22; ``scripts/scan_shift`` on the final netlists of tile whole run 9 and top 22's ECO variant shifted 5,404 cycles through all 39,263 scan flops on intact chains).
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. A full load takes 5,204 shift cycles.
+The lengths come from ``scripts/scan_shift`` in the sixth one-command run, on the final netlists of
+tile whole run 12 and top 26's ECO variant. It shifted 5,404 cycles at 100 MHz through all 39,263 scan
+flops on intact chains without a mismatch.
+Each scan input and output has a port buffer, and top whole run 12 found no port that meets logic
+without one.
 
 Configuration ring
 ==================
@@ -485,7 +487,7 @@ therefore estimates:
 
 - setup and hold on every path into and out of the SRAMs at SS and FF, and the top's slacks where
   those paths are the worst
-- the 25 ps hold margin at the SRAM inputs and the 68 delay cells it took (top 18)
+- the 25 ps hold margin at the SRAM inputs and the 81 delay cells it took (top 26)
 - the SRAMs' share of the power and of the drop, at 3 mW each as the specification takes them
 
 The SRAM has no layout in the kit either (see `Views`_), and DRC and LVS do not see inside it.
@@ -495,8 +497,10 @@ What the tile's timing models carry
 
 Each model gives one delay or constraint per arc and one insertion range for each clock. The hand-off
 check times the models with the tile's own sign-off constraints, clocks and derates, and compares
-them with the sign-off's slacks at four inputs, four outputs and the worst ports, at SS, TT and FF
-(``make handoff`` on the databases of tile whole run 9, whose views are those of tile whole run 8).
+them with the sign-off's slacks at four inputs, four outputs and the worst ports, at SS, TT and FF.
+The release hand-off (``make handoff`` at ``c8f3181``, on the databases of tile whole run 12 and of
+top 26's ECO variant in top whole run 12) made 72 comparisons. Its comparison file is byte for byte
+that of the hand-off at ``6ea1bfa``.
 
 - Inputs read up to 37.3 ps optimistic (setup at SS on ``tile_col[0]``) and 36.3 ps on hold, because
   the model carries neither the derates inside the tile nor each port register's own clock arrival.
@@ -512,9 +516,10 @@ parasitics (``scripts/flat_timing``) covers what they leave out.
 What is not signed off
 ======================
 
-Both levels read SIGNOFF PASS (tile whole runs 9 to 11, top whole runs 8, 9 and 11), and every own
-check passes on their layouts. ``signoff/pending`` is empty: no limit misstates the requirements and no
-item is a fault of the ``signoff`` command. What remains open:
+Both levels read SIGNOFF PASS in the release run (tile whole run 12 on tile 16, top whole run 12 on
+top 26's ECO variant), and every own check and flat timing pass on their layouts. ``signoff/pending``
+is empty: no limit misstates the requirements and no item is a fault of the ``signoff`` command.
+What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -523,29 +528,32 @@ item is a fault of the ``signoff`` command. What remains open:
    * - Item
      - Figure
      - Run
-   * - release 1.0
-     - no ``make signoff`` from an empty ``build/`` has passed as a whole: at ``6ea1bfa`` two own checks
-       did not start (no make rule, fixed at ``98de358``), and at ``d2cac48`` the top's west pins came
-       out in a new order and its clock tree broke (fixed at ``98112c7``); top 25, signed off, was built
-       in a working clone
-     - tile whole runs 10 and 11, top whole runs 9 and 11
+   * - thin margins
+     - tile setup +0.7 ps at SS, on an input port path (``e_bdr_i[83]``); top hold +6.3 ps at FF, inside
+       ``gen_lane[1].u_lane/u_fill``; flat hold +2.7 ps at FF inside a tile
+     - tile whole run 12, top whole run 12, ``scripts/flat_timing`` on it
    * - ring-pass slew
      - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps in tops 22 and 23; the ECO's repair sized
-       it on a load without its wire, and INVx3 reads 229.3 ps on the same SPEF. Top 25's worst data
-       slew is 259.7 ps, and the repair's fault stays in the stage
-     - top whole runs 8, 9 and 11
+       it on a load without its wire (EST-0027), and INVx3 reads 229.3 ps on the same SPEF. Top 26's
+       worst data slew is 259.7 ps, but the ECO's repair in the release run again warned EST-0027
+     - top whole runs 8 and 9, top whole run 12
    * - ring inputs of the east column
      - up to 1.73 ns of slew at SS at the tiles' east ring inputs, which no limit judges (a probe with
        a design-wide limit); the driving pins meet the limit and the 100 MHz ring meets timing
      - probe of top 22
    * - tile insertion
      - 217.6 ps at SS in flat timing (219.4 ps in tops 22 and 23) against the plan's 170 ps share
-     - top 25, ``scripts/flat_timing``
+     - ``scripts/flat_timing`` on top whole run 12
    * - tile clock pins
      - 29.5 ps at SS and 40.1 ps at FF (37.4 and 48.4 ps in tops 22 and 23) against the plan's 25 ps
        share; the skew over all core flops holds (83.0 and 74.8 ps against 100)
-     - top 25, ``scripts/flat_timing``
+     - ``scripts/flat_timing`` on top whole run 12
+   * - clock-pin guard
+     - the top's register-clock-pin step gives a driver to at most ``CLOCK_PIN_MAX`` (8) pins and stops
+       the flow above it, so a register tree that spreads stops the flow rather than being mended; top 26
+       needed no such driver
+     - the sixth one-command run
 
 The top's ECO (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and one delay
-cell of top 22, and the same three on top 23, and rerouted six nets; on top 25 it added two hold
-buffers and rerouted four nets. No ECO has been taken on the tile.
+cell of top 22, and the same three on top 23, and rerouted six nets. On tops 25 and 26 it added two
+hold buffers and rerouted four nets. No ECO has been taken on the tile.

@@ -40,11 +40,11 @@ run 11).
 | cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed after the tree, hold and timing repair | tile whole runs 6 to 12 |
 | cells at the top | about 15,000 (corrected to 30,185 in *Cobia-RTF specification*, Top cells by unit) | 29,971 synthesized with the tile as a black box on the RTL of `8fc97a1` (30,185 on that of `564908e`), 32,072 after the tree, hold and timing repair | top 26, as top 25 |
 | tile utilization | 58% | 56.3% placed, 62.2% routed (the tree, 2,969 hold cells and repair add 6 points) | `scripts/check_layout.tcl`, tile whole run 12 |
-| top utilization over the leg | 52% | 50.9% placed, 52.8% final, with the SRAMs (leg 223.5 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 26 (ECO variant) |
+| top utilization over the leg | 52% | 50.9% placed, 52.8% final, with the SRAMs (leg 222.6 x 62.1 um, die L of 374.1 x 254.1 um) | `scripts/check_layout.tcl`, top 26 (ECO variant) |
 | die area at the freeze | tile at most 7,610 um2, top at most 95,040 um2 | tile 7,605.6 um2 (87.21 um square), top 95,037 um2 (the L's box) | sign-off goals, tile whole run 12, top whole run 12 |
 | channels between tiles | at most 10 um, no cells | 5.05 um across, 5.14 um down, no cells | `scripts/check_layout.tcl`, top 26 |
 | skew across core flops | at most 100 ps | 83.0 ps at SS and 74.8 ps at FF (36.1 / 24.5 ps inside a tile, 29.5 / 40.1 ps between tile clock pins; the top's registers stand 0.5 ps before the earliest tile flop at FF); top 23 read 91.2 and 85.5 ps, and top 18 missed at FF with 104.6 ps | `scripts/flat_timing` in the release run (top 26) |
-| port skew | at most 50 ps over the top's port registers | 13.8 ps at SS; top 18 missed with 74.1 ps | top whole run 12 |
+| port skew | at most 50 ps over the top's port registers of `clk` (500 ps on `ring_clk`) | 11.1 ps at SS on `clk`, 13.8 ps on `ring_clk` (the report's `port_skew_ns` is the larger); top 18 missed with 74.1 ps | top whole run 12 |
 | tile clock | 40 ps inside a tile, insertion at most 170 ps at SS | 36.1 ps inside the tile; insertion 217.6 ps mean at SS in flat timing (a miss of the plan's share, within the skew limit) | tile whole run 12, `scripts/flat_timing` in the release run |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top VDD 1.61%, VSS 1.67% (at most 2%) | tile whole run 12, top whole run 12 |
 | hold buffers | under 8% of cell area | tile 6.69% (2,969 cells), top 1.93% (811 hold buffers and 81 other delay cells) | `scripts/check_layout.tcl`, tile whole run 12, top 26 (ECO variant) |
@@ -158,10 +158,11 @@ The outline that the utilization targets produced:
 | level | die | core |
 |---|---|---|
 | tile | 87.210 x 87.210 um | (1.026, 1.080) to (86.184, 86.130), 85.158 x 85.050 um |
-| top | L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (225.558, 191.970), (225.558, 254.070), (0, 254.070) | L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside edge at x = 224.532 and y = 190.890 |
+| top | L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (224.694, 191.970), (224.694, 254.070), (0, 254.070) | L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside edge at x = 223.668 and y = 190.890 |
 
-The top's leg, which holds its logic and the eight SRAMs, is 223.506 x 62.100 um. The notch left for
-the link block is 148.5 x 62.1 um. The tiles stand at a pitch of 92.256 x 92.352 um, with channels of
+The top's leg, which holds its logic and the eight SRAMs, is 222.642 x 62.100 um in the release run's
+DEF (the flow sizes it from the synthesized area; the first tops read 223.506 um, and every top of a one-command run 222.642 um). The notch
+left for the link block is 149.364 x 62.1 um. The tiles stand at a pitch of 92.256 x 92.352 um, with channels of
 5.046 um between columns and 5.142 um between rows, and the strip between the array and the leg is
 6.144 um tall.
 
