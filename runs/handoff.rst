@@ -114,6 +114,7 @@ equal to the one its sign-off run read or wrote. The manifest's head::
 The tile's abstract, timing models and model comparison file are byte for byte those of the earlier
 hand-offs (72 comparisons, largest difference +37.3 ps against the 40 ps tolerance). The top's views
 are new against the hand-off at ``6ea1bfa``: they hold top 26, whose DEF and netlists are top 25's,
-with each west bus in bit order. These are the views of release 1.0, built from commit ``c8f3181``.
+with each west bus in bit order. These are the views of release 1.0, built from commit ``c8f3181``. Their full manifest, with the sha256
+of every handed file, is kept in ``runs/handoff_manifest.txt``, copied from ``build/handoff/MANIFEST``.
 Nothing built is committed; ``make signoff`` and then ``make handoff`` in a clean clone of that commit
 rebuild them.
