@@ -538,9 +538,12 @@ What remains open:
        worst data slew is 259.7 ps, but the ECO's repair in the release run again warned EST-0027
      - top whole runs 8 and 9, top whole run 12
    * - ring inputs of the east column
-     - up to 1.73 ns of slew at SS at the tiles' east ring inputs, which no limit judges (a probe with
-       a design-wide limit); the driving pins meet the limit and the 100 MHz ring meets timing
-     - probe of top 22
+     - up to 1.93 ns of slew at SS at the east ring inputs of ``u_tile_c3_r0`` (``e_ring_data[11]``), and
+       21 of the 136 tile ring inputs over 300 ps, all in the east column; no limit judges a tile's input.
+       Their drivers in ``u_config/u_node`` and ``u_ring_pass`` meet the limit (at most 244 ps against 320
+       for the twenty worst), and the 100 MHz ring meets timing. The nets run from the ring node at x = 84 um to the array's east edge, and a repeater on
+       them is the fix, which needs a new run. Top 22 had read 1.73 ns in a probe with a design-wide limit
+     - ``scripts/ring_input_slew.tcl`` on top 26's ECO variant with the SS SPEF of the release run
    * - tile insertion
      - 217.6 ps at SS in flat timing (219.4 ps in tops 22 and 23) against the plan's 170 ps share
      - ``scripts/flat_timing`` on top whole run 12

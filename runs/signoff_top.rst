@@ -632,3 +632,21 @@ an empty ``build/``, with the hand-off taken from its databases. What stays open
 integration notes*, What is not signed off: the thin margins (tile setup +0.7 ps, top hold +6.3 ps, flat
 hold inside a tile +2.7 ps), the tile's insertion and clock-pin spread against the plan's shares, the
 east-column ring-input slews that no check judges, and the ECO's repair sizing without wire.
+
+After the run, ``scripts/ring_input_slew.tcl`` (a probe, not a check) read the slew at the 136 ring
+inputs of the eight tiles on top 26's ECO variant, with the release run's SS SPEF from the hand-off and
+the tile's slow view. No limit applies to these pins, since the tile's view carries none; the probe
+counts them against 300 ps::
+
+    tile ring inputs: 136, over 300.0 ps: 21
+      slew ps  tile pin                            drv ps  driver
+       1931.2  u_tile_c3_r0/e_ring_data[11]         111.5  u_config/u_node/_235_/Y
+       1815.1  u_tile_c3_r0/e_ring_data[9]          109.9  u_config/u_node/_237_/Y
+       1319.0  u_tile_c3_r0/e_ring_data[13]         109.9  u_config/u_node/_233_/Y
+        449.3  u_tile_c3_r0/e_ring_valid            171.7  u_config/u_node/_137_/Y
+        372.7  u_tile_c3_r1/e_ring_data[7]          241.7  u_ring_pass/_62_/Y
+
+The worst driver stands at x = 83.9 um in the ring node and its one load on the east edge of the array,
+about 290 um away, so the slew is that of the wire. The 21 pins are all inputs of the east column. The
+ring's timing is met at 100 MHz, and the weakness stays listed (*Cobia-RTF integration notes*, What is
+not signed off); the fix is a repeater on each of these nets, which needs a new run of the top.

@@ -81,11 +81,13 @@ Open:
   south branch dropped over the north tile on M7 was probed at global routing and not taken (*Closing
   the top*, Tile clock tree). The skew over all core flops holds (83.0 ps at SS against 100).
 - The tile's insertion delay is 217.6 ps at SS in flat timing (tops 25 and 26) against the plan's 170 ps share.
-- The ring inputs on the east edge of the east column's tiles see slews of up to 1.73 ns at SS at the
-  far end of their long nets from the ring node at the strip's west end (a probe of top 22 with a
-  design-wide limit of 300 ps; the driving pins meet the limit). Neither the sign-off nor the flow
-  judges a hardened block's input pin, whose Liberty view has no slew limit. The ring runs at 100 MHz
-  and its timing is met; a repeater at the east end of the strip is the fix, and it needs a new run.
+- The ring inputs on the east edge of the east column's tiles see slews of up to 1.93 ns at SS
+  (`u_tile_c3_r0/e_ring_data[11]`; 21 of 136 tile ring inputs over 300 ps, all in the east column) at
+  the far end of their long nets from the ring node near the strip's west end (`scripts/ring_input_slew.tcl`
+  on top 26 with the release run's SS SPEF; top 22 read 1.73 ns). The driving pins meet the limit (at
+  most 244 ps against 320 for the twenty worst). Neither the sign-off nor the flow judges a hardened block's input pin, whose Liberty
+  view has no slew limit. The ring runs at 100 MHz and its timing is met; repeaters on those nets are
+  the fix, and they need a new run.
 - The register-clock-pin step of the top's tree acts on at most `CLOCK_PIN_MAX` (8) pins and stops the
   flow above it. It keeps a broken tree from going on to routing, but a placement that spreads the
   register tree as top 24's did would now stop the flow rather than be mended.
@@ -175,7 +177,7 @@ left for the link block is 149.364 x 62.1 um. The tiles stand at a pitch of 92.2
 | `model/` | reference model of the whole engine (Python) |
 | `constraints/` | SDC by block and mode (`func`, `shift`), and the flow's own SDC of each level |
 | `flow/` | Tcl flow library (`lib/`: scan, clock tree, repair, ECO) and per-block setup, floorplan, power, placement, corridors, scan and clock files |
-| `scripts/` | pin order generator, floorplan and layout checks, scan shift, scan-input proof, four-state run, flat timing and skew, the hand-off (`handoff`), the top's cell table (`top_cells.tcl`) and the layout pictures |
+| `scripts/` | pin order generator, floorplan and layout checks, scan shift, scan-input proof, four-state run, flat timing and skew, the hand-off (`handoff`), the top's cell table (`top_cells.tcl`), the clock-slew and ring-input-slew probes and the layout pictures |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits and `pending` |
 | `doc/` | specification, interface, design review and integration notes (reStructuredText) |
 | `runs/` | run table, run records, `signoff.csv` and the layout pictures (placed top, routed tile and top) |
