@@ -234,6 +234,147 @@ if {$mode eq "func"} {
   source [file join [file dirname [info script]] skew.tcl]
 }
 
+# ELECTRICAL LIMITS
+# Liberty's max_transition and max_capacitance bind every pin of the flat design, the tiles' cells
+# included, which the top's sign-off cannot see behind the tile's view. The kit's Liberty and the SDC
+# set no fanout limit; fanout is judged only if a limit turns up. The worst-pin report always holds a
+# section for every check, so a missing section means the report was not produced.
+proc read_limit_report {file} {
+  set sections {"max slew" slew "max capacitance" capacitance "max fanout" fanout}
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set rows {}
+  set check ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+(Slew|Cap|Fanout)\s+Slack$} $line]} {
+      continue
+    }
+    if {[dict exists $sections $line]} {
+      set check [dict get $sections $line]
+      dict set rows $check {}
+    } elseif {$check ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]
+        && [string is double -strict $limit] && [string is double -strict $value] && [string is double -strict $slack]} {
+      dict lappend rows $check [list $pin $limit $value $slack]
+    } else {
+      error "unparsed line in $file: $line"
+    }
+  }
+  return $rows
+}
+
+proc port_class {port} {
+  foreach {pattern class} {
+    *ring_data* ring_data  *ring_valid* ring_valid  *stub_* stub  *scan_in* scan_in  *scan_out* scan_out
+    scan_en scan_en  *res_* result  *bdr_* border  clk clock  ring_clk clock  tile_* strap
+  } {
+    if {[string match $pattern $port]} {
+      return $class
+    }
+  }
+  if {$port in {rst_n ring_rst_n cfg_clear_n}} {
+    return reset
+  }
+  return other
+}
+
+# A pin is placed by the net it sits on, followed through the tile boundary: the tile port that the net
+# crosses gives its class, and the leaf output on the net is the driver.
+proc pin_context {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    error "pin $name of the limit report is not in the design"
+  }
+  set tile [owner $name]
+  set port ""
+  set port_pin -
+  set port_direction ""
+  set driver none
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set connected [$iterator next]
+      set connected_name [get_full_name $connected]
+      set direction [get_property $connected direction]
+      if {[regexp {^u_tile_c[0-9]_r[0-9]/([^/]+)$} $connected_name -> tile_port]
+          && [get_property $connected is_hierarchical]} {
+        set port $tile_port
+        set port_pin $connected_name
+        set port_direction $direction
+      } elseif {$direction eq "output" && ![get_property $connected is_hierarchical]} {
+        set driver $connected_name
+      } elseif {$direction eq "input" && [get_property $connected is_port]} {
+        set driver "port $connected_name"
+      }
+    }
+    $iterator finish
+  }
+  if {$tile eq "top"} {
+    set location top
+  } elseif {$port eq ""} {
+    set location "inside tile"
+  } else {
+    set location "tile $port_direction"
+  }
+  set class [expr {$port eq "" ? "-" : [port_class $port]}]
+  return [list $location $class $port_pin $driver]
+}
+
+set electrical_failures {}
+if {[catch {
+  set fanout_limit [sta::max_fanout_check_limit]
+  set checks {slew capacitance}
+  if {$fanout_limit < 1e29} {
+    lappend checks fanout
+    dict set summary electrical fanout_limit $fanout_limit
+  } else {
+    dict set summary electrical fanout_limit none
+  }
+  set flags [lmap check $checks {string cat -max_ $check}]
+  report_check_types {*}$flags -max_count 1 -no_line_splits > $out_dir/limits_worst.rpt
+  report_check_types {*}$flags -violators -no_line_splits > $out_dir/limits.rpt
+  set worst [read_limit_report $out_dir/limits_worst.rpt]
+  set violators [read_limit_report $out_dir/limits.rpt]
+
+  foreach check $checks {
+    if {![dict exists $worst $check] || [llength [dict get $worst $check]] != 1} {
+      error "no max $check section in $out_dir/limits_worst.rpt"
+    }
+    set rows [expr {[dict exists $violators $check] ? [dict get $violators $check] : {}}]
+    set count [sta::max_${check}_violation_count]
+    if {[llength $rows] != $count} {
+      error "$out_dir/limits.rpt lists [llength $rows] max $check violations, OpenSTA counts $count"
+    }
+    set rows [lsort -real -index 3 $rows]
+    set figures [dict create violations $count worst [lindex [dict get $worst $check] 0] pins {}]
+    foreach row $rows {
+      lassign $row pin limit value slack
+      if {$slack >= 0} {
+        error "$out_dir/limits.rpt lists $pin with slack $slack among the violators"
+      }
+      lassign [pin_context $pin] location class port_pin driver
+      dict lappend figures pins [list $pin $limit $value $slack $location $class $port_pin $driver]
+    }
+    dict set summary electrical $check $figures
+    if {$count} {
+      lassign [lindex $rows 0] pin limit value
+      lappend electrical_failures [format "max %s: %d violations, worst %s at %s (limit %s)" \
+        $check $count $value $pin $limit]
+    }
+  }
+} message]} {
+  lappend electrical_failures "electrical check did not run: $message"
+}
+foreach failure $electrical_failures {
+  puts "ELECTRICAL $failure"
+}
+dict set summary electrical failures $electrical_failures
+
 # RESULT
 dict set summary failures $failures
 set channel [open $out_dir/summary.dict w]
@@ -242,4 +383,4 @@ close $channel
 foreach failure $failures {
   puts "FAIL $failure"
 }
-exit [expr {[llength $failures] ? 1 : 0}]
+exit [expr {[llength $failures] || [llength $electrical_failures] ? 1 : 0}]
