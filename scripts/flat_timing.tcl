@@ -235,10 +235,11 @@ if {$mode eq "func"} {
 }
 
 # ELECTRICAL LIMITS
-# Liberty's max_transition and max_capacitance bind every pin of the flat design, the tiles' cells
-# included, which the top's sign-off cannot see behind the tile's view. The kit's Liberty and the SDC
-# set no fanout limit; fanout is judged only if a limit turns up. The worst-pin report always holds a
-# section for every check, so a missing section means the report was not produced.
+# The tile's Liberty view carries no limit on its pins, so the top's sign-off never judges the first
+# cell behind a tile input. Here Liberty's max_transition and max_capacitance are checked on every pin
+# of the flat design. Neither the kit's Liberty nor the SDC sets a fanout limit, and fanout is judged
+# only if one turns up. The worst-pin report holds a section for every check even when nothing fails,
+# and a missing section is taken as a report that was not produced.
 proc read_limit_report {file} {
   set sections {"max slew" slew "max capacitance" capacitance "max fanout" fanout}
   set channel [open $file]
@@ -254,9 +255,9 @@ proc read_limit_report {file} {
     if {[dict exists $sections $line]} {
       set check [dict get $sections $line]
       dict set rows $check {}
-    } elseif {$check ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]
+    } elseif {$check ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack state]
         && [string is double -strict $limit] && [string is double -strict $value] && [string is double -strict $slack]} {
-      dict lappend rows $check [list $pin $limit $value $slack]
+      dict lappend rows $check [list $pin $limit $value $slack $state]
     } else {
       error "unparsed line in $file: $line"
     }
@@ -279,8 +280,8 @@ proc port_class {port} {
   return other
 }
 
-# A pin is placed by the net it sits on, followed through the tile boundary: the tile port that the net
-# crosses gives its class, and the leaf output on the net is the driver.
+# The net of a pin is followed through the tile boundary. The tile port that it crosses gives the class,
+# and the leaf output on it is the driver.
 proc pin_context {name} {
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
@@ -353,9 +354,9 @@ if {[catch {
     set rows [lsort -real -index 3 $rows]
     set figures [dict create violations $count worst [lindex [dict get $worst $check] 0] pins {}]
     foreach row $rows {
-      lassign $row pin limit value slack
-      if {$slack >= 0} {
-        error "$out_dir/limits.rpt lists $pin with slack $slack among the violators"
+      lassign $row pin limit value slack state
+      if {$state ne "VIOLATED"} {
+        error "$out_dir/limits.rpt lists $pin as $state among the violators"
       }
       lassign [pin_context $pin] location class port_pin driver
       dict lappend figures pins [list $pin $limit $value $slack $location $class $port_pin $driver]

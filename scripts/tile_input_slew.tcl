@@ -75,7 +75,7 @@ proc route_length {name} {
 
 # SLEW AT EVERY TILE PIN
 # The kit's Liberty time unit is the picosecond, so slew_max reads in ps. A tile input is driven by a top
-# cell, a top port or another tile's output; a tile output is its own driver and the loads are listed.
+# cell, a top port or another tile's output. A tile output is listed as its own driver, with its loads.
 set rows {}
 foreach instance [get_cells -filter "ref_name==rtf_tile"] {
   set tile [get_full_name $instance]
