@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--arcs", required=True)
+    parser.add_argument("--abstract", required=True)
     parser.add_argument("kit", nargs="+")
     arguments = parser.parse_args()
 
@@ -228,6 +229,29 @@ def main():
     library["items"] = items
     cell = next(item for item in library["items"]
                 if isinstance(item, dict) and item["header"].startswith("cell"))
+
+    # Supply pins of the abstract, so that the model carries exactly the abstract's pins.
+    supplies = []
+    with open(arguments.abstract) as channel:
+        for line in channel:
+            match = re.match(r"\s*PIN\s+(\S+)", line)
+            if match:
+                pin = match.group(1)
+            match = re.match(r"\s*USE\s+(POWER|GROUND)\s*;", line)
+            if match:
+                supplies.append((pin, match.group(1)))
+    if not supplies:
+        fail(f"{arguments.abstract} has no supply pin")
+    voltage = float(attribute(library, "nom_voltage"))
+    at = next(index for index, item in enumerate(library["items"]) if isinstance(item, dict))
+    for pin, use in supplies:
+        library["items"].insert(at, f"voltage_map ({pin}, {voltage if use == 'POWER' else 0.0});")
+        at += 1
+    at = next(index for index, item in enumerate(cell["items"]) if isinstance(item, dict))
+    for pin, use in supplies:
+        cell["items"].insert(at, {"header": f'pg_pin("{pin}")',
+                                  "items": [f"pg_type : primary_{use.lower()};", f'voltage_name : "{pin}";']})
+        at += 1
 
     pins = []
     for item in cell["items"]:
