@@ -168,7 +168,7 @@ settings
 
 # COMPARISON
 set bound $::env(CHECK_BOUND)
-set rows [open $work/rows.tsv w]
+set rows [open [expr {[info exists ::env(CHECK_ROWS)] ? $::env(CHECK_ROWS) : "$work/rows.tsv"}] w]
 set failed 0
 dict for {name figures} $signoff {
   lassign $figures direction setup hold
