@@ -65,7 +65,7 @@ def kit_limit(limits, cell, pin, kind):
 # FACTS
 def read_facts(path):
     facts = {"input_pin": [], "output_pin": [], "output_net": {}, "check": {}, "delay": {}, "tree": {},
-             "clock_port": {}, "worst": {}, "latency_ignored": set()}
+             "clock_port": {}, "worst": {}, "latency_ignored": set(), "released": set()}
     ended = False
     with open(path) as channel:
         for line in channel:
@@ -77,11 +77,13 @@ def read_facts(path):
                 facts["output_pin"].append(fields[1:])
             elif kind == "output_net":
                 facts["output_net"][fields[1]] = (float(fields[2]), float(fields[3]))
-            elif kind == "check":
+            elif kind in ("check", "released_check"):
                 port, clock, side, edge, value, ignored = fields[1:]
                 facts["check"][(port, clock, side, edge)] = float(value)
                 if ignored == "1":
                     facts["latency_ignored"].add((port, clock))
+                if kind == "released_check":
+                    facts["released"].add((port, clock))
             elif kind == "delay":
                 port, clock, edge, side, load, value, slew = fields[1:]
                 facts["delay"].setdefault((port, clock), {}).setdefault((edge, side), {})[float(load)] = \
@@ -359,15 +361,16 @@ def main():
             figures = delays.get((edge, "max")) or delays.get((edge, "min"))
             if figures:
                 mine[(port, clock, "rising_edge", f"cell_{edge}")] = [figures[load][0] for load in loads]
-    # The raw model also checks hold across the asynchronous clocks, where the sign-off has none.
-    extra = sorted(set(mine) - set(raw))
+    # The raw model also checks hold across the asynchronous clocks, where the sign-off has none. An input
+    # held by case analysis has arcs here only.
+    extra = sorted(key for key in set(mine) - set(raw) if key[:2] not in facts["released"])
     if extra:
         fail(f"arcs that the raw model lacks: {extra[:5]}")
     for key in sorted(set(raw) - set(mine)):
         if key[3] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
             arcs.write(f"dropped\t{chr(9).join(key)}\n")
     for key, values in mine.items():
-        if key[:2] in facts["latency_ignored"]:
+        if key[:2] in facts["latency_ignored"] or key[:2] in facts["released"]:
             continue
         step = max(abs(value - before) for value, before in zip(values, raw[key]))
         if step > raw_step:

@@ -197,12 +197,9 @@ dict for {port clock} $clock_ports {
 proc clock_pin {clock} {
   get_full_name [lindex [get_property [get_clocks $clock] sources] 0]
 }
-set checks {}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {[dict exists $clock_ports $name]} {
-    continue
-  }
+proc input_checks {name} {
+  global wire_delay port_arrival
+  set checks {}
 
   # The driving cell's delay sits on the port's wire. It is taken off, less the wire's own delay, as the
   # top's own driver takes its place.
@@ -224,7 +221,7 @@ foreach port [get_ports -filter "direction == input"] {
   }
 
   foreach edge {rise fall} {
-    set ends [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 10000000 \
+    set ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay min_max -group_path_count 10000000 \
       -endpoint_path_count 1]
     foreach end $ends {
       if {[$end is_unconstrained]} {
@@ -252,6 +249,15 @@ foreach port [get_ports -filter "direction == input"] {
         dict set checks $key [list $value [$end is_path_delay]]
       }
     }
+  }
+  return $checks
+}
+
+set checks {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {![dict exists $clock_ports $name]} {
+    set checks [dict merge $checks [input_checks $name]]
   }
 }
 dict for {key figures} $checks {
@@ -301,6 +307,25 @@ foreach load $loads {
         emit delay $name {*}$key $load [format %.4f $value] [format %.4f [dict get $delays slew $edge $side]]
       }
     }
+  }
+}
+
+# INPUTS HELD BY CASE ANALYSIS
+# The functional sign-off holds scan_en at 0, so none of its paths is timed there. The top's flow leaves it
+# free for hold repair, so its checks are taken with the case analysis released. A functional wrapper holds
+# it again and compares nothing on it.
+set held {}
+foreach line $constraints {
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> name]} {
+    lappend held $name
+  }
+}
+foreach name $held {
+  unset_case_analysis [get_ports $name]
+}
+foreach name $held {
+  dict for {key figures} [input_checks $name] {
+    emit released_check {*}$key [format %.4f [lindex $figures 0]] [lindex $figures 1]
   }
 }
 
