@@ -23,6 +23,7 @@ proc port_slacks {port direction} {
   return $worst
 }
 
+# The sign-off's own analysis settings.
 proc settings {} {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1

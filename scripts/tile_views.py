@@ -327,8 +327,8 @@ def main():
                     arcs.write(f"check\t{port}\t{clock}\t{side}\t{edge}\t{value:.4f}\n")
 
         # Clock pin to output. The sign-off's early delays inside the tile fall below its late ones by more
-        # than the derates, since its early analysis takes every pin's lower capacitance, and one arc gives
-        # the timer one figure for both. A second arc, conditioned on the clock pin and so always enabled,
+        # than the derates, since its early analysis reads lower pin capacitances and slews, and one arc
+        # gives the timer one figure for both. A second arc, conditioned on the clock pin and so always enabled,
         # carries the early figures: the timer takes the later of the two for setup and the earlier for hold.
         for (name, clock), delays in sorted(facts["delay"].items()):
             if name != port:

@@ -33,13 +33,13 @@ close $channel
 if {[dict size $derate] != 2} {
   error "$::env(VIEW_SDC) sets no early and late derate"
 }
-set held $out/constraints.sdc
-set channel [open $held w]
+set constraints_file $out/constraints.sdc
+set channel [open $constraints_file w]
 puts $channel [join $constraints \n]
 close $channel
 
 set_cmd_units -time ns -capacitance fF
-read_sdc $held
+read_sdc $constraints_file
 set_cmd_units -time ps -capacitance fF
 
 # The sign-off times with these settings of its own.
@@ -81,6 +81,8 @@ foreach clock [all_clocks] {
   dict set clock_ports [get_full_name [lindex [get_property $clock sources] 0]] [get_name $clock]
 }
 set_input_transition $probe_slew [all_inputs]
+
+# Arrivals are searched before they are read.
 sta::worst_slack_cmd max
 set wire_delay {}
 foreach port [get_ports -filter "direction == input"] {
