@@ -129,7 +129,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 # reads the main run (base) and the top's the ECO variant, whose script changes nothing where nothing is
 # missed; TILE_VARIANT=eco or TOP_VARIANT=base chooses the other. The own checks and the hand-off follow.
 TILE_VARIANT ?= base
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= r11
 # Margins in the SDC's unit (ps on this kit). repair_timing times the nets that it adds without their
 # extracted wires, which gave an input hop of the tile 3 ps more setup slack than the extraction did,
 # and sign-off reads setup 1.4 ps below the extraction, so the ECO keeps 5 ps of it.
@@ -173,6 +173,7 @@ top_paths:
 # driving cells first, because write_timing_model would count the clock port's driver into every arc.
 # The views come from the routed tile. TILE_VIEW_STAGE=4_cts gives early ones from the clock tree.
 TILE_VIEWS = build/rtf_tile/views
+TILE_VIEWS_R11 = build/rtf_tile/views_r11
 TILE_VIEW_STAGE ?= 6_final
 VIEW_STEM = $(word 1,$(subst _, ,$(TILE_VIEW_STAGE)))_views
 VIEW_SOURCE = $(TILE)
@@ -295,6 +296,64 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route.odb flow/rtf_top/final_report.tcl
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
 	$(call orfs,rtf_top) FLOW_VARIANT=eco do-gds
 
+# TILE VIEWS OF RELEASE 1.1
+# Written from the tile's sign-off run, whose database is not rebuilt for them, with Liberty limits on
+# every pin, and compared with that run at every port (at most 5 ps optimistic).
+.PHONY: tile_views_r11
+tile_views_r11: $(TILE_VIEWS_R11)/rtf_tile.lef
+
+$(TILE_VIEWS_R11)/rtf_tile.lef: build/signoff/rtf_tile.done $(TILE_VIEWS)/rtf_tile.lef scripts/tile_views \
+		scripts/tile_views.tcl scripts/tile_views.py scripts/tile_views_load.tcl scripts/model_check \
+		scripts/model_check.tcl scripts/model_check.py
+	rm -f $@
+	scripts/tile_views
+	scripts/model_check
+
+# RELEASE 1.1
+# Release 1.0's final top gets repeaters on the nets whose slew at a tile input is over the limit that the
+# tile's release-1.1 views give (flow/rtf_top/eco_slew.tcl), in a flow variant of its own (r11). Nothing
+# before it changes, so release 1.0 is rebuilt as it was. REPEATER_SPACING is the longest step (um) between
+# repeaters along the corridor, and a repeater that legalisation moves more than REPEATER_MAX_MOVE um from
+# its point stops the stage.
+TOP_R11 = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/r11
+REPEATER_SPACING ?= 90
+REPEATER_CELL ?= BUFx4_ASAP7_75t_L
+REPEATER_MAX_MOVE ?= 10
+r11_env = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) REPEATER_SPACING=$(REPEATER_SPACING) REPEATER_CELL=$(REPEATER_CELL) \
+	REPEATER_MAX_MOVE=$(REPEATER_MAX_MOVE) ECO_ROUNDS=$(ECO_ROUNDS)
+orfs_r11 = $(call orfs,rtf_top) FLOW_VARIANT=r11 TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS_R11)
+.PHONY: top_r11
+top_r11: $(TOP_R11)/6_final.gds
+
+$(STAMPS)/top_r11: flow/rtf_top/eco_slew.tcl $(TILE_VIEWS_R11)/rtf_tile.lef FORCE
+	$(call stamp,echo '$(r11_env)'; sha256sum $(TILE_VIEWS_R11)/rtf_tile_slow.lib $(TILE_VIEWS_R11)/rtf_tile_typical.lib \
+	  $(TILE_VIEWS_R11)/rtf_tile_fast.lib)
+
+# Each round starts from the one before and reroutes only what it changed. A round that leaves a tile
+# input over its limit, because rerouting lengthened a neighbour, is followed by another, up to ECO_ROUNDS.
+ECO_ROUNDS ?= 3
+$(TOP_R11)/5_route.odb: $(TOP_ECO)/6_final.odb $(STAMPS)/top_r11
+	mkdir -p $(TOP_R11)
+	rm -f $(TOP_R11)/5_slew_status $@
+	cp $(TOP_ECO)/6_final.odb $(TOP_R11)/5_slew_in.odb
+	cp $(TOP_ECO)/6_final.sdc $(TOP_R11)/5_slew_in.sdc
+	cp $(TOP_ECO)/6_final.spef $(TOP_R11)/5_slew_in.spef
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(r11_env) ECO_ROUND=$$round $(orfs_r11) run RUN_SCRIPT=$(CURDIR)/flow/rtf_top/eco_slew.tcl \
+	    RUN_LOG_NAME_STEM=5_5_slew_$$round || exit 1; \
+	  if grep -qx clean $(TOP_R11)/5_slew_status; then exit 0; fi; \
+	  cp $(TOP_R11)/5_route.odb $(TOP_R11)/5_slew_in.odb; \
+	  cp $(TOP_R11)/5_route.sdc $(TOP_R11)/5_slew_in.sdc; \
+	  cp $(TOP_R11)/5_slew_out.spef $(TOP_R11)/5_slew_in.spef; \
+	done; \
+	echo "ECO: tile inputs still over their limit after $(ECO_ROUNDS) rounds" >&2; rm -f $@; exit 1
+
+$(TOP_R11)/6_final.odb: $(TOP_R11)/5_route.odb flow/rtf_top/final_report.tcl
+	$(orfs_r11) do-finish
+
+$(TOP_R11)/6_final.gds: $(TOP_R11)/6_final.odb
+	$(orfs_r11) do-gds
+
 top_checks: $(TOP)/3_place.odb
 	CHECK_BLOCK=rtf_top CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan
 
@@ -358,9 +417,10 @@ clean:
 OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks
 
 .PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
-# The tile's sign-off runs beside the top's flow and the top's chosen variant, which need only the tile's
-# views. The top's run and the own checks that read only the layouts then run side by side; flat timing
-# and skew read the two sign-off runs' netlists and parasitics, so they come last.
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views. Release 1.1's views
+# are written from the tile's sign-off run, and its top (r11) from release 1.0's, so they follow. The top's
+# run and the own checks that read only the layouts then run side by side; flat timing and skew read the
+# two sign-off runs' netlists and parasitics, so they come last.
 signoff:
 	status=0; \
 	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds $(TOP_FINAL).gds || status=1; \
@@ -369,9 +429,9 @@ signoff:
 	exit $$status
 
 # The tile's run is not repeated while nothing that it reads has changed: the design's sources, benches,
-# models, constraints and sign-off files, and the tile's netlist, database and GDS, all by content. A run
+# models, constraints and its own sign-off files, and the tile's netlist, database and GDS, all by content. A run
 # that ends in SIGNOFF FAIL leaves no marker, so the next make runs it again.
-TILE_SIGNOFF_READS = $(shell git ls-files rtl tests model designs constraints signoff 2>/dev/null) \
+TILE_SIGNOFF_READS = $(shell git ls-files rtl tests model designs constraints signoff/rtf_tile* signoff/pending 2>/dev/null) \
 	$(TILE)/1_2_yosys.v $(TILE:base=$(TILE_VARIANT))/6_final.odb $(TILE:base=$(TILE_VARIANT))/6_final.gds
 $(STAMPS)/tile_signoff: $(TILE_SIGNOFF_READS) FORCE
 	$(call stamp,signoff --version; echo $(TILE_VARIANT))
@@ -383,8 +443,14 @@ build/signoff/rtf_tile.done: $(STAMPS)/tile_signoff
 
 tile_signoff: build/signoff/rtf_tile.done
 
-top_signoff: $(TOP:base=$(TOP_VARIANT))/6_final.gds $(TILE)/6_final.gds $(TILE_VIEWS)/rtf_tile.lef
-	$(SIGNOFF) signoff/rtf_top.toml -D variant=$(TOP_VARIANT) --record
+# Release 1.1's top (r11) has a configuration of its own, with its [frozen] table; release 1.0's variants
+# are judged by signoff/rtf_top.toml.
+TOP_SIGNOFF_CONFIG = $(if $(filter r11,$(TOP_VARIANT)),signoff/rtf_top_r11.toml,signoff/rtf_top.toml -D variant=$(TOP_VARIANT))
+TOP_RUN = build/signoff/$(if $(filter r11,$(TOP_VARIANT)),rtf_top_r11,rtf_top)
+TOP_SIGNOFF_VIEWS = $(if $(filter r11,$(TOP_VARIANT)),$(TILE_VIEWS_R11),$(TILE_VIEWS))
+
+top_signoff: $(TOP:base=$(TOP_VARIANT))/6_final.gds $(TILE)/6_final.gds $(TOP_SIGNOFF_VIEWS)/rtf_tile.lef
+	$(SIGNOFF) $(TOP_SIGNOFF_CONFIG) --record
 
 own_checks: $(OWN_CHECKS)
 
@@ -410,7 +476,7 @@ scan_inputs: $(TILE_FINAL).odb
 # Flat timing and skew read each level's netlist and parasitics from its sign-off run, and prove the
 # tile's scan inputs on the tile's sign-off layout. One set of RC rules serves both corners on this kit,
 # so the slow corner's SPEF is read at both.
-FLAT_FILES = --top-netlist build/signoff/rtf_top/layout/final.v --top-spef build/signoff/rtf_top/parasitics/SS.spef \
+FLAT_FILES = --top-netlist $(TOP_RUN)/layout/final.v --top-spef $(TOP_RUN)/parasitics/SS.spef \
 	--tile-netlist build/signoff/rtf_tile/layout/final.v --tile-spef build/signoff/rtf_tile/parasitics/SS.spef \
 	--tile-layout build/signoff/rtf_tile/layout/final.odb
 
@@ -432,6 +498,7 @@ self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
 	scripts/flat_timing $(FLAT_FILES) --self-test
 	CHECK_BLOCK=rtf_tile CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 	CHECK_BLOCK=rtf_top CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
+	scripts/model_check --self-test
 	scripts/handoff --self-test
 
 # PICTURE
@@ -440,6 +507,12 @@ self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
 top_picture: $(TOP)/3_place.odb
 	PICTURE_ODB=$< PICTURE_TEXT=build/rtf_top/outline.txt openroad -no_init -exit scripts/layout_outline.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/rtf_top/outline.txt runs/top_place.png
+
+# runs/top_r11.png is written by this target from release 1.1's top, with its repeaters marked.
+.PHONY: r11_picture
+r11_picture: $(TOP_R11)/6_final.odb
+	PICTURE_ODB=$< PICTURE_TEXT=build/rtf_top/outline_r11.txt openroad -no_init -exit scripts/layout_outline.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/rtf_top/outline_r11.txt runs/top_r11.png
 
 # runs/tile_route.png and runs/top_route.png are written by this target from the routed layouts.
 route_pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
@@ -451,4 +524,4 @@ route_pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
 # fails on a missing input and on any file whose hash differs from what the sign-off runs read.
 .PHONY: handoff
 handoff:
-	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) scripts/handoff
+	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) TILE_VIEWS=$(TOP_SIGNOFF_VIEWS) TOP_RUN=$(TOP_RUN) scripts/handoff

@@ -16,6 +16,9 @@ foreach blockage [$block getBlockages] {
 }
 
 foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   set box [$inst getBBox]
   set kind cell
@@ -25,6 +28,8 @@ foreach inst [$block getInsts] {
     set kind sram
   } elseif {[string match TAPCELL* [$master getName]]} {
     set kind tap
+  } elseif {[string match repeater_* [$inst getName]]} {
+    set kind repeater
   }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
