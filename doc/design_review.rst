@@ -165,3 +165,35 @@ from it.
        node. One that lands during the reset leaves the reset configuration, and the host's commit after
        every core reset brings the staged values in.
      - bench run ``resets``
+
+Integration review of release 1.0
+=================================
+
+Reading release 1.0's hand-off as a chip integrator would found two faults in the hardened tile's views.
+Neither changes the RTL or the tile's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The tile's Liberty views carry no limit on their pins, so neither the top's flow nor its sign-off
+       judges the edge at a tile input. The east column's ring and scan inputs see up to 1.93 ns at SS,
+       six times the limit of the first cell behind the pin.
+     - serious
+     - Every pin of the views gets a limit derived from the tile's sign-off (``scripts/tile_views``), the
+       flat timing checks slew and capacitance at every pin, and a scripted ECO on release 1.0's final
+       top puts repeaters on the nets over the limit (``flow/rtf_top/eco_slew.tcl``).
+     - ``scripts/flat_timing``, the top's electrical check, top whole run 14
+   * - The tile's timing models are up to 37 ps optimistic at its inputs, because they carry neither the
+       derates inside the tile nor each port register's own clock arrival, and only 12 ports were
+       compared with the sign-off.
+     - serious
+     - The views are written from the sign-off's own timing with its derates and arrivals, and compared
+       at every port, setup and hold, at SS, TT and FF (at most 5 ps optimistic). Under an edge slower
+       than the sign-off's drive they stay optimistic (63.6 ps on the core reset path), which the top's
+       flow keeps covering with its uncertainty at the tile clock pins.
+     - ``scripts/model_check``, ``make handoff``

@@ -8,14 +8,16 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-Release 1.0 is commit ``c8f3181``. Both levels read SIGNOFF PASS in its release run, the sixth
-one-command run (``make signoff NUM_CORES=10`` in a clean clone with ``build/`` empty). The tile was
-signed off in tile whole run 12 on tile 16, and the top in its ECO variant in top whole run 12 on
-top 26, whose layout is byte for byte that of top 25 (top whole run 11). The ``make handoff`` that
-followed read HANDOFF PASS in a clean tree with ``c8f3181`` in its manifest, and these notes describe
-that hand-off. Figures below name the run that made them. Where the text names no other run, they
-come from top whole run 12 and tile whole run 12 and from the own checks and flat timing of the same
-one-command run.
+Release 1.0 is commit ``c8f3181``, signed off at both levels in its one-command run (tile whole run 12
+on tile 16, top whole run 12 on top 26's ECO variant) and handed off from it. Release 1.1 keeps those
+layouts, gives every pin of the tile's views a limit and models that agree with the tile's sign-off
+within 5 ps at every port, and mends the nets that broke the new limits at the tile inputs by a scripted
+ECO on release 1.0's final top (top 27). In a working clone on the release run's build, top 27 read
+SIGNOFF PASS in top whole run 14 (``signoff/rtf_top_r11.toml``, with its ``[frozen]`` check), the tile
+in tile whole run 13, and every own check and flat timing passed. The one-command run of release 1.1
+from an empty ``build/`` has not been made yet. Figures below name the run that made them. Where the
+text names no other run, they come from top whole run 14 and tile whole run 13 and from the own checks
+and flat timing on them.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -36,7 +38,8 @@ It fails if a view differs from the file its sign-off run read, or if a view doe
    * - ``lef/rtf_top.lef``, ``lef/rtf_tile.lef``
      - abstracts
    * - ``lib/rtf_tile_{slow,typical,fast}.lib``
-     - timing models of the tile, from its routed and extracted layout
+     - timing models of the tile, written from its sign-off's timing, with a limit on every pin (see
+       `Limits at the tile's pins`_)
    * - ``verilog/rtf_top.v``, ``verilog/rtf_tile.v``
      - final netlists, equal to those the sign-off's equivalence check proved against the RTL
    * - ``verilog/*.pg.v``
@@ -49,7 +52,7 @@ It fails if a view differs from the file its sign-off run read, or if a view doe
    * - ``rtf_tile_pin_order.cfg``
      - the tile's pin order
    * - ``rtf_tile_model_check.txt``
-     - the tile's timing models against its sign-off, port by port
+     - the tile's timing models against its sign-off at every port, setup and hold, SS, TT and FF
    * - ``MANIFEST``, ``SHA256SUMS``
      - each file with its sha256, the commit, and the sign-off run behind it
 
@@ -299,12 +302,13 @@ same arrival, or the difference comes out of the port budgets.
 - Uncertainty of 30 ps for setup and 8 ps for hold is assumed on both clocks in both modes, with 5%
   early and late derates on cells and nets. The chip's jitter and its own skew to the block must fit
   in that.
-- The top's port registers of ``clk`` are limited to 50 ps about their mean. Top whole run 12 read
-  11.1 ps at SS, and 13.8 ps on ``ring_clk``, whose limit is 500 ps. Top whole run 6 (top 18) had
+- The top's port registers of ``clk`` are limited to 50 ps about their mean. Top whole run 14 read
+  11.0 ps at SS (11.1 ps in top whole run 12), and 13.8 ps on ``ring_clk``, whose limit is 500 ps. Top whole run 6 (top 18) had
   missed with 74.1 ps, on one register behind a buffer on a long leaf wire; the flow now gives such a
   register a driver of its own.
-- Over all 35,711 core flops the skew is limited to 100 ps. Top 26's ECO variant read 83.0 ps at SS and
-  74.8 ps at FF, with 36.1 ps (SS) and 24.5 ps (FF) inside a tile and 29.5 ps and 40.1 ps between tile
+- Over all 35,711 core flops the skew is limited to 100 ps. Top 27 reads 83.0 ps at SS and 77.8 ps at
+  FF (``scripts/flat_timing`` on top whole run 14). Its clock tree keeps top 26's cells and sinks, and
+  the 3 ps more at FF, with the top's registers now 3.5 ps past the tiles' span, were not traced. Top 26's ECO variant read 83.0 ps at SS and 74.8 ps at FF, with 36.1 ps (SS) and 24.5 ps (FF) inside a tile and 29.5 ps and 40.1 ps between tile
   clock pins (``scripts/flat_timing`` on top whole run 12); top 18 had missed at FF with 104.6 ps.
 - The top's register tree of ``clk`` is aligned to the tiles' flops, and each SRAM clock pin has a
   driver of its own. A slow or late register clock pin gets one as well, though top 26 had none. The
@@ -317,7 +321,7 @@ Port budgets
 
 These are the delays the block assumes outside it, counted from the mean arrivals of `Clocks`_.
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``, and the block met them in both modes. In top whole
-run 12 the worst setup slack is +18.7 ps at SS (on ``trk_tready``), the worst hold slack +6.3 ps at FF
+run 14 the worst setup slack is +18.7 ps at SS (on ``trk_tready``), the worst hold slack +7.1 ps at FF
 (inside the top), and the worst hold slack on an output +39.6 ps at FF (``ring_out_data[5]``).
 
 .. list-table::
@@ -492,34 +496,108 @@ therefore estimates:
 
 The SRAM has no layout in the kit either (see `Views`_), and DRC and LVS do not see inside it.
 
+Limits at the tile's pins
+=========================
+
+Each pin of the tile's Liberty carries a limit, so that the top's flow and sign-off judge the edge at a
+tile input and the load on a tile output as they judge a cell's. The limits follow from what the tile
+was signed off with:
+
+- An input may reach the lowest limit of the pins that it drives inside the tile, less the slew that
+  the tile's own wire adds on the way to them.
+- An output may drive its driving cell's ``max_capacitance`` less the wire and pins of its net inside
+  the tile. Its ``max_transition`` is the lowest limit among the driver and the other pins on that net,
+  each less the amount by which its slew exceeds the port's.
+
+.. list-table:: Limits in the tile's views (``scripts/tile_views``, from tile whole run 13)
+   :header-rows: 1
+
+   * - Limit
+     - SS
+     - TT
+     - FF
+   * - input ``max_transition`` (ps)
+     - 308.4 (``ring_clk``) to 319.9
+     - 308.1 to 319.9
+     - 307.6 to 319.9
+   * - output ``max_capacitance`` (fF)
+     - 87.5 (``w_ring_data[5]``) to 92.1
+     - 87.5 to 92.1
+     - 87.5 to 92.1
+   * - output ``max_transition`` (ps)
+     - 320.0
+     - 320.0
+     - 320.0
+
+The tile's sign-off drives each input with ``BUFx2_ASAP7_75t_R`` and loads each output with 2 fF, and
+its timing models hold for that drive (see `What the tile's timing models carry`_). The limits bound
+how far the top may depart from it. The tile was not signed off again at another input transition.
+
 What the tile's timing models carry
 ===================================
 
-Each model gives one delay or constraint per arc and one insertion range for each clock. The hand-off
-check times the models with the tile's own sign-off constraints, clocks and derates, and compares
-them with the sign-off's slacks at four inputs, four outputs and the worst ports, at SS, TT and FF.
-The release hand-off (``make handoff`` at ``c8f3181``, on the databases of tile whole run 12 and of
-top 26's ECO variant in top whole run 12) made 72 comparisons. Its comparison file is byte for byte
-that of the hand-off at ``6ea1bfa``.
+The models of release 1.1 are written by ``scripts/tile_views`` from the tile's sign-off run, one
+session a corner, with the sign-off's netlist, parasitics, constraints and derates. Each input's setup
+and hold constraint carries the derates inside the tile and the clock arrival at its own port register.
+Each output has a clock-to-output arc with the late delays and a second one, qualified by its clock, with
+the early delays, because the sign-off's early delays lie 3 to 4% below its late ones. The clock pins
+carry the insertion range as the sign-off measures it at the pin (188.2 ps mean on ``clk`` at SS).
 
-- Inputs read up to 37.3 ps optimistic (setup at SS on ``tile_col[0]``) and 36.3 ps on hold, because
-  the model carries neither the derates inside the tile nor each port register's own clock arrival.
-- Outputs read up to 24.5 ps pessimistic (hold at SS on ``e_res_credit``), because the single clock-to-output table is derated again.
-- Every difference is within the check's tolerance of 40 ps, whose reason ``scripts/handoff_timing.tcl`` gives.
-- ``VDD`` and ``VSS`` appear in the models as plain inputs without timing.
+``scripts/model_check`` times the models with the sign-off's own port constraints and compares each
+port's worst slack with the sign-off's, for setup and hold at SS, TT and FF. A model may be at most
+5 ps optimistic at any port. Pessimism is allowed and reported.
+
+.. list-table:: Models against the tile's sign-off, every port (``make tile_views_r11`` on tile whole run 13)
+   :header-rows: 1
+
+   * - Corner
+     - Checks
+     - Worst optimism (ps)
+     - Worst pessimism (ps)
+   * - SS
+     - 2,132 of 2,138
+     - +2.95 (``cfg_clear_n``, setup)
+     - -3.20 (``w_ring_data[5]``, setup)
+   * - TT
+     - 2,132 of 2,138
+     - +2.40 (``cfg_clear_n``, setup)
+     - -2.60 (``w_ring_data[5]``, setup)
+   * - FF
+     - 2,132 of 2,138
+     - +2.04 (``cfg_clear_n``, setup)
+     - -2.16 (``w_ring_data[5]``, setup)
+
+The six checks without a path on either side are those of ``clk``, ``ring_clk`` and ``scan_en``, which
+the functional constraints hold. The remaining differences of about 3 ps were not traced further.
+Release 1.0's models read up to 37.4 ps optimistic by the same check (``scripts/model_check --self-test``).
+
+- The constraints are scalars, taken at the sign-off's input drive. Under a slower edge at the pin the
+  first cells inside are slower than the model says, and the `Limits at the tile's pins`_ bound how far.
+- Shift mode was not compared.
+- ``VDD`` and ``VSS`` are supply pins of the models, as in the abstract.
 - A tool that keeps the clocks ideal subtracts the insertion range from every arc. The models are to
   be read with propagated clocks.
 
 The top's own run times the tiles through these models. Flat timing with the tiles' netlists and
-parasitics (``scripts/flat_timing``) covers what they leave out.
+parasitics (``scripts/flat_timing``) covers what they leave out, slew and capacitance included.
+
+The core reset path shows what the scalar constraints leave out. The top's sign-off reads it into
+``u_tile_c1_r1`` at +83.7 ps of setup slack with these models (+98.0 ps with release 1.0's), and flat
+timing at +20.1 ps (top whole run 14 and ``scripts/flat_timing`` on it). The new models take away 14 ps
+of the old optimism, which came from the derates and the port register's own arrival. The remaining
+64 ps come from the 234 ps edge that the top's long reset net brings to the pin, within its limit of
+319.8 ps but far from the sign-off's drive. The top's flow therefore keeps its 110 ps of setup
+uncertainty at the tile clock pins (``constraints/rtf_top_flow.sdc``), which stands for this path, in
+release 1.0's flow. An integrator who times the chip through the models must leave the same room on
+paths into a tile that arrive with a slow edge, or time them flat.
 
 What is not signed off
 ======================
 
-Both levels read SIGNOFF PASS in the release run (tile whole run 12 on tile 16, top whole run 12 on
-top 26's ECO variant), and every own check and flat timing pass on their layouts. ``signoff/pending``
-is empty: no limit misstates the requirements and no item is a fault of the ``signoff`` command.
-What remains open:
+Both levels of release 1.0 read SIGNOFF PASS in its release run, and release 1.1's top (top 27) and
+tile read SIGNOFF PASS in top whole run 14 and tile whole run 13 in a working clone, with every own
+check and flat timing passing on them. ``signoff/pending`` is empty: no limit misstates the requirements
+and no item is a fault of the ``signoff`` command. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -528,35 +606,47 @@ What remains open:
    * - Item
      - Figure
      - Run
+   * - release 1.1's one-command run
+     - top 27 and its sign-off were built in a working clone on a copy of release 1.0's build, not by one
+       ``make signoff`` from an empty ``build/``
+     - top whole run 14
    * - thin margins
-     - tile setup +0.7 ps at SS, on an input port path (``e_bdr_i[83]``); top hold +6.3 ps at FF, inside
-       ``gen_lane[1].u_lane/u_fill``; flat hold +2.7 ps at FF inside a tile
-     - tile whole run 12, top whole run 12, ``scripts/flat_timing`` on it
+     - tile setup +0.7 ps at SS, on an input port path (``e_bdr_i[83]``); top hold +7.1 ps at FF (+6.3 ps
+       in release 1.0); flat hold +2.7 ps at FF inside a tile
+     - tile whole run 13, top whole run 14, ``scripts/flat_timing`` on it
+   * - models under a slow edge
+     - the models' input constraints hold at the sign-off's drive; the core reset path into
+       ``u_tile_c1_r1`` reads 63.6 ps more optimistic through them than flat, under a 234 ps edge that
+       is within the pin's limit (see `What the tile's timing models carry`_); shift mode was not compared
+     - top whole run 14, ``scripts/flat_timing`` on it
+   * - ECO convergence
+     - the tile-input ECO took all three of its rounds, because each round's rerouting pushed one to three
+       ring inputs of ``u_tile_c3_r1`` that had no repeater over the limit less 10%
+     - top 27
    * - ring-pass slew
      - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps in tops 22 and 23; the ECO's repair sized
-       it on a load without its wire (EST-0027), and INVx3 reads 229.3 ps on the same SPEF. Top 26's
-       worst data slew is 259.7 ps, but the ECO's repair in the release run again warned EST-0027
-     - top whole runs 8 and 9, top whole run 12
-   * - ring inputs of the east column
-     - up to 1.93 ns of slew at SS at the east ring inputs of ``u_tile_c3_r0`` (``e_ring_data[11]``), and
-       21 of the 136 tile ring inputs over 300 ps, all in the east column; no limit judges a tile's input.
-       Their drivers in ``u_config/u_node`` and ``u_ring_pass`` meet the limit (at most 244 ps against 320
-       for the twenty worst), and the 100 MHz ring meets timing. The nets run from the ring node at x = 84 um to the array's east edge, and a repeater on
-       them is the fix, which needs a new run. Top 22 had read 1.73 ns in a probe with a design-wide limit
-     - ``scripts/ring_input_slew.tcl`` on top 26's ECO variant with the SS SPEF of the release run
+       it on a load without its wire (EST-0027), and INVx3 reads 229.3 ps on the same SPEF. Top 26's worst
+       data slew is 259.7 ps, but the ECO's repair in the release run again warned EST-0027
+     - top whole runs 8, 9 and 12
    * - tile insertion
      - 217.6 ps at SS in flat timing (219.4 ps in tops 22 and 23) against the plan's 170 ps share
-     - ``scripts/flat_timing`` on top whole run 12
+     - ``scripts/flat_timing`` on top whole run 14
    * - tile clock pins
-     - 29.5 ps at SS and 40.1 ps at FF (37.4 and 48.4 ps in tops 22 and 23) against the plan's 25 ps
-       share; the skew over all core flops holds (83.0 and 74.8 ps against 100)
-     - ``scripts/flat_timing`` on top whole run 12
+     - 29.6 ps at SS and 40.1 ps at FF (37.4 and 48.4 ps in tops 22 and 23) against the plan's 25 ps
+       share; the skew over all core flops holds (83.0 and 77.8 ps against 100)
+     - ``scripts/flat_timing`` on top whole run 14
    * - clock-pin guard
      - the top's register-clock-pin step gives a driver to at most ``CLOCK_PIN_MAX`` (8) pins and stops
        the flow above it, so a register tree that spreads stops the flow rather than being mended; top 26
        needed no such driver
      - the sixth one-command run
 
-The top's ECO (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and one delay
-cell of top 22, and the same three on top 23, and rerouted six nets. On tops 25 and 26 it added two
-hold buffers and rerouted four nets. No ECO has been taken on the tile.
+The east column's tile inputs, which release 1.0 left with edges of up to 1.93 ns, are within their
+limits in release 1.1: the worst is 266.9 ps at ``u_tile_c3_r1/e_ring_valid`` against 319.8 ps (run
+record *Repeaters on the tile inputs*).
+
+The top's ECO of release 1.0 (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and
+one delay cell of top 22, and the same three on top 23, and rerouted six nets. On tops 25 and 26 it added
+two hold buffers and rerouted four nets. Release 1.1's ECO (``flow/rtf_top/eco_slew.tcl``,
+``make top_r11``) added 96 repeaters to top 26's ECO variant and rerouted 139 nets. No ECO has been
+taken on the tile.

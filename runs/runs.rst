@@ -583,6 +583,19 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,498
      - *Whole sign-off run of the top*, Run 12
+   * - top 27
+     - top, 28
+     - release 1.1: top 26's ECO variant with 96 repeaters on 30 tile-input nets in three ECO rounds
+       (139 nets rerouted), in a working clone on the release run's build; top whole run 13 FAIL on unused
+       ``[frozen]`` exceptions, top whole run 14 SIGNOFF PASS; all own checks and flat timing, with its
+       slew and capacitance check, pass
+     - +18.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 4,508
+     - *Repeaters on the tile inputs*; *Whole sign-off run of the top*, Runs 13 and 14
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -29,3 +29,18 @@ rtf_top,setup_slack_ns,0.018667
 rtf_top,synth_cells,29971
 rtf_top,timed_endpoints,27926
 rtf_top,wire_length_um,203234
+rtf_top_r11,bench_event_interval_cycles,406
+rtf_top_r11,bench_stub_latency_cycles,13
+rtf_top_r11,cell_area_um2,4507.9
+rtf_top_r11,core_area_um2,93712
+rtf_top_r11,die_area_um2,95036.9
+rtf_top_r11,excepted_endpoints,960
+rtf_top_r11,exceptions,11
+rtf_top_r11,hold_slack_ns,0.007113
+rtf_top_r11,max_delays_ns,1
+rtf_top_r11,period_ns,1
+rtf_top_r11,power_mw,124.818
+rtf_top_r11,setup_slack_ns,0.018743
+rtf_top_r11,synth_cells,29971
+rtf_top_r11,timed_endpoints,27926
+rtf_top_r11,wire_length_um,203488

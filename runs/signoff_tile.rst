@@ -293,3 +293,26 @@ minutes, to 01:26 UTC) read the figures of runs 6 to 11 and left ``runs/signoff.
 
 Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
 0.26%, 8.03 mW, lines 99.5% and branches 99.4% covered. This is the tile of release 1.0.
+
+Run 13: the tile of release 1.0 before release 1.1's views
+----------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run in a working clone of the release-1.1 flow on a copy of the release
+run's ``build/`` (from 07:46:32 UTC on 2026-12-27). The tile's database, GDS and netlist are release
+1.0's, tile 16, and nothing of the tile was rebuilt. The run was repeated because the list of files that
+the tile's run reads changed: it now names only the tile's own sign-off files, not every configuration
+under ``signoff/``. The sign-off (signoff 1.6d, ``--record``, about 13 minutes, to 07:59 UTC) read the
+figures of run 12 and left the tile's rows of ``runs/signoff.csv`` unchanged::
+
+    PASS  drc          3 of 3 items passed, 650 s
+    PASS  ir           2 of 2 items passed, 685 s
+    PASS  gatesim      22 of 22 items passed, 708 s
+    PASS  mutants      2 of 2 items passed, 767 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's timing views of release 1.1 were written from this run (``scripts/tile_views``, VIEWS PASS)
+and compared with it at every port (``scripts/model_check``, MODEL CHECK PASS; *Cobia-RTF integration
+notes*, What the tile's timing models carry). The tile was not signed off at another input transition:
+its sign-off still drives each input with ``BUFx2_ASAP7_75t_R``, and the limits in the views bound what
+the top may bring to a pin.

@@ -633,7 +633,8 @@ integration notes*, What is not signed off: the thin margins (tile setup +0.7 ps
 hold inside a tile +2.7 ps), the tile's insertion and clock-pin spread against the plan's shares, the
 east-column ring-input slews that no check judges, and the ECO's repair sizing without wire.
 
-After the run, ``scripts/ring_input_slew.tcl`` (a probe, not a check) read the slew at the 136 ring
+After the run, ``scripts/ring_input_slew.tcl`` (a probe, not a check, since replaced by
+``scripts/tile_input_slew.tcl``, which reads every tile pin) read the slew at the 136 ring
 inputs of the eight tiles on top 26's ECO variant, with the release run's SS SPEF from the hand-off and
 the tile's slow view. No limit applies to these pins, since the tile's view carries none; the probe
 counts them against 300 ps::
@@ -650,3 +651,69 @@ The worst driver stands at x = 83.9 um in the ring node and its one load on the 
 about 290 um away, so the slew is that of the wire. The 21 pins are all inputs of the east column. The
 ring's timing is met at 100 MHz, and the weakness stays listed (*Cobia-RTF integration notes*, What is
 not signed off); the fix is a repeater on each of these nets, which needs a new run of the top.
+
+Run 13: release 1.1's top (top 27), FAIL on unused exceptions
+--------------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run in a working clone of the release-1.1 flow, whose ``[frozen]``
+table then listed exceptions and no goals, on a copy of the release run's ``build/``, from 07:46:32 UTC
+on 2026-12-27. Nothing of release 1.0 was
+rebuilt. The tile's sign-off ran again (tile whole run 13, PASS), the tile's views of release 1.1 were
+written from it and passed the model check, and the tile-input ECO built top 27 from top 26's final
+ECO variant in three rounds (run record *Repeaters on the tile inputs*), to 09:19 UTC. Finish and GDS
+followed, and the sign-off of ``signoff/rtf_top_r11.toml`` (signoff 1.6d, ``--record``, 09:22 to 10:04
+UTC) failed on one item::
+
+    FAIL  frozen       7 of 8 items passed, 180 s
+            fail listed: 2 frozen.except names that match no change: repeater_*, FILLER_*
+    PASS  drc          3 of 3 items passed, 2318 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL rtf_top_r11 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+
+The ``[frozen]`` table had listed the repeaters and the fill cells as exceptions, but the check counts
+neither: added buffers are allowed by ``logic``, and ``placement`` counts only moved or removed cells of
+the start, with fill left out. Every kept item read 0 changes, with 96 cells added and 139 nets
+rerouted. The exceptions were taken out, the ECO's scope was bound by goals (no cell removed, resized or
+moved, at most 150 cells added and 200 nets rerouted), and the sign-off was run again (Run 14). The own
+checks and flat timing passed on top 27 in this run.
+
+Run 14: release 1.1's top (top 27), signed off in a working clone
+-----------------------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run again in the same clone, with the flow of ``8a50201`` (the
+``[frozen]`` table without exceptions, the ECO's goals added), from 10:08:42 to 10:52:18 UTC, exit
+status 0. Nothing was rebuilt: the tile's run, the views and top 27 were all current. The sign-off of
+``signoff/rtf_top_r11.toml`` (signoff 1.6d, ``--record``) read::
+
+    PASS  electrical   13 of 13 items passed, 120 s
+    PASS  slack        39 of 39 items passed, 128 s
+    PASS  frozen       7 of 7 items passed, 184 s
+    PASS  clocks       16 of 16 items passed, 460 s
+    PASS  ir           2 of 2 items passed, 686 s
+    PASS  lvs          7 of 7 items passed, 847 s
+    PASS  drc          3 of 3 items passed, 2325 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rtf_top_r11: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +18.7 ps at SS (``trk_tready``), hold +7.1 ps at FF (inside ``gen_lane[1].u_lane/u_fill``), port
+skew 11.0 ps on ``clk`` and 13.8 ps on ``ring_clk``, IR drop 1.61% (VDD) and 1.67% (VSS), 124.82 mW.
+The electrical check now reaches the tile pins: the worst slew is 266.9 ps at
+``u_tile_c3_r1/e_ring_valid`` against 319.8 ps. ``[frozen]`` read 0 changes to ports, pins, pin order,
+outline, clock tree, placement and logic, and the goals 96 cells added, 0 removed, resized or moved,
+139 nets rerouted. The figures equal run 13's, and ``runs/signoff.csv`` holds them under
+``rtf_top_r11``. The own checks passed again::
+
+    39263 scan flops in the design, 39263 on intact chains. 5404 shift cycles at 100 MHz, simulated in 946 s.
+    SCAN PASS
+    FOUR-STATE PASS
+    SCAN INPUTS PASS: 4 scan inputs
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
+    PASS utilization rtf_top final 52.9% (placed 50.9%), target 52%, accepted from 50.0 to 58.0%
+    FLAT TIMING PASS in 307 s
+
+Flat timing: setup +18.7 ps at SS (``trk_tready``; the core reset into ``u_tile_c1_r1`` +20.1 ps), hold
++2.7 ps at FF inside ``u_tile_c3_r1``, skew 83.0 ps at SS and 77.8 ps at FF, no slew or capacitance
+violation in either mode (worst slew 296.2 ps at FF inside ``u_tile_c0_r0``).
+
+This is release 1.1's top, signed off, but not yet from one command on an empty ``build/``.

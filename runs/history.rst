@@ -1,0 +1,119 @@
+How the results were built
+==========================
+
+Release 1.0's figures come from its release run, ``make signoff NUM_CORES=10`` as one command in a
+clean clone of ``c8f3181`` with ``build/`` empty, and ``make handoff NUM_CORES=10`` in the same clone.
+The steps that built the results of ``runs/``, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - what it did
+   * - ``make tile_views``
+     - ``84b06a4``
+     - the tile from synthesis to its routed database and its three timing views
+   * - ``make tile_signoff``
+     - ``d1745a2``, ``90bc231``
+     - tile whole runs 3 (FAIL on a stale pending row) and 4 (PASS)
+   * - ``make top_gds``
+     - ``20c03d8``, ``df055f6``
+     - the top from synthesis to GDS; global routing stopped once on EST-0005 and was started again after the antenna repair that follows it was turned off
+   * - ``make top_signoff`` beside ``scan_shift``, ``scan_inputs``, ``four_state``, ``layout_checks``
+     - ``03ba888``
+     - top whole run 2 and the own checks that read only the layouts
+   * - ``signoff run signoff/rtf_tile.toml --record --out build/signoff/rtf_tile_run5``
+     - ``03ba888``
+     - tile whole run 5 (PASS), to record the tile's figures in ``runs/signoff.csv`` again
+   * - ``make flat_timing``
+     - ``40cb9d8``
+     - flat timing and skew across both levels
+   * - ``make top_gds`` in the working build of the clean rebuild (its tile and top synthesis reused)
+     - ``3699e57``, ``0826e6e``
+     - top run 3: floorplan to GDS with the closure changes
+   * - ``make -j5 top_signoff scan_shift scan_inputs four_state layout_checks``, then ``make flat_timing``
+     - ``0826e6e`` to ``77579e0`` (the bench's reset-matrix run added)
+     - top whole run 3 and the own checks on it
+   * - ``make tile_signoff`` in a new clean clone
+     - ``8fc97a1``, then ``ef20ddb``
+     - the tile on the fixed RTL from synthesis to GDS, and tile whole run 6 (PASS)
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``0422952``
+     - the first one-command run: tile 11 and tile whole run 7 (PASS), top 15 and its sign-off, the own checks and flat timing
+   * - ``make top_gds NUM_CORES=5`` in a working clone on copies of tile whole run 6's results
+     - ``ebdfee7``
+     - top 16 from synthesis to GDS
+   * - ``signoff run signoff/rtf_top.toml --only`` (the layout checks, without DRC and the simulations), the own checks, ``make flat_timing``
+     - ``ebdfee7``
+     - the sign-off checks, own checks and flat timing of top 16
+   * - ``make top_grt NUM_CORES=5`` in the same clone
+     - ``64c7b03``
+     - top 17: top 16's clock tree and global routing again, with the clock-pin slew guard
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``917230c``
+     - the second one-command run: tile 12 and tile whole run 8 (PASS), top 18 and top whole run 6 (FAIL on the port skew of one register), the own checks, flat timing (FAIL on the skew at FF)
+   * - ``make handoff`` in the same clone
+     - ``917230c``
+     - the hand-off views of tile whole run 8 and top 18 (HANDOFF PASS)
+   * - ``make top_grt NUM_CORES=10`` in working clones on copies of top 18's build
+     - ``957b5e6``
+     - tops 19 to 21: top 18's clock tree and global routing with the leaf-level driver for slow or late register clock pins and the later register tree
+   * - ``make top_gds NUM_CORES=14`` and ``signoff run -j 4 signoff/rtf_top.toml --only`` (every check but lock, bench, coverage, mutants and the record) in the clone of top 21
+     - ``957b5e6``
+     - top 21 routed and checked: 24 checks pass
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``abb4492``
+     - the third one-command run: tile 13 and tile whole run 9 (PASS), top 22 and top whole run 7 (FAIL on the slew of two ring-pass inverters), the own checks and flat timing (PASS)
+   * - ``make top_eco NUM_CORES=10``, then ``make signoff NUM_CORES=10``, in the same clone
+     - ``b1d7c2e``
+     - the top's ECO on top 22, top whole run 8 (PASS), the own checks and flat timing on it (PASS); nothing else rebuilt
+   * - ``make handoff`` in the same clone
+     - ``b1d7c2e``
+     - the hand-off views of tile whole run 9 and top 22's ECO variant
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``6ea1bfa``
+     - the fourth one-command run: tile 14 and tile whole run 10 (PASS), top 23, its ECO and top whole run 9 (PASS), ``scan_inputs``, ``layout_checks`` and flat timing (PASS); ``scan_shift`` and ``four_state`` not run for want of a make rule, exit status 2
+   * - ``make handoff`` in the same clone
+     - ``6ea1bfa``
+     - the hand-off views of tile whole run 10 and top 23's ECO variant (HANDOFF PASS, clean tree)
+   * - ``make signoff NUM_CORES=10`` in the same clone
+     - ``98de358``
+     - nothing rebuilt; top whole run 10 (PASS), all four own checks and flat timing (PASS), exit status 0
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``d2cac48``
+     - the fifth one-command run: tile 15 and tile whole run 11 (PASS); top 24 with its west bus bits in another order, 250 register clock pins given drivers, hold given up at -182.3 ps after global routing; stopped in the top's detailed routing
+   * - ``make build/rtf_top/results/asap7/rtf_top/base/5_1_grt.odb NUM_CORES=10`` in two working clones on copies of the fifth run's build
+     - ``d2cac48`` with the west pins in top 23's order; ``d2cac48`` with the floorplan of ``98112c7``
+     - the probe (top 23's placement and clock tree byte for byte) and top 25 to global routing
+   * - ``make NUM_CORES=10 build/rtf_top/results/asap7/rtf_top/base/4_cts.odb`` in the fifth run's clone, twice
+     - ``d2cac48`` with the guard of ``98112c7``
+     - the clock-pin guard stops top 24's clock tree (250 pins, exit 2)
+   * - ``make signoff NUM_CORES=10`` in the clone of top 25
+     - ``d2cac48`` with the floorplan of ``98112c7``
+     - top 25 routed, its ECO, top whole run 11 (PASS), all four own checks and flat timing (PASS), exit status 0; the tile's sign-off not rerun
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``c8f3181``
+     - the sixth one-command run, release 1.0: tile 16 and tile whole run 12 (PASS), top 26 (top 25 byte for byte), its ECO and top whole run 12 (PASS), all four own checks and flat timing (PASS), exit status 0
+   * - ``make handoff NUM_CORES=10`` in the same clone
+     - ``c8f3181``
+     - the hand-off views of release 1.0, tile whole run 12 and top 26's ECO variant (HANDOFF PASS, clean tree)
+
+   * - ``make signoff NUM_CORES=10`` in a working clone on a copy of the release run's ``build/``
+     - the flow of ``8a50201`` with two ``[frozen]`` exceptions and no goals
+     - tile whole run 13 (PASS), the tile's views of release 1.1 and their model check (PASS), top 27 by
+       the tile-input ECO in three rounds, top whole run 13 (FAIL on the unused exceptions), all own
+       checks and flat timing with its new slew and capacitance check (PASS)
+   * - ``make signoff NUM_CORES=10`` in the same clone
+     - ``8a50201``
+     - nothing rebuilt; top whole run 14 (SIGNOFF PASS, 30 checks), all own checks and flat timing
+       (PASS), exit status 0
+   * - ``make handoff NUM_CORES=10`` in the same clone
+     - ``8a50201`` with the records of the run
+     - the hand-off views of release 1.1 (run record *Hand-off run*, The hand-off of release 1.1)
+
+``make signoff`` runs every step in one command. It was run so six times from clean checkouts with
+``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped, and
+``c8f3181``, the release run, the first to pass as a whole), once at ``b1d7c2e`` on the build of the third,
+where it added the top's ECO, once at ``98de358`` on the build of the fourth, and once in the working
+clone of top 25. Tops 16, 17, 19 to 21 and 25 were built in working clones, not clean ones.
