@@ -118,3 +118,68 @@ with each west bus in bit order. These are the views of release 1.0, built from 
 of every handed file, is kept in ``runs/handoff_manifest.txt``, copied from ``build/handoff/MANIFEST``.
 Nothing built is committed; ``make signoff`` and then ``make handoff`` in a clean clone of that commit
 rebuild them.
+
+The hand-off of release 1.1
+---------------------------
+
+``make handoff NUM_CORES=10`` was run in the working clone of release 1.1 after ``make signoff``
+(run record *Whole sign-off run of the top*, Run 14), on the databases of tile whole run 13 (the tile of
+release 1.0) and top 27 (top whole run 14), with the tile's views of release 1.1. The first try failed
+on the top's two netlists, every view being equal: the script looked for the netlist that the top's run
+had proved under a folder named after the level, and release 1.1's run folder is named after its
+configuration (``build/signoff/rtf_top_r11``). With that fixed, the second try (10:58 to 11:02 UTC)
+read HANDOFF PASS on a clean tree, with the same fourteen loads passing and every handed file equal to
+the one its sign-off run read or wrote. The manifest's head::
+
+    commit    ab6259fd6c960f784c52a85872f477b04539b31a (clean tree)
+    variants  rtf_tile base, rtf_top r11
+    written   2026-12-27 11:01:58 UTC
+
+    Sign-off runs
+    rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
+              written 2026-12-27 07:59:24 UTC, sha256 82bd6d843ec266f9da110a7cd7e891d41958a9b1e0db62706dc5764df3f57261
+              every input of the run is unchanged in this checkout
+    rtf_top  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_top_r11/report.json
+              written 2026-12-27 10:47:03 UTC, sha256 a841c4645b9c906fa0e0374d6715604edaf78bb28dda0e7362eb8352288a8c83
+              every input of the run is unchanged in this checkout
+
+The tile's timing models are now compared with its sign-off at every port (``scripts/handoff_timing.tcl``
+runs ``scripts/model_check.tcl`` on the handed netlist, models and libraries), setup and hold, at SS, TT
+and FF. A model may be at most 5 ps optimistic. Pessimism is allowed and reported.
+
+.. list-table:: ``rtf_tile_model_check.txt`` of the hand-off of release 1.1 (1,069 ports)
+   :header-rows: 1
+
+   * - Corner
+     - Checks
+     - Within the bound
+     - No path on either side
+     - Worst optimism (ps)
+     - Worst pessimism (ps)
+   * - SS
+     - 2,138
+     - 2,132
+     - 6
+     - +2.95 (``cfg_clear_n``, setup)
+     - -3.20 (``w_ring_data[5]``, setup)
+   * - TT
+     - 2,138
+     - 2,132
+     - 6
+     - +2.40 (``cfg_clear_n``, setup)
+     - -2.60 (``w_ring_data[5]``, setup)
+   * - FF
+     - 2,138
+     - 2,132
+     - 6
+     - +2.04 (``cfg_clear_n``, setup)
+     - -2.16 (``w_ring_data[5]``, setup)
+
+The six checks without a path are those of ``clk``, ``ring_clk`` and ``scan_en``, which the functional
+constraints hold. The same comparison on release 1.0's views fails 1,602 of the 2,138 checks at SS,
+the worst +37.40 ps (``tile_row``, setup; ``scripts/model_check --self-test``). Release 1.0's hand-off
+had compared 12 ports against a 40 ps tolerance (+37.3 ps at ``tile_col[0]``, setup at SS, by that
+script's reckoning of the reference arrival).
+
+These views are not yet those of a release: release 1.1's one-command run has not been made, so the
+manifest of release 1.0 (``runs/handoff_manifest.txt``) stays the one to hand over until it is.
