@@ -55,15 +55,15 @@ The three rounds of the run in the working clone (top 27), in the ECO's own line
     [INFO DRT-0199]   Number of violations = 0.
     [INFO FLW-0935] ECO round 3: 0 tile inputs still over:
 
-The rounds took 25, 23 and 24 minutes on 10 threads, most of it in detailed routing, whose second pass
-runs over the whole top however few nets changed. In all, 96 ``BUFx4_ASAP7_75t_L`` were added and no
+The rounds took 25, 23 and 24 minutes on 10 threads, most of it in detailed routing, whose passes took
+9 to 12 minutes each however few nets had changed. In all, 96 ``BUFx4_ASAP7_75t_L`` were added and no
 cell was resized or moved. The thirty nets of round 1 got one to five repeaters each: three on each ring
 net of ``u_tile_c3_r0`` (329 to 355 um), four or five on the scan inputs (433 to 528 um), and one on
 each ring net of ``u_tile_c3_r1`` that needed it (about 145 um). Rounds 2 and 3 each mended ring inputs
 of ``u_tile_c3_r1`` that the round before had pushed over by rerouting them around the new cells
 (``e_ring_data[13]`` read 229.9 ps in release 1.0 and 347.5 ps after round 1, and ``e_ring_data[5]``
-180.8 ps, then 280.1 ps after round 1 and 331.9 ps after round 2, in the ECO's own extraction). Three rounds were enough here, with the limit of three, so the margin on convergence
-is thin.
+180.8 ps, then 280.1 ps after round 1 and 331.9 ps after round 2, in the ECO's own extraction). Three
+rounds were enough here, with the limit of three, so the margin on convergence is thin.
 
 Result
 ------
@@ -187,7 +187,19 @@ limits of the tile's views::
 
 The flat check of ``scripts/flat_timing`` finds every violation of release 1.0 behind a tile input, on
 the first cell inside the tile (always a hold buffer of ``u_tile_c3_r0`` or ``u_tile_c3_r1``), and none
-in release 1.1. Both modes read the same.
+in release 1.1. Both modes read the same. On release 1.0 it read::
+
+    session      slew     worst   limit  pin                                        cap   worst   limit  result
+    func slow      26    1931.3   320.0  u_tile_c3_r0/hold6353/A                      0    12.8    23.0  FAIL
+    func fast      25    1811.4   320.0  u_tile_c3_r0/hold6353/A                      0    14.9    23.0  FAIL
+    FAIL func slow: max slew: 26 violations, worst 1931.33 at u_tile_c3_r0/hold6353/A (limit 320.00)
+    FLAT TIMING FAIL in 277 s
+
+and on top 27 (the flat timing of ``make signoff``, top whole run 14)::
+
+    func slow       0     289.8   320.0  u_tile_c0_r0/u_result_hop/_2002_/A           0    12.8    23.0  pass
+    func fast       0     296.2   320.0  u_tile_c0_r0/u_result_hop/_2002_/A           0    14.9    23.0  pass
+    FLAT TIMING PASS in 307 s
 
 .. list-table:: Flat slew violations by class, release 1.0 (``scripts/flat_timing`` on top whole run 12's netlist and SPEF) and release 1.1 (on top whole run 14's)
    :header-rows: 1
