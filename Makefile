@@ -499,6 +499,7 @@ self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
 	CHECK_BLOCK=rtf_tile CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 	CHECK_BLOCK=rtf_top CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 	scripts/model_check --self-test
+	scripts/model_check --self-test --mode shift
 	scripts/handoff --self-test
 
 # PICTURE

@@ -57,12 +57,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bound", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mode", choices=["func", "shift"], default="func")
     parser.add_argument("sets", nargs="+", help="corner rows.tsv view.lib, repeated")
     arguments = parser.parse_args()
     if len(arguments.sets) % 3:
         fail("give a corner, its rows and its view for each corner")
 
-    lines = ["Timing models of rtf_tile against the tile's sign-off, functional mode, at every port.",
+    mode = {"func": "functional", "shift": "shift"}[arguments.mode]
+    lines = [f"Timing models of rtf_tile against the tile's sign-off, {mode} mode, at every port.",
              f"Difference = model slack - sign-off slack in ps. At most +{arguments.bound:.1f} ps (optimism) "
              "is allowed, and pessimism is reported.", ""]
     table = [("corner", "ports", "checks", "pass", "fail", "no path", "worst optimism (port check)",
