@@ -8,16 +8,15 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-Release 1.0 is commit ``c8f3181``, signed off at both levels in its one-command run (tile whole run 12
-on tile 16, top whole run 12 on top 26's ECO variant) and handed off from it. Release 1.1 keeps those
-layouts, gives every pin of the tile's views a limit and models that agree with the tile's sign-off
-within 5 ps at every port, and mends the nets that broke the new limits at the tile inputs by a scripted
-ECO on release 1.0's final top (top 27). In a working clone on the release run's build, top 27 read
-SIGNOFF PASS in top whole run 14 (``signoff/rtf_top_r11.toml``, with its ``[frozen]`` check), the tile
-in tile whole run 13, and every own check and flat timing passed. The one-command run of release 1.1
-from an empty ``build/`` has not been made yet. Figures below name the run that made them. Where the
-text names no other run, they come from top whole run 14 and tile whole run 13 and from the own checks
-and flat timing on them.
+Release 1.1 is commit ``65e4fe0``, signed off at both levels in its one-command run (tile whole run 14
+on tile 17, top whole run 15 on top 29) and handed off from it. Release 1.0 is commit ``c8f3181`` (tile
+whole run 12, top whole run 12 on top 26's ECO variant). Release 1.1 keeps release 1.0's layouts, gives
+every pin of the tile's views a limit and models that agree with the tile's sign-off within 5 ps at
+every port, and mends the nets that broke the new limits at the tile inputs by a scripted ECO on
+release 1.0's final top. Top 29 is that ECO in the release run, signed off by
+``signoff/rtf_top_r11.toml`` with its ``[frozen]`` check, and every own check and flat timing passed on
+it. Figures below name the run that made them. Where the text names no other run, they come from top
+whole run 15 and tile whole run 14 and from the own checks and flat timing on them.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -573,7 +572,12 @@ Release 1.0's models read up to 37.4 ps optimistic by the same check (``scripts/
 
 - The constraints are scalars, taken at the sign-off's input drive. Under a slower edge at the pin the
   first cells inside are slower than the model says, and the `Limits at the tile's pins`_ bound how far.
-- Shift mode was not compared.
+- In shift mode (``scripts/model_check --mode shift``, run on the views of tile whole run 14 after the
+  release run) 2,126 of the 2,138 checks were compared at each corner, all within the bound. The worst
+  figures are those above (+2.95 ps optimistic at SS, at ``e_ring_valid`` setup, and -3.20 ps
+  pessimistic). Twelve checks have no path on either side, those of ``clk``, ``ring_clk``, ``scan_en``,
+  ``rst_n``, ``ring_rst_n`` and ``cfg_clear_n``, which the shift constraints hold. Release 1.0's views
+  fail 1,596 checks at SS in shift mode.
 - ``VDD`` and ``VSS`` are supply pins of the models, as in the abstract.
 - A tool that keeps the clocks ideal subtracts the insertion range from every arc. The models are to
   be read with propagated clocks.
@@ -594,10 +598,9 @@ paths into a tile that arrive with a slow edge, or time them flat.
 What is not signed off
 ======================
 
-Both levels of release 1.0 read SIGNOFF PASS in its release run, and release 1.1's top (top 27) and
-tile read SIGNOFF PASS in top whole run 14 and tile whole run 13 in a working clone, with every own
-check and flat timing passing on them. ``signoff/pending`` is empty: no limit misstates the requirements
-and no item is a fault of the ``signoff`` command. What remains open:
+Both levels of release 1.1 read SIGNOFF PASS in its release run (tile whole run 14, top whole run 15),
+with every own check and flat timing passing. ``signoff/pending`` is empty: no limit misstates the
+requirements and no item is a fault of the ``signoff`` command. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -606,10 +609,6 @@ and no item is a fault of the ``signoff`` command. What remains open:
    * - Item
      - Figure
      - Run
-   * - release 1.1's one-command run
-     - top 27 and its sign-off were built in a working clone on a copy of release 1.0's build, not by one
-       ``make signoff`` from an empty ``build/``
-     - top whole run 14
    * - thin margins
      - tile setup +0.7 ps at SS, on an input port path (``e_bdr_i[83]``); top hold +7.1 ps at FF (+6.3 ps
        in release 1.0); flat hold +2.7 ps at FF inside a tile
@@ -617,12 +616,12 @@ and no item is a fault of the ``signoff`` command. What remains open:
    * - models under a slow edge
      - the models' input constraints hold at the sign-off's drive; the core reset path into
        ``u_tile_c1_r1`` reads 63.6 ps more optimistic through them than flat, under a 234 ps edge that
-       is within the pin's limit (see `What the tile's timing models carry`_); shift mode was not compared
+       is within the pin's limit (see `What the tile's timing models carry`_)
      - top whole run 14, ``scripts/flat_timing`` on it
    * - ECO convergence
      - the tile-input ECO took all three of its rounds, because each round's rerouting pushed one to three
        ring inputs of ``u_tile_c3_r1`` that had no repeater over the limit less 10%
-     - top 27
+     - tops 27 and 29
    * - ring-pass slew
      - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps in tops 22 and 23; the ECO's repair sized
        it on a load without its wire (EST-0027), and INVx3 reads 229.3 ps on the same SPEF. Top 26's worst
@@ -648,5 +647,6 @@ record *Repeaters on the tile inputs*).
 The top's ECO of release 1.0 (``flow/lib/eco.tcl``, ``make top_eco``) resized two ring-pass inverters and
 one delay cell of top 22, and the same three on top 23, and rerouted six nets. On tops 25 and 26 it added
 two hold buffers and rerouted four nets. Release 1.1's ECO (``flow/rtf_top/eco_slew.tcl``,
-``make top_r11``) added 96 repeaters to top 26's ECO variant and rerouted 139 nets. No ECO has been
+``make top_r11``) added 96 repeaters to top 26's ECO variant and rerouted 139 nets (top 27), and the
+same to top 28's in the release run (top 29). No ECO has been
 taken on the tile.

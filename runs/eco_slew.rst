@@ -267,6 +267,10 @@ not traced further.
 the notch, and two in the east margin beside the north-east tile.*
 
 The sign-off of top 27, top whole run 14, read SIGNOFF PASS with its ``[frozen]`` check and the ECO's
-goals (run record *Whole sign-off run of the top*, Run 14). What was not run: the ECO has not yet run
-inside a one-command ``make signoff`` from an empty ``build/``, and the slews were not judged in shift
-mode by the probe, though the sign-off and the flat check judge both modes.
+goals (run record *Whole sign-off run of the top*, Run 14). The slews were not judged in shift mode by
+the probe, though the sign-off and the flat check judge both modes.
+
+Release 1.1's one-command run made the ECO again, inside ``make signoff`` on top 28 (top 26 rebuilt),
+from 15:41 to 17:06 UTC on 2026-12-27. Its three rounds repeated those above line for line, and top 29's
+final database, DEF and netlist are top 27's byte for byte (run record *Whole sign-off run of the top*,
+Run 15).

@@ -119,8 +119,8 @@ of every handed file, is kept in ``runs/handoff_manifest.txt``, copied from ``bu
 Nothing built is committed; ``make signoff`` and then ``make handoff`` in a clean clone of that commit
 rebuild them.
 
-The hand-off of release 1.1
----------------------------
+The hand-off of release 1.1 in the working clone
+------------------------------------------------
 
 ``make handoff NUM_CORES=10`` was run in the working clone of release 1.1 after ``make signoff``
 (run record *Whole sign-off run of the top*, Run 14), on the databases of tile whole run 13 (the tile of
@@ -181,5 +181,37 @@ the worst +37.40 ps (``tile_row``, setup; ``scripts/model_check --self-test``). 
 had compared 12 ports against a 40 ps tolerance (+37.3 ps at ``tile_col[0]``, setup at SS, by that
 script's reckoning of the reference arrival).
 
-These views are not yet those of a release: release 1.1's one-command run has not been made, so the
-manifest of release 1.0 (``runs/handoff_manifest.txt``) stays the one to hand over until it is.
+These views were not yet those of a release, since they came from a working clone.
+
+The hand-off of release 1.1
+---------------------------
+
+``make handoff NUM_CORES=10`` was run in the clean clone of ``65e4fe0`` right after its one-command
+``make signoff`` (run record *Whole sign-off run of the top*, Run 15), on the databases of tile whole
+run 14 (tile 17) and top whole run 15 (top 29), with the tile's views of release 1.1. It read HANDOFF
+PASS on a clean tree (17:59:03 to 18:03:47 UTC on 2026-12-27). The manifest's head::
+
+    commit    65e4fe0bb7feef6926d0d1808257256735ac68d3 (clean tree)
+    variants  rtf_tile base, rtf_top r11
+    written   2026-12-27 18:03:42 UTC
+
+    Sign-off runs
+    rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
+              written 2026-12-27 13:55:46 UTC, sha256 f25acfb9a40f7170be539821bcef8f782e9d2fd3763efa348832e017835bb5b8
+              every input of the run is unchanged in this checkout
+    rtf_top  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_top_r11/report.json
+              written 2026-12-27 17:54:09 UTC, sha256 2ee70bc7b2396edd3194067f252dfe7f5f12cbb493b8012d8a13dc2439bafd20
+              every input of the run is unchanged in this checkout
+
+Every handed netlist, abstract, Liberty view and SDC has the hash of the working clone's hand-off. The
+SPEF files differ from those in their date line, and the two GDS files differ in their hashes and were
+not compared further. The model comparison (``rtf_tile_model_check.txt``) equals the working clone's
+table above line for line. The views were compared with the tile's shift-mode sign-off after the run
+(``scripts/model_check --mode shift``): 2,126 of 2,138 checks at each corner, all within the bound, at
+most +2.95 ps optimistic (``e_ring_valid``, setup at SS) and -3.20 ps pessimistic (``w_ring_data[5]``,
+setup at SS). The twelve without a path are those of the two clocks, ``scan_en``, the two resets and
+``cfg_clear_n``, which the shift constraints hold.
+
+The whole manifest, with the hash of every handed file, is kept in ``runs/handoff_manifest_r11.txt``,
+copied from ``build/handoff/MANIFEST``. It replaces release 1.0's (``runs/handoff_manifest.txt``) as the
+one to hand over.

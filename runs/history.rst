@@ -1,8 +1,9 @@
 How the results were built
 ==========================
 
-Release 1.0's figures come from its release run, ``make signoff NUM_CORES=10`` as one command in a
-clean clone of ``c8f3181`` with ``build/`` empty, and ``make handoff NUM_CORES=10`` in the same clone.
+Release 1.1's figures come from its release run, ``make signoff NUM_CORES=10`` as one command in a
+clean clone of ``65e4fe0`` with ``build/`` empty, and ``make handoff NUM_CORES=10`` in the same clone.
+Release 1.0's came from the same two commands at ``c8f3181``.
 The steps that built the results of ``runs/``, in order:
 
 .. list-table::
@@ -109,11 +110,22 @@ The steps that built the results of ``runs/``, in order:
      - nothing rebuilt; top whole run 14 (SIGNOFF PASS, 30 checks), all own checks and flat timing
        (PASS), exit status 0
    * - ``make handoff NUM_CORES=10`` in the same clone
-     - ``8a50201`` with the records of the run
-     - the hand-off views of release 1.1 (run record *Hand-off run*, The hand-off of release 1.1)
+     - ``ab6259f``
+     - the hand-off views of release 1.1 in the working clone (run record *Hand-off run*, The hand-off of
+       release 1.1 in the working clone)
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``65e4fe0``
+     - the one-command run of release 1.1: tile 17 (tile 16 byte for byte) and tile whole run 14 (PASS),
+       top 28 (top 26 byte for byte) and its ECO variant, the tile's views of release 1.1 and their model
+       check (PASS), top 29 by the tile-input ECO (three rounds, 96 repeaters, 139 nets rerouted, top 27 byte for byte), top whole run 15 (SIGNOFF PASS), all own
+       checks and flat timing (PASS), exit status 0
+   * - ``make handoff NUM_CORES=10`` in the same clone
+     - ``65e4fe0``
+     - the hand-off views of release 1.1 (HANDOFF PASS, clean tree)
 
-``make signoff`` runs every step in one command. It was run so six times from clean checkouts with
-``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped, and
-``c8f3181``, the release run, the first to pass as a whole), once at ``b1d7c2e`` on the build of the third,
-where it added the top's ECO, once at ``98de358`` on the build of the fourth, and once in the working
-clone of top 25. Tops 16, 17, 19 to 21 and 25 were built in working clones, not clean ones.
+``make signoff`` runs every step in one command. It was run so seven times from clean checkouts with
+``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped,
+``c8f3181``, release 1.0's run, the first to pass as a whole, and ``65e4fe0``, release 1.1's run), once
+at ``b1d7c2e`` on the build of the third, where it added the top's ECO, once at ``98de358`` on the build
+of the fourth, once in the working clone of top 25, and twice in the working clone of top 27. Tops 16,
+17, 19 to 21, 25 and 27 were built in working clones, not clean ones.

@@ -596,6 +596,41 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,508
      - *Repeaters on the tile inputs*; *Whole sign-off run of the top*, Runs 13 and 14
+   * - tile 17
+     - tile, 28
+     - release 1.1's one-command run: ``make signoff`` at ``65e4fe0`` in a clean clone; netlist, DEF and
+       both releases' views identical to tile 16; detailed route 76.8 min on 10 threads (a CI run beside
+       it), 7 passes; sign-off run 14 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Run 14
+   * - top 28
+     - top, 28
+     - release 1.1's one-command run, release 1.0's top on tile 17: every stage's database, the routed one
+       and the ECO variant's final database top 26's byte for byte; detailed route 50.7 min on 10 threads,
+       7 passes
+     - +18.7 (sign-off of top 26)
+     - 0
+     - +6.3 (sign-off of top 26)
+     - 0
+     - 0
+     - 4,498
+     - *Whole sign-off run of the top*, Run 15
+   * - top 29
+     - top, 28
+     - release 1.1: the tile-input ECO on top 28's ECO variant inside ``make signoff`` (three rounds, 96 repeaters, 139 nets rerouted, top 27 byte for byte); top
+       whole run 15 SIGNOFF PASS; all own checks and flat timing pass; exit 0; ``make handoff`` HANDOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 4,508
+     - *Whole sign-off run of the top*, Run 15
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -316,3 +316,27 @@ and compared with it at every port (``scripts/model_check``, MODEL CHECK PASS; *
 notes*, What the tile's timing models carry). The tile was not signed off at another input transition:
 its sign-off still drives each input with ``BUFx2_ASAP7_75t_R``, and the limits in the views bound what
 the top may bring to a pin.
+
+Run 14: the tile in release 1.1's one-command run
+-------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``65e4fe0`` with ``build/`` empty
+(from 11:50:09 UTC on 2026-12-27; run record *Whole sign-off run of the top*, Run 15). The command built
+the tile again from its RTL (tile 17). Its final netlist and DEF are those of tile 16 byte for byte, as
+are the abstract, the three views of release 1.0 and the three views of release 1.1. Detailed routing
+took 76.8 minutes on 10 threads, 7 passes (10,761, 1,324, 887, 26, 1, 1, 0), the counts of run 12. It
+took longer than run 12's 57 minutes because a CI run of 8 threads shared the machine for its first
+25 minutes. The sign-off (signoff 1.6d, ``--record``, about 17 minutes, to 13:55:46 UTC) read the
+figures of runs 12 and 13 and left the tile's rows of ``runs/signoff.csv`` unchanged::
+
+    PASS  drc          3 of 3 items passed, 904 s
+    PASS  ir           2 of 2 items passed, 909 s
+    PASS  mutants      2 of 2 items passed, 997 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock slew 39.8 ps, IR drop
+0.26%, 8.03 mW. The tile's views of release 1.1 were written from this run and passed the model check
+with the figures of run 13 (*Cobia-RTF integration notes*, What the tile's timing models carry). This
+is the tile of release 1.1, which is release 1.0's tile unchanged.

@@ -716,4 +716,84 @@ Flat timing: setup +18.7 ps at SS (``trk_tready``; the core reset into ``u_tile_
 +2.7 ps at FF inside ``u_tile_c3_r1``, skew 83.0 ps at SS and 77.8 ps at FF, no slew or capacitance
 violation in either mode (worst slew 296.2 ps at FF inside ``u_tile_c0_r0``).
 
-This is release 1.1's top, signed off, but not yet from one command on an empty ``build/``.
+This is release 1.1's top, signed off, but not yet from one command on an empty ``build/`` (Run 15).
+
+Run 15: release 1.1's one-command run (top 29)
+----------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``65e4fe0`` with ``build/``
+empty (started 11:50:09 UTC on 2026-12-27, ended 17:59:03 UTC, exit status 0), and ``make handoff
+NUM_CORES=10`` followed in the same clone (to 18:03:47 UTC, exit status 0, HANDOFF PASS; run record
+*Hand-off run*, The hand-off of release 1.1). The command built the tile (tile 17, tile whole run 14,
+SIGNOFF PASS) and release 1.0's top on its views (top 28) with its ECO variant, wrote the tile's views
+of release 1.1 and checked them, built release 1.1's top by the tile-input ECO (top 29), and ran the
+sign-off of ``signoff/rtf_top_r11.toml`` beside the own checks, with flat timing last.
+
+Top 28 is top 26 rebuilt. Each stage of the top, synthesis to global routing, wrote the database of
+top 26's stage byte for byte (``1_synth`` d445ed5, ``2_1_floorplan`` 41525e4, ``3_3_place_gp``
+7e0c2b7, ``3_5_place_dp`` 1e5047f, ``4_1_cts`` fb93657, ``5_1_grt`` d285de0), and so did detailed
+routing (``5_route.odb``) and the ECO variant (final database, DEF and netlist). Detailed routing took
+50.7 minutes on 10 threads, 7 passes (9,082, 705, 334, 10, 3, 3, 0), the counts of top 26. The ECO of
+release 1.0 put hold buffers on 2 endpoints and rerouted 4 nets, to 15:38 UTC::
+
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO FLW-0920] ECO: 2 cells added (HB4xp67_ASAP7_75t_R 2), 4 nets rerouted.
+
+The tile's views of release 1.1 had been written from tile whole run 14 by then (VIEWS PASS and MODEL
+CHECK PASS, 14:03 UTC), equal byte for byte to those of the working clone.
+
+The tile-input ECO on top 28's ECO variant took three rounds, from 15:41 to 17:06 UTC, and finish and
+GDS followed to 17:10 UTC. Its rounds repeated those of top 27 line for line::
+
+    [INFO FLW-0934] ECO round 1: 30 tile inputs over their limit less 10%.
+    [INFO FLW-0932] ECO: 92 repeaters, placed at most 1.24 um from their corridor points.
+    [INFO FLW-0933] ECO: 92 cells added, 122 nets rerouted.
+    [INFO FLW-0934] ECO round 2: 3 tile inputs over their limit less 10%.
+    [INFO FLW-0933] ECO: 3 cells added, 6 nets rerouted.
+    [INFO FLW-0934] ECO round 3: 1 tile inputs over their limit less 10%.
+    [INFO FLW-0933] ECO: 1 cells added, 2 nets rerouted.
+    [INFO FLW-0935] ECO round 3: 0 tile inputs still over:
+
+Top 29's final database, DEF and netlist are top 27's byte for byte. Its SPEF differs from top 27's
+in the date line, and its GDS was not compared beyond its hash, which differs.
+
+The sign-off (signoff 1.6d, ``--record``, about 43 minutes, to 17:54:09 UTC)::
+
+    PASS  electrical   13 of 13 items passed, 161 s
+    PASS  slack        39 of 39 items passed, 170 s
+    PASS  frozen       7 of 7 items passed, 229 s
+    PASS  clocks       16 of 16 items passed, 596 s
+    PASS  ir           2 of 2 items passed, 859 s
+    PASS  lvs          7 of 7 items passed, 1017 s
+    PASS  drc          3 of 3 items passed, 2616 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... power_mw=124.82 period_ns=1 setup_slack_ns=0.018743 hold_slack_ns=0.007113 ...
+    SIGNOFF PASS rtf_top_r11: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every item and figure of the report equals Run 14's but the run times, the bench's simulation time
+(52.8 s against 40.4 s), the run folder in its paths and the hashes of the two GDS files: setup +18.7 ps at SS (``trk_tready``),
+hold +7.1 ps at FF, port skew 11.0 ps on ``clk`` and 13.8 ps on ``ring_clk``, IR drop 1.61% (VDD) and
+1.67% (VSS), 124.82 mW, the worst tile input 266.9 ps at ``u_tile_c3_r1/e_ring_valid`` against
+319.8 ps. ``[frozen]`` read 0 changes to ports, pins, pin order, outline, clock tree, placement and
+logic, and the goals 96 cells added, 0 removed, resized or moved, 139 nets rerouted.
+
+The own checks passed::
+
+    39263 scan flops in the design, 39263 on intact chains. 5404 shift cycles at 100 MHz, simulated in 1043 s.
+    SCAN PASS
+    FOUR-STATE PASS
+    SCAN INPUTS PASS: 4 scan inputs
+    PASS tile-to-tile routes final: 2,748 of 2,748 straight on the pin layer within channel + 2.0 um, 0 faulty, 0 unrouted
+    PASS utilization rtf_top final 52.9% (placed 50.9%), target 52%, accepted from 50.0 to 58.0%
+    FLAT TIMING PASS in 286 s
+
+Flat timing's summary is Run 14's line for line but its run time: setup +18.7 ps at SS
+(``trk_tready``), hold +2.7 ps at FF inside ``u_tile_c3_r1``, skew over the 35,711 core flops of
+``clk`` 83.0 ps at SS and 77.8 ps at FF, and no slew or capacitance violation in either mode (worst slew
+296.2 ps at FF inside ``u_tile_c0_r0/u_result_hop``).
+
+This run is release 1.1: both levels read SIGNOFF PASS, the top's ``[frozen]`` check included, and every
+own check passes, flat timing with its slew and capacitance check among them, from one command on an
+empty ``build/``, with the hand-off taken from its databases. What stays open is listed in *Cobia-RTF
+integration notes*, What is not signed off.
