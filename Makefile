@@ -129,7 +129,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 # reads the main run (base) and the top's the ECO variant, whose script changes nothing where nothing is
 # missed; TILE_VARIANT=eco or TOP_VARIANT=base chooses the other. The own checks and the hand-off follow.
 TILE_VARIANT ?= base
-TOP_VARIANT ?= r11
+TOP_VARIANT ?= r12
 # Margins in the SDC's unit (ps on this kit). repair_timing times the nets that it adds without their
 # extracted wires, which gave an input hop of the tile 3 ps more setup slack than the extraction did,
 # and sign-off reads setup 1.4 ps below the extraction, so the ECO keeps 5 ps of it.
@@ -298,16 +298,35 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
 
 # TILE VIEWS OF RELEASE 1.1
 # Written from the tile's sign-off run, whose database is not rebuilt for them, with Liberty limits on
-# every pin, and compared with that run at every port (at most 5 ps optimistic).
+# every pin, and compared with that run at every port at its own drive (at most 5 ps optimistic). Release
+# 1.1's own scripts write and check them, taken from its commit, so that its top is rebuilt exactly.
+RELEASE_11 = 65e4fe0
+RELEASE_11_SCRIPTS = build/release_1.1
 .PHONY: tile_views_r11
 tile_views_r11: $(TILE_VIEWS_R11)/rtf_tile.lef
 
-$(TILE_VIEWS_R11)/rtf_tile.lef: build/signoff/rtf_tile.done $(TILE_VIEWS)/rtf_tile.lef scripts/tile_views \
-		scripts/tile_views.tcl scripts/tile_views.py scripts/tile_views_load.tcl scripts/model_check \
-		scripts/model_check.tcl scripts/model_check.py
+$(TILE_VIEWS_R11)/rtf_tile.lef: build/signoff/rtf_tile.done $(TILE_VIEWS)/rtf_tile.lef
+	rm -rf $@ $(RELEASE_11_SCRIPTS)
+	mkdir -p $(RELEASE_11_SCRIPTS)
+	git archive $(RELEASE_11) scripts/tile_views scripts/tile_views.tcl scripts/tile_views.py scripts/tile_views_load.tcl \
+	  scripts/model_check scripts/model_check.tcl scripts/model_check.py constraints/rtf_tile_func.sdc | tar -x -C $(RELEASE_11_SCRIPTS)
+	ln -s $(CURDIR)/build $(RELEASE_11_SCRIPTS)/build
+	cd $(RELEASE_11_SCRIPTS) && scripts/tile_views && scripts/model_check || { rm -f $(CURDIR)/$@; exit 1; }
+
+# TILE VIEWS OF RELEASE 1.2
+# Release 1.1's limits, with every check a table by the edges at the clock pin and the data pin, and
+# every clock-to-output arc a table by the edge at the clock pin and the load. They are compared with the
+# tile's sign-off at every port in both modes, at three data edges and two clock edges.
+TILE_VIEWS_R12 = build/rtf_tile/views_r12
+.PHONY: tile_views_r12
+tile_views_r12: $(TILE_VIEWS_R12)/rtf_tile.lef
+
+$(TILE_VIEWS_R12)/rtf_tile.lef: build/signoff/rtf_tile.done $(TILE_VIEWS)/rtf_tile.lef scripts/tile_views \
+		scripts/tile_views.tcl scripts/tile_views_grid.tcl scripts/tile_views.py scripts/tile_views_load.tcl \
+		scripts/model_check scripts/model_check.tcl scripts/model_check.py
 	rm -f $@
-	scripts/tile_views
-	scripts/model_check
+	scripts/tile_views --jobs $(NUM_CORES)
+	scripts/model_check --jobs $(NUM_CORES) && scripts/model_check --mode shift --jobs $(NUM_CORES) || { rm -f $@; exit 1; }
 
 # RELEASE 1.1
 # Release 1.0's final top gets repeaters on the nets whose slew at a tile input is over the limit that the
@@ -353,6 +372,19 @@ $(TOP_R11)/6_final.odb: $(TOP_R11)/5_route.odb flow/rtf_top/final_report.tcl
 
 $(TOP_R11)/6_final.gds: $(TOP_R11)/6_final.odb
 	$(orfs_r11) do-gds
+
+# RELEASE 1.2
+# Release 1.1's final top, unchanged, in a variant of its own (r12), which is signed off through the
+# tile's views of release 1.2 against a [frozen] table that starts from release 1.1's final database.
+TOP_R12 = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/r12
+.PHONY: top_r12
+top_r12: $(TOP_R12)/6_final.gds
+
+$(TOP_R12)/6_final.odb: $(TOP_R11)/6_final.odb $(TOP_R11)/6_final.gds
+	mkdir -p $(TOP_R12)
+	for suffix in odb gds v def sdc spef; do cp $(TOP_R11)/6_final.$$suffix $(TOP_R12)/6_final.$$suffix || exit 1; done
+
+$(TOP_R12)/6_final.gds: $(TOP_R12)/6_final.odb ;
 
 top_checks: $(TOP)/3_place.odb
 	CHECK_BLOCK=rtf_top CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan
@@ -414,7 +446,7 @@ clean:
 # SIGN-OFF
 # Both levels are built to GDS, the tile is signed off before the top, whose levels check reads the tile's
 # run, and the project's own checks follow. Every step runs, and any failure fails the target.
-OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks
+OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks model_flat
 
 .PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
 # The tile's sign-off runs beside the top's flow, which needs only the tile's views. Release 1.1's views
@@ -426,6 +458,7 @@ signoff:
 	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds $(TOP_FINAL).gds || status=1; \
 	$(MAKE) -j5 --keep-going --output-sync=target top_signoff scan_shift scan_inputs four_state layout_checks || status=1; \
 	$(MAKE) flat_timing || status=1; \
+	$(MAKE) model_flat || status=1; \
 	exit $$status
 
 # The tile's run is not repeated while nothing that it reads has changed: the design's sources, benches,
@@ -443,11 +476,11 @@ build/signoff/rtf_tile.done: $(STAMPS)/tile_signoff
 
 tile_signoff: build/signoff/rtf_tile.done
 
-# Release 1.1's top (r11) has a configuration of its own, with its [frozen] table; release 1.0's variants
-# are judged by signoff/rtf_top.toml.
-TOP_SIGNOFF_CONFIG = $(if $(filter r11,$(TOP_VARIANT)),signoff/rtf_top_r11.toml,signoff/rtf_top.toml -D variant=$(TOP_VARIANT))
-TOP_RUN = build/signoff/$(if $(filter r11,$(TOP_VARIANT)),rtf_top_r11,rtf_top)
-TOP_SIGNOFF_VIEWS = $(if $(filter r11,$(TOP_VARIANT)),$(TILE_VIEWS_R11),$(TILE_VIEWS))
+# Release 1.1's and 1.2's tops have configurations of their own with their [frozen] tables; release 1.0's
+# variants are judged by signoff/rtf_top.toml.
+TOP_SIGNOFF_CONFIG = $(if $(filter r11 r12,$(TOP_VARIANT)),signoff/rtf_top_$(TOP_VARIANT).toml,signoff/rtf_top.toml -D variant=$(TOP_VARIANT))
+TOP_RUN = build/signoff/$(if $(filter r11 r12,$(TOP_VARIANT)),rtf_top_$(TOP_VARIANT),rtf_top)
+TOP_SIGNOFF_VIEWS = $(if $(filter r12,$(TOP_VARIANT)),$(TILE_VIEWS_R12),$(if $(filter r11,$(TOP_VARIANT)),$(TILE_VIEWS_R11),$(TILE_VIEWS)))
 
 top_signoff: $(TOP:base=$(TOP_VARIANT))/6_final.gds $(TILE)/6_final.gds $(TOP_SIGNOFF_VIEWS)/rtf_tile.lef
 	$(SIGNOFF) $(TOP_SIGNOFF_CONFIG) --record
@@ -484,6 +517,10 @@ flat_timing:
 	scripts/flat_timing $(FLAT_FILES)
 
 skew: flat_timing
+
+# Every tile pin's worst slack through the views against flat timing, from the same sign-off run.
+model_flat:
+	scripts/model_flat --views $(TOP_SIGNOFF_VIEWS) --top-run $(TOP_RUN) --jobs $(NUM_CORES)
 
 layout_checks: $(TILE_FINAL).odb $(TOP_FINAL).odb
 	CHECK_BLOCK=rtf_tile CHECK_FINAL=$(TILE_FINAL).odb openroad -no_init -exit scripts/check_layout.tcl

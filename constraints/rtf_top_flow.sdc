@@ -10,8 +10,10 @@ set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_pins u_tile_*/e_scan_in*]
 
 # TILE INPUTS
-# The tile's slow view reads the core reset input 81 ps earlier than flat timing does (top whole run 3:
-# 86.9 ps of slack against the view, 5.6 ps flat), because the input's delay cells inside the tile are
-# slower under the edge that the top's long reset net brings. The flow therefore repairs setup into the
-# tiles with 80 ps more uncertainty than sign-off. Every other path into a tile had over 250 ps of slack.
+# Release 1.0's tile views carried each input check as one figure, taken at a fast edge, and read the core
+# reset input 81 ps earlier than flat timing did (top whole run 3), because the input's first cells inside
+# the tile are slower under the edge of the top's long reset net. This flow therefore repairs setup into the
+# tiles with 80 ps more uncertainty than sign-off. Release 1.2's views follow the edges at the tile's pins,
+# and scripts/model_flat compares them with flat timing at every tile pin (run record Tile timing views
+# over the pin edges). The setting stays because release 1.0's layout was built with it.
 set_clock_uncertainty -setup 110 [get_pins u_tile_*/clk]

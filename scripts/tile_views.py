@@ -64,8 +64,7 @@ def kit_limit(limits, cell, pin, kind):
 
 # FACTS
 def read_facts(path):
-    facts = {"input_pin": [], "output_pin": [], "output_net": {}, "check": {}, "delay": {}, "tree": {},
-             "clock_port": {}, "worst": {}, "latency_ignored": set(), "released": set()}
+    facts = {"input_pin": [], "output_pin": [], "output_net": {}, "worst": {}}
     ended = False
     with open(path) as channel:
         for line in channel:
@@ -77,21 +76,6 @@ def read_facts(path):
                 facts["output_pin"].append(fields[1:])
             elif kind == "output_net":
                 facts["output_net"][fields[1]] = (float(fields[2]), float(fields[3]))
-            elif kind in ("check", "released_check"):
-                port, clock, side, edge, value, ignored = fields[1:]
-                facts["check"][(port, clock, side, edge)] = float(value)
-                if ignored == "1":
-                    facts["latency_ignored"].add((port, clock))
-                if kind == "released_check":
-                    facts["released"].add((port, clock))
-            elif kind == "delay":
-                port, clock, edge, side, load, value, slew = fields[1:]
-                facts["delay"].setdefault((port, clock), {}).setdefault((edge, side), {})[float(load)] = \
-                    (float(value), float(slew))
-            elif kind == "tree":
-                facts["tree"][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
-            elif kind == "clock_port":
-                facts["clock_port"][fields[1]] = [float(value) for value in fields[2:]]
             elif kind == "worst":
                 facts["worst"][fields[1]] = float(fields[2])
             elif kind == "loads":
@@ -105,6 +89,60 @@ def read_facts(path):
     if not ended:
         fail(f"{path} has no end line, so its session did not finish")
     return facts
+
+
+# GRID
+# The index sessions' figures: checks at every clock-pin and data-pin edge, clock-to-output delays and
+# output slews at every clock-pin edge and load, and the clock tree at every clock-pin edge.
+def read_grid(paths):
+    grid = {"check": {}, "delay": {}, "tree": {}, "latency_ignored": set(), "released": set(),
+            "clock_slews": set(), "data_slews": set(), "loads": set()}
+    for path in paths:
+        ended = False
+        with open(path) as channel:
+            for line in channel:
+                fields = line.rstrip("\n").split("\t")
+                kind = fields[0]
+                if kind in ("check", "released_check") and len(fields) == 9:
+                    port, clock, side, edge, clock_slew, data_slew, value, ignored = fields[1:]
+                    point = (float(clock_slew), float(data_slew))
+                    grid["check"].setdefault((port, clock, side, edge), {})[point] = float(value)
+                    grid["clock_slews"].add(point[0])
+                    grid["data_slews"].add(point[1])
+                    if ignored == "1":
+                        grid["latency_ignored"].add((port, clock))
+                    if kind == "released_check":
+                        grid["released"].add((port, clock))
+                elif kind == "delay" and len(fields) == 9:
+                    port, clock, edge, side, clock_slew, load, value, slew = fields[1:]
+                    point = (float(clock_slew), float(load))
+                    grid["delay"].setdefault((port, clock), {}).setdefault((edge, side), {})[point] = \
+                        (float(value), float(slew))
+                    grid["loads"].add(point[1])
+                elif kind == "tree" and len(fields) == 6:
+                    grid["tree"].setdefault((fields[1], fields[2]), {})[float(fields[3])] = \
+                        (float(fields[4]), float(fields[5]))
+                elif kind == "end" and len(fields) == 1:
+                    ended = True
+                else:
+                    fail(f"{path}: cannot read {line.strip()}")
+        if not ended:
+            fail(f"{path} has no end line, so its session did not finish")
+    for key in ("clock_slews", "data_slews", "loads"):
+        grid[key] = sorted(grid[key])
+    points = {(clock_slew, data_slew) for clock_slew in grid["clock_slews"] for data_slew in grid["data_slews"]}
+    for key, values in grid["check"].items():
+        if set(values) != points:
+            fail(f"check {' '.join(key)} lacks {len(points - set(values))} of the index points")
+    points = {(clock_slew, load) for clock_slew in grid["clock_slews"] for load in grid["loads"]}
+    for key, tables in grid["delay"].items():
+        for edge_side, values in tables.items():
+            if set(values) != points:
+                fail(f"delay {' '.join(key)} {' '.join(edge_side)} lacks {len(points - set(values))} of the index points")
+    for key, values in grid["tree"].items():
+        if sorted(values) != grid["clock_slews"]:
+            fail(f"clock tree of {' '.join(key)} lacks index points")
+    return grid
 
 
 # LIMITS
@@ -180,14 +218,18 @@ def attribute(group, key):
     return None
 
 
-def scalar(kind, value):
-    return {"header": f"{kind}(scalar)", "items": [f'values("{value:.4f}");']}
+def numbers(values, digits):
+    return ", ".join(f"{value:.{digits}f}" for value in values)
 
 
-def table(kind, loads, values):
-    return {"header": f"{kind}(load_template)",
-            "items": [f'index_1("{", ".join(f"{load:.5f}" for load in loads)}");',
-                      f'values("{", ".join(f"{value:.4f}" for value in values)}");']}
+def table(kind, template, rows, columns, values):
+    items = [f'index_1("{numbers(rows, 4)}");']
+    if columns is not None:
+        items.append(f'index_2("{numbers(columns, 5 if template == "delay_template" else 4)}");')
+        items.append("values(" + ", ".join(f'"{numbers(row, 4)}"' for row in values) + ");")
+    else:
+        items.append(f'values("{numbers(values, 4)}");')
+    return {"header": f"{kind}({template})", "items": items}
 
 
 def format_limit(value):
@@ -206,13 +248,19 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--arcs", required=True)
     parser.add_argument("--abstract", required=True)
-    parser.add_argument("kit", nargs="+")
+    parser.add_argument("--grid", required=True, nargs="+")
+    parser.add_argument("--kit", required=True, nargs="+")
     arguments = parser.parse_args()
 
     facts = read_facts(arguments.facts)
     kit = read_kit(arguments.kit)
     transition, capacitance = port_limits(facts, kit)
+    grid = read_grid(arguments.grid)
     loads = facts["loads"]
+    if grid["loads"] != loads:
+        fail(f"the index sessions' loads {grid['loads']} are not the raw model's {loads}")
+    clock_slews = grid["clock_slews"]
+    data_slews = grid["data_slews"]
     root = parse(arguments.raw)
 
     library = next(item for item in root["items"] if isinstance(item, dict))
@@ -221,13 +269,20 @@ def main():
             for item in library["items"]):
         fail(f"{arguments.raw} is not in ps and fF")
 
-    # One template for every clock-to-output table, on the loads of the raw model.
+    # Templates of the tables: clock-to-output by the clock pin's edge and the load, checks by the clock
+    # pin's and the data pin's edge, and the clock tree by the clock pin's edge.
     items = [item for item in library["items"]
              if not (isinstance(item, dict) and item["header"].startswith("lu_table_template"))]
     at = next(index for index, item in enumerate(items) if isinstance(item, dict))
-    items.insert(at, {"header": "lu_table_template(load_template)",
-                      "items": ["variable_1 : total_output_net_capacitance;",
-                                f'index_1("{", ".join(f"{load:.5f}" for load in loads)}");']})
+    items[at:at] = [
+        {"header": "lu_table_template(delay_template)",
+         "items": ["variable_1 : input_net_transition;", "variable_2 : total_output_net_capacitance;",
+                   f'index_1("{numbers(clock_slews, 4)}");', f'index_2("{numbers(loads, 5)}");']},
+        {"header": "lu_table_template(constraint_template)",
+         "items": ["variable_1 : related_pin_transition;", "variable_2 : constrained_pin_transition;",
+                   f'index_1("{numbers(clock_slews, 4)}");', f'index_2("{numbers(data_slews, 4)}");']},
+        {"header": "lu_table_template(tree_template)",
+         "items": ["variable_1 : input_net_transition;", f'index_1("{numbers(clock_slews, 4)}");']}]
     library["items"] = items
     cell = next(item for item in library["items"]
                 if isinstance(item, dict) and item["header"].startswith("cell"))
@@ -287,13 +342,14 @@ def main():
                 continue
 
             # Insertion to the earliest and latest register, from the clock pin.
-            tree = [facts["tree"].get((port, edge)) for edge in ("rise", "fall")]
+            tree = [grid["tree"].get((port, edge)) for edge in ("rise", "fall")]
             if None in tree:
                 fail(f"no clock tree figures for {port}")
             column = 0 if kind.startswith("min") else 1
             item["items"] = [entry for entry in item["items"] if isinstance(entry, str)]
-            item["items"].append(scalar("cell_rise", tree[0][column]))
-            item["items"].append(scalar("cell_fall", tree[1][column]))
+            for edge, figures in zip(("rise", "fall"), tree):
+                item["items"].append(table(f"cell_{edge}", "tree_template", clock_slews, None,
+                                           [figures[clock_slew][column] for clock_slew in clock_slews]))
             kept.append(item)
 
         # Limits go after the pin's capacitance.
@@ -312,25 +368,30 @@ def main():
             kept.insert(at, f"max_capacitance : {format_limit(capacitance[port])};")
             limits.write(f"{port}\toutput\t{transition[port]:.4f}\t{capacitance[port]:.4f}\n")
 
-        # Setup and hold of an input against each clock that captures it.
-        for clock in sorted({key[1] for key in facts["check"] if key[0] == port}):
+        # Setup and hold of an input against each clock that captures it, by the edges at the clock pin
+        # (rows) and at the input (columns).
+        for clock in sorted({key[1] for key in grid["check"] if key[0] == port}):
             for side, kind in (("max", "setup_rising"), ("min", "hold_rising")):
-                values = [(edge, facts["check"].get((port, clock, side, edge))) for edge in ("rise", "fall")]
+                values = [(edge, grid["check"].get((port, clock, side, edge))) for edge in ("rise", "fall")]
                 values = [(edge, value) for edge, value in values if value is not None]
                 if not values:
                     continue
                 group = {"header": "timing()", "items": [f'related_pin : "{clock}";', f"timing_type : {kind};"]}
-                group["items"].extend(scalar(f"{edge}_constraint", value) for edge, value in values)
+                for edge, value in values:
+                    group["items"].append(table(f"{edge}_constraint", "constraint_template", clock_slews, data_slews,
+                                                [[value[(clock_slew, data_slew)] for data_slew in data_slews]
+                                                 for clock_slew in clock_slews]))
+                    for (clock_slew, data_slew), figure in sorted(value.items()):
+                        arcs.write(f"check\t{port}\t{clock}\t{side}\t{edge}\t{clock_slew:.4f}\t{data_slew:.4f}\t"
+                                   f"{figure:.4f}\n")
                 kept.append(group)
                 written.update((port, clock, side, edge) for edge, value in values)
-                for edge, value in values:
-                    arcs.write(f"check\t{port}\t{clock}\t{side}\t{edge}\t{value:.4f}\n")
 
         # Clock pin to output. The sign-off's early delays inside the tile fall below its late ones by more
         # than the derates, since its early analysis reads lower pin capacitances and slews, and one arc
         # gives the timer one figure for both. A second arc, conditioned on the clock pin and so always enabled,
         # carries the early figures: the timer takes the later of the two for setup and the earlier for hold.
-        for (name, clock), delays in sorted(facts["delay"].items()):
+        for (name, clock), delays in sorted(grid["delay"].items()):
             if name != port:
                 continue
             for side in ("max", "min"):
@@ -341,42 +402,44 @@ def main():
                     figures = delays.get((edge, side)) or delays.get((edge, "max" if side == "min" else "min"))
                     if figures is None:
                         continue
-                    if sorted(figures) != loads:
-                        fail(f"{port} from {clock}: figures at {sorted(figures)}, not at every load")
-                    group["items"].append(table(f"cell_{edge}", loads, [figures[load][0] for load in loads]))
-                    group["items"].append(table(f"{edge}_transition", loads, [figures[load][1] for load in loads]))
-                    for load in loads:
-                        arcs.write(f"delay\t{port}\t{clock}\t{edge}\t{side}\t{load:.5f}\t{figures[load][0]:.4f}\n")
+                    for column, kind in ((0, f"cell_{edge}"), (1, f"{edge}_transition")):
+                        group["items"].append(table(kind, "delay_template", clock_slews, loads,
+                                                    [[figures[(clock_slew, load)][column] for load in loads]
+                                                     for clock_slew in clock_slews]))
+                    for (clock_slew, load), figure in sorted(figures.items()):
+                        arcs.write(f"delay\t{port}\t{clock}\t{edge}\t{side}\t{clock_slew:.4f}\t{load:.5f}\t"
+                                   f"{figure[0]:.4f}\n")
                 kept.append(group)
         pin["items"] = kept
 
-    # Each arc must stay near the raw model's, which has neither derates nor the sign-off's clock driver;
-    # a larger step means a misread path. The raw model subtracts the capture clock's insertion also
-    # where the sign-off's path delay ignores it, so those checks are not compared.
+    # Each arc at the fastest edges of the index must stay near the raw model's, which has neither derates
+    # nor any edge at its pins; a larger step means a misread path. The raw model subtracts the capture
+    # clock's insertion also where the sign-off's path delay ignores it, so those checks are not compared.
+    first = (clock_slews[0], data_slews[0])
     mine = {}
-    for (port, clock, side, edge), value in facts["check"].items():
-        mine[(port, clock, "setup_rising" if side == "max" else "hold_rising", f"{edge}_constraint")] = [value]
-    for (port, clock), delays in facts["delay"].items():
+    for (port, clock, side, edge), values in grid["check"].items():
+        mine[(port, clock, "setup_rising" if side == "max" else "hold_rising", f"{edge}_constraint")] = [values[first]]
+    for (port, clock), delays in grid["delay"].items():
         for edge in ("rise", "fall"):
             figures = delays.get((edge, "max")) or delays.get((edge, "min"))
             if figures:
-                mine[(port, clock, "rising_edge", f"cell_{edge}")] = [figures[load][0] for load in loads]
+                mine[(port, clock, "rising_edge", f"cell_{edge}")] = [figures[(clock_slews[0], load)][0] for load in loads]
     # The raw model also checks hold across the asynchronous clocks, where the sign-off has none. An input
     # held by case analysis has arcs here only.
-    extra = sorted(key for key in set(mine) - set(raw) if key[:2] not in facts["released"])
+    extra = sorted(key for key in set(mine) - set(raw) if key[:2] not in grid["released"])
     if extra:
         fail(f"arcs that the raw model lacks: {extra[:5]}")
     for key in sorted(set(raw) - set(mine)):
         if key[3] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
             arcs.write(f"dropped\t{chr(9).join(key)}\n")
     for key, values in mine.items():
-        if key[:2] in facts["latency_ignored"] or key[:2] in facts["released"]:
+        if key[:2] in grid["latency_ignored"] or key[:2] in grid["released"]:
             continue
         step = max(abs(value - before) for value, before in zip(values, raw[key]))
         if step > raw_step:
             fail(f"{' '.join(key)} moves {step:.1f} ps from the raw model's")
 
-    missing = set(facts["check"]) - written
+    missing = set(grid["check"]) - written
     if missing:
         fail(f"checks for ports that the raw model lacks: {sorted(missing)[:5]}")
     with open(arguments.out, "w") as channel:
