@@ -109,6 +109,8 @@ port (run record *Mutant survivors*).
 Every step that built the results of `runs/`, with its commit, is in `runs/history.rst`; the runs and
 their figures are in `runs/runs.rst` and the run records beside it.
 
+The folders are described in *Cobia-RTF repository layout*.
+
 ## RTL freeze
 
 The RTL was frozen at commit `564908e` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
@@ -131,20 +133,6 @@ DEF (the flow sizes it from the synthesized area; the first tops read 223.506 um
 left for the link block is 149.364 x 62.1 um. The tiles stand at a pitch of 92.256 x 92.352 um, with channels of
 5.046 um between columns and 5.142 um between rows, and the strip between the array and the leg is
 6.144 um tall.
-
-## Layout
-
-| path | contents |
-|---|---|
-| `rtl/` | SystemVerilog: `rtf_pkg.sv`, `common/` (wrappers for clock gates, synchronizers, ring node), `tile/`, `top/` |
-| `tests/` | testbench `rtf_top_tb.sv`, case generator `gen_cases.py`, generated `cases/`, the project's SRAM model in `models/` |
-| `model/` | reference model of the whole engine (Python) |
-| `constraints/` | SDC by block and mode (`func`, `shift`), and the flow's own SDC of each level |
-| `flow/` | Tcl flow library (`lib/`: scan, clock tree, repair, ECO) and per-block setup, floorplan, power, placement, corridors, scan and clock files |
-| `scripts/` | pin order generator, floorplan and layout checks, scan shift, scan-input proof, four-state run, flat timing and skew, the hand-off (`handoff`), the tile's views of release 1.1 (`tile_views`) and their check against its sign-off (`model_check`), the top's cell table (`top_cells.tcl`), the clock-slew and tile-pin-slew probes and the layout pictures |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits and `pending` |
-| `doc/` | specification, interface, design review and integration notes (reStructuredText) |
-| `runs/` | run table, run records, `signoff.csv` and the layout pictures (placed top, routed tile and top) |
 
 ## Tools
 
