@@ -32,11 +32,12 @@ builds, checks and hands it off. Generated files go to ``build/``, which is not 
    * - ``designs/``, ``signoff/``
      - design descriptions and sign-off configurations, with the locked limits and ``pending``
    * - ``doc/``
-     - specification, interface, design review, integration notes and this layout (reStructuredText)
+     - specification, interface, design review, integration notes, this layout and the build and test
+       notes (reStructuredText)
    * - ``runs/``
      - run table, run records, the build history, ``signoff.csv``, the hand-off manifests and the layout
        pictures (placed top, routed tile and top, release 1.1's top)
    * - ``Makefile``
-     - every build, check and hand-off target
+     - every build, check and hand-off target (*Cobia-RTF build and test*)
    * - ``.ci/run``
      - the command that CI runs on every landing

@@ -104,13 +104,6 @@ Known weaknesses: the SRAM timing rests on the kit's typical-only Liberty and is
 abstract is a rectangle with the notch obstructed; three surviving mutants cannot be observed at any
 port (run record *Mutant survivors*).
 
-## How the results were built
-
-Every step that built the results of `runs/`, with its commit, is in `runs/history.rst`; the runs and
-their figures are in `runs/runs.rst` and the run records beside it.
-
-The folders are described in *Cobia-RTF repository layout*.
-
 ## RTL freeze
 
 The RTL was frozen at commit `564908e` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
@@ -134,46 +127,18 @@ left for the link block is 149.364 x 62.1 um. The tiles stand at a pitch of 92.2
 5.046 um between columns and 5.142 um between rows, and the strip between the array and the leg is
 6.144 um tall.
 
-## Tools
+## Build and test
 
-The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Verilator 5, Icarus Verilog,
-KLayout and Python 3. Nothing else is installed by CI. Only SIGNOFF PASS from `signoff run` is a
-sign-off; the project's own scripts cover what the command does not measure.
+The project's sign-off is the machine's installed `signoff` command, and only SIGNOFF PASS from
+`signoff run` counts as one. The project also needs Yosys with `read_slang`, OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout and
+Python 3.
 
-## Test
+    make test NUM_CORES=8       # what CI runs on every landing
+    make signoff NUM_CORES=10   # both levels to GDS, their sign-off, the own checks, flat timing
+    make handoff NUM_CORES=10   # views for chip integration from the signed-off databases
+    make self_tests             # each own check failing on a damaged input
 
-The test command, which CI runs on every landing:
-
-    make test
-
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels beside the tile's flow
-through global placement with the constraint, macro and supply checks (two streams on half of
-`NUM_CORES` each), then `signoff run --early` on both levels, and `scripts/check_floorplan` on the
-placed tile.
-
-`make signoff` rebuilds release 1.0 (the tile to GDS and its timing views, the top to GDS and its ECO
-variant) and runs `signoff run --record` on `rtf_tile` (skipped while nothing it reads has changed).
-It then writes the tile's views of release 1.1 from that run (`scripts/tile_views`, checked by
-`scripts/model_check`), builds release 1.1's top from release 1.0's (`make top_r11`), runs
-`signoff run --record` on `signoff/rtf_top_r11.toml` beside the own checks that read only the layouts,
-and then flat timing:
-
-| script | checks |
-|---|---|
-| `scripts/scan_shift` | shift through all ten chains of the final netlists in Icarus, chain lengths and inversions from a walk of the netlist |
-| `scripts/scan_inputs.tcl` | the premise of the top's functional-mode false path to the tiles' scan inputs: each reaches only SI pins of flops whose SE comes from `scan_en` |
-| `scripts/four_state` | a short four-state Icarus run on the final netlists: no control output unknown after reset |
-| `scripts/flat_timing` | flat timing of the top with all eight tiles' netlists and SPEF, both modes, SS and FF, the Liberty slew and capacitance limits at every pin of the flat design, and the clock skew over all core flops (at most 100 ps) |
-| `scripts/check_layout.tcl` | utilization of tile and leg, channel widths and contents, hold-buffer area, SLVT share, and the tile-to-tile nets |
-
-`make self_tests` shows each of them failing on a damaged copy of its input, as well as
-`scripts/model_check` on release 1.0's views and `scripts/handoff`. Other targets: `make tile_place`,
-`make tile_gds`, `make tile_views` (release 1.0's views), `make tile_views_r11`, `make top_gds`,
-`make tile_eco` and `make top_eco` (the scripted ECO of release 1.0, `flow/lib/eco.tcl`, whose slew,
-capacitance and timing repair changes nothing where nothing is missed), `make top_r11` (the tile-input
-ECO), `make handoff` (the views for chip integration, from the databases that `make signoff` judged,
-each checked against what its sign-off run read), `make top_picture`, `make r11_picture`,
-`make route_pictures`, `make tile_paths`, `make top_paths`. `TOP_VARIANT=eco` signs off release 1.0's
-top with `signoff/rtf_top.toml`, and `TILE_VARIANT=eco` the tile's ECO variant.
-`python3 tests/gen_cases.py --check` checks the committed cases against the model.
+*Cobia-RTF build and test* describes each target and check, and *Cobia-RTF repository layout* the
+folders. *How the results were built* lists every step behind `runs/` with its commit, and *Runs* the run
+table with a record for each run.
