@@ -84,8 +84,8 @@ Outline
    * - channels
      - 5.046 between columns, 5.142 between rows, no cells
 
-The die's size, the tile origins and the channels are those of RTL freeze (README, section RTL
-freeze). The leg's width follows the top's synthesized area (``flow/rtf_top/outline.tcl``). In top 26
+The die's size, the tile origins and the channels are those of RTL freeze (*How the results were
+built*, RTL freeze). The leg's width follows the top's synthesized area (``flow/rtf_top/outline.tcl``). In top 26
 it is 0.864 um narrower than at the freeze, so the notch starts at x = 224.694. The figures are read
 from the final database of top 26 and from its floorplan's log in the sixth one-command run.
 

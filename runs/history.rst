@@ -129,3 +129,38 @@ The steps that built the results of ``runs/``, in order:
 at ``b1d7c2e`` on the build of the third, where it added the top's ECO, once at ``98de358`` on the build
 of the fourth, once in the working clone of top 25, and twice in the working clone of top 27. Tops 16,
 17, 19 to 21, 25 and 27 were built in working clones, not clean ones.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``564908e`` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
+mutants*), and the layouts above were built from it. The reset-matrix bench run then failed on two faults
+of that RTL, and the freeze was reopened once, at ``8fc97a1``, for their fix (``rtf_commit_sync``,
+``rtf_tile``, ``rtf_tile_config``, ``rtf_top_config``, ``rtf_switch_column``, ``rtf_stub_feeder``;
+*Cobia-RTF design review*, Reset matrix). The RTL is frozen again at that commit. An RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The outline is unchanged, and the
+locked limits bound both dies' areas to it.
+
+The outline that the utilization targets produced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Level
+     - Die
+     - Core
+   * - tile
+     - 87.210 x 87.210 um
+     - (1.026, 1.080) to (86.184, 86.130), 85.158 x 85.050 um
+   * - top
+     - L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (224.694, 191.970), (224.694, 254.070),
+       (0, 254.070)
+     - L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside
+       edge at x = 223.668 and y = 190.890
+
+The top's leg, which holds its logic and the eight SRAMs, is 222.642 x 62.100 um in the release run's
+DEF. The flow sizes it from the synthesized area. The first tops read 223.506 um, and every top of a
+one-command run 222.642 um. The notch left for the link block is 149.364 x 62.1 um. The tiles stand at a
+pitch of 92.256 x 92.352 um, with channels of 5.046 um between columns and 5.142 um between rows, and
+the strip between the array and the leg is 6.144 um tall.

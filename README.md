@@ -104,29 +104,6 @@ Known weaknesses: the SRAM timing rests on the kit's typical-only Liberty and is
 abstract is a rectangle with the notch obstructed; three surviving mutants cannot be observed at any
 port (run record *Mutant survivors*).
 
-## RTL freeze
-
-The RTL was frozen at commit `564908e` (*Set CELLS_PER_TILE to 28 and add tests for the surviving
-mutants*), and the layouts above were built from it. The reset-matrix bench run then failed on two faults
-of that RTL, and the freeze was reopened once, at `8fc97a1`, for their fix (`rtf_commit_sync`,
-`rtf_tile`, `rtf_tile_config`, `rtf_top_config`, `rtf_switch_column`, `rtf_stub_feeder`; *Cobia-RTF
-design review*, Reset matrix). The RTL is frozen again at that commit. An RTL change needs a reason from
-a report, a review or a failing test, given in its commit. The outline is unchanged, and the locked
-limits bound both dies' areas to it.
-
-The outline that the utilization targets produced:
-
-| level | die | core |
-|---|---|---|
-| tile | 87.210 x 87.210 um | (1.026, 1.080) to (86.184, 86.130), 85.158 x 85.050 um |
-| top | L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (224.694, 191.970), (224.694, 254.070), (0, 254.070) | L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside edge at x = 223.668 and y = 190.890 |
-
-The top's leg, which holds its logic and the eight SRAMs, is 222.642 x 62.100 um in the release run's
-DEF (the flow sizes it from the synthesized area; the first tops read 223.506 um, and every top of a one-command run 222.642 um). The notch
-left for the link block is 149.364 x 62.1 um. The tiles stand at a pitch of 92.256 x 92.352 um, with channels of
-5.046 um between columns and 5.142 um between rows, and the strip between the array and the leg is
-6.144 um tall.
-
 ## Build and test
 
 The project's sign-off is the machine's installed `signoff` command, and only SIGNOFF PASS from
@@ -140,5 +117,5 @@ Python 3.
     make self_tests             # each own check failing on a damaged input
 
 *Cobia-RTF build and test* describes each target and check, and *Cobia-RTF repository layout* the
-folders. *How the results were built* lists every step behind `runs/` with its commit, and *Runs* the run
-table with a record for each run.
+folders. *How the results were built* lists every step behind `runs/` with its commit, and the RTL
+freeze. *Runs* gives the run table with a record for each run.
