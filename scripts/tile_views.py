@@ -119,9 +119,12 @@ def read_grid(paths):
                     grid["delay"].setdefault((port, clock), {}).setdefault((edge, side), {})[point] = \
                         (float(value), float(slew))
                     grid["loads"].add(point[1])
-                elif kind == "tree" and len(fields) == 6:
-                    grid["tree"].setdefault((fields[1], fields[2]), {})[float(fields[3])] = \
-                        (float(fields[4]), float(fields[5]))
+                elif kind == "tree" and len(fields) == 7:
+                    # Every load session reads the same tree, and the first load's figures are kept.
+                    figures = grid["tree"].setdefault((fields[1], fields[2]), {})
+                    clock_slew, load = float(fields[3]), float(fields[4])
+                    if clock_slew not in figures or load < figures[clock_slew][0]:
+                        figures[clock_slew] = (load, float(fields[5]), float(fields[6]))
                 elif kind == "end" and len(fields) == 1:
                     ended = True
                 else:
@@ -142,6 +145,7 @@ def read_grid(paths):
     for key, values in grid["tree"].items():
         if sorted(values) != grid["clock_slews"]:
             fail(f"clock tree of {' '.join(key)} lacks index points")
+        grid["tree"][key] = {clock_slew: figures[1:] for clock_slew, figures in values.items()}
     return grid
 
 

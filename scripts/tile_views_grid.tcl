@@ -1,7 +1,7 @@
 set out $::env(GRID_OUT)
 set data_slew $::env(GRID_DATA_SLEW)
+set load $::env(GRID_LOAD)
 set clock_slews $::env(GRID_CLOCK_SLEWS)
-set loads $::env(GRID_LOADS)
 set derate {}
 
 # DESIGN
@@ -63,7 +63,15 @@ foreach port [get_ports -filter "direction == input"] {
     lappend data_inputs $port
   }
 }
-set_input_transition $data_slew $data_inputs
+if {$data_slew ne ""} {
+  set_input_transition $data_slew $data_inputs
+}
+
+# The timer keeps each net's reduced model once it has timed it, and a later set_load reaches it only in
+# part, so a session times its outputs at one load, set before anything is timed.
+if {$load ne ""} {
+  set_load -pin_load $load [all_outputs]
+}
 
 # Each edge of a clock reaches its port, an ideal source, at the edge's own time.
 proc clock_edge {slew} {
@@ -169,63 +177,82 @@ proc emit_checks {kind paths} {
   }
 }
 
+# INPUT CHECKS
 # The functional sign-off holds scan_en at 0, and the top's flow leaves it free for hold repair, so its
 # checks are taken with the case analysis released, after every other input's.
-set held {}
-foreach line $constraints {
-  if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> name]} {
-    lappend held [get_ports $name]
-  }
-}
-
-clock_edge [lindex $clock_slews 0]
-set started [clock milliseconds]
-set paths {}
-foreach port $data_inputs {
-  if {$port ni $held} {
-    dict for {key records} [input_paths $port] {
-      dict set paths $key $records
-    }
-  }
-}
-puts "input paths at $data_slew ps: [expr {([clock milliseconds] - $started) / 1000.0}] s"
-
-foreach clock_slew $clock_slews {
-  clock_edge $clock_slew
-  emit_checks check $paths
-
-  # CLOCK TREE
-  # Insertion to the earliest and latest register, without the derates, which the timer puts back on a
-  # model's arcs. The tree and the outputs follow no data edge, so one session writes them.
-  if {![llength $loads]} {
-    continue
-  }
-  dict for {port clock} $clock_ports {
-    foreach edge {rise fall} {
-      set early {}
-      set late {}
-      foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-        set vertex [lindex [$pin vertices] 0]
-        set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
-        if {$path ne "NULL"} {
-          lappend early [expr {[$path arrival] * 1e12 - [dict get $port_arrival $port $edge min]}]
-        }
-        set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-        if {$path ne "NULL"} {
-          lappend late [expr {[$path arrival] * 1e12 - [dict get $port_arrival $port $edge max]}]
-        }
-      }
-      if {[llength $early] && [llength $late]} {
-        emit tree $port $edge $clock_slew [format %.4f [expr {[tcl::mathfunc::min {*}$early] / [dict get $derate -early]}]] \
-          [format %.4f [expr {[tcl::mathfunc::max {*}$late] / [dict get $derate -late]}]]
-      }
+if {$data_slew ne ""} {
+  set held {}
+  foreach line $constraints {
+    if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> name]} {
+      lappend held [get_ports $name]
     }
   }
 
-  # OUTPUT DELAYS
-  # Clock pin to output at each load, without the derates. Every output is launched on a rising edge.
-  foreach load $loads {
-    set_load -pin_load $load [all_outputs]
+  clock_edge [lindex $clock_slews 0]
+  set started [clock milliseconds]
+  set paths {}
+  foreach port $data_inputs {
+    if {$port ni $held} {
+      dict for {key records} [input_paths $port] {
+        dict set paths $key $records
+      }
+    }
+  }
+  puts "input paths at $data_slew ps: [expr {([clock milliseconds] - $started) / 1000.0}] s"
+  foreach clock_slew $clock_slews {
+    clock_edge $clock_slew
+    emit_checks check $paths
+  }
+
+  if {[llength $held]} {
+    foreach port $held {
+      unset_case_analysis $port
+    }
+    clock_edge [lindex $clock_slews 0]
+    set paths {}
+    foreach port $held {
+      dict for {key records} [input_paths $port] {
+        dict set paths $key $records
+      }
+    }
+    foreach clock_slew $clock_slews {
+      clock_edge $clock_slew
+      emit_checks released_check $paths
+    }
+  }
+}
+
+# OUTPUTS AND CLOCK TREE
+if {$load ne ""} {
+  foreach clock_slew $clock_slews {
+    clock_edge $clock_slew
+
+    # Insertion to the earliest and latest register, without the derates, which the timer puts back on a
+    # model's arcs.
+    dict for {port clock} $clock_ports {
+      foreach edge {rise fall} {
+        set early {}
+        set late {}
+        foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+          set vertex [lindex [$pin vertices] 0]
+          set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+          if {$path ne "NULL"} {
+            lappend early [expr {[$path arrival] * 1e12 - [dict get $port_arrival $port $edge min]}]
+          }
+          set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+          if {$path ne "NULL"} {
+            lappend late [expr {[$path arrival] * 1e12 - [dict get $port_arrival $port $edge max]}]
+          }
+        }
+        if {[llength $early] && [llength $late]} {
+          emit tree $port $edge $clock_slew $load \
+            [format %.4f [expr {[tcl::mathfunc::min {*}$early] / [dict get $derate -early]}]] \
+            [format %.4f [expr {[tcl::mathfunc::max {*}$late] / [dict get $derate -late]}]]
+        }
+      }
+    }
+
+    # Clock pin to output, without the derates. Every output is launched on a rising edge.
     foreach port [get_ports -filter "direction == output"] {
       set name [get_full_name $port]
       set delays {}
@@ -253,23 +280,6 @@ foreach clock_slew $clock_slews {
           [format %.4f [get_property $port slew_${side}_$edge]]
       }
     }
-  }
-}
-
-if {[llength $held]} {
-  foreach port $held {
-    unset_case_analysis $port
-  }
-  clock_edge [lindex $clock_slews 0]
-  set paths {}
-  foreach port $held {
-    dict for {key records} [input_paths $port] {
-      dict set paths $key $records
-    }
-  }
-  foreach clock_slew $clock_slews {
-    clock_edge $clock_slew
-    emit_checks released_check $paths
   }
 }
 
