@@ -122,7 +122,7 @@ for mode in MODES:
             continue
 
         figures = {"pins": len(views["pins"]), "compared": 0, "pass": 0, "fail": 0, "one side": 0,
-                   "no path": 0, "optimism": None, "pessimism": None}
+                   "no path": 0, "pessimistic": 0, "optimism": None, "pessimism": None}
         for name in sorted(views["pins"]):
             for check, _ in CHECKS:
                 here = views["pins"][name][check]
@@ -143,6 +143,7 @@ for mode in MODES:
                     else:
                         verdict = "pass"
                         figures["pass"] += 1
+                        figures["pessimistic"] += difference < -BOUND
                     for key, better in (("optimism", lambda a, b: a > b), ("pessimism", lambda a, b: a < b)):
                         if figures[key] is None or better(difference, figures[key][0]):
                             figures[key] = (difference, name, check)
@@ -184,6 +185,10 @@ lines = [
     "their effect lands in every check through the registers.",
     f"A row fails where the views read more than {BOUND:.1f} ps more slack than flat timing, or where a path",
     "exists on one side only.",
+    "The slack of a pin is the worst path that find_timing_paths gives -through it, queried for groups of",
+    "pins whose endpoints are disjoint, and every session checks the grouped figure against a query on",
+    "the pin alone at 16 pins. The flat side reads the setup false path to the tiles' e_scan_in pins as",
+    "-through those pins.",
 ]
 if options.no_worst_match:
     lines += ["The views side was not held to the sign-off's worst slacks (--no-worst-match), because the",
@@ -193,16 +198,17 @@ lines += ["", "worst slack over the design (ps)",
 for mode, corner, check, there, here, flat_worst, verdict in worst_table:
     lines.append(f"{mode:<6} {corner:<6} {check:<6} {there:10.4f} {here:10.4f} {flat_worst:10.4f}  {verdict}")
 
-lines += ["", "rows are tile pins by check",
+lines += ["", f"rows are tile pins by check, and a passing row below -{BOUND:.1f} ps is counted as pessimistic",
           f"{'mode':<6} {'corner':<6} {'pins':>6} {'rows':>6} {'compared':>9} {'pass':>6} {'fail':>5} "
-          f"{'one side':>9} {'no path':>8}  {'worst optimism':<44} worst pessimism"]
+          f"{'one side':>9} {'no path':>8} {'pessimistic':>12}  {'worst optimism':<44} worst pessimism"]
 for (mode, corner), figures in counts.items():
     extremes = []
     for key in ("optimism", "pessimism"):
         found = figures[key]
         extremes.append("-" if found is None else f"{found[0]:+8.2f} {found[1]} {found[2]}")
     lines.append(f"{mode:<6} {corner:<6} {figures['pins']:>6} {2 * figures['pins']:>6} {figures['compared']:>9} "
-                 f"{figures['pass']:>6} {figures['fail']:>5} {figures['one side']:>9} {figures['no path']:>8}  "
+                 f"{figures['pass']:>6} {figures['fail']:>5} {figures['one side']:>9} {figures['no path']:>8} "
+                 f"{figures['pessimistic']:>12}  "
                  f"{extremes[0]:<44} {extremes[1]}")
 
 compared = sorted((row for row in rows if row["difference"] is not None), key=lambda row: -row["difference"])
