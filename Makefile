@@ -449,16 +449,16 @@ clean:
 OWN_CHECKS = scan_shift scan_inputs four_state flat_timing skew layout_checks model_flat
 
 .PHONY: signoff tile_signoff top_signoff own_checks $(OWN_CHECKS)
-# The tile's sign-off runs beside the top's flow, which needs only the tile's views. Release 1.1's views
-# are written from the tile's sign-off run, and its top (r11) from release 1.0's, so they follow. The top's
-# run and the own checks that read only the layouts then run side by side; flat timing and skew read the
-# two sign-off runs' netlists and parasitics, so they come last.
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views. The views of releases
+# 1.1 and 1.2 are written from the tile's sign-off run, beside release 1.1's top (r11), which is built from
+# release 1.0's, and release 1.2's top is a copy of it. The top's run and the own checks that read only the
+# layouts then run side by side. Flat timing, skew and the views against flat timing read the two sign-off
+# runs' netlists and parasitics, so they come last.
 signoff:
 	status=0; \
-	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds $(TOP_FINAL).gds || status=1; \
+	$(MAKE) -j2 --keep-going --output-sync=target tile_signoff top_gds $(TOP_FINAL).gds $(TOP_SIGNOFF_VIEWS)/rtf_tile.lef || status=1; \
 	$(MAKE) -j5 --keep-going --output-sync=target top_signoff scan_shift scan_inputs four_state layout_checks || status=1; \
-	$(MAKE) flat_timing || status=1; \
-	$(MAKE) model_flat || status=1; \
+	$(MAKE) -j2 --keep-going --output-sync=target flat_timing model_flat || status=1; \
 	exit $$status
 
 # The tile's run is not repeated while nothing that it reads has changed: the design's sources, benches,
@@ -518,9 +518,10 @@ flat_timing:
 
 skew: flat_timing
 
-# Every tile pin's worst slack through the views against flat timing, from the same sign-off run.
+# Every tile pin's worst slack through the views against flat timing, from the same sign-off run. A flat
+# session holds about 3 GB, so four run at once beside flat timing.
 model_flat:
-	scripts/model_flat --views $(TOP_SIGNOFF_VIEWS) --top-run $(TOP_RUN) --jobs $(NUM_CORES)
+	scripts/model_flat --views $(TOP_SIGNOFF_VIEWS) --top-run $(TOP_RUN) --jobs 4
 
 layout_checks: $(TILE_FINAL).odb $(TOP_FINAL).odb
 	CHECK_BLOCK=rtf_tile CHECK_FINAL=$(TILE_FINAL).odb openroad -no_init -exit scripts/check_layout.tcl
@@ -528,7 +529,7 @@ layout_checks: $(TILE_FINAL).odb $(TOP_FINAL).odb
 
 # Each own check is seen to fail once on a damaged copy of its input.
 .PHONY: self_tests
-self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
+self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS) $(TILE_VIEWS_R11)/rtf_tile.lef
 	scripts/scan_shift --self-test
 	scripts/four_state --self-test
 	! SCAN_INPUTS_SELF_TEST=1 openroad -no_init -exit scripts/scan_inputs.tcl
@@ -537,6 +538,7 @@ self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS)
 	CHECK_BLOCK=rtf_top CHECK_SELF_TEST=1 openroad -no_init -exit scripts/check_layout.tcl
 	scripts/model_check --self-test
 	scripts/model_check --self-test --mode shift
+	scripts/model_flat --self-test --top-run build/signoff/rtf_top_r12
 	scripts/handoff --self-test
 
 # PICTURE

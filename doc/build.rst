@@ -25,7 +25,8 @@ Nothing beyond these tools is installed by CI.
    * - OpenROAD and OpenROAD-flow-scripts (``$FLOW_HOME``)
      - floorplan to GDS, the ECOs, the floorplan and layout checks
    * - OpenSTA (``sta``)
-     - flat timing, the tile's views of release 1.1, the model check and the hand-off's timing comparison
+     - flat timing, the tile's views of releases 1.1 and 1.2, the model check, the views against flat
+       timing and the hand-off's timing comparison
    * - Verilator 5
      - the testbench runs that ``signoff`` starts
    * - Icarus Verilog
@@ -54,10 +55,13 @@ Sign-off
 
 ``make signoff`` rebuilds release 1.0: the tile to GDS and its timing views, and the top to GDS with
 its ECO variant. It runs ``signoff run --record`` on ``rtf_tile``, which is skipped while nothing that
-it reads has changed. It then writes the tile's views of release 1.1 from that run
-(``scripts/tile_views``, checked by ``scripts/model_check``) and builds release 1.1's top from release
-1.0's (``make top_r11``). Finally it runs ``signoff run --record`` on ``signoff/rtf_top_r11.toml``
-beside the own checks that read only the layouts, and then flat timing.
+it reads has changed. From that run it writes the tile's views of release 1.1 with release 1.1's own
+scripts (taken from its commit by ``git archive``) and the views of release 1.2 (``scripts/tile_views``,
+checked by ``scripts/model_check`` in both modes). It builds release 1.1's top from release 1.0's
+(``make top_r11``) and copies it as release 1.2's top (``make top_r12``). It then runs ``signoff run
+--record`` on ``signoff/rtf_top_r12.toml`` beside the own checks that read only the layouts, and last
+flat timing beside ``scripts/model_flat``. ``TOP_VARIANT=r11`` signs off release 1.1's top with its own
+configuration and views instead.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +85,16 @@ beside the own checks that read only the layouts, and then flat timing.
    * - ``scripts/check_layout.tcl``
      - utilization of tile and leg, channel widths and contents, hold-buffer area, SLVT share, and the
        tile-to-tile nets
+   * - ``scripts/model_check``
+     - the tile's views against the tile's own timing at every port, setup and hold, SS, TT and FF, at
+       three data edges and loads (the sign-off's drive, halfway and the pin limits) and two clock-pin
+       edges (25 and 220 ps), at most 5 ps optimistic
+   * - ``scripts/model_flat``
+     - every tile data pin of the top, worst setup and hold slack through the views against flat timing,
+       both modes, SS and FF, at most 5 ps optimistic
 
-``make self_tests`` shows each of these scripts failing on a damaged copy of its input, and also
-``scripts/model_check`` on release 1.0's views and ``scripts/handoff``.
+``make self_tests`` shows each of these scripts failing on a damaged copy of its input, the two view
+checks on release 1.1's views, and also ``scripts/handoff``.
 
 ``make handoff`` writes the views for chip integration from the databases that ``make signoff``
 judged, each checked against what its sign-off run read.
@@ -102,15 +113,15 @@ Other targets
      - Builds
    * - ``tile_place``, ``tile_gds``
      - the tile to placement or to GDS
-   * - ``tile_views``, ``tile_views_r11``
-     - the tile's views of release 1.0 and of release 1.1
+   * - ``tile_views``, ``tile_views_r11``, ``tile_views_r12``
+     - the tile's views of release 1.0, 1.1 and 1.2
    * - ``top_gds``
      - the top to GDS
    * - ``tile_eco``, ``top_eco``
      - the scripted ECO of release 1.0 (``flow/lib/eco.tcl``), whose slew, capacitance and timing
        repair changes nothing where nothing is missed
-   * - ``top_r11``
-     - the tile-input ECO of release 1.1
+   * - ``top_r11``, ``top_r12``
+     - the tile-input ECO of release 1.1, and its copy as release 1.2's top
    * - ``top_picture``, ``r11_picture``, ``route_pictures``
      - the layout pictures in ``runs/``
    * - ``tile_paths``, ``top_paths``

@@ -64,7 +64,7 @@ def kit_limit(limits, cell, pin, kind):
 
 # FACTS
 def read_facts(path):
-    facts = {"input_pin": [], "output_pin": [], "output_net": {}, "worst": {}}
+    facts = {"input_pin": [], "output_pin": [], "output_net": {}, "input_net": {}, "worst": {}}
     ended = False
     with open(path) as channel:
         for line in channel:
@@ -76,6 +76,8 @@ def read_facts(path):
                 facts["output_pin"].append(fields[1:])
             elif kind == "output_net":
                 facts["output_net"][fields[1]] = (float(fields[2]), float(fields[3]))
+            elif kind == "input_net":
+                facts["input_net"][fields[1]] = tuple(float(value) for value in fields[2:5])
             elif kind == "worst":
                 facts["worst"][fields[1]] = float(fields[2])
             elif kind == "loads":
@@ -360,6 +362,11 @@ def main():
         at = next(index for index, entry in enumerate(kept)
                   if isinstance(entry, str) and entry.startswith("capacitance")) + 1
         if direction == "input":
+            # The early analysis reads the low end of each pin's capacitance range, as it does flat.
+            if port in facts["input_net"]:
+                wire, low, high = facts["input_net"][port]
+                kept.insert(at, f"fall_capacitance_range ({wire + low:.4f}, {wire + high:.4f});")
+                kept.insert(at, f"rise_capacitance_range ({wire + low:.4f}, {wire + high:.4f});")
             limit = transition.get(port)
             if limit is None:
                 limit = min(entries["defaults"]["max_transition"] for entries in kit.values())
@@ -368,6 +375,9 @@ def main():
         elif direction == "output":
             if port not in capacitance:
                 fail(f"no capacitance limit for output {port}")
+            # The raw model gives an output the capacitance of its net inside the tile, which the timer
+            # would add to the load, and the tables already carry that net, so the pin gets none.
+            kept[at - 1] = "capacitance : 0.0000;"
             kept.insert(at, f"max_transition : {format_limit(transition[port])};")
             kept.insert(at, f"max_capacitance : {format_limit(capacitance[port])};")
             limits.write(f"{port}\toutput\t{transition[port]:.4f}\t{capacitance[port]:.4f}\n")

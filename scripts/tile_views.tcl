@@ -47,14 +47,22 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# OUTPUT NET CAPACITANCE
-# Wire and pins of each output net inside the tile, read before any timing, because the timer then
-# swaps the SPEF networks for reduced models.
+# NET CAPACITANCE
+# Wire and pins of each port's net inside the tile, read before any timing, because the timer then
+# swaps the SPEF networks for reduced models. An input's pins are read at both ends of their range.
 set net_capacitance {}
 foreach port [get_ports -filter "direction == output"] {
   set net [get_nets [get_full_name $port]]
   dict set net_capacitance [get_full_name $port] [list [sta::Net_wire_capacitance $net [sta::cmd_scene] max] \
     [expr {[sta::Net_pin_capacitance $net [sta::cmd_scene] max] - [sta::port_ext_pin_cap $port max]}]]
+}
+set input_capacitance {}
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net]} {
+    dict set input_capacitance [get_full_name $port] [list [sta::Net_wire_capacitance $net [sta::cmd_scene] max] \
+      [sta::Net_pin_capacitance $net [sta::cmd_scene] min] [sta::Net_pin_capacitance $net [sta::cmd_scene] max]]
+  }
 }
 
 # RAW MODEL
@@ -71,6 +79,9 @@ proc fF {farads} {
   format %.5f [expr {$farads * 1e15}]
 }
 emit derate [dict get $derate -early] [dict get $derate -late]
+dict for {name figures} $input_capacitance {
+  emit input_net $name {*}[lmap farads $figures {fF $farads}]
+}
 
 # INPUT SLEWS AND WIRES
 # Every input gets a slew near the kit's limit, and each pin on the net inside reads what the tile's own
