@@ -17,6 +17,12 @@ release 1.0's final top. Top 29 is that ECO in the release run, signed off by
 ``signoff/rtf_top_r11.toml`` with its ``[frozen]`` check, and every own check and flat timing passed on
 it. Figures below name the run that made them. Where the text names no other run, they come from top
 whole run 15 and tile whole run 14 and from the own checks and flat timing on them.
+Release 1.2 keeps release 1.1's layouts and replaces the tile's timing views by ones whose checks and
+clock-to-output arcs are tables over the edges and loads that the tile's pin limits allow (`What the
+tile's timing models carry`_). Its top is release 1.1's final top, unchanged, signed off through those
+views by ``signoff/rtf_top_r12.toml``. Its figures below come from the working runs of run record *Tile
+timing views over the pin edges*. Its one-command run and hand-off have not been made yet, so the hand-off
+of record is still release 1.1's.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -52,6 +58,10 @@ It fails if a view differs from the file its sign-off run read, or if a view doe
      - the tile's pin order
    * - ``rtf_tile_model_check.txt``
      - the tile's timing models against its sign-off at every port, setup and hold, SS, TT and FF
+   * - ``rtf_tile_model_check_{func,shift}.txt``
+     - the same over the models' index, at three data edges and loads and two clock-pin edges (release 1.2)
+   * - ``rtf_tile_models_against_flat.txt``
+     - every tile data pin of the top through the models against flat timing (release 1.2)
    * - ``MANIFEST``, ``SHA256SUMS``
      - each file with its sha256, the commit, and the sign-off run behind it
 
@@ -528,79 +538,89 @@ was signed off with:
      - 320.0
      - 320.0
 
-The tile's sign-off drives each input with ``BUFx2_ASAP7_75t_R`` and loads each output with 2 fF, and
-its timing models hold for that drive (see `What the tile's timing models carry`_). The limits bound
-how far the top may depart from it. The tile was not signed off again at another input transition.
+The tile's sign-off drives each input with ``BUFx2_ASAP7_75t_R`` and loads each output with 2 fF.
+Release 1.2's timing models hold over the whole range that the limits allow (see `What the tile's
+timing models carry`_). The tile was not signed off again at another input transition, and at its own
+input limits it misses some of its port budgets (``rst_n`` -49.8 ps and ``e_res_data[23]`` -87.0 ps at
+SS). Those budgets are the tile sign-off's. At the top the models carry the real figures, so the top's
+own timing judges such a path. Both limits of an output apply: at its ``max_capacitance`` the edge at an
+output exceeds its ``max_transition`` (620 ps at ``w_ring_data[5]`` at SS under 87.5 fF).
 
 What the tile's timing models carry
 ===================================
 
-The models of release 1.1 are written by ``scripts/tile_views`` from the tile's sign-off run, one
-session a corner, with the sign-off's netlist, parasitics, constraints and derates. Each input's setup
-and hold constraint carries the derates inside the tile and the clock arrival at its own port register.
-Each output has a clock-to-output arc with the late delays and a second one, qualified by its clock, with
-the early delays, because the sign-off's early delays lie 3 to 4% below its late ones. The clock pins
-carry the insertion range as the sign-off measures it at the pin (188.2 ps mean on ``clk`` at SS).
+The models of release 1.2 are written by ``scripts/tile_views`` from the tile's sign-off run (tile whole
+run 14), one session of one thread for each corner and index point set, with the sign-off's netlist,
+parasitics, constraints and derates, and with every port an ideal source whose edge is the index point.
 
-``scripts/model_check`` times the models with the sign-off's own port constraints and compares each
-port's worst slack with the sign-off's, for setup and hold at SS, TT and FF. A model may be at most
-5 ps optimistic at any port. Pessimism is allowed and reported.
-
-.. list-table:: Models against the tile's sign-off, every port (``make tile_views_r11`` on tile whole run 13)
-   :header-rows: 1
-
-   * - Corner
-     - Checks
-     - Worst optimism (ps)
-     - Worst pessimism (ps)
-   * - SS
-     - 2,132 of 2,138
-     - +2.95 (``cfg_clear_n``, setup)
-     - -3.20 (``w_ring_data[5]``, setup)
-   * - TT
-     - 2,132 of 2,138
-     - +2.40 (``cfg_clear_n``, setup)
-     - -2.60 (``w_ring_data[5]``, setup)
-   * - FF
-     - 2,132 of 2,138
-     - +2.04 (``cfg_clear_n``, setup)
-     - -2.16 (``w_ring_data[5]``, setup)
-
-The six checks without a path on either side are those of ``clk``, ``ring_clk`` and ``scan_en``, which
-the functional constraints hold. The remaining differences of about 3 ps were not traced further.
-Release 1.0's models read up to 37.4 ps optimistic by the same check (``scripts/model_check --self-test``).
-
-- The constraints are scalars, taken at the sign-off's input drive. Under a slower edge at the pin the
-  first cells inside are slower than the model says, and the `Limits at the tile's pins`_ bound how far.
-- In shift mode (``scripts/model_check --mode shift``, run on the views of tile whole run 14 after the
-  release run) 2,126 of the 2,138 checks were compared at each corner, all within the bound. The worst
-  figures are those above (+2.95 ps optimistic at SS, at ``e_ring_valid`` setup, and -3.20 ps
-  pessimistic). Twelve checks have no path on either side, those of ``clk``, ``ring_clk``, ``scan_en``,
-  ``rst_n``, ``ring_rst_n`` and ``cfg_clear_n``, which the shift constraints hold. Release 1.0's views
-  fail 1,596 checks at SS in shift mode.
-- ``VDD`` and ``VSS`` are supply pins of the models, as in the abstract.
+- Each input's setup and hold constraint against each clock is a table by the edge at the clock pin
+  (10 to 310 ps) and at the input (1 to 330 ps). It carries the derates inside the tile and the clock
+  arrival at each register that the input reaches.
+- Each output's clock-to-output delay and transition is a table by the edge at the clock pin and the
+  load (1.44 to 92.16 fF), with the late delays on one arc and the early ones on a second arc qualified
+  by its clock. The load is what the top adds, and the output pin carries no capacitance of its own.
+- The clock pins carry the insertion to the earliest and latest register by their edge.
+- Each input carries the capacitance range of the pins behind it with the wire, because the first pin
+  is mostly a hold buffer whose range (0.39 to 0.68 fF) the early analysis reads at its low end.
+- The limits are release 1.1's (see `Limits at the tile's pins`_). ``VDD`` and ``VSS`` are supply pins,
+  as in the abstract.
 - A tool that keeps the clocks ideal subtracts the insertion range from every arc. The models are to
   be read with propagated clocks.
 
-The top's own run times the tiles through these models. Flat timing with the tiles' netlists and
-parasitics (``scripts/flat_timing``) covers what they leave out, slew and capacitance included.
+The top's tree brings edges of 29.3 to 220.4 ps to the tile clock pins at SS (25.0 to 217.6 ps at FF).
+The row-1 tiles read 166 to 208 ps, because the wire from their last clock buffer to the pin of the
+mirrored tile is long. Release 1.1's models were taken at the sign-off's drive and missed that range.
 
-The core reset path shows what the scalar constraints leave out. The top's sign-off reads it into
-``u_tile_c1_r1`` at +83.7 ps of setup slack with these models (+98.0 ps with release 1.0's), and flat
-timing at +20.1 ps (top whole run 14 and ``scripts/flat_timing`` on it). The new models take away 14 ps
-of the old optimism, which came from the derates and the port register's own arrival. The remaining
-64 ps come from the 234 ps edge that the top's long reset net brings to the pin, within its limit of
-319.8 ps but far from the sign-off's drive. The top's flow therefore keeps its 110 ps of setup
-uncertainty at the tile clock pins (``constraints/rtf_top_flow.sdc``), which stands for this path, in
-release 1.0's flow. An integrator who times the chip through the models must leave the same room on
-paths into a tile that arrive with a slow edge, or time them flat.
+Two checks judge the models, and ``make signoff`` fails if either does:
+
+- ``scripts/model_check`` times the signed-off tile and a wrapper around its model with the same port
+  conditions at every port, setup and hold, SS, TT and FF, in both modes, at the sign-off's own SDC and
+  at three data conditions (the sign-off's drive and load, halfway, and every pin at its limit) at
+  clock-pin edges of 25 and 220 ps. On views run 3 no check is more than +2.74 ps optimistic or -2.76 ps
+  pessimistic. Release 1.1's views fail it at the limits by up to +110.8 ps.
+- ``scripts/model_flat`` compares, for every data pin of the eight tiles (8,536 pins), the worst setup and
+  hold slack through it in the top's own timing with the models against flat timing through the tiles'
+  netlists and SPEF, from the same top netlist, SPEF and constraints, in both modes at SS and FF. It fails
+  where the models are more than 5 ps optimistic.
+
+.. list-table:: Models against flat timing at every tile pin of the top
+   :header-rows: 1
+
+   * - Views
+     - Failing rows at SS
+     - Worst optimism (ps)
+     - Worst pessimism (ps)
+     - Run
+   * - release 1.1
+     - 1,966 (functional)
+     - +71.0 (``u_tile_c3_r0/rst_n`` setup)
+     - -65.9 (``u_tile_c3_r0/rst_n`` hold)
+     - top whole run 15
+   * - release 1.2
+     - 0
+     - +2.41 (``u_tile_c0_r0/w_ring_data[5]`` hold)
+     - -6.63 (``u_tile_c3_r1/e_scan_in[1]`` setup, shift mode)
+     - top whole run 16
+
+The core reset path into ``u_tile_c1_r1`` shows the change. The top's sign-off read it at +83.7 ps of
+setup slack through release 1.1's models and flat timing at +20.1 ps, because its 234 ps edge lay far from
+the sign-off's drive. Through release 1.2's models it reads +19.8 ps against +20.1 ps flat.
+
+Release 1.0's flow sets 110 ps of setup uncertainty at the tile clock pins (``constraints/rtf_top_flow.sdc``),
+80 ps over sign-off's, as room for that optimism of the old models. With release 1.2's models at most
+2.41 ps optimistic against flat timing at every tile pin, it stands for nothing that the models leave
+out. It stays in release 1.0's flow only because that layout was built with it, and it never reached
+sign-off, which reads 30 ps. An integrator can time the chip through release 1.2's models with the
+figures above as their error, within the edges and loads of their tables, and needs no further room on
+paths into a tile.
 
 What is not signed off
 ======================
 
 Both levels of release 1.1 read SIGNOFF PASS in its release run (tile whole run 14, top whole run 15),
-with every own check and flat timing passing. ``signoff/pending`` is empty: no limit misstates the
-requirements and no item is a fault of the ``signoff`` command. What remains open:
+with every own check and flat timing passing. Release 1.2's top read SIGNOFF PASS in a working run (top
+whole run 16), and its one-command run is still to be made. ``signoff/pending`` is empty: no limit
+misstates the requirements and no item is a fault of the ``signoff`` command. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +633,10 @@ requirements and no item is a fault of the ``signoff`` command. What remains ope
      - tile setup +0.7 ps at SS, on an input port path (``e_bdr_i[83]``); top hold +7.1 ps at FF (+6.3 ps
        in release 1.0); flat hold +2.7 ps at FF inside a tile
      - tile whole run 13, top whole run 14, ``scripts/flat_timing`` on it
-   * - models under a slow edge
-     - the models' input constraints hold at the sign-off's drive; the core reset path into
-       ``u_tile_c1_r1`` reads 63.6 ps more optimistic through them than flat, under a 234 ps edge that
-       is within the pin's limit (see `What the tile's timing models carry`_)
-     - top whole run 14, ``scripts/flat_timing`` on it
+   * - release 1.2's one-command run
+     - release 1.2's views and top are checked in working runs only; ``make signoff`` and ``make handoff``
+       from an empty ``build/`` have not been run on them
+     - views run 3, top whole run 16
    * - ECO convergence
      - the tile-input ECO took all three of its rounds, because each round's rerouting pushed one to three
        ring inputs of ``u_tile_c3_r1`` that had no repeater over the limit less 10%

@@ -215,3 +215,40 @@ setup at SS). The twelve without a path are those of the two clocks, ``scan_en``
 The whole manifest, with the hash of every handed file, is kept in ``runs/handoff_manifest_r11.txt``,
 copied from ``build/handoff/MANIFEST``. It replaces release 1.0's (``runs/handoff_manifest.txt``) as the
 one to hand over.
+
+The hand-off of release 1.2 in the working clone
+------------------------------------------------
+
+``make handoff NUM_CORES=6`` was run in the working clone of release 1.2 at ``80ecdac``, with the records
+of this work not yet committed, on tile whole run 14's databases and top 30 (top whole run 16), with the
+tile's views of release 1.2 (views run 3). The first try failed on the tile's two netlists, because the
+working clone's copy of the tile's sign-off run lacked the run's ``netlist`` folder, whose log names the
+netlist that the equivalence check proved. With the folder copied in, the second try read HANDOFF PASS
+(21:44 UTC), with every load passing and every handed file equal to the one its sign-off run read or
+wrote. The manifest's head::
+
+    commit    80ecdac3e236080af5be748a74b04d807d61de72 (6 tracked files changed)
+    variants  rtf_tile base, rtf_top r12
+    written   2026-12-27 21:44:17 UTC
+
+The hand-off now carries the views' two new comparisons, which ``scripts/handoff`` copies only if each
+passed on the handed views and the handed top run:
+
+.. list-table:: Comparisons in the hand-off of release 1.2 (working clone)
+   :header-rows: 1
+
+   * - File
+     - Result
+   * - ``rtf_tile_model_check.txt``
+     - the hand-off's own comparison at the sign-off's drive: 6,396 checks within the bound, 18 without a
+       path, worst optimism +0.99 ps at SS, +1.17 ps at TT and +1.36 ps at FF (``tile_row`` setup)
+   * - ``rtf_tile_model_check_func.txt``, ``rtf_tile_model_check_shift.txt``
+     - ``scripts/model_check`` over the index, MODEL CHECK PASS in both modes, worst optimism +2.74 ps
+       (FF, ``between/25``, ``e_bdr_o[30]`` setup)
+   * - ``rtf_tile_models_against_flat.txt``
+     - ``scripts/model_flat`` on top whole run 16, MODEL FLAT PASS, worst optimism +2.41 ps
+       (``u_tile_c0_r0/w_ring_data[5]`` hold, SS), no failing row
+
+This is a hand-off of a working clone on an unclean tree, not release 1.2's. That comes from its
+one-command run.
+

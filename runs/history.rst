@@ -122,6 +122,24 @@ The steps that built the results of ``runs/``, in order:
    * - ``make handoff NUM_CORES=10`` in the same clone
      - ``65e4fe0``
      - the hand-off views of release 1.1 (HANDOFF PASS, clean tree)
+   * - ``scripts/tile_views`` and ``scripts/model_check`` in a working clone on a copy of release 1.1's
+       ``build/``
+     - ``45fb323`` to ``80ecdac``
+     - views runs 1 to 3 of release 1.2 from tile whole run 14, run 3 passing the model check in both
+       modes (run record *Tile timing views over the pin edges*)
+   * - release 1.1's view scripts from ``git archive 65e4fe0``, as ``make tile_views_r11`` runs them
+     - ``80ecdac``
+     - release 1.1's views again, byte for byte those of its release run, and their model check (PASS)
+   * - ``signoff run signoff/rtf_top_r12.toml --record`` in the same clone
+     - ``80ecdac``
+     - top whole run 16 on top 30, release 1.1's final top copied as release 1.2's (SIGNOFF PASS)
+   * - ``scripts/model_flat`` in the same clone
+     - ``80ecdac``
+     - release 1.1's views on top whole run 15 (FAIL as it must), views runs 1 to 3 on top whole runs
+       15 and 16 (run 3 PASS)
+   * - ``make handoff`` in the same clone
+     - ``80ecdac``
+     - the hand-off views of release 1.2 in the working clone (HANDOFF PASS, records not yet committed; run record *Hand-off run*, The hand-off of release 1.2 in the working clone)
 
 ``make signoff`` runs every step in one command. It was run so seven times from clean checkouts with
 ``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped,

@@ -631,6 +631,18 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,508
      - *Whole sign-off run of the top*, Run 15
+   * - top 30
+     - top, 28
+     - release 1.2 in a working clone: top 29's final files copied (``make top_r12``), timed through the
+       tile's views of release 1.2 (views run 3); top whole run 16 SIGNOFF PASS with ``[frozen]`` and goals
+       of no change; ``scripts/model_flat`` PASS
+     - +18.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 4,508
+     - *Tile timing views over the pin edges*; *Whole sign-off run of the top*, Run 16
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

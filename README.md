@@ -9,7 +9,7 @@ ring on its own clock. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![release 1.1 top](runs/top_r11.png)
 
-*Release 1.1's top, top 29: release 1.0's final layout with the 96 repeaters of the tile-input ECO
+*Release 1.1's top, top 29, also release 1.2's: release 1.0's final layout with the 96 repeaters of the tile-input ECO
 marked in red (`make r11_picture` on top 27, whose database top 29's equals byte for byte; fill cells
 not drawn).*
 
@@ -17,6 +17,13 @@ not drawn).*
 14, top whole run 15). Release 1.0 is commit `c8f3181`. Release 1.1 keeps release 1.0's layouts and adds
 what an integrator needs to trust them. Its one-command run (`make signoff NUM_CORES=10` in a new clone
 with `build/` empty, exit status 0) is recorded in run record *Whole sign-off run of the top*, Run 15.
+
+**Release 1.2 is in preparation.** Its tile views carry every check and clock-to-output arc as a table
+over the edges and loads that the pin limits allow, and release 1.1's top, unchanged, is signed off
+through them (`signoff/rtf_top_r12.toml`). In working runs they are at most 2.74 ps optimistic against the
+tile's own timing at every port and 2.41 ps against flat timing at every tile pin of the top (run record
+*Tile timing views over the pin edges*), and the top read SIGNOFF PASS (top whole run 16). Its
+one-command run has not been made.
 
 ## Targets and measured results
 
@@ -31,7 +38,8 @@ records give the detail.
 | core clock, top | 1.0 GHz at SS | setup +18.7 ps, hold +7.1 ps, flat hold +2.7 ps | top whole run 15, flat timing |
 | slew at the tile pins | limits of the tile's views | worst 266.9 ps (limit 319.8 ps) | top whole run 15 |
 | slew and capacitance, flat | Liberty limits | 0 violations | flat timing |
-| tile models against the tile's sign-off | at most +5 ps optimistic | +2.95 ps, -3.20 ps | `scripts/model_check` on tile whole run 14 |
+| tile models against the tile's sign-off | at most +5 ps optimistic | +2.95 ps, -3.20 ps; release 1.2 over its index +2.74 ps | `scripts/model_check` on tile whole run 14; views run 3 |
+| tile models against flat at the top | at most +5 ps optimistic | release 1.2 +2.41 ps at every tile pin (release 1.1 +71.0 ps) | `scripts/model_flat`, top whole runs 15 and 16 |
 | cells per tile | about 28,000 | 29,651 synthesized, 33,009 placed | tile whole runs 6 to 14 |
 | cells at the top | about 15,000 (30,185 in the specification) | 32,168 with the repeaters | top 29 |
 | tile utilization | 58% | 56.3% placed, 62.2% routed | tile 17 |
@@ -68,8 +76,8 @@ whole run 14 with the tile's shift-mode sign-off at every port, within the same 
 Open at `65e4fe0` (tile whole run 14, top whole run 15 and flat timing on it):
 
 - Thin margins: tile setup +0.7 ps at SS, top hold +7.1 ps at FF, flat hold +2.7 ps at FF.
-- Under the 234 ps edge of the top's long reset net the models read 63.6 ps more optimistic than flat,
-  so release 1.0's flow keeps its 110 ps of setup uncertainty at the tile clock pins.
+- Release 1.1's models read up to 71.0 ps more optimistic than flat under slow edges at the tile pins.
+  Release 1.2's views close this in working runs, and its one-command run is still to be made.
 - The tile-input ECO needed all three of its rounds.
 - The tile clock pins spread by 29.6 ps at SS and 40.1 ps at FF against a 25 ps share, and the tile's
   insertion is 217.6 ps against 170 ps. The skew over all core flops holds.
