@@ -98,8 +98,9 @@ The first two views failed ``scripts/model_flat``, and each failure had its own 
 
 - In run 1, a ``set_load`` issued after the first timing update reached the timer's reduced net models
   only in part. The 1.44 fF column read the sign-off's own 2 fF load (18.50 ps of slew at ``e_bdr_o[0]``
-  at SS, against 15.30 ps in a fresh session), and a load that is lowered after a higher one is not seen
-  at all. Each load now has a session of its own. Release 1.1's delay tables were written the same way.
+  at SS, against 15.30 ps in a fresh session), and no load below the one in place at the first timing
+  update was seen. Each load now has a session of its own. Release 1.1's delay tables were written the
+  same way, so their columns below 2 fF hold the 2 fF figures.
 - Also in run 1, the raw model gives each output the capacitance of its net inside the tile (0.26 fF at
   ``e_bdr_o[0]``), which the top then adds to the load that indexes tables already holding that net. The
   outputs now carry none.
@@ -111,8 +112,9 @@ The first two views failed ``scripts/model_flat``, and each failure had its own 
   arrival was 3.3 ps later. Each input now carries ``rise_capacitance_range`` and
   ``fall_capacitance_range`` from the pins behind it and the wire.
 
-Views run 3 is byte for byte the views that run 2's index sessions gave with run 3's raw-model session,
-so run 3's figures stand for both.
+Runs 1 and 2 were compared on top whole run 15, whose layout top 30 copies. Views run 3 was written from
+scratch with the final scripts, and its views equal byte for byte those first made from run 2's index
+sessions and a new raw-model session, on which ``scripts/model_flat`` first passed.
 
 Model check over the index
 --------------------------
@@ -211,8 +213,8 @@ views side must equal the sign-off's worst slacks. Before is release 1.1's views
 
 The worst pessimism of release 1.2's views is -3.37 ps in functional mode (``u_tile_c0_r0/w_res_data[41]``
 setup, SS) and -6.63 ps in shift mode (``u_tile_c3_r1/e_scan_in[1]`` setup, SS). Of the 17,072 pin and
-check pairs in each session, 5,492 in functional mode (5,436 in shift mode) have no path on either side,
-mostly pins that the mode holds constant. Views run 1 failed 4,548 rows at SS in each mode and views run
+check pairs in each session, 5,492 in functional mode (5,436 in shift mode) have no path on either side.
+The summary does not split them further; 1,400 of the tile inputs are held constant in each mode. Views run 1 failed 4,548 rows at SS in each mode and views run
 2 failed 2 pins, as the table of runs above gives. The check took 344 s with four sessions at once.
 
 .. list-table:: Twenty worst tile pins, release 1.1's views on top whole run 15
