@@ -126,8 +126,9 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 # ECO
 # The last setup and hold misses of a routed block are mended by flow/lib/eco.tcl on its database, in a
 # flow variant of its own, which then goes through fill, the final report and the GDS. The tile's sign-off
-# reads the main run (base) and the top's the ECO variant, whose script changes nothing where nothing is
-# missed; TILE_VARIANT=eco or TOP_VARIANT=base chooses the other. The own checks and the hand-off follow.
+# reads the main run (base). The top's sign-off reads release 1.2's top (r12); TOP_VARIANT=r11 chooses
+# release 1.1's, eco release 1.0's ECO variant, whose script changes nothing where nothing is missed, and
+# base its main run. The own checks and the hand-off follow.
 TILE_VARIANT ?= base
 TOP_VARIANT ?= r12
 # Margins in the SDC's unit (ps on this kit). repair_timing times the nets that it adds without their
