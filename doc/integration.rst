@@ -8,21 +8,20 @@ It holds eight hardened ``rtf_tile`` instances and eight ``fakeram7_256x32`` SRA
 The link block sits in the notch at the upper right and feeds the four stub lanes on the leg's east edge.
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
-Release 1.1 is commit ``65e4fe0``, signed off at both levels in its one-command run (tile whole run 14
-on tile 17, top whole run 15 on top 29) and handed off from it. Release 1.0 is commit ``c8f3181`` (tile
-whole run 12, top whole run 12 on top 26's ECO variant). Release 1.1 keeps release 1.0's layouts, gives
-every pin of the tile's views a limit and models that agree with the tile's sign-off within 5 ps at
-every port, and mends the nets that broke the new limits at the tile inputs by a scripted ECO on
-release 1.0's final top. Top 29 is that ECO in the release run, signed off by
-``signoff/rtf_top_r11.toml`` with its ``[frozen]`` check, and every own check and flat timing passed on
-it. Figures below name the run that made them. Where the text names no other run, they come from top
-whole run 15 and tile whole run 14 and from the own checks and flat timing on them.
-Release 1.2 keeps release 1.1's layouts and replaces the tile's timing views by ones whose checks and
-clock-to-output arcs are tables over the edges and loads that the tile's pin limits allow (`What the
-tile's timing models carry`_). Its top is release 1.1's final top, unchanged, signed off through those
-views by ``signoff/rtf_top_r12.toml``. Its figures below come from the working runs of run record *Tile
-timing views over the pin edges*. Its one-command run and hand-off have not been made yet, so the hand-off
-of record is still release 1.1's.
+Release 1.2 is commit ``79def46``, signed off at both levels in its one-command run (tile whole run 15
+on tile 18, top whole run 17 on top 33) and handed off from it. Release 1.1 is commit ``65e4fe0`` (tile
+whole run 14, top whole run 15 on top 29), and release 1.0 commit ``c8f3181`` (tile whole run 12, top
+whole run 12 on top 26's ECO variant). Release 1.1 kept release 1.0's layouts, gave every pin of the
+tile's views a limit and models that agree with the tile's sign-off within 5 ps at every port, and
+mended the nets that broke the new limits at the tile inputs by a scripted ECO on release 1.0's final
+top. Release 1.2 keeps release 1.1's layouts and replaces the tile's timing views by ones whose checks
+and clock-to-output arcs are tables over the edges and loads that the tile's pin limits allow (`What
+the tile's timing models carry`_). Its top is release 1.1's final top, unchanged, signed off through
+those views by ``signoff/rtf_top_r12.toml`` with its ``[frozen]`` check, and every own check, flat
+timing and the models against flat timing passed on it. Figures below name the run that made them.
+Where the text names no other run, they come from top whole run 17 and tile whole run 15 and from the
+own checks and flat timing on them; their layouts are those of top whole run 15 and tile whole run 14
+byte for byte, and earlier runs named below judged the same layouts.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
@@ -550,7 +549,7 @@ What the tile's timing models carry
 ===================================
 
 The models of release 1.2 are written by ``scripts/tile_views`` from the tile's sign-off run (tile whole
-run 14), one session of one thread for each corner and index point set, with the sign-off's netlist,
+run 15; views run 3 wrote the same files from tile whole run 14), one session of one thread for each corner and index point set, with the sign-off's netlist,
 parasitics, constraints and derates, and with every port an ideal source whose edge is the index point.
 
 - Each input's setup and hold constraint against each clock is a table by the edge at the clock pin
@@ -576,8 +575,8 @@ Two checks judge the models, and ``make signoff`` fails if either does:
 - ``scripts/model_check`` times the signed-off tile and a wrapper around its model with the same port
   conditions at every port, setup and hold, SS, TT and FF, in both modes, at the sign-off's own SDC and
   at three data conditions (the sign-off's drive and load, halfway, and every pin at its limit) at
-  clock-pin edges of 25 and 220 ps. On views run 3 no check is more than +2.74 ps optimistic or -2.76 ps
-  pessimistic. Release 1.1's views fail it at the limits by up to +110.8 ps.
+  clock-pin edges of 25 and 220 ps. In the release run no check is more than +2.74 ps optimistic or
+  -2.76 ps pessimistic (the figures of views run 3). Release 1.1's views fail it at the limits by up to +110.8 ps.
 - ``scripts/model_flat`` compares, for every data pin of the eight tiles (8,536 pins), the worst setup and
   hold slack through it in the top's own timing with the models against flat timing through the tiles'
   netlists and SPEF, from the same top netlist, SPEF and constraints, in both modes at SS and FF. It fails
@@ -600,7 +599,7 @@ Two checks judge the models, and ``make signoff`` fails if either does:
      - 0
      - +2.41 (``u_tile_c0_r0/w_ring_data[5]`` hold)
      - -6.63 (``u_tile_c3_r1/e_scan_in[1]`` setup, shift mode)
-     - top whole run 16
+     - top whole run 17 (16)
 
 The core reset path into ``u_tile_c1_r1`` shows the change. The top's sign-off read it at +83.7 ps of
 setup slack through release 1.1's models and flat timing at +20.1 ps, because its 234 ps edge lay far from
@@ -617,10 +616,10 @@ paths into a tile.
 What is not signed off
 ======================
 
-Both levels of release 1.1 read SIGNOFF PASS in its release run (tile whole run 14, top whole run 15),
-with every own check and flat timing passing. Release 1.2's top read SIGNOFF PASS in a working run (top
-whole run 16), and its one-command run is still to be made. ``signoff/pending`` is empty: no limit
-misstates the requirements and no item is a fault of the ``signoff`` command. What remains open:
+Both levels of release 1.2 read SIGNOFF PASS in its release run (tile whole run 15, top whole run 17),
+with every own check, flat timing and the models against flat timing passing. ``signoff/pending`` is
+empty: no limit misstates the requirements and no item is a fault of the ``signoff`` command. What
+remains open:
 
 .. list-table::
    :header-rows: 1
@@ -632,15 +631,11 @@ misstates the requirements and no item is a fault of the ``signoff`` command. Wh
    * - thin margins
      - tile setup +0.7 ps at SS, on an input port path (``e_bdr_i[83]``); top hold +7.1 ps at FF (+6.3 ps
        in release 1.0); flat hold +2.7 ps at FF inside a tile
-     - tile whole run 13, top whole run 14, ``scripts/flat_timing`` on it
-   * - release 1.2's one-command run
-     - release 1.2's views and top are checked in working runs only; ``make signoff`` and ``make handoff``
-       from an empty ``build/`` have not been run on them
-     - views run 3, top whole run 16
+     - tile whole runs 13 to 15, top whole runs 14 to 17, ``scripts/flat_timing`` on them
    * - ECO convergence
      - the tile-input ECO took all three of its rounds, because each round's rerouting pushed one to three
        ring inputs of ``u_tile_c3_r1`` that had no repeater over the limit less 10%
-     - tops 27 and 29
+     - tops 27, 29 and 32
    * - ring-pass slew
      - ``u_ring_pass/_63_`` at 319.3 ps at SS against 320 ps in tops 22 and 23; the ECO's repair sized
        it on a load without its wire (EST-0027), and INVx3 reads 229.3 ps on the same SPEF. Top 26's worst

@@ -1,8 +1,9 @@
 Hand-off run
 ============
 
-The hand-off of release 1.0 is that of the sixth one-command run (section The hand-off at ``c8f3181``,
-release 1.0, below). The sections before it describe the hand-offs of the third and fourth runs, whose
+The hand-off to use is release 1.2's, from its one-command run (section The hand-off of release 1.2, at
+the end). The hand-off of release 1.0 is that of the sixth one-command run (section The hand-off at
+``c8f3181``, release 1.0, below). The sections before it describe the hand-offs of the third and fourth runs, whose
 loads and comparisons it repeated on the top that the current flow builds.
 
 ``make handoff`` (``scripts/handoff``) was run in the clone of the third one-command run right after
@@ -252,3 +253,47 @@ passed on the handed views and the handed top run:
 This is a hand-off of a working clone on an unclean tree, not release 1.2's. That comes from its
 one-command run.
 
+
+The hand-off of release 1.2
+---------------------------
+
+``make handoff NUM_CORES=10`` was run in the clean clone of ``79def46`` right after its one-command
+``make signoff`` (run record *Whole sign-off run of the top*, Run 17), on the databases of tile whole
+run 15 (tile 18) and top whole run 17 (top 33), with the tile's views of release 1.2. It read HANDOFF
+PASS on a clean tree (03:51:16 to 03:55:12 UTC on 2026-12-28). The manifest's head::
+
+    commit    79def460a8a7dcd3ad59824a8656af27f69f5486 (clean tree)
+    variants  rtf_tile base, rtf_top r12
+    written   2026-12-28 03:55:07 UTC
+
+    Sign-off runs
+    rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
+              written 2026-12-28 00:12:40 UTC, sha256 921791442905096c906629fee9591d8bbf128c2bccfebdd99bbab7baa942f4f4
+              every input of the run is unchanged in this checkout
+    rtf_top  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_top_r12/report.json
+              written 2026-12-28 03:46:52 UTC, sha256 4c80e0326686c8d96de2fc202492ea3dd81bf5973b0d86b2e47fdbfd704ede5b
+              every input of the run is unchanged in this checkout
+
+Every handed netlist, abstract, Liberty view, SDC and the pin order has the hash of the working clone's
+hand-off of release 1.2 (section above). The SPEF files differ from those in their date line, and the two
+GDS files differ in their hashes and were not compared further. The three comparison files below differ
+from the working clone's only in the line that gives their run time.
+
+.. list-table:: Comparisons in the hand-off of release 1.2
+   :header-rows: 1
+
+   * - File
+     - Result
+   * - ``rtf_tile_model_check.txt``
+     - the hand-off's own comparison at the sign-off's drive: 6,396 checks within the bound, 18 without a
+       path, worst optimism +0.99 ps at SS, +1.17 ps at TT and +1.36 ps at FF (``tile_row`` setup)
+   * - ``rtf_tile_model_check_func.txt``, ``rtf_tile_model_check_shift.txt``
+     - ``scripts/model_check`` over the index in the release run, MODEL CHECK PASS in both modes, worst
+       optimism +2.74 ps (FF, ``between/25``, ``e_bdr_o[30]`` setup)
+   * - ``rtf_tile_models_against_flat.txt``
+     - ``scripts/model_flat`` on top whole run 17, MODEL FLAT PASS, worst optimism +2.41 ps
+       (``u_tile_c0_r0/w_ring_data[5]`` hold, SS), no failing row
+
+The whole manifest, with the hash of every handed file, is kept in ``runs/handoff_manifest_r12.txt``,
+copied from ``build/handoff/MANIFEST``. It replaces release 1.1's (``runs/handoff_manifest_r11.txt``) as
+the one to hand over.

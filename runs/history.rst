@@ -140,13 +140,24 @@ The steps that built the results of ``runs/``, in order:
    * - ``make handoff`` in the same clone
      - ``80ecdac``
      - the hand-off views of release 1.2 in the working clone (HANDOFF PASS, records not yet committed; run record *Hand-off run*, The hand-off of release 1.2 in the working clone)
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``79def46``
+     - the one-command run of release 1.2: tile 18 (tile 16 byte for byte) and tile whole run 15 (PASS),
+       top 31 (top 26 byte for byte) and its ECO variant, the tile's views of releases 1.1 and 1.2 (byte for
+       byte those of release 1.1's run and views run 3) and their model checks (PASS), top 32 by the
+       tile-input ECO (top 27 byte for byte), top 33 as its copy, top whole run 17 (SIGNOFF PASS), all own
+       checks, flat timing and ``scripts/model_flat`` (PASS), exit status 0
+   * - ``make handoff NUM_CORES=10`` in the same clone
+     - ``79def46``
+     - the hand-off views of release 1.2 (HANDOFF PASS, clean tree)
 
-``make signoff`` runs every step in one command. It was run so seven times from clean checkouts with
+``make signoff`` runs every step in one command. It was run so eight times from clean checkouts with
 ``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped,
-``c8f3181``, release 1.0's run, the first to pass as a whole, and ``65e4fe0``, release 1.1's run), once
-at ``b1d7c2e`` on the build of the third, where it added the top's ECO, once at ``98de358`` on the build
-of the fourth, once in the working clone of top 25, and twice in the working clone of top 27. Tops 16,
-17, 19 to 21, 25 and 27 were built in working clones, not clean ones.
+``c8f3181``, release 1.0's run, the first to pass as a whole, ``65e4fe0``, release 1.1's run, and
+``79def46``, release 1.2's run), once at
+``b1d7c2e`` on the build of the third, where it added the top's ECO, once at ``98de358`` on the build of
+the fourth, once in the working clone of top 25, and twice in the working clone of top 27. Tops 16, 17,
+19 to 21, 25, 27 and 30 were built in working clones, not clean ones.
 
 RTL freeze
 ----------

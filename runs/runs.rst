@@ -643,6 +643,54 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,508
      - *Tile timing views over the pin edges*; *Whole sign-off run of the top*, Run 16
+   * - tile 18
+     - tile, 28
+     - release 1.2's one-command run: ``make signoff`` at ``79def46`` in a clean clone; netlist, DEF and
+       the views of releases 1.0, 1.1 and 1.2 identical to tile 17's and views run 3's; detailed route
+       68.5 min on 10 threads, 7 passes; sign-off run 15 (PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Run 15
+   * - top 31
+     - top, 28
+     - release 1.2's one-command run, release 1.0's top on tile 18: every stage's database, the routed one
+       and the ECO variant's final database top 26's byte for byte; detailed route 41.6 min on 10 threads,
+       7 passes
+     - +18.7 (sign-off of top 26)
+     - 0
+     - +6.3 (sign-off of top 26)
+     - 0
+     - 0
+     - 4,498
+     - *Whole sign-off run of the top*, Run 17
+   * - top 32
+     - top, 28
+     - release 1.1's top again: the tile-input ECO on top 31's ECO variant inside ``make signoff`` (three
+       rounds, 96 repeaters, 139 nets rerouted); final database top 27's byte for byte; not signed off in
+       this run, since ``make signoff`` signs off the newest configuration
+     - +18.7 (sign-off of top 29)
+     - 0
+     - +7.1 (sign-off of top 29)
+     - 0
+     - 0
+     - 4,508
+     - *Whole sign-off run of the top*, Run 17
+   * - top 33
+     - top, 28
+     - release 1.2: top 32's final files copied (``make top_r12``), timed through the tile's views of
+       release 1.2; top whole run 17 SIGNOFF PASS with ``[frozen]`` and goals of no change; all own checks,
+       flat timing and ``scripts/model_flat`` pass; exit 0; ``make handoff`` HANDOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 4,508
+     - *Whole sign-off run of the top*, Run 17
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

@@ -340,3 +340,31 @@ Setup +0.7 ps at SS, hold +9.2 ps at FF, skew 36.1 ps, port skew 17.0 ps, clock 
 0.26%, 8.03 mW. The tile's views of release 1.1 were written from this run and passed the model check
 with the figures of run 13 (*Cobia-RTF integration notes*, What the tile's timing models carry). This
 is the tile of release 1.1, which is release 1.0's tile unchanged.
+
+Run 15: the tile in release 1.2's one-command run
+-------------------------------------------------
+
+``make signoff NUM_CORES=10`` was run as one command in a new clone of ``79def46`` with ``build/`` empty
+(from 22:15:48 UTC on 2026-12-27; run record *Whole sign-off run of the top*, Run 17), with nothing else
+on the machine. The command built the tile again from its RTL (tile 18). Its final netlist and DEF are
+those of tiles 16 and 17 byte for byte, as are the abstract and the three views of release 1.0; its
+final database and SPEF differ from tile 17's only as those of tile 17 differed from tile 16's (paths and
+the date line), and were not compared further. Detailed routing took 68.5 minutes on 10 threads, 7 passes
+(10,761, 1,324, 887, 26, 1, 1, 0), the counts of runs 12 and 14. The sign-off (signoff 1.6d,
+``--record``, about 15 minutes, to 00:12:45 UTC on 2026-12-28) wrote the tile's rows of
+``runs/signoff.csv`` as they were committed, so the clone's tree stayed clean::
+
+    PASS  drc          3 of 3 items passed, 807 s
+    PASS  mutants      2 of 2 items passed, 878 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=8.0263 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS, hold +9.2 ps at FF, 8.03 mW. The tile's views were then written from this run,
+release 1.1's by its own scripts (``git archive 65e4fe0``) and release 1.2's by ``scripts/tile_views``
+(00:13:12 to 00:23:45 UTC, beside release 1.1's views and the top's clock tree). Both sets are byte for
+byte those of their release or working runs (release 1.1's one-command run; views run 3 of run record
+*Tile timing views over the pin edges*). Release 1.2's views passed ``scripts/model_check`` over the
+index in both modes with the figures of views run 3 (worst optimism +2.74 ps, FF, ``between/25``,
+``e_bdr_o[30]`` setup; worst pessimism -2.76 ps, TT, the same check in hold), to 00:33:25 UTC. This is
+the tile of release 1.2, which is release 1.0's tile unchanged.

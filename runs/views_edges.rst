@@ -10,7 +10,7 @@ those views and flat timing at +20.1 ps, under a 234 ps edge at the pin. Release
 (the tile of releases 1.0 and 1.1), whose database is not rebuilt.
 
 The work was done in a working clone on a copy of release 1.1's build. Figures name the runs below.
-Release 1.2's one-command run has not been made yet.
+Release 1.2's one-command run repeated them from an empty ``build/`` (section `The release run`_).
 
 Edges at the tile's pins
 ------------------------
@@ -527,4 +527,17 @@ What was not run
 - The TT corner is compared by ``scripts/model_check`` only. ``scripts/model_flat`` times SS and FF.
 - ``scripts/model_flat`` leaves the clock pins out, because their effect lands in every check through the
   registers.
-- Release 1.2's one-command run from an empty ``build/``, and its hand-off, are still to be made.
+
+The release run
+---------------
+
+``make signoff NUM_CORES=10`` at ``79def46`` in a new clone with ``build/`` empty (run record *Whole
+sign-off run of the top*, Run 17) wrote the views again from tile whole run 15, whose netlist and DEF are
+tile whole run 14's byte for byte, from 00:13:12 to 00:23:45 UTC on 2026-12-28 (10 min 33 s, beside
+release 1.1's views and the top's clock tree). The three Liberty files and the abstract are views run
+3's byte for byte. ``scripts/model_check`` passed in both modes with views run 3's table line for line
+(worst +2.74 ps and -2.76 ps), and ``scripts/model_flat`` on top whole run 17 (top 33, whose layout is
+top 30's byte for byte) passed with its run on top whole run 16 line for line but the run time: 0 failing
+rows, worst +2.41 ps at ``u_tile_c0_r0/w_ring_data[5]`` (hold, SS), and the core reset path into
+``u_tile_c1_r1`` at +19.80 ps through the views against +20.09 ps flat. Top whole run 17 read SIGNOFF
+PASS with the figures of run 16 and ``[frozen]`` and goals of no change.
