@@ -20,8 +20,8 @@ the tile's timing models carry`_). Its top is release 1.1's final top, unchanged
 those views by ``signoff/rtf_top_r12.toml`` with its ``[frozen]`` check, and every own check, flat
 timing and the models against flat timing passed on it. Figures below name the run that made them.
 Where the text names no other run, they come from top whole run 17 and tile whole run 15 and from the
-own checks and flat timing on them; their layouts are those of top whole run 15 and tile whole run 14
-byte for byte, and earlier runs named below judged the same layouts.
+own checks and flat timing on them. Top whole runs 15 and 17 judged the same final database, DEF and
+netlist byte for byte, and so did tile whole runs 14 and 15.
 The function and the budgets behind these figures are derived in *Cobia-RTF specification*, and the
 ports and registers are specified in *Cobia-RTF interface*.
 
