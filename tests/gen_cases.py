@@ -52,6 +52,10 @@ CLIP_LAYERS = {6: (2560, 0, 12), 7: (None, None, 10)}
 # Cells of every tile, as (local column, local row), whose clip logic the clip case exercises.
 CLIP_CELLS = ((2, 5), (2, 3))
 
+# Events of the spread case per lane order, and its phi bins.
+SPREAD_EVENTS = 8
+SPREAD_BINS = 16
+
 
 # CONFIGURATIONS
 
@@ -266,6 +270,72 @@ def case_quarters(geometry):
             own.sort()
             lanes.append(lane_words(own, source))
         events.append(lanes)
+    return events
+
+
+def bit_reversed(value, bits):
+    return int(format(value, f"0{bits}b")[::-1], 2)
+
+
+def order_pairs(stubs, source):
+    """Random pairs, the lower phi first in each."""
+    stubs = stubs[:]
+    source.random.shuffle(stubs)
+    words = []
+    for index in range(0, len(stubs), 2):
+        words.extend(sorted(stubs[index:index + 2]))
+    return words
+
+
+def order_runs(stubs, source):
+    """Random runs of 16, each in increasing phi."""
+    stubs = stubs[:]
+    source.random.shuffle(stubs)
+    words = []
+    for index in range(0, len(stubs), 16):
+        words.extend(sorted(stubs[index:index + 16]))
+    return words
+
+
+def order_halves(stubs, source):
+    """A stub of the lower half of phi, then one of the upper half, until one half runs out."""
+    lower = [stub for stub in stubs if stub[0] < PHI_RANGE // 2]
+    upper = [stub for stub in stubs if stub[0] >= PHI_RANGE // 2]
+    source.random.shuffle(lower)
+    source.random.shuffle(upper)
+    words = []
+    for index in range(max(len(lower), len(upper))):
+        words.extend(lower[index:index + 1] + upper[index:index + 1])
+    return words
+
+
+def order_reversed(stubs, source):
+    """Word k is the stub of rank bitrev(k) in phi, which the bit-reversed reader takes in phi order."""
+    ranked = sorted(stubs)
+    bits = (len(ranked) - 1).bit_length()
+    return [ranked[bit_reversed(index, bits)] for index in range(len(ranked))]
+
+
+SPREAD_ORDERS = (order_pairs, order_runs, order_halves, order_reversed)
+
+
+def case_spread(geometry):
+    """The same evenly spread events in each lane order of SPREAD_ORDERS, one block of events per order."""
+    source = Source(geometry, 1001)
+    width = PHI_RANGE // SPREAD_BINS
+    share = model.LANES * model.LANE_DEPTH // SPREAD_BINS
+    bases = []
+    for _ in range(SPREAD_EVENTS):
+        stubs = []
+        for low in range(0, PHI_RANGE, width):
+            stubs += [(source.random.randint(low, low + width - 1), source.random.randrange(model.LAYERS))
+                      for _ in range(share)]
+        source.random.shuffle(stubs)
+        bases.append([stubs[lane * model.LANE_DEPTH:(lane + 1) * model.LANE_DEPTH] for lane in range(model.LANES)])
+    events = []
+    for order in SPREAD_ORDERS:
+        for lanes in bases:
+            events.append([lane_words(order(stubs, source), source) for stubs in lanes])
     return events
 
 
@@ -718,7 +788,7 @@ def print_drains(cells_per_tile):
     print("drain cycles per event under cfg_a (min / mean / max)")
     print(f"{'case':9} " + " ".join(f"{order:>20}" for order in model.READ_ORDERS))
     for case, builder in (("even", case_even), ("sorted", case_sorted), ("quarters", case_quarters),
-                          ("limits", case_limits)):
+                          ("limits", case_limits), ("spread", case_spread)):
         events = builder(geometry)
         cells = []
         for order in model.READ_ORDERS:
@@ -746,6 +816,7 @@ def generate(directory, cells_per_tile, quiet=False):
         "corners": case_corners(geometry),
         "limits": case_limits(geometry),
         "small": case_small(geometry),
+        "spread": case_spread(geometry),
     }
     cases["dense"] = case_dense(geometry, cases["peaks"])
     cases["clip"] = case_clip(geometry, configurations["d"])
