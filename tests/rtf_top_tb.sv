@@ -29,6 +29,13 @@ module rtf_top_tb;
   localparam int INFO_LANE_1_EVENT    = 17;
   localparam int INFO_LANE_3_EVENT    = 18;
 
+  localparam int SPREAD_EVENTS        = 8;    // events of case spread in each lane order
+  localparam int SPREAD_PAIRS         = 0;
+  localparam int SPREAD_RUNS          = 1;
+  localparam int SPREAD_HALVES        = 2;
+  localparam int SPREAD_REVERSED      = 3;
+  localparam int PACED_EVENTS         = 40;
+
   localparam logic [1:0] OP_NONE   = 2'd0;
   localparam logic [1:0] OP_WRITE  = 2'd1;
   localparam logic [1:0] OP_READ   = 2'd2;
@@ -336,6 +343,10 @@ module rtf_top_tb;
   int lane_gap_percent;
   int stalled_lane;
   longint lane_accepted [LANES];
+  int pace_cycles;         // 0 unpaced, else cycles between the offers of paced events
+  int pace_first;          // schedule position of the first paced event
+  longint pace_start;      // clk cycle at which the first paced event is offered
+  longint pace_lag [$];    // cycles by which each paced event started late, worst lane
 
   function automatic int lowest_lane_position();
     int lowest;
@@ -387,6 +398,28 @@ module rtf_top_tb;
     return stub_file[line][23:0];
   endfunction
 
+  function automatic longint pace_offer(input int position);
+    return pace_start + longint'(pace_cycles) * longint'(position - pace_first);
+  endfunction
+
+  function automatic bit lane_offered(input int lane);
+    if (pace_cycles == 0 || lane_word[lane] > 0 || lane_position[lane] < pace_first)
+      return 1'b1;
+    return clk_cycle >= pace_offer(lane_position[lane]);
+  endfunction
+
+  // A first word offered in the cycle of its schedule is taken one cycle later, at a lag of 0.
+  function automatic void note_event_start(input int position);
+    longint lag;
+    if (pace_cycles == 0 || position < pace_first)
+      return;
+    lag = clk_cycle - pace_offer(position) - 1;
+    while (pace_lag.size() <= position - pace_first)
+      pace_lag.push_back(0);
+    if (lag > pace_lag[position - pace_first])
+      pace_lag[position - pace_first] = lag;
+  endfunction
+
   function automatic bit lane_wants_gap(input int lane);
     if (lane == stalled_lane)
       return random_below(100) < 90;
@@ -403,6 +436,8 @@ module rtf_top_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         if (stub_valid[lane] && stub_ready[lane]) begin
           lane_accepted[lane]++;
+          if (lane_word[lane] == 0)
+            note_event_start(lane_position[lane]);
           lane_word[lane]++;
           if (lane_word[lane] == lane_event_length(lane, schedule[lane_position[lane]])) begin
             lane_word[lane] = 0;
@@ -411,7 +446,7 @@ module rtf_top_tb;
         end else if (stub_valid[lane]) begin
           continue;
         end
-        if (lane_position[lane] < schedule.size() && !lane_wants_gap(lane)) begin
+        if (lane_position[lane] < schedule.size() && lane_offered(lane) && !lane_wants_gap(lane)) begin
           stub_valid[lane] <= 1'b1;
           stub_data[24*lane +: 24] <= lane_current_word(lane);
         end else begin
@@ -1157,7 +1192,7 @@ module rtf_top_tb;
   endtask
 
   // THROUGHPUT RUNS
-  task automatic measure_interval(input bit figure);
+  task automatic measure_interval(input bit figure, input string label);
     longint span;
     longint intervals;
     int interval;
@@ -1171,9 +1206,9 @@ module rtf_top_tb;
     if (figure)
       $display("FIGURE event_interval_cycles %0d", interval);
     else
-      $display("event interval %0d cycles (case %s)", interval, case_name);
+      $display("event interval %0d cycles (%s)", interval, label);
     if (interval > INTERVAL_LIMIT)
-      fail($sformatf("event interval %0d cycles, limit %0d", interval, INTERVAL_LIMIT));
+      fail($sformatf("event interval %0d cycles (%s), limit %0d", interval, label, INTERVAL_LIMIT));
   endtask
 
   task automatic run_throughput(input string name, input bit figure);
@@ -1181,7 +1216,7 @@ module rtf_top_tb;
     tlast_cycles.delete();
     queue_events(0, case_events, 1);
     wait_traffic_done();
-    measure_interval(figure);
+    measure_interval(figure, {"case ", name});
     wait_ring(10);
     host(HOST_COUNTERS, 0);
     if (events_read != 16'(case_events))
@@ -1202,6 +1237,55 @@ module rtf_top_tb;
       fail($sformatf("LATENCY_MIN %0d cycles, an uncontended stub takes %0d", latency_min_read, UNCONTENDED_LATENCY));
     if (interval_read == 16'h0 || int'(interval_read) > INTERVAL_LIMIT)
       fail($sformatf("INTERVAL reads %0d cycles", interval_read));
+  endtask
+
+  // LANE ORDERS
+  task automatic measure_order(input int block, input string order);
+    tlast_cycles.delete();
+    queue_events(block * SPREAD_EVENTS, SPREAD_EVENTS, 1);
+    wait_traffic_done();
+    measure_interval(1'b0, {"case spread, ", order});
+  endtask
+
+  // Event k of the link is offered at cycle k * INTERVAL_LIMIT of the run, or once the lane is free.
+  task automatic run_paced(input int block, input int count);
+    int worst;
+    int first_late;
+    pace_lag.delete();
+    pace_first = schedule.size();
+    pace_start = clk_cycle + 2;
+    pace_cycles = INTERVAL_LIMIT;
+    for (int number = 0; number < count; number += SPREAD_EVENTS)
+      queue_events(block * SPREAD_EVENTS, count - number < SPREAD_EVENTS ? count - number : SPREAD_EVENTS, 1);
+    wait_traffic_done();
+    pace_cycles = 0;
+    worst = 0;
+    first_late = -1;
+    foreach (pace_lag[index]) begin
+      if (pace_lag[index] > longint'(worst))
+        worst = int'(pace_lag[index]);
+      if (first_late < 0 && pace_lag[index] >= INTERVAL_LIMIT)
+        first_late = index;
+    end
+    $display("paced link, one event every %0d cycles: %0d events, worst start lag %0d cycles", INTERVAL_LIMIT,
+             pace_lag.size(), worst);
+    if (pace_lag.size() != count)
+      fail($sformatf("paced link: %0d of %0d events started", pace_lag.size(), count));
+    if (first_late >= 0)
+      fail($sformatf("paced link fell behind: event %0d started %0d cycles late, %0d by event %0d", first_late,
+                     pace_lag[first_late], worst, count - 1));
+  endtask
+
+  task automatic run_orders(input bit first_half);
+    load_case("spread");
+    if (first_half) begin
+      measure_order(SPREAD_PAIRS, "pairs in increasing phi");
+      measure_order(SPREAD_RUNS, "runs of 16 in increasing phi");
+    end else begin
+      measure_order(SPREAD_HALVES, "lower and upper half of phi in turn");
+      measure_order(SPREAD_REVERSED, "phi rank bitrev(k) at word k");
+      run_paced(SPREAD_RUNS, PACED_EVENTS);
+    end
   endtask
 
   // STALLS, CORNERS, BANKS
@@ -2386,6 +2470,9 @@ module rtf_top_tb;
     end
     lane_gap_percent = 0;
     stalled_lane = -1;
+    pace_cycles = 0;
+    pace_first = 0;
+    pace_start = 0;
     ready_mode = 0;
     ready_gap_percent = 0;
     stall_left = 0;
@@ -2440,11 +2527,13 @@ module rtf_top_tb;
 
     if (test_name == "workload")
       run_throughput("even", 1'b1);
-    else if (test_name == "sorted")
+    else if (test_name == "sorted") begin
       run_throughput("sorted", 1'b0);
-    else if (test_name == "quarters")
+      run_orders(1'b1);
+    end else if (test_name == "quarters") begin
       run_throughput("quarters", 1'b0);
-    else if (test_name == "stalls")
+      run_orders(1'b0);
+    end else if (test_name == "stalls")
       test_stalls();
     else if (test_name == "corners")
       test_corners();
