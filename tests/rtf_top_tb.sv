@@ -29,6 +29,7 @@ module rtf_top_tb;
   localparam int INFO_LANE_1_EVENT    = 17;
   localparam int INFO_LANE_3_EVENT    = 18;
 
+  localparam int LIMITS_ONE_COLUMN    = 3;    // event of case limits with every stub in one column
   localparam int SPREAD_EVENTS        = 8;    // events of case spread in each lane order
   localparam int SPREAD_PAIRS         = 0;
   localparam int SPREAD_RUNS          = 1;
@@ -69,7 +70,6 @@ module rtf_top_tb;
   localparam real RING_PERIOD_NS  = 10.013;
   localparam real RING_PHASE_NS   = 3.7;
   localparam int  INTERVAL_LIMIT  = 450;
-  localparam int  LATENCY_LIMIT   = 14;
   localparam int  UNCONTENDED_LATENCY = 13;
   localparam int  READY_RISE_LIMIT = 8;
   localparam int  CORE_RESET_CYCLES = 16;
@@ -1224,19 +1224,69 @@ module rtf_top_tb;
     if (latency_min_read == 16'hFFFF || latency_max_read < latency_min_read)
       fail($sformatf("LATENCY_MIN %0d LATENCY_MAX %0d after traffic", latency_min_read, latency_max_read));
     if (figure) begin
-      $display("FIGURE stub_latency_cycles %0d", latency_min_read);
+      $display("LATENCY_MIN %0d cycles", latency_min_read);
       $display("worst queue wait %0d cycles", latency_max_read - latency_min_read);
       $display("INTERVAL register %0d cycles", interval_read);
     end else begin
       $display("stub latency %0d cycles, worst queue wait %0d cycles", latency_min_read,
                latency_max_read - latency_min_read);
     end
-    if (int'(latency_min_read) > LATENCY_LIMIT)
-      fail($sformatf("stub latency %0d cycles, limit %0d", latency_min_read, LATENCY_LIMIT));
     if (int'(latency_min_read) != UNCONTENDED_LATENCY)
       fail($sformatf("LATENCY_MIN %0d cycles, an uncontended stub takes %0d", latency_min_read, UNCONTENDED_LATENCY));
     if (interval_read == 16'h0 || int'(interval_read) > INTERVAL_LIMIT)
       fail($sformatf("INTERVAL reads %0d cycles", interval_read));
+  endtask
+
+  // Whether every stub of the event lies in the cfg_a window of one column, the same for all.
+  function automatic bit single_column_event(input int event_index);
+    logic [31:0] word;
+    logic [13:0] low [4];
+    logic [13:0] high [4];
+    logic [3:0]  wanted;
+    logic [3:0]  seen;
+    int address;
+    for (int line = 0; line < CONFIG_LINES && config_file_a[line] != 32'h0; line++) begin
+      word = config_file_a[line];
+      address = int'(word[23:16]);
+      if (int'(word[27:24]) != NODE_TOP)
+        continue;
+      if (address >= ADDR_WIN_LO && address < ADDR_WIN_LO + 4)
+        low[address - ADDR_WIN_LO] = word[13:0];
+      if (address >= ADDR_WIN_HI && address < ADDR_WIN_HI + 4)
+        high[address - ADDR_WIN_HI] = word[13:0];
+    end
+    seen = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = lane_event_first[lane][event_index]; index < lane_event_first[lane][event_index + 1]; index++) begin
+        word = stub_file[lane_line[lane][index]];
+        if (word[22] || word[21])
+          continue;
+        for (int column = 0; column < 4; column++)
+          wanted[column] = word[13:0] >= low[column] && word[13:0] <= high[column];
+        if ($countones(wanted) != 1)
+          return 1'b0;
+        seen = seen | wanted;
+      end
+    end
+    return $countones(seen) == 1;
+  endfunction
+
+  // The latency figure is the worst of the rated events and of events that load one column alone.
+  task automatic run_latency_figure();
+    load_case("limits");
+    if (!single_column_event(LIMITS_ONE_COLUMN)) begin
+      fail($sformatf("event %0d of case limits does not load one column alone", LIMITS_ONE_COLUMN));
+      return;
+    end
+    queue_events(LIMITS_ONE_COLUMN, 4, 0);
+    wait_traffic_done();
+    wait_ring(16);
+    host(HOST_COUNTERS, 0);
+    $display("LATENCY_MIN %0d LATENCY_MAX %0d cycles after 4 events in one column", latency_min_read,
+             latency_max_read);
+    if (int'(latency_min_read) != UNCONTENDED_LATENCY)
+      fail($sformatf("LATENCY_MIN %0d cycles, an uncontended stub takes %0d", latency_min_read, UNCONTENDED_LATENCY));
+    $display("FIGURE stub_latency_cycles %0d", latency_max_read);
   endtask
 
   // LANE ORDERS
@@ -2525,9 +2575,10 @@ module rtf_top_tb;
       end
     join_none
 
-    if (test_name == "workload")
+    if (test_name == "workload") begin
       run_throughput("even", 1'b1);
-    else if (test_name == "sorted") begin
+      run_latency_figure();
+    end else if (test_name == "sorted") begin
       run_throughput("sorted", 1'b0);
       run_orders(1'b1);
     end else if (test_name == "quarters") begin
