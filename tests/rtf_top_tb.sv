@@ -639,15 +639,51 @@ module rtf_top_tb;
   endtask
 
   // RESET MONITORS
+  // No port offers a transfer while its reset is low, from the assertion on, in every run. A reset that
+  // changes at the very time of a clock edge is left to the check just after its fall, because the edge
+  // can see the new reset level together with the outputs from before it.
+  realtime rst_n_changed_ns;
+  realtime ring_rst_n_changed_ns;
+  int ring_valid_tally;         // tally instead of failing, for a test that counts its own points
+  int ring_valid_asserts;       // ring_out_valid 1 just after ring_rst_n fell
+  int ring_valid_edges;         // ring_out_valid 1 at a ring_clk edge with ring_rst_n low
+
+  function automatic void set_rst_n(input logic level);
+    rst_n_changed_ns = $realtime;
+    rst_n = level;
+  endfunction
+
+  function automatic void set_ring_rst_n(input logic level);
+    ring_rst_n_changed_ns = $realtime;
+    ring_rst_n = level;
+  endfunction
+
   always @(negedge rst_n) begin
     #0.01;
-    if (reset_armed && (stub_ready != 4'b0 || trk_tvalid))
+    if (stub_ready != 4'b0 || trk_tvalid)
       fail($sformatf("stub_ready %b trk_tvalid %b just after rst_n fell", stub_ready, trk_tvalid));
   end
 
   always @(posedge clk) begin
-    if (reset_armed && !rst_n && (stub_ready != 4'b0 || trk_tvalid))
+    if (!rst_n && rst_n_changed_ns != $realtime && (stub_ready != 4'b0 || trk_tvalid))
       fail($sformatf("stub_ready %b trk_tvalid %b while rst_n is low", stub_ready, trk_tvalid));
+  end
+
+  always @(negedge ring_rst_n) begin
+    #0.01;
+    if (ring_out_valid) begin
+      ring_valid_asserts++;
+      if (!ring_valid_tally)
+        fail("ring_out_valid 1 just after ring_rst_n fell");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n && ring_rst_n_changed_ns != $realtime && ring_out_valid) begin
+      ring_valid_edges++;
+      if (!ring_valid_tally)
+        fail("ring_out_valid 1 at a ring_clk edge with ring_rst_n low");
+    end
   end
 
   always @(posedge rst_n) begin
@@ -681,7 +717,6 @@ module rtf_top_tb;
   logic [16:0] ring_ghost [$];
   logic [16:0] ring_early [$];   // sent ahead of the outbox, at any edge after the ring reset
   int  ring_edge_count;
-  int  ring_reset_edges;
   bit  ring_header_sent;
   bit  ring_rx_phase;
   logic [15:0] ring_rx_header;
@@ -764,9 +799,6 @@ module rtf_top_tb;
     ring_header_sent = 1'b0;
     if (!ring_rst_n) begin
       ring_edge_count = 0;
-      ring_reset_edges++;
-      if (ring_armed && ring_reset_edges >= 2 && ring_out_valid)
-        fail($sformatf("ring_out_valid is 1 at the ring edge %0d of the ring reset", ring_reset_edges));
       ring_rx_phase = 1'b0;
       while (ring_sent.size() > 0) begin
         frame = ring_sent.pop_front();
@@ -787,7 +819,6 @@ module rtf_top_tb;
       ring_in_data <= 16'(random_word());
     end else begin
       ring_edge_count++;
-      ring_reset_edges = 0;
 
       // receive
       if (ring_armed) begin
@@ -1160,20 +1191,20 @@ module rtf_top_tb;
     scramble = 1'b0;
     reset_armed = 1'b1;
     if (core) begin
-      rst_n = 1'b0;
+      set_rst_n(1'b0);
       core_reset_flush();
     end
     if (ring) begin
-      ring_rst_n = 1'b0;
+      set_ring_rst_n(1'b0);
       ring_armed = 1'b1;
     end
     if (core && ring)
       model_power_on();
     #(hold_ns);
     if (core)
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
     if (ring)
-      ring_rst_n = 1'b1;
+      set_ring_rst_n(1'b1);
   endtask
 
   task automatic power_on();
@@ -1788,6 +1819,38 @@ module rtf_top_tb;
   endtask
 
   // RING RESET
+  // Frames leave ring_out back to back, and each ring reset falls at its own phase of ring_clk.
+  task automatic ring_reset_streaming(input int points);
+    int asserts_before;
+    int edges_before;
+    int streamed;
+    string summary;
+    asserts_before = ring_valid_asserts;
+    edges_before = ring_valid_edges;
+    ring_valid_tally = 1;
+    ring_traffic = 1;
+    for (int point = 0; point < points; point++) begin
+      streamed = 0;
+      while (streamed < 4) begin
+        @(posedge ring_clk);
+        #(0.2 + 9.6 * point / points + 0.001 * random_below(700));
+        streamed = ring_out_valid ? streamed + 1 : 0;
+      end
+      ring_armed = 1'b1;
+      set_ring_rst_n(1'b0);
+      #(RING_RESET_CYCLES * RING_PERIOD_NS + 0.05);
+      set_ring_rst_n(1'b1);
+    end
+    quiet_ring();
+    ring_valid_tally = 0;
+    summary = $sformatf("ring_out_valid 1 just after ring_rst_n fell at %0d of %0d points, %s %0d",
+                        ring_valid_asserts - asserts_before, points, "at the next ring_clk edge at",
+                        ring_valid_edges - edges_before);
+    $display("frames streaming out: %s", summary);
+    if (ring_valid_asserts != asserts_before || ring_valid_edges != edges_before)
+      fail(summary);
+  endtask
+
   task automatic test_ring_reset();
     logic [NODES-1:0] pending;
     logic returned;
@@ -1810,6 +1873,7 @@ module rtf_top_tb;
     ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b1, 16'h0, 16'h0, tag);
     host(HOST_SAMPLE, 8);
     wait_events(3);
+    ring_reset_streaming(12);
 
     // in mid-commit
     next = CONFIG_A;
@@ -1826,10 +1890,10 @@ module rtf_top_tb;
       ring_ghost.push_back({1'b1, ~staged[NODE_TOP][ADDR_WIN_LO]});
       ring_ghost.push_back(17'h0);
       ring_ghost.push_back(17'h0);
-      ring_rst_n = 1'b0;
+      set_ring_rst_n(1'b0);
       #(RING_RESET_CYCLES * RING_PERIOD_NS + 0.05);
       ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b0, 16'h0, 16'hFFFC, status_tag);
-      ring_rst_n = 1'b1;
+      set_ring_rst_n(1'b1);
       ring_wait(status_tag);
       if (!reply_done[status_tag]) begin
         fail("STATUS read in the first ring cycle after the ring reset was lost");
@@ -2140,7 +2204,7 @@ module rtf_top_tb;
     truncated = event_count(unmatched_event, 2);
     $display("event %0d: %0d stubs stored, %0d bad, %0d lanes truncated", unmatched_event, stored, bad, truncated);
     #(0.013 + 0.001 * random_below(960));
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     core_reset_flush();
     queue_events(unmatched_event, 1, 1);
     ring_commit(tag);
@@ -2148,7 +2212,7 @@ module rtf_top_tb;
     wait_ring(3);
     expect_config(CONFIG_B);
     first_access_armed = 1'b1;
-    rst_n = 1'b1;
+    set_rst_n(1'b1);
     wait_traffic_done();
     host(HOST_SETTLE, 0);
     counters_expected = '{16'd1, 16'(bad), 16'(truncated > 0), 16'(stored), 16'd0, 16'hFFFF, 16'd0};
@@ -2205,7 +2269,7 @@ module rtf_top_tb;
     @(posedge ring_clk);
     #(1.0 + 0.001 * random_below(8000));
     ring_armed = 1'b1;
-    ring_rst_n = 1'b0;
+    set_ring_rst_n(1'b0);
     start_ns = $realtime;
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     while ($realtime - start_ns < RING_RESET_CYCLES * RING_PERIOD_NS)
@@ -2217,7 +2281,7 @@ module rtf_top_tb;
       ring_early.push_back({1'b1, header});
     end
     #1.0;
-    ring_rst_n = 1'b1;
+    set_ring_rst_n(1'b1);
     ring_early.push_back({1'b1, value});
     ring_read(NODE_TOP, ADDR_WIN_LO + 1, tag);
     ring_read(random_below(NODE_TOP), ADDR_A + random_below(26), tag);
@@ -2238,30 +2302,30 @@ module rtf_top_tb;
     scramble = 1'b0;
     if (core_first) begin
       reset_armed = 1'b1;
-      rst_n = 1'b0;
+      set_rst_n(1'b0);
       core_reset_flush();
     end else begin
       ring_armed = 1'b1;
-      ring_rst_n = 1'b0;
+      set_ring_rst_n(1'b0);
     end
     #(lead_ns);
     if (core_first) begin
       ring_armed = 1'b1;
-      ring_rst_n = 1'b0;
+      set_ring_rst_n(1'b0);
     end else begin
       reset_armed = 1'b1;
-      rst_n = 1'b0;
+      set_rst_n(1'b0);
       core_reset_flush();
     end
     model_power_on();
     #(overlap_ns);
     if (core_released_first)
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
     else
-      ring_rst_n = 1'b1;
+      set_ring_rst_n(1'b1);
     #(tail_ns);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    set_rst_n(1'b1);
+    set_ring_rst_n(1'b1);
     $display("first reset %0.3f ns ahead, overlap %0.3f ns, first release %0.3f ns ahead", lead_ns, overlap_ns, tail_ns);
   endtask
 
@@ -2312,10 +2376,10 @@ module rtf_top_tb;
         @(posedge ring_clk);
       #(0.5 + 0.001 * random_below(9000));
       ring_armed = 1'b1;
-      ring_rst_n = 1'b0;
+      set_ring_rst_n(1'b0);
       #(RING_RESET_CYCLES * RING_PERIOD_NS + 0.05);
       ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b0, 16'h0, 16'hFFFC, status_tag);
-      ring_rst_n = 1'b1;
+      set_ring_rst_n(1'b1);
       ring_wait(status_tag);
       pending = reply_data[status_tag][0];
       returned = reply_data[status_tag][1];
@@ -2523,6 +2587,11 @@ module rtf_top_tb;
     pace_cycles = 0;
     pace_first = 0;
     pace_start = 0;
+    ring_valid_tally = 0;
+    ring_valid_asserts = 0;
+    ring_valid_edges = 0;
+    rst_n_changed_ns = 0.0;
+    ring_rst_n_changed_ns = 0.0;
     ready_mode = 0;
     ready_gap_percent = 0;
     stall_left = 0;
@@ -2539,7 +2608,6 @@ module rtf_top_tb;
     events_checked = 0;
     switches = 0;
     ring_edge_count = 0;
-    ring_reset_edges = 0;
     ring_header_sent = 1'b0;
     ring_rx_phase = 1'b0;
     ring_rx_header = '0;
