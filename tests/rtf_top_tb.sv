@@ -36,6 +36,7 @@ module rtf_top_tb;
   localparam int SPREAD_HALVES        = 2;
   localparam int SPREAD_REVERSED      = 3;
   localparam int PACED_EVENTS         = 40;
+  localparam int REPEAT_SETTLE_CYCLES = 300;  // ring cycles for every request to clear
 
   localparam logic [1:0] OP_NONE   = 2'd0;
   localparam logic [1:0] OP_WRITE  = 2'd1;
@@ -1560,6 +1561,66 @@ module rtf_top_tb;
     $display("commit probe of node %0d: %0d frames, first clear at frame %0d", node, tags.size(), clear_index);
   endtask
 
+  // A ring reset in cycles 6 to 11 of a commit loses its frame between the top and the end of the ring. The
+  // top lets the repeated commit through, and must refuse the commits behind it as for any pending commit.
+  task automatic repeated_commit(input int reset_cycle);
+    int tag;
+    int status_tag;
+    int repeat_tag;
+    int behind_tags [3];
+    logic [15:0] filler;
+    logic [NODES-1:0] pending;
+    logic returned;
+    longint start_edge;
+
+    sweep_point($sformatf("ring_rst_n in ring cycle %0d of the commit", reset_cycle));
+    for (int node = 0; node < NODE_TOP; node++)
+      ring_write(node, ADDR_THRESHOLD, staged[node][ADDR_THRESHOLD], tag);
+    ring_wait(tag);
+    filler = 16'(random_word());
+    ring_frame(OP_COMMIT, 0, 0, filler, CHECK_ACCEPT, 1'b1, filler, 16'h0, tag);
+    commit_outstanding = 1'b1;
+    while (reply_sent_edge[tag] == 0 || ring_edges < reply_sent_edge[tag] + longint'(reset_cycle))
+      @(posedge ring_clk);
+    #(0.5 + 0.001 * random_below(9000));
+    ring_armed = 1'b1;
+    set_ring_rst_n(1'b0);
+    #(RING_RESET_CYCLES * RING_PERIOD_NS + 0.05);
+    ring_frame(OP_READ, NODE_TOP, ADDR_STATUS, 16'h0, CHECK_ACCEPT, 1'b0, 16'h0, 16'h0, status_tag);
+    set_ring_rst_n(1'b1);
+    ring_wait(status_tag);
+    if (!reply_lost[tag])
+      fail("the commit frame was not lost in the ring reset");
+    if (reply_data[status_tag] != 16'h0001)
+      fail($sformatf("top STATUS %04h after the ring reset, expected 0001 (pending, not returned)",
+                     reply_data[status_tag]));
+
+    // repeated commit, three more behind it
+    ring_frame(OP_COMMIT, 0, 0, filler, CHECK_ACCEPT, 1'b1, filler, 16'h0, repeat_tag);
+    for (int number = 0; number < 3; number++) begin
+      ring_gap(1 + random_below(2));
+      filler = 16'(random_word());
+      ring_frame(OP_COMMIT, random_below(16), random_below(256), filler, CHECK_WITHDRAWN, 1'b1, filler, 16'h0,
+                 behind_tags[number]);
+    end
+    ring_wait(behind_tags[2]);
+
+    start_edge = ring_edges;
+    read_status_all(pending, returned);
+    while (pending != '0 && ring_edges < start_edge + REPEAT_SETTLE_CYCLES)
+      read_status_all(pending, returned);
+    if (pending == '0)
+      read_status_all(pending, returned);
+    if (pending != '0)
+      fail($sformatf("requests %b pending %0d ring cycles after the last commit returned", pending,
+                     ring_edges - start_edge));
+    commit_outstanding = 1'b0;
+    clear_seen = 1'b1;
+    $display("ring_rst_n in ring cycle %0d of a commit: repeated commit %04h, behind it %04h %04h %04h, requests %b",
+             reset_cycle, reply_header[repeat_tag], reply_header[behind_tags[0]], reply_header[behind_tags[1]],
+             reply_header[behind_tags[2]], pending);
+  endtask
+
   task automatic test_commits();
     int nodes [8];
     int next;
@@ -1632,6 +1693,15 @@ module rtf_top_tb;
     expect_config(CONFIG_D);
     queue_events(0, case_events, 1);
     queue_events(case_events - 1, case_events, -1);
+    wait_traffic_done();
+
+    // commits behind a repeated commit, every point reported
+    error_limit = 100;
+    begin_case("commits behind a repeated commit after a ring reset");
+    for (int reset_cycle = 6; reset_cycle <= 11; reset_cycle++)
+      repeated_commit(reset_cycle);
+    reset_case = "";
+    queue_events(0, 1, 1);
     wait_traffic_done();
   endtask
 
