@@ -37,6 +37,7 @@ module rtf_top_tb;
   localparam int SPREAD_REVERSED      = 3;
   localparam int PACED_EVENTS         = 40;
   localparam int REPEAT_SETTLE_CYCLES = 300;  // ring cycles for every request to clear
+  localparam int RESET_GAP_POINTS     = 5;    // gaps from 0.5 to 19.5 ns between the two resets
 
   localparam logic [1:0] OP_NONE   = 2'd0;
   localparam logic [1:0] OP_WRITE  = 2'd1;
@@ -2429,6 +2430,93 @@ module rtf_top_tb;
     wait_traffic_done();
   endtask
 
+  // core reset and ring reset in turn
+  // The staged values are read without the host's own check, so that a point gives one line however many
+  // registers it changed.
+  task automatic read_staged_registers(output int changed, output string first_change);
+    int tags [$];
+    int nodes [$];
+    int addresses [$];
+    int tag;
+    for (int node = 0; node < NODES; node++) begin
+      for (int address = 0; address < 256; address++) begin
+        if (register_mask(node, address) == 16'h0)
+          continue;
+        ring_frame(OP_READ, node, address, 16'(random_word()), CHECK_ACCEPT, 1'b0, 16'h0, 16'h0, tag);
+        tags.push_back(tag);
+        nodes.push_back(node);
+        addresses.push_back(address);
+      end
+    end
+    ring_wait(tag);
+    changed = 0;
+    first_change = "";
+    foreach (tags[index]) begin
+      if (!reply_done[tags[index]] || reply_data[tags[index]] != staged[nodes[index]][addresses[index]]) begin
+        if (changed == 0)
+          first_change = $sformatf("node %0d address %02h reads %04h, expected %04h", nodes[index], addresses[index],
+                                   reply_data[tags[index]], staged[nodes[index]][addresses[index]]);
+        changed++;
+      end
+    end
+  endtask
+
+  task automatic resets_in_turn(input bit core_first, input real gap_ns);
+    real hold_ns;
+    int changed;
+    string first_change;
+    hold_ns = RING_RESET_CYCLES * RING_PERIOD_NS + 0.05;
+    @(posedge ring_clk);
+    #(0.013 + 0.001 * random_below(9900));
+    if (core_first) begin
+      set_rst_n(1'b0);
+      core_reset_flush();
+      #(hold_ns);
+      set_rst_n(1'b1);
+      #(gap_ns);
+      set_ring_rst_n(1'b0);
+      #(hold_ns);
+      set_ring_rst_n(1'b1);
+    end else begin
+      set_ring_rst_n(1'b0);
+      #(hold_ns);
+      set_ring_rst_n(1'b1);
+      #(gap_ns);
+      set_rst_n(1'b0);
+      core_reset_flush();
+      #(hold_ns);
+      set_rst_n(1'b1);
+    end
+    read_staged_registers(changed, first_change);
+    if (changed > 0) begin
+      fail($sformatf("%0d staged registers changed, first %s", changed, first_change));
+      host(HOST_CONFIGURE, CONFIG_A);
+    end
+  endtask
+
+  task automatic matrix_resets_in_turn();
+    real gap_ns;
+    string first;
+    string second;
+    begin_case("rst_n and ring_rst_n one after the other, each for its minimum length");
+    quiet_ring();
+    ring_armed = 1'b1;
+    for (int order = 0; order < 2; order++) begin
+      first = order == 0 ? "rst_n" : "ring_rst_n";
+      second = order == 0 ? "ring_rst_n" : "rst_n";
+      for (int point = 0; point < RESET_GAP_POINTS; point++) begin
+        gap_ns = 0.5 + 19.0 * point / (RESET_GAP_POINTS - 1);
+        sweep_point($sformatf("%s released %0.2f ns before %s fell", first, gap_ns, second));
+        resets_in_turn(order == 0, gap_ns);
+      end
+    end
+    reset_case = case_label;
+    host(HOST_COMMIT_SETTLE, 0);
+    expect_config(CONFIG_A);
+    queue_events(random_below(case_events), 1, 1);
+    wait_traffic_done();
+  endtask
+
   // ring reset across the commit handshake
   task automatic matrix_ring_reset_commit();
     int tag;
@@ -2611,6 +2699,7 @@ module rtf_top_tb;
     matrix_ring_first_access(2);
     fresh_engine("small", CONFIG_A);
     matrix_staggered();
+    matrix_resets_in_turn();
     matrix_ring_reset_commit();
     matrix_core_reset_commit();
     matrix_core_reset_apply(4, 8);
