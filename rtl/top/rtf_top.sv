@@ -95,7 +95,9 @@ module rtf_top
   logic               drain_start;
 
   for (genvar i = 0; i < 4; i++) begin : gen_lane
-    rtf_lane u_lane (
+    rtf_lane #(
+      .LANE(i)
+    ) u_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .stub_valid     (stub_valid[i]),
@@ -681,15 +683,20 @@ module rtf_top
     .out_data  (pass_data)
   );
 
+  logic return_valid;
+
   rtf_ring_return u_ring_return (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_node_rst_n),
     .in_valid       (ring_valid_out[0][1]),
     .in_data        (ring_data_out[0][1]),
     .commit_returned(commit_returned),
-    .out_valid      (ring_out_valid),
+    .out_valid      (return_valid),
     .out_data       (ring_out_data)
   );
+
+  // The output register resets at the next ring edge, so the valid is forced low from the assertion.
+  assign ring_out_valid = return_valid && ring_node_rst_n;
 
   // RESULT RECEIVERS
   logic [1:0]                  peak_valid;

@@ -125,14 +125,15 @@ module rtf_top_config
     end
   end
 
-  // A ring reset while the frame is still out loses it. Only then is a repeated commit let through
-  // while the request is pending, and it completes the same handshake.
+  // A ring reset while the frame is still out loses it. Only then is one repeated commit let through
+  // while the request is pending, and it completes the same handshake. Commits behind it are refused
+  // again, since the tiles they reach may already have closed their own handshake.
   always_ff @(posedge ring_clk) begin
     if (!cfg_clear_n) begin
       lost <= 1'b0;
     end else if (!ring_rst_n && pending && !returned) begin
       lost <= 1'b1;
-    end else if (returned || !pending) begin
+    end else if (commit || returned || !pending) begin
       lost <= 1'b0;
     end
   end
