@@ -390,7 +390,8 @@ def counter_registers(results):
 
 # SWITCH TIMING
 
-READ_ORDERS = ("bit-reversed", "rotated", "plain")
+READ_ORDERS = ("bins", "bit-reversed", "rotated", "plain")
+LIST_BINS = 16
 
 
 def read_order(count, lane, order="bit-reversed"):
@@ -411,7 +412,36 @@ def read_order(count, lane, order="bit-reversed"):
     return addresses
 
 
-def drain_cycles(lane_stubs, top, order="bit-reversed", queue_depth=4):
+class BinReader:
+    """The lane reader of the design: one list per bin of 1,024 phi, each read from its last stub back,
+    the bins taken in turn from a quarter of the bins apart per lane. A bin read in one cycle waits
+    one cycle for its next address."""
+
+    def __init__(self, stubs, lane):
+        self.lists = [[] for _ in range(LIST_BINS)]
+        for stub in stubs:
+            self.lists[stub[0] >> (PHI_MAX.bit_length() - 4)].append(stub)
+        self.next_bin = lane * LIST_BINS // 4
+        self.busy = None
+
+    def pending(self):
+        return any(self.lists)
+
+    def read(self):
+        for step in range(LIST_BINS):
+            k = (self.next_bin + step) % LIST_BINS
+            if self.lists[k] and k != self.busy:
+                self.next_bin = (k + 1) % LIST_BINS
+                self.busy = k
+                return self.lists[k].pop()
+        self.busy = None
+        return None
+
+    def idle(self):
+        self.busy = None
+
+
+def drain_cycles(lane_stubs, top, order="bins", queue_depth=4):
     """Cycles from the first SRAM read until the last stub is in a column output register.
 
     Each lane runs a read, read-data and head stage that stall together, writes a stub into
@@ -419,9 +449,14 @@ def drain_cycles(lane_stubs, top, order="bit-reversed", queue_depth=4):
     by round robin over the lanes. A stub written into an empty queue can leave in the same
     cycle, which stands for the bypass.
     """
-    sequences = [[stubs[address] if address is not None else None
-                  for address in read_order(len(stubs), lane, order)]
-                 for lane, stubs in enumerate(lane_stubs)]
+    if order == "bins":
+        readers = [BinReader(stubs, lane) for lane, stubs in enumerate(lane_stubs)]
+        sequences = [[] for _ in range(LANES)]
+    else:
+        readers = None
+        sequences = [[stubs[address] if address is not None else None
+                      for address in read_order(len(stubs), lane, order)]
+                     for lane, stubs in enumerate(lane_stubs)]
     pointer = [0] * LANES
     inflight = [None] * LANES
     read_data = [None] * LANES
@@ -432,7 +467,8 @@ def drain_cycles(lane_stubs, top, order="bit-reversed", queue_depth=4):
     last_output = -1
 
     def busy():
-        return any(pointer[lane] < len(sequences[lane]) or inflight[lane] or read_data[lane] or head[lane]
+        return any(pointer[lane] < len(sequences[lane]) or (readers and readers[lane].pending())
+                   or inflight[lane] or read_data[lane] or head[lane]
                    or any(queues[lane]) for lane in range(LANES))
 
     while busy():
@@ -458,11 +494,15 @@ def drain_cycles(lane_stubs, top, order="bit-reversed", queue_depth=4):
 
         for lane in range(LANES):
             if head[lane] is not None:
+                if readers:
+                    readers[lane].idle()
                 continue
             head[lane] = read_data[lane]
             read_data[lane] = inflight[lane]
             inflight[lane] = None
-            if pointer[lane] < len(sequences[lane]):
+            if readers:
+                inflight[lane] = readers[lane].read()
+            elif pointer[lane] < len(sequences[lane]):
                 inflight[lane] = sequences[lane][pointer[lane]]
                 pointer[lane] += 1
         cycle += 1
