@@ -158,6 +158,7 @@ Stub lanes
 
 Each lane is a valid/ready channel.
 A word is transferred in a ``clk`` cycle in which both ``stub_valid[i]`` and ``stub_ready[i]`` are 1.
+``stub_valid`` may fall before its transfer, and nothing is taken then.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,7 @@ Event framing
 - A word with flags[5] set is never counted as bad, whatever flags[4] says.
 - A lane keeps at most 256 stubs per event. Later stubs of that event are dropped,
   the event is counted once in ``TRUNCATED`` and all its track words have the truncated bit set.
+  Only words with flags[5] and flags[4] clear count toward the 256 and mark the event truncated.
 - A stub that no column window covers is dropped and counted in ``UNMATCHED``.
 - The order of stubs within a lane, and across lanes, does not change the result.
 
@@ -236,7 +238,7 @@ and ``trk_tvalid`` is never withdrawn before its transfer, except by ``rst_n``.
    * - [60:56]
      - row R of the peak cell
    * - [61]
-     - truncated, set when some lane of this event dropped stubs past 256
+     - truncated, set when some lane of this event was truncated (see `Event framing`_)
    * - [62]
      - empty, set in the single word of an event without peaks, where every other field is 0 except [61]
    * - [63]
@@ -262,6 +264,7 @@ The ring carries 16-bit words, each with a valid bit, on ``ring_clk``.
 A frame is exactly two valid words in consecutive cycles, a header and then a data word, and frames may follow each other back to back.
 A valid word after an idle cycle is always taken as a header.
 A header without its data word in the next cycle writes nothing.
+It leaves ``ring_out`` as one word. A commit header alone still commits.
 While ``ring_rst_n`` is low, the top pairs the words that enter its ring input in order, idle cycles aside.
 When the last of them is a header, its data word, which enters at the first ``ring_clk`` edge after the release, is dropped with it, so that it is not taken for the next header.
 
@@ -309,7 +312,7 @@ Responses
      - 0
      - 1
      - as sent, value stored in the staged register
-   * - write to a pending node
+   * - write to a pending node, at any address
      - 1
      - 0
      - as sent, nothing stored
@@ -321,7 +324,7 @@ Responses
      - 1
      - 1 if any tile stored it
      - as sent, stored only in tiles not pending
-   * - write to a read-only or unused address
+   * - write to a read-only or unused address of a node that is not pending
      - 0
      - 1
      - as sent, nothing stored
@@ -417,7 +420,7 @@ A counter read that reaches the top within 16 ``ring_clk`` cycles after ``ring_r
    * - 0x00
      - ``STATUS``
      - read
-     - [0] commit pending, [1] commit returned
+     - [0] commit pending, [1] commit returned, which clears one ``ring_clk`` cycle after [0]
      -
    * - 0x08 + c
      - ``WIN_LO[c]``
@@ -452,7 +455,7 @@ A counter read that reaches the top within 16 ``ring_clk`` cycles after ``ring_r
    * - 0x44
      - ``INTERVAL``
      - read
-     - cycles between the last two swap tokens, saturating
+     - cycles between the last two swap tokens, saturating, 0 until the second swap token after reset
      - 0
    * - 0x45
      - ``LATENCY_MIN``
