@@ -197,3 +197,47 @@ Neither changes the RTL or the tile's layout.
        than the sign-off's drive they stay optimistic (63.6 ps on the core reset path), which the top's
        flow keeps covering with its uncertainty at the tile clock pins.
      - ``scripts/model_check``, ``make handoff``
+
+Port review of release 1.2
+==========================
+
+Driving release 1.2 at its ports with orders, resets and frames that the interface allows found four
+faults in the RTL of the top and a sign-off figure that did not measure the requirement. The tile's RTL is
+unchanged, and the top was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Lanes that send their stubs in pairs of increasing phi, in runs of 16 in increasing phi, alternating
+       lower and upper halves, or in bit-reversed rank, give 492 to 989 cycles per event against 450,
+       because a fixed read order of the SRAM addresses lines up with them.
+     - serious
+     - The lanes keep one list per bin of 1,024 phi in the SRAM words and read the bins in turn, so the
+       column loads no longer depend on the arrival order (specification, Read order).
+     - bench runs ``sorted`` and ``quarters``
+   * - After a ring reset has lost a commit frame, commits sent behind the repeated one pass the pending
+       top and leave tiles pending for good.
+     - serious
+     - The top lets only the first commit through after the loss and refuses the rest again.
+     - bench run ``ring_reset``
+   * - A core reset and a ring reset that follow each other within about two ring cycles clear the staged
+       registers, since the synchronizers stretch the first into an overlap.
+     - serious
+     - The configuration clear needs both resets at four ring edges running. An overlap at the ports
+       shorter than four ring cycles is forbidden.
+     - bench run ``resets``
+   * - ``ring_out_valid`` stays 1 from the assertion of ``ring_rst_n`` to the next ring edge, so the host can
+       take a word during the reset.
+     - moderate
+     - The output valid is gated by the ring reset synchronizer's output, which asserts asynchronously.
+     - bench run ``ring_reset`` and a check at every ring edge of every run
+   * - The latency figure of the sign-off was the uncontended one, so a stub that waits in a switch queue
+       was not judged against the 14 cycles.
+     - serious
+     - The figure is the worst latency measured, which misses the requirement. It is listed as open.
+     - bench run ``workload``

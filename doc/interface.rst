@@ -206,7 +206,9 @@ Lane flow control
 Each lane has two banks.
 It fills one while the other waits for or is in its drain.
 After the last word of an event is accepted, ``stub_ready`` stays 1 only if the other bank is free,
-and otherwise falls in the next cycle and rises again once the last read of that bank has been issued.
+and otherwise falls in the next cycle and rises again in the cycle after the last read of that bank has been issued.
+With the engine otherwise idle, that is n + 3 cycles after the event's last word on the last lane for a bank of n stubs read one per cycle.
+It is later while a switch queue is full, and where the bank's last stubs lie in one bin of 1,024 phi, which is read every second cycle.
 A lane thus holds at most two events.
 An event is drained only when all four lanes have completed it.
 
@@ -344,7 +346,7 @@ Responses
      - 1
      - 0
      - as sent
-   * - commit while the top is pending after a ring reset lost its frame
+   * - the first commit while the top is pending after a ring reset lost its frame
      - 0
      - 1
      - as sent
@@ -517,7 +519,8 @@ Requests that meet
      - Refused at the top, with bit 15 set and the opcode cleared to 0, so no tile sees it.
        The host repeats it after pending has cleared.
    * - a commit while the top is pending and a ring reset has lost the frame of its commit
-     - Let through. Nodes already pending keep their request, the others set theirs, and the same handshake completes.
+     - The first such commit is let through. Nodes already pending keep their request, the others set theirs, and the same handshake completes.
+       Commits behind it are refused as above.
    * - a commit while a tile is pending and the top is not
      - The tile keeps its request and applies once. Its staged values cannot have changed, because it has refused writes since.
    * - a commit while the previous handshake of a node is finishing
@@ -559,7 +562,7 @@ The minimum lengths of the resets are given in *Cobia-RTF specification*, sectio
      - not affected
    * - ``ring_out_valid``
      - not affected
-     - 0, frames in flight are lost
+     - 0 from the assertion, frames in flight are lost
    * - ring registers
      - counters cleared, staged values and pending kept
      - staged values, pending and returned kept
@@ -572,7 +575,8 @@ A commit that was pending at the core reset is applied right after it.
 When the top had already sent its apply marker to the tiles as the core reset came, the apply still completes in every node, but during the reset, so the nodes keep the reset configuration and pending clears.
 The commit that the host sends after every core reset covers both cases.
 
-With both resets asserted together, the staged registers also return to their reset values and every pending commit is cleared.
+With both resets asserted together for at least 4 ``ring_clk`` cycles, the staged registers also return to their reset values and every pending commit is cleared.
+Resets that follow each other without overlapping at the ports keep the staged values, however close they come.
 
 Recovery after a ring reset
 ---------------------------
