@@ -158,6 +158,7 @@ Stub lanes
 
 Each lane is a valid/ready channel.
 A word is transferred in a ``clk`` cycle in which both ``stub_valid[i]`` and ``stub_ready[i]`` are 1.
+``stub_valid`` may fall before its transfer, and nothing is taken then.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,7 @@ Event framing
 - A word with flags[5] set is never counted as bad, whatever flags[4] says.
 - A lane keeps at most 256 stubs per event. Later stubs of that event are dropped,
   the event is counted once in ``TRUNCATED`` and all its track words have the truncated bit set.
+  Only words with flags[5] and flags[4] clear count toward the 256 and mark the event truncated.
 - A stub that no column window covers is dropped and counted in ``UNMATCHED``.
 - The order of stubs within a lane, and across lanes, does not change the result.
 
@@ -204,7 +206,9 @@ Lane flow control
 Each lane has two banks.
 It fills one while the other waits for or is in its drain.
 After the last word of an event is accepted, ``stub_ready`` stays 1 only if the other bank is free,
-and otherwise falls in the next cycle and rises again once the last read of that bank has been issued.
+and otherwise falls in the next cycle and rises again in the cycle after the last read of that bank has been issued.
+With the engine otherwise idle, that is n + 3 cycles after the event's last word on the last lane for a bank of n stubs read one per cycle.
+It is later while a switch queue is full, and where the bank's last stubs lie in one bin of 1,024 phi, which is read every second cycle.
 A lane thus holds at most two events.
 An event is drained only when all four lanes have completed it.
 
@@ -236,7 +240,7 @@ and ``trk_tvalid`` is never withdrawn before its transfer, except by ``rst_n``.
    * - [60:56]
      - row R of the peak cell
    * - [61]
-     - truncated, set when some lane of this event dropped stubs past 256
+     - truncated, set when some lane of this event was truncated (see `Event framing`_)
    * - [62]
      - empty, set in the single word of an event without peaks, where every other field is 0 except [61]
    * - [63]
@@ -262,6 +266,7 @@ The ring carries 16-bit words, each with a valid bit, on ``ring_clk``.
 A frame is exactly two valid words in consecutive cycles, a header and then a data word, and frames may follow each other back to back.
 A valid word after an idle cycle is always taken as a header.
 A header without its data word in the next cycle writes nothing.
+It leaves ``ring_out`` as one word. A commit header alone still commits.
 While ``ring_rst_n`` is low, the top pairs the words that enter its ring input in order, idle cycles aside.
 When the last of them is a header, its data word, which enters at the first ``ring_clk`` edge after the release, is dropped with it, so that it is not taken for the next header.
 
@@ -309,7 +314,7 @@ Responses
      - 0
      - 1
      - as sent, value stored in the staged register
-   * - write to a pending node
+   * - write to a pending node, at any address
      - 1
      - 0
      - as sent, nothing stored
@@ -321,7 +326,7 @@ Responses
      - 1
      - 1 if any tile stored it
      - as sent, stored only in tiles not pending
-   * - write to a read-only or unused address
+   * - write to a read-only or unused address of a node that is not pending
      - 0
      - 1
      - as sent, nothing stored
@@ -341,7 +346,7 @@ Responses
      - 1
      - 0
      - as sent
-   * - commit while the top is pending after a ring reset lost its frame
+   * - the first commit while the top is pending after a ring reset lost its frame
      - 0
      - 1
      - as sent
@@ -417,7 +422,7 @@ A counter read that reaches the top within 16 ``ring_clk`` cycles after ``ring_r
    * - 0x00
      - ``STATUS``
      - read
-     - [0] commit pending, [1] commit returned
+     - [0] commit pending, [1] commit returned, which clears one ``ring_clk`` cycle after [0]
      -
    * - 0x08 + c
      - ``WIN_LO[c]``
@@ -452,7 +457,7 @@ A counter read that reaches the top within 16 ``ring_clk`` cycles after ``ring_r
    * - 0x44
      - ``INTERVAL``
      - read
-     - cycles between the last two swap tokens, saturating
+     - cycles between the last two swap tokens, saturating, 0 until the second swap token after reset
      - 0
    * - 0x45
      - ``LATENCY_MIN``
@@ -514,7 +519,8 @@ Requests that meet
      - Refused at the top, with bit 15 set and the opcode cleared to 0, so no tile sees it.
        The host repeats it after pending has cleared.
    * - a commit while the top is pending and a ring reset has lost the frame of its commit
-     - Let through. Nodes already pending keep their request, the others set theirs, and the same handshake completes.
+     - The first such commit is let through. Nodes already pending keep their request, the others set theirs, and the same handshake completes.
+       Commits behind it are refused as above.
    * - a commit while a tile is pending and the top is not
      - The tile keeps its request and applies once. Its staged values cannot have changed, because it has refused writes since.
    * - a commit while the previous handshake of a node is finishing
@@ -556,7 +562,7 @@ The minimum lengths of the resets are given in *Cobia-RTF specification*, sectio
      - not affected
    * - ``ring_out_valid``
      - not affected
-     - 0, frames in flight are lost
+     - 0 from the assertion, frames in flight are lost
    * - ring registers
      - counters cleared, staged values and pending kept
      - staged values, pending and returned kept
@@ -569,7 +575,8 @@ A commit that was pending at the core reset is applied right after it.
 When the top had already sent its apply marker to the tiles as the core reset came, the apply still completes in every node, but during the reset, so the nodes keep the reset configuration and pending clears.
 The commit that the host sends after every core reset covers both cases.
 
-With both resets asserted together, the staged registers also return to their reset values and every pending commit is cleared.
+With both resets asserted together for at least 4 ``ring_clk`` cycles, the staged registers also return to their reset values and every pending commit is cleared.
+Resets that follow each other without overlapping at the ports keep the staged values, however close they come.
 
 Recovery after a ring reset
 ---------------------------
