@@ -1,9 +1,6 @@
 // One stub lane with its two SRAM banks, fill and reader.
 module rtf_lane
   import rtf_pkg::*;
-#(
-  parameter int LANE = 0
-)
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -33,11 +30,11 @@ module rtf_lane
   logic [1:0]  write_enable;
   logic [1:0][7:0]  write_address;
   logic [31:0] write_data;
+  logic        closing;
   logic        link_write;
-  logic        link_index;
   logic [3:0]  link_bin;
   logic [7:0]  link_address;
-  logic [8:0]  link;
+  logic [7:0]  link_previous;
   logic [1:0]  closed;
   logic [1:0][8:0]  count;
   logic [1:0]  truncated;
@@ -60,11 +57,11 @@ module rtf_lane
     .write_enable (write_enable),
     .write_address(write_address),
     .write_data   (write_data),
+    .closing      (closing),
     .link_write   (link_write),
-    .link_index   (link_index),
     .link_bin     (link_bin),
     .link_address (link_address),
-    .link         (link),
+    .link_previous(link_previous),
     .closed       (closed),
     .count        (count),
     .truncated    (truncated),
@@ -90,20 +87,18 @@ module rtf_lane
   end
 
   // READER
-  rtf_lane_reader #(
-    .LANE(LANE)
-  ) u_reader (
+  rtf_lane_reader u_reader (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (start),
     .closed         (closed),
     .count          (count),
     .truncated      (truncated),
+    .closing        (closing),
     .link_write     (link_write),
-    .link_index     (link_index),
     .link_bin       (link_bin),
     .link_address   (link_address),
-    .link           (link),
+    .link_previous  (link_previous),
     .event_ready    (event_ready),
     .event_truncated(event_truncated),
     .idle           (idle),

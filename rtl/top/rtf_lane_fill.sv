@@ -12,11 +12,11 @@ module rtf_lane_fill
   output logic [1:0]        write_enable,
   output logic [1:0][7:0]   write_address,
   output logic [31:0]       write_data,
+  output logic              closing,
   output logic              link_write,
-  output logic              link_index,
   output logic [3:0]        link_bin,
   output logic [7:0]        link_address,
-  input  logic [8:0]        link,
+  input  logic [7:0]        link_previous,
   output logic [1:0]        closed,
   output logic [1:0][8:0]   count,
   output logic [1:0]        truncated,
@@ -87,11 +87,11 @@ module rtf_lane_fill
     assign write_address[b] = count[b][7:0];
   end
 
-  assign write_data = {6'd0, link, word[LAYER_W+PHI_W-1:0]};
+  assign write_data = {7'd0, link_previous, word[LAYER_W+PHI_W-1:0]};
 
   // BIN LIST LINK
+  assign closing      = word_valid && word[FLAG_LAST];
   assign link_write   = |write_enable;
-  assign link_index   = word_index;
   assign link_bin     = word[PHI_W-1 -: 4];
   assign link_address = count[word_index][7:0];
 

@@ -1,10 +1,6 @@
-// Lane reader that keeps the bank's stubs in one list per phi bin and drains the bins in turn.
+// Lane reader that drains one bank by bin, in bit-reversed order of the bin-sorted stubs, and decodes the column windows.
 module rtf_lane_reader
   import rtf_pkg::*;
-#(
-  parameter int LANE       = 0,
-  parameter int LIST_BIN_W = 4                // bins of 1,024 phi
-)
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -12,11 +8,11 @@ module rtf_lane_reader
   input  logic [1:0]           closed,
   input  logic [1:0][8:0]      count,
   input  logic [1:0]           truncated,
+  input  logic                 closing,         // the fill closes its bank in this cycle
   input  logic                 link_write,
-  input  logic                 link_index,
-  input  logic [LIST_BIN_W-1:0]     link_bin,
+  input  logic [3:0]           link_bin,
   input  logic [7:0]           link_address,
-  output logic [8:0]           link,            // first flag and previous address of the stub stored
+  output logic [7:0]           link_previous,
   output logic                 event_ready,
   output logic                 event_truncated,
   output logic                 idle,
@@ -41,101 +37,166 @@ module rtf_lane_reader
 );
 
   localparam int WORD_W        = PHI_W + LAYER_W;
-  localparam int BINS          = 1 << LIST_BIN_W;
-  localparam int LINK_PREVIOUS = WORD_W;          // stored word: phi, layer, previous address, first flag
-  localparam int LINK_FIRST    = WORD_W + 8;
+  localparam int BINS          = 16;              // bins of 1,024 phi
+  localparam int LINK_PREVIOUS = WORD_W;          // stored word: phi, layer, previous address of the bin
 
-  logic                        active;
-  logic [8:0]                  remaining;
-  logic [8:0]                  start_count;
-  logic [1:0][BINS-1:0][7:0]   list_tail;      // last stub stored in each bin
-  logic [1:0][BINS-1:0]        list_live;      // bin still holds stubs
-  logic [BINS-1:0]             ready_bins;
-  logic [BINS-1:0]             upper_bins;
-  logic [LIST_BIN_W-1:0]            next_bin;       // round-robin start
-  logic [LIST_BIN_W-1:0]            chosen;
-  logic                        chosen_valid;
-  logic [LIST_BIN_W-1:0]            pending_bin;
-  logic                        issue;
-  logic                        pending;        // read issued last cycle
-  logic                        pending_index;
-  logic                        pending_tag;
-  logic                        data_valid;     // read data register
-  logic [WORD_W-1:0]           data_word;
-  logic                        data_tag;
-  logic                        skid_valid;
-  logic [WORD_W-1:0]           skid_word;
-  logic                        skid_tag;
-  logic [31:0]                 sram_read;
-  logic [WORD_W-1:0]           sram_word;
-  logic [2:0]                  occupancy;
-  logic                        head_free;
-  logic                        move;
-  logic [3:0]                  want;
-  logic                        head_valid;
+  logic [BINS-1:0][7:0]  fill_tail;               // last stub stored in each bin of the bank being filled
+  logic [BINS-1:1][8:0]  fill_start;              // stubs stored in the bins below each bin
+  logic [BINS-1:0][7:0]  drain_tail;              // the same two for the bank to be drained
+  logic [BINS-1:1][8:0]  drain_start;
+  logic                  fill_closed;             // a closed bank's lists wait for the drain side
+  logic                  drain_held;              // the drain side holds a bank not yet fully read
+  logic                  hand_over;
+  logic [BINS-1:1]       below;
+  logic [3:0]            bin;
+  logic [3:0]            pending_bin;
+  logic                  bin_busy;
+  logic                  pending_last;            // the bank's last read, whose link is not followed
 
+  logic              active;
+  logic [8:0]        remaining;
+  logic [8:0]        size;             // stubs in the bank
+  logic [9:0]        step;             // 256 >> log2 of the read span
+  logic [9:0]        index;            // next candidate, scaled by step
+  logic [8:0]        start_count;
+  logic [8:0]        span_mask;
+  logic [3:0]        span_bits;
+  logic [9:0]        start_step;
+  logic [7:0]        candidate;
+  logic [7:0]        candidate_next;
+  logic [7:0]        position;         // next position in the bin-sorted order
+  logic [9:0]        index_plus;
+  logic              candidate_valid;
+  logic              issue;
+  logic              pending;          // read issued last cycle
+  logic              pending_index;
+  logic              pending_tag;
+  logic              data_valid;       // read data register
+  logic [WORD_W-1:0] data_word;
+  logic              data_tag;
+  logic              skid_valid;
+  logic [WORD_W-1:0] skid_word;
+  logic              skid_tag;
+  logic [31:0]       sram_read;
+  logic [WORD_W-1:0] sram_word;
+  logic [2:0]        occupancy;
+  logic              head_free;
+  logic              move;
+  logic [3:0]        want;
+  logic              head_valid;
+
+  // READ SPAN
+  // The step is 256 over the smallest power of two that holds the bank, found from count - 1.
   assign start_count = count[read_index];
+
+  always_comb begin
+    span_mask = start_count - 9'd1;
+    for (int i = 1; i < 9; i++) begin
+      span_mask = span_mask | (span_mask >> i);
+    end
+    span_bits = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      span_bits = span_bits + 4'(span_mask[i]);
+    end
+    start_step = 10'd256 >> span_bits;
+  end
+
   assign event_ready = closed[read_index] && !active;
 
   // BIN LISTS
-  // Each stored stub carries the address of the previous stub of its bin and a flag for the first one,
-  // so a bin is read from its last stub back to its first. The column load then follows the bins and
-  // not the order in which the link sent the stubs.
-  assign link = {!list_live[link_index][link_bin], list_tail[link_index][link_bin]};
+  // Each stored stub carries the address of the previous stub of its bin, so a bin is read from its last
+  // stub back to its first. The fill side keeps each bin's last address and the count of stubs below it.
+  // They move to the drain side when the bank closes and the drain side is free, or when the drain side
+  // frees, which is always before the fill can write its next bank.
+  assign link_previous = fill_tail[link_bin];
+  assign hand_over     = (closing || fill_closed) && (!drain_held || release_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_live <= '0;
+      fill_closed <= 1'b0;
+      drain_held  <= 1'b0;
     end else begin
-      if (link_write) begin
-        list_live[link_index][link_bin] <= 1'b1;
-      end
-      if (pending) begin
-        list_live[pending_index][pending_bin] <= !sram_read[LINK_FIRST];
+      fill_closed <= (closing || fill_closed) && !hand_over;
+      drain_held  <= hand_over || (drain_held && !release_bank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_start <= '0;
+    end else begin
+      for (int k = 1; k < BINS; k++) begin
+        if (hand_over) begin
+          fill_start[k] <= 9'd0;
+        end else if (link_write && link_bin < 4'(k)) begin
+          fill_start[k] <= fill_start[k] + 9'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (link_write) begin
-      list_tail[link_index][link_bin] <= link_address;
+    for (int k = 0; k < BINS; k++) begin
+      if (link_write && link_bin == 4'(k)) begin
+        fill_tail[k] <= link_address;
+      end
     end
-    if (pending) begin
-      list_tail[pending_index][pending_bin] <= sram_read[LINK_PREVIOUS +: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BINS; k++) begin
+      if (hand_over) begin
+        drain_tail[k] <= link_write && link_bin == 4'(k) ? link_address : fill_tail[k];
+      end else if (pending && !pending_last && pending_bin == 4'(k)) begin
+        drain_tail[k] <= sram_read[LINK_PREVIOUS +: 8];
+      end
+    end
+    for (int k = 1; k < BINS; k++) begin
+      if (hand_over) begin
+        drain_start[k] <= fill_start[k] + 9'(link_write && link_bin < 4'(k));
+      end
     end
   end
 
   // BIN CHOICE
-  // A bin read in the last cycle waits for its next address. The lanes start their turns a quarter of
-  // the bins apart, so that they begin on different columns.
+  // The drain visits the positions of the bin-sorted bank in bit-reversed order, so every bin is read
+  // in proportion to its size through the drain, whatever the arrival order. A bin read in the last
+  // cycle waits one cycle for its next address.
   always_comb begin
-    for (int k = 0; k < BINS; k++) begin
-      ready_bins[k] = list_live[read_index][k] && !(pending && pending_bin == LIST_BIN_W'(k));
-      upper_bins[k] = ready_bins[k] && LIST_BIN_W'(k) >= next_bin;
+    for (int k = 1; k < BINS; k++) begin
+      below[k] = {1'b0, position} >= drain_start[k];
+    end
+    bin = '0;
+    for (int k = 1; k < BINS; k++) begin
+      bin = bin + 4'(below[k]);
     end
   end
 
+  assign bin_busy     = pending && pending_bin == bin;
+  assign read_address = drain_tail[bin];
+
+  // ADDRESS SEQUENCE
+  // Positions at or above the bank size are skipped without a lost cycle. Such a position has its
+  // top bit set, so the index after it is even and its position is always inside the bank.
   always_comb begin
-    chosen       = '0;
-    chosen_valid = 1'b0;
-    for (int k = BINS - 1; k >= 0; k--) begin
-      if (ready_bins[k]) begin
-        chosen       = LIST_BIN_W'(k);
-        chosen_valid = 1'b1;
-      end
-    end
-    for (int k = BINS - 1; k >= 0; k--) begin
-      if (upper_bins[k]) begin
-        chosen = LIST_BIN_W'(k);
-      end
+    for (int i = 0; i < 8; i++) begin
+      candidate[i] = index[7-i];
     end
   end
 
-  assign read_address = list_tail[read_index][chosen];
+  assign index_plus = index + step;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      candidate_next[i] = index_plus[7-i];
+    end
+  end
+
+  assign candidate_valid = {1'b0, candidate} < size;
 
   // READ ISSUE
   assign occupancy   = 3'(pending) + 3'(data_valid) + 3'(skid_valid) + 3'(head_valid);
-  assign issue       = active && chosen_valid && (occupancy <= 3'd2 || (occupancy == 3'd3 && head_leaves));
+  assign issue       = active && !bin_busy && (occupancy <= 3'd2 || (occupancy == 3'd3 && head_leaves));
   assign read_enable = issue;
   assign tag_issued  = issue && tag_enable;
 
@@ -171,11 +232,20 @@ module rtf_lane_reader
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remaining <= start_count;
-      next_bin  <= LIST_BIN_W'(LANE * BINS / 4);
+      size         <= start_count;
+      remaining    <= start_count;
+      step         <= start_step;
+      position     <= 8'd0;
+      index        <= start_step;
     end else if (issue) begin
       remaining <= remaining - 9'd1;
-      next_bin  <= chosen + LIST_BIN_W'(1);
+      if (candidate_valid) begin
+        position <= candidate;
+        index    <= index_plus;
+      end else begin
+        position <= candidate_next;
+        index    <= index_plus + step;
+      end
     end
   end
 
@@ -190,7 +260,8 @@ module rtf_lane_reader
 
   always_ff @(posedge clk) begin
     pending_index <= read_index;
-    pending_bin   <= chosen;
+    pending_bin   <= bin;
+    pending_last  <= remaining == 9'd1;
     pending_tag   <= tag_issued;
   end
 

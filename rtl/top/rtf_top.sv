@@ -95,9 +95,7 @@ module rtf_top
   logic               drain_start;
 
   for (genvar i = 0; i < 4; i++) begin : gen_lane
-    rtf_lane #(
-      .LANE(i)
-    ) u_lane (
+    rtf_lane u_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .stub_valid     (stub_valid[i]),
