@@ -413,29 +413,38 @@ def read_order(count, lane, order="bit-reversed"):
 
 
 class BinReader:
-    """The lane reader of the design: one list per bin of 1,024 phi, each read from its last stub back,
-    the bins taken in turn from a quarter of the bins apart per lane. A bin read in one cycle waits
-    one cycle for its next address."""
+    """The lane reader of the design: one list per bin of 1,024 phi, and the positions of the bank sorted
+    by bin visited in bit-reversed order, each giving the next stub of its bin. A bin read in one cycle
+    waits one cycle for its next address."""
 
     def __init__(self, stubs, lane):
         self.lists = [[] for _ in range(LIST_BINS)]
         for stub in stubs:
             self.lists[stub[0] >> (PHI_MAX.bit_length() - 4)].append(stub)
-        self.next_bin = lane * LIST_BINS // 4
+        self.starts = []
+        below = 0
+        for stubs_in_bin in self.lists:
+            self.starts.append(below)
+            below += len(stubs_in_bin)
+        self.positions = [position for position in read_order(len(stubs), lane) if position is not None]
+        self.pointer = 0
         self.busy = None
 
     def pending(self):
-        return any(self.lists)
+        return self.pointer < len(self.positions)
 
     def read(self):
-        for step in range(LIST_BINS):
-            k = (self.next_bin + step) % LIST_BINS
-            if self.lists[k] and k != self.busy:
-                self.next_bin = (k + 1) % LIST_BINS
-                self.busy = k
-                return self.lists[k].pop()
-        self.busy = None
-        return None
+        if not self.pending():
+            self.busy = None
+            return None
+        position = self.positions[self.pointer]
+        k = max(k for k in range(LIST_BINS) if self.starts[k] <= position)
+        if k == self.busy:
+            self.busy = None
+            return None
+        self.pointer += 1
+        self.busy = k
+        return self.lists[k].pop()
 
     def idle(self):
         self.busy = None
