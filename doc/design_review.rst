@@ -217,8 +217,9 @@ unchanged, and the top was laid out again.
        lower and upper halves, or in bit-reversed rank, give 492 to 989 cycles per event against 450,
        because a fixed read order of the SRAM addresses lines up with them.
      - serious
-     - The lanes keep one list per bin of 1,024 phi in the SRAM words and read the bins in turn, so the
-       column loads no longer depend on the arrival order (specification, Read order).
+     - The lanes keep one list per bin of 1,024 phi in the SRAM words and visit the bin-sorted positions
+       in bit-reversed order, so the column loads no longer depend on the arrival order (specification,
+       Read order).
      - bench runs ``sorted`` and ``quarters``
    * - After a ring reset has lost a commit frame, commits sent behind the repeated one pass the pending
        top and leave tiles pending for good.
@@ -228,7 +229,7 @@ unchanged, and the top was laid out again.
    * - A core reset and a ring reset that follow each other within about two ring cycles clear the staged
        registers, since the synchronizers stretch the first into an overlap.
      - serious
-     - The configuration clear needs both resets at four ring edges running. An overlap at the ports
+     - The configuration clear needs both resets at three ring edges running. An overlap at the ports
        shorter than four ring cycles is forbidden.
      - bench run ``resets``
    * - ``ring_out_valid`` stays 1 from the assertion of ``ring_rst_n`` to the next ring edge, so the host can
@@ -241,3 +242,34 @@ unchanged, and the top was laid out again.
      - serious
      - The figure is the worst latency measured, which misses the requirement. It is listed as open.
      - bench run ``workload``
+
+The fixes were reviewed in the same way, by working cases through the changed specification and the
+RTL of the lanes, the reset tree and the top's configuration in small simulations of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With the bins read in plain turns, an evenly spread event whose lanes each hold 16 stubs of each
+       of bins 0 to 11 and all 64 of one of bins 12 to 15 takes 570 cycles, because the small bins run
+       out first and each lane's large bin is then read alone for column 3.
+     - serious
+     - The reader visits the positions of the bin-sorted bank in bit-reversed order, which reads every
+       bin in proportion to its size (399 cycles in the switch model on this event). A search over the
+       lane-by-bin counts in the model found nothing above 437 drain cycles.
+     - switch model (``tests/gen_cases.py --drain``), bench runs ``sorted`` and ``quarters``
+   * - With the clear after four edges, a power-on at its minimum of 4 ring cycles, while a returned
+       commit waits for an event boundary, lets the core leave reset before the requests clear, so the
+       old staged values are applied.
+     - serious
+     - The clear follows three edges, which lands inside the minimum power-on in every phase simulated
+       (100 phases at 36 to 40 ns).
+     - bench run ``poweron``
+   * - The rise of ``stub_ready`` after a drain was stated one cycle early.
+     - minor
+     - The interface counts it from the cycle in which the last word is accepted (n + 4).
+     - not tested

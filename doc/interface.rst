@@ -207,8 +207,9 @@ Each lane has two banks.
 It fills one while the other waits for or is in its drain.
 After the last word of an event is accepted, ``stub_ready`` stays 1 only if the other bank is free,
 and otherwise falls in the next cycle and rises again in the cycle after the last read of that bank has been issued.
-With the engine otherwise idle, that is n + 3 cycles after the event's last word on the last lane for a bank of n stubs read one per cycle.
-It is later while a switch queue is full, and where the bank's last stubs lie in one bin of 1,024 phi, which is read every second cycle.
+With the engine otherwise idle, the last read is issued n + 3 cycles after the cycle in which the last lane's last word of the event
+is accepted, for a bank of n stubs, so ``stub_ready`` rises n + 4 cycles after it.
+It is later while a switch queue is full, and where two reads in a row fall in one bin of 1,024 phi, which happens only when one bin holds a large share of the bank.
 A lane thus holds at most two events.
 An event is drained only when all four lanes have completed it.
 

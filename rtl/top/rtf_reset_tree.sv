@@ -15,7 +15,7 @@ module rtf_reset_tree (
   logic core_stage_n;
   logic ring_sync_n;
   logic core_in_ring_n;
-  logic [2:0] both_low;          // both resets seen at the last three ring edges
+  logic [1:0] both_low;          // both resets seen at the last two ring edges
 
   // SYNCHRONIZERS
   rtf_reset_sync u_core_sync (
@@ -58,12 +58,12 @@ module rtf_reset_tree (
 
   // CONFIGURATION CLEAR
   // Staged registers and commit requests are cleared only after both resets have been seen asserted
-  // at four ring edges running. Each synchronizer holds its reset for two edges after the port's
-  // release, and a third where the release meets an edge, so one reset that follows the other's
-  // release closely overlaps it here for at most three.
+  // at three ring edges running. Each synchronizer holds its reset for two edges after the port's
+  // release, so one reset that follows the other's release overlaps it here for at most two. A
+  // longer wait would let the core leave a minimum power-on reset before the requests clear.
   always_ff @(posedge ring_clk) begin
-    both_low    <= {both_low[1:0], !ring_sync_n && !core_in_ring_n};
-    cfg_clear_n <= !(both_low == 3'b111 && !ring_sync_n && !core_in_ring_n);
+    both_low    <= {both_low[0], !ring_sync_n && !core_in_ring_n};
+    cfg_clear_n <= !(both_low == 2'b11 && !ring_sync_n && !core_in_ring_n);
   end
 
 endmodule
