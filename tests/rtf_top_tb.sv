@@ -1355,8 +1355,8 @@ module rtf_top_tb;
     if (pace_lag.size() != count)
       fail($sformatf("paced link: %0d of %0d events started", pace_lag.size(), count));
     if (first_late >= 0)
-      fail($sformatf("paced link fell behind: event %0d started %0d cycles late, %0d by event %0d", first_late,
-                     pace_lag[first_late], worst, count - 1));
+      fail($sformatf("paced link fell behind: event %0d started %0d cycles late, the worst %0d cycles over %0d events",
+                     first_late, pace_lag[first_late], worst, count));
   endtask
 
   task automatic run_orders(input bit first_half);
