@@ -47,9 +47,9 @@ module rtf_lane_reader
   logic                  fill_closed;             // a closed bank's lists wait for the drain side
   logic                  drain_held;              // the drain side holds a bank not yet fully read
   logic                  hand_over;
-  logic [BINS-1:1]       below;
-  logic [3:0]            bin;
-  logic [3:0]            pending_bin;
+  logic [BINS:0]         below;                   // position at or above the bin's first
+  logic [BINS-1:0]       bin;                     // one-hot
+  logic [BINS-1:0]       pending_bin;
   logic                  bin_busy;
   logic                  pending_last;            // the bank's last read, whose link is not followed
 
@@ -147,7 +147,7 @@ module rtf_lane_reader
     for (int k = 0; k < BINS; k++) begin
       if (hand_over) begin
         drain_tail[k] <= link_write && link_bin == 4'(k) ? link_address : fill_tail[k];
-      end else if (pending && !pending_last && pending_bin == 4'(k)) begin
+      end else if (pending && !pending_last && pending_bin[k]) begin
         drain_tail[k] <= sram_read[LINK_PREVIOUS +: 8];
       end
     end
@@ -163,17 +163,19 @@ module rtf_lane_reader
   // in proportion to its size through the drain, whatever the arrival order. A bin read in the last
   // cycle waits one cycle for its next address.
   always_comb begin
+    below[0]    = 1'b1;
+    below[BINS] = 1'b0;
     for (int k = 1; k < BINS; k++) begin
       below[k] = {1'b0, position} >= drain_start[k];
     end
-    bin = '0;
-    for (int k = 1; k < BINS; k++) begin
-      bin = bin + 4'(below[k]);
+    read_address = '0;
+    for (int k = 0; k < BINS; k++) begin
+      bin[k]       = below[k] && !below[k+1];
+      read_address = read_address | (bin[k] ? drain_tail[k] : 8'd0);
     end
   end
 
-  assign bin_busy     = pending && pending_bin == bin;
-  assign read_address = drain_tail[bin];
+  assign bin_busy = pending && (bin & pending_bin) != '0;
 
   // ADDRESS SEQUENCE
   // Positions at or above the bank size are skipped without a lost cycle. Such a position has its
