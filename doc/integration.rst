@@ -81,22 +81,23 @@ Outline
    * - Item
      - Value (um)
    * - die
-     - L with corners (0, 0), (374.058, 0), (374.058, 191.970), (224.694, 191.970), (224.694, 254.070), (0, 254.070)
+     - L with corners (0, 0), (374.058, 0), (374.058, 191.970), (282.204, 191.970), (282.204, 254.070), (0, 254.070)
    * - notch
-     - 149.364 by 62.100, from (224.694, 191.970) to (374.058, 254.070)
+     - 91.854 by 62.100, from (282.204, 191.970) to (374.058, 254.070)
    * - core
-     - 1.026 in from the die on the west and east, 1.080 on the south and north, inside corner at (223.668, 190.890)
+     - 1.026 in from the die on the west and east, 1.080 on the south and north, inside corner at (281.178, 190.890)
    * - leg
-     - 222.642 by 62.100 above the tile array, with the SRAMs in one row along its north edge
+     - 280.152 by 62.100 above the tile array, with the SRAMs in one row along its north edge
    * - tiles
      - 87.210 square, all R0, origins at x = 5.040, 97.296, 189.552, 281.808 and y = 97.536 (north row), 5.184 (south row)
    * - channels
      - 5.046 between columns, 5.142 between rows, no cells
 
 The die's size, the tile origins and the channels are those of RTL freeze (*How the results were
-built*, RTL freeze). The leg's width follows the top's synthesized area (``flow/rtf_top/outline.tcl``). In top 26
-it is 0.864 um narrower than at the freeze, so the notch starts at x = 224.694. The figures are read
-from the final database of top 26 and from its floorplan's log in the sixth one-command run.
+built*, RTL freeze). The leg's width follows the top's synthesized area (``flow/rtf_top/outline.tcl``).
+The lanes' bin lists made the top 1,620 um2 larger in synthesis, so the leg is 57.510 um wider than in
+release 1.2 and the notch starts at x = 282.204, where it started at x = 224.694. The link block must fit
+the smaller notch. The figures are read from the floorplan's log of top 34 (``FLW-0910``, ``FLW-0912``).
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot state the L.
 ``rtf_top.lef`` is a rectangle of 374.058 by 254.070 um, and the notch carries an obstruction on every
