@@ -1,6 +1,6 @@
 name,figure,value
-rtf_tile,bench_event_interval_cycles,406
-rtf_tile,bench_stub_latency_cycles,13
+rtf_tile,bench_event_interval_cycles,400
+rtf_tile,bench_stub_latency_cycles,33
 rtf_tile,cell_area_um2,4505.61
 rtf_tile,core_area_um2,7242.69
 rtf_tile,die_area_um2,7605.58
@@ -9,7 +9,7 @@ rtf_tile,exceptions,9
 rtf_tile,hold_slack_ns,0.009205
 rtf_tile,max_delays_ns,1
 rtf_tile,period_ns,1
-rtf_tile,power_mw,8.02628
+rtf_tile,power_mw,6.54146
 rtf_tile,setup_slack_ns,0.000749
 rtf_tile,synth_cells,29651
 rtf_tile,timed_endpoints,18191

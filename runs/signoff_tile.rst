@@ -368,3 +368,33 @@ byte those of their release or working runs (release 1.1's one-command run; view
 index in both modes with the figures of views run 3 (worst optimism +2.74 ps, FF, ``between/25``,
 ``e_bdr_o[30]`` setup; worst pessimism -2.76 ps, TT, the same check in hold), to 00:33:25 UTC. This is
 the tile of release 1.2, which is release 1.0's tile unchanged.
+
+Run 16: the tile under the port review's RTL and bench (tile 19)
+-----------------------------------------------------------------
+
+The port review changed only the top's RTL, the bench and its cases (run record *Lane read order and the
+faults at the ports*). The machine had been replaced, so ``make tile_gds tile_views NUM_CORES=10`` built
+the tile again from ``bfc6b96``'s unchanged tile sources (20:29 to 21:16 UTC on 2026-12-28). Its final
+netlist is release 1.2's hand-off netlist byte for byte (sha256 ``ba0d61a5``), and so is the abstract
+(``8a172390``). The sign-off ran on the bench of ``9f5e88e`` (``make tile_signoff NUM_CORES=10``,
+``--record``, about 13 minutes beside the top's clock tree)::
+
+    PASS  bench        15 of 15 items passed, 360 s
+    PASS  gatesim      22 of 22 items passed, 628 s
+    PASS  mutants      2 of 2 items passed, 718 s
+    PASS  ir           2 of 2 items passed, 794 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_event_interval_cycles=400 bench_stub_latency_cycles=33 ... power_mw=6.5415 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.7 ps at SS and hold +9.2 ps at FF as before. The power, 6.54 mW against 8.03 mW, follows the
+workload's activity, which the new bench changed. The tile's rows of ``runs/signoff.csv`` carry these
+figures. Release 1.1's and 1.2's views written from this run are byte for byte release 1.2's hand-off
+views, and ``scripts/model_check`` passed on release 1.2's in both modes.
+
+A later bench case for a surviving mutant of the top (``limits``, events 13 to 21) came after this run,
+so the tile was not signed off on it; the tile's sources and layout do not depend on it.
+
+One fault of the build, not of the tile: a second ``make`` started while this run was still routing
+deleted ``5_route.odb`` when it was stopped. The file was restored as the flow writes it, a copy of
+``5_3_fillcell.odb``, and the route log of the run was overwritten, so its pass counts are not recorded.
