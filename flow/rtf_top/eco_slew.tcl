@@ -64,6 +64,12 @@ proc tile_input_slews {} {
   return [lsort -real -decreasing -index 0 $rows]
 }
 
+# The tile's clock pins belong to the clock trees, whose slew sign-off judges on its own, so the ECO puts
+# no buffer on them.
+proc tile_data_input_slews {} {
+  return [lmap row [tile_input_slews] {expr {[regexp {/(ring_)?clk$} [lindex $row 2]] ? [continue] : $row}}]
+}
+
 proc eco_report {label} {
   puts "ECO $label"
   report_worst_slack -max -digits 4
@@ -84,9 +90,15 @@ eco_report before
 set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rtf_tile" ? $inst : [continue]}}]
 set array_x1 [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] xMax}]]
 set array_y1 [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] yMax}]]
+set array_x0 [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] xMin}]]
+set array_y0 [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] yMin}]]
+set south_top [tcl::mathfunc::max {*}[lmap tile $tiles {expr {[[$tile getBBox] yMin] == $array_y0 ? [[$tile getBBox] yMax] : [continue]}}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap tile $tiles {expr {[[$tile getBBox] yMin] > $array_y0 ? [[$tile getBBox] yMin] : [continue]}}]]
+set channel_y [expr {($south_top + $north_bottom) / 2}]
 set core [$block getCoreArea]
 set strip_y [expr {$array_y1 + 3 * $dbu}]
 set east_x [expr {($array_x1 + [$core xMax]) / 2}]
+set west_x [expr {([$core xMin] + $array_x0) / 2}]
 utl::info FLW 930 [format "ECO: strip at y = %.3f um, east margin at x = %.3f um." \
   [expr {$strip_y / double($dbu)}] [expr {$east_x / double($dbu)}]]
 
@@ -141,14 +153,23 @@ proc point_at {points distance} {
 # of at most REPEATER_SPACING along its corridor. The chain is built from the tile's end, so that the
 # net's other loads stay on the driver.
 set targets {}
-foreach row [tile_input_slews] {
+set channel_targets [dict create]
+foreach row [tile_data_input_slews] {
   lassign $row slew limit name
   if {$slew > $margin * $limit} {
-    lappend targets $name
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] >= $south_top && [$box yMin] <= $north_bottom} {
+      set side [expr {$x < ($array_x0 + $array_x1) / 2 ? "west" : "east"}]
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      dict lappend channel_targets "[$net getName] $side" $name
+    } else {
+      lappend targets $name
+    }
   }
 }
-utl::info FLW 934 "ECO round $::env(ECO_ROUND): [llength $targets] tile inputs over their limit less $::env(ECO_SLEW_MARGIN)%."
-if {![llength $targets]} {
+utl::info FLW 934 "ECO round $::env(ECO_ROUND): [expr {[llength $targets] + [llength [concat {*}[dict values $channel_targets]]]}] tile inputs over their limit less $::env(ECO_SLEW_MARGIN)%."
+if {![llength $targets] && ![dict size $channel_targets]} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   file copy -force $::env(RESULTS_DIR)/5_slew_in.spef $::env(RESULTS_DIR)/5_slew_out.spef
@@ -197,6 +218,26 @@ foreach name $targets {
   }
   utl::info FLW 931 [format "ECO: %s, %.1f um along the corridor, %d repeaters." $name \
     [expr {$length / double($dbu)}] $count]
+  incr index
+}
+# Row channel inputs
+# The south row's reset and scan-enable pins face the channel between the rows, where no cell may stand.
+# The flow gives each side a buffer at the array's edge beside the channel (corridors.tcl), which timing
+# repair may take out again. Pins of one net and side that are over their limit get such a buffer back.
+dict for {key names} $channel_targets {
+  lassign $key net_name side
+  set x [expr {$side eq "west" ? $west_x : $east_x}]
+  set cell repeater_$::env(ECO_ROUND)_${index}_row
+  insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $names] \
+    -location [list [expr {$x / double($dbu)}] [expr {$channel_y / double($dbu)}]] \
+    -buffer_name $cell -net_name ${cell}_net
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    set inst [lindex [lmap candidate [$block getInsts] {
+      expr {[string match ${cell}* [$candidate getName]] ? $candidate : [continue]}}] 0]
+  }
+  lappend planned [list [$inst getName] $x $channel_y]
+  utl::info FLW 936 "ECO: [join $names {, }], one buffer at the array's $side edge beside the row channel."
   incr index
 }
 detailed_placement
@@ -283,7 +324,7 @@ foreach corner $::env(CORNERS) {
 eco_report after
 
 # Rerouting can lengthen a neighbour that had no repeater, so what is still over goes to another round.
-set over [lmap row [tile_input_slews] {expr {[lindex $row 0] > $margin * [lindex $row 1] ? [lindex $row 2] : [continue]}}]
+set over [lmap row [tile_data_input_slews] {expr {[lindex $row 0] > $margin * [lindex $row 1] ? [lindex $row 2] : [continue]}}]
 utl::info FLW 935 "ECO round $::env(ECO_ROUND): [llength $over] tile inputs still over: [lrange $over 0 9]"
 set channel [open $::env(RESULTS_DIR)/5_slew_status w]
 puts $channel [expr {[llength $over] ? "over [llength $over]" : "clean"}]
