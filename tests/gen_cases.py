@@ -56,6 +56,14 @@ CLIP_CELLS = ((2, 5), (2, 3))
 SPREAD_EVENTS = 8
 SPREAD_BINS = 16
 
+# Phi of one bin of the lane readers.
+BIN_WIDTH = 1024
+
+# First limits event that fills one lane from the lowest bins, and the stubs that each lane sends past 256
+# (bad on lane 1).
+LOW_BINS_EVENT = 14
+LOW_BINS_EXTRA = (0, 1, 1, 44)
+
 
 # CONFIGURATIONS
 
@@ -520,6 +528,22 @@ def case_limits(geometry):
         source.random.shuffle(stubs)
         lanes.append(lane_words(stubs, source))
     events.append(lanes)
+
+    # a few stubs in bins 0 and 1 on every lane, so that no lane starts the next events with the last stub of
+    # either bin at address 255
+    events.append([lane_words(source.noise(8, 0, 2 * BIN_WIDTH - 1), source) for _ in range(model.LANES)])
+
+    # each lane in turn with 256 stubs in bin 0, then in bins 0 and 1, closed by a word that is not stored
+    for lane in range(model.LANES):
+        for bins in (1, 2):
+            stubs = source.noise(model.LANE_DEPTH + LOW_BINS_EXTRA[lane], 0, bins * BIN_WIDTH - 1)
+            source.random.shuffle(stubs)
+            if lane == 0:
+                words = lane_words(stubs, source, last_empty=True)
+            else:
+                bad = range(model.LANE_DEPTH, len(stubs)) if lane == 1 else ()
+                words = lane_words(stubs, source, bad_positions=bad)
+            events.append([words if index == lane else lane_words([], source) for index in range(model.LANES)])
     return events
 
 
@@ -533,8 +557,17 @@ def saturated_pair(geometry):
     return [(3, geometry.tile_rows + 2), (4, geometry.tile_rows + 2)]
 
 
+def fill_tails(events, lane):
+    """Address of the last stub that the lane stored in each bin over the given events."""
+    tails = {}
+    for lanes in events:
+        for address, (phi, _) in enumerate(model.fill_lane(lanes[lane]).stored):
+            tails[phi // BIN_WIDTH] = address
+    return tails
+
+
 def check_limits(engine, events, configuration):
-    """The saturation events must hold the sums that they are meant to."""
+    """The saturation and low bin events must hold what they are meant to."""
     result = engine.run_event(events[8], configuration)
     for column, row in near_saturation_cells(engine.geometry):
         line = [result.sums[row + offset][column] for offset in (-1, 0, 1)]
@@ -551,6 +584,29 @@ def check_limits(engine, events, configuration):
     column, row = result.peaks[0]
     if result.sums[row][column] != model.SUM_MAX or result.sums[row + 1][column] != model.SUM_MAX:
         raise RuntimeError(f"peak ({column}, {row}) is not saturated with an equal south neighbour")
+
+    # The 256th stub must be stored before the last word, so that the count below every bin holds 256
+    # before the bank closes. A reader that loses any one stub must change a word. Before a bank of bin 0
+    # alone, the last stubs of bins 0 and 1 must lie below address 255, because a reader sent down a stale
+    # list from there would otherwise read every address once.
+    for number in range(2 * model.LANES):
+        lane = number // 2
+        lanes = events[LOW_BINS_EVENT + number]
+        words = lanes[lane]
+        stored = model.fill_lane(words).stored
+        before_last = sum(1 for word in words[:-1] if not word & (model.FLAG_EMPTY | model.FLAG_BAD))
+        bins = {phi // BIN_WIDTH for phi, _ in stored}
+        if len(stored) != model.LANE_DEPTH or before_last < model.LANE_DEPTH or bins != set(range(number % 2 + 1)):
+            raise RuntimeError(f"event {LOW_BINS_EVENT + number} does not fill lane {lane} from the lowest bins")
+        tails = fill_tails(events[:LOW_BINS_EVENT + number], lane)
+        if number % 2 == 0 and not (tails.get(0, 255) < 255 and tails.get(1, 255) < 255):
+            raise RuntimeError(f"event {LOW_BINS_EVENT + number} follows lane {lane} tails {tails} of bins 0 and 1")
+        result = engine.run_event(lanes, configuration)
+        for index in range(len(stored)):
+            sums, _, _ = engine.accumulate(stored[:index] + stored[index + 1:], configuration)
+            peaks = engine.find_peaks(sums, configuration)
+            if sorted(engine.track_word(sums, *peak, result.truncated) for peak in peaks) == result.words:
+                raise RuntimeError(f"event {LOW_BINS_EVENT + number} hides the loss of stub {stored[index]}")
 
 
 def case_small(geometry):
