@@ -126,9 +126,9 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb
 # ECO
 # The last setup and hold misses of a routed block are mended by flow/lib/eco.tcl on its database, in a
 # flow variant of its own, which then goes through fill, the final report and the GDS. The tile's sign-off
-# reads the main run (base). The top's sign-off reads release 1.2's top (r12); TOP_VARIANT=r11 chooses
-# release 1.1's, eco release 1.0's ECO variant, whose script changes nothing where nothing is missed, and
-# base its main run. The own checks and the hand-off follow.
+# reads the main run (base). The top's sign-off reads the copy of the tile-input ECO's top (r12);
+# TOP_VARIANT=r11 chooses that ECO's top itself, eco the ECO variant, whose script changes nothing where
+# nothing is missed, and base the main run. The own checks and the hand-off follow.
 TILE_VARIANT ?= base
 TOP_VARIANT ?= r12
 # Margins in the SDC's unit (ps on this kit). repair_timing times the nets that it adds without their
@@ -329,10 +329,10 @@ $(TILE_VIEWS_R12)/rtf_tile.lef: build/signoff/rtf_tile.done $(TILE_VIEWS)/rtf_ti
 	scripts/tile_views --jobs $(NUM_CORES)
 	scripts/model_check --jobs $(NUM_CORES) && scripts/model_check --mode shift --jobs $(NUM_CORES) || { rm -f $@; exit 1; }
 
-# RELEASE 1.1
-# Release 1.0's final top gets repeaters on the nets whose slew at a tile input is over the limit that the
-# tile's release-1.1 views give (flow/rtf_top/eco_slew.tcl), in a flow variant of its own (r11). Nothing
-# before it changes, so release 1.0 is rebuilt as it was. REPEATER_SPACING is the longest step (um) between
+# TILE-INPUT ECO
+# The ECO variant's final top gets repeaters on the nets whose slew at a tile input is over the limit that
+# the tile's release-1.1 views give (flow/rtf_top/eco_slew.tcl), in a flow variant of its own (r11).
+# Nothing before it changes, so the ECO variant is rebuilt as it was. REPEATER_SPACING is the longest step (um) between
 # repeaters along the corridor, and a repeater that legalisation moves more than REPEATER_MAX_MOVE um from
 # its point stops the stage.
 TOP_R11 = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/r11
@@ -374,9 +374,9 @@ $(TOP_R11)/6_final.odb: $(TOP_R11)/5_route.odb flow/rtf_top/final_report.tcl
 $(TOP_R11)/6_final.gds: $(TOP_R11)/6_final.odb
 	$(orfs_r11) do-gds
 
-# RELEASE 1.2
-# Release 1.1's final top, unchanged, in a variant of its own (r12), which is signed off through the
-# tile's views of release 1.2 against a [frozen] table that starts from release 1.1's final database.
+# TOP SIGNED OFF
+# The tile-input ECO's final top, unchanged, in a variant of its own (r12), which is signed off through
+# the tile's views of release 1.2 against a [frozen] table that starts from the ECO's final database.
 TOP_R12 = build/rtf_top/$(PLATFORM_RESULTS)/rtf_top/r12
 .PHONY: top_r12
 top_r12: $(TOP_R12)/6_final.gds

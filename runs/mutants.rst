@@ -2,8 +2,8 @@ Mutant survivors
 ================
 
 ``signoff run --only coverage,mutants`` on both levels, at ``CELLS_PER_TILE`` 28, in the CI run of
-the landing. Both levels pass the bars. Each survivor was read, and a test was added where a port
-can show the fault.
+the landing, and on the top again after the bin-sorted lane reader. Both levels pass the bars. Each
+survivor was read, and a test was added where a port can show the fault.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,13 @@ can show the fault.
      - Not observable. Every drain read of that bank also writes the write-data bus into the word, but the
        macro returns the old word in that cycle, and the word is read again only after the lane's next
        fill has rewritten every address below the new count.
+   * - top
+     - ``rtf_lane_reader.sv:130``, bit 8 of a bin's count of stubs below it stuck at 0 (lane 3, bin 1),
+       in the draw of the bin-sorted lane reader
+     - Caught now: ``limits`` events 13 to 21 fill each lane with 256 stubs in bin 0, and then in bins 0
+       and 1. A scratch copy with the fault in each lane and bin (60 copies) fails the run ("event 20 of
+       case limits does not match the configuration in force"), and the mutant check then caught 20 of 20
+       control mutants and 29 of 30 over all modules.
    * - tile
      - ``rtf_row_stage.sv:121``, reset value of the search-bank pointer inverted
      - Not observable. The pointer only labels the bank shown in the border bundles, the mutation is in

@@ -4,10 +4,10 @@ include = "signoff/rtf_top_common.toml"
 tile_views = "build/rtf_tile/views_r12"
 variant = "r12"
 
-# RELEASE 1.2
-# Release 1.1's final top, unchanged (a copy, make top_r12), timed through the tile's views of release
-# 1.2, whose checks and clock-to-output arcs follow the edges at the tile's pins. Nothing in the layout
-# may change. The start is release 1.1's final DEF, written with its final database, because the
+# TOP AFTER THE TILE-INPUT ECO
+# The tile-input ECO's final top, unchanged (a copy, make top_r12), timed through the tile's views of
+# release 1.2, whose checks and clock-to-output arcs follow the edges at the tile's pins. Nothing in the
+# layout may change. The start is the ECO's final DEF, written with its final database, because the
 # sign-off refuses a start that is the final database itself.
 [frozen]
 start = "build/rtf_top/results/asap7/rtf_top/r11/6_final.def"
