@@ -53,15 +53,14 @@ any failure fails the target.
 Sign-off
 ========
 
-``make signoff`` rebuilds release 1.0: the tile to GDS and its timing views, and the top to GDS with
-its ECO variant. It runs ``signoff run --record`` on ``rtf_tile``, which is skipped while nothing that
+``make signoff`` builds the tile to GDS and its timing views, and the top to GDS with its ECO variant. It runs ``signoff run --record`` on ``rtf_tile``, which is skipped while nothing that
 it reads has changed. From that run it writes the tile's views of release 1.1 with release 1.1's own
 scripts (taken from its commit by ``git archive``) and the views of release 1.2 (``scripts/tile_views``,
-checked by ``scripts/model_check`` in both modes). It builds release 1.1's top from release 1.0's
-(``make top_r11``) and copies it as release 1.2's top (``make top_r12``). It then runs ``signoff run
+checked by ``scripts/model_check`` in both modes). It puts the tile-input ECO on the top's ECO variant
+(``make top_r11``) and copies its result as the top that is signed off (``make top_r12``). It then runs ``signoff run
 --record`` on ``signoff/rtf_top_r12.toml`` beside the own checks that read only the layouts, and last
-flat timing beside ``scripts/model_flat``. ``TOP_VARIANT=r11`` signs off release 1.1's top with its own
-configuration and views instead.
+flat timing beside ``scripts/model_flat``. ``TOP_VARIANT=r11`` signs off the tile-input ECO's top with its own
+configuration and release 1.1's views instead.
 
 .. list-table::
    :header-rows: 1
@@ -118,14 +117,14 @@ Other targets
    * - ``top_gds``
      - the top to GDS
    * - ``tile_eco``, ``top_eco``
-     - the scripted ECO of release 1.0 (``flow/lib/eco.tcl``), whose slew, capacitance and timing
+     - the scripted ECO (``flow/lib/eco.tcl``), whose slew, capacitance and timing
        repair changes nothing where nothing is missed
    * - ``top_r11``, ``top_r12``
-     - the tile-input ECO of release 1.1, and its copy as release 1.2's top
+     - the tile-input ECO (``flow/rtf_top/eco_slew.tcl``), and its copy as the top that is signed off
    * - ``top_picture``, ``r11_picture``, ``route_pictures``
      - the layout pictures in ``runs/``
    * - ``tile_paths``, ``top_paths``
      - the worst paths of each level at a chosen stage (``REPORT_STAGE``, placement by default)
 
-``TOP_VARIANT=eco`` signs off release 1.0's top with ``signoff/rtf_top.toml``, and ``TILE_VARIANT=eco``
+``TOP_VARIANT=eco`` signs off the top's ECO variant with ``signoff/rtf_top.toml``, and ``TILE_VARIANT=eco``
 the tile's ECO variant.

@@ -150,6 +150,14 @@ The steps that built the results of ``runs/``, in order:
    * - ``make handoff NUM_CORES=10`` in the same clone
      - ``79def46``
      - the hand-off views of release 1.2 (HANDOFF PASS, clean tree)
+   * - ``make tile_gds tile_views NUM_CORES=10`` on a new machine, working clone
+     - ``bfc6b96``
+     - tile 19, the tile's sources unchanged (netlist and abstract release 1.2's byte for byte)
+   * - ``make NUM_CORES=10 top_place``, then ``top_gds``, ``top_r12``; ``make tile_signoff``
+     - ``06bb87c`` to ``3c62b27``
+     - the port review's RTL laid out: top 34 and its ECO variant, top 35 by the tile-input ECO with the
+       row-channel buffer, top 36 as its copy; tile whole run 16; top whole run 18 and the own checks on
+       ``fda6b88`` and later (run record *Whole sign-off run of the top*, Run 18)
 
 ``make signoff`` runs every step in one command. It was run so eight times from clean checkouts with
 ``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped,
@@ -166,7 +174,8 @@ The RTL was frozen at commit ``564908e`` (*Set CELLS_PER_TILE to 28 and add test
 mutants*), and the layouts above were built from it. The reset-matrix bench run then failed on two faults
 of that RTL, and the freeze was reopened once, at ``8fc97a1``, for their fix (``rtf_commit_sync``,
 ``rtf_tile``, ``rtf_tile_config``, ``rtf_top_config``, ``rtf_switch_column``, ``rtf_stub_feeder``;
-*Cobia-RTF design review*, Reset matrix). The RTL is frozen again at that commit. An RTL change needs a
+*Cobia-RTF design review*, Reset matrix). The RTL was frozen again at that commit, and reopened for the top alone by the port review of
+release 1.2 (``32bf33b`` to ``06bb87c``; *Cobia-RTF design review*, Port review of release 1.2). An RTL change needs a
 reason from a report, a review or a failing test, given in its commit. The outline is unchanged, and the
 locked limits bound both dies' areas to it.
 

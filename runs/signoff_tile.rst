@@ -369,8 +369,8 @@ index in both modes with the figures of views run 3 (worst optimism +2.74 ps, FF
 ``e_bdr_o[30]`` setup; worst pessimism -2.76 ps, TT, the same check in hold), to 00:33:25 UTC. This is
 the tile of release 1.2, which is release 1.0's tile unchanged.
 
-Run 16: the tile under the port review's RTL and bench (tile 19)
------------------------------------------------------------------
+Runs 16 and 17: the tile under the port review's RTL and bench (tile 19)
+------------------------------------------------------------------------
 
 The port review changed only the top's RTL, the bench and its cases (run record *Lane read order and the
 faults at the ports*). The machine had been replaced, so ``make tile_gds tile_views NUM_CORES=10`` built
@@ -392,8 +392,10 @@ workload's activity, which the new bench changed. The tile's rows of ``runs/sign
 figures. Release 1.1's and 1.2's views written from this run are byte for byte release 1.2's hand-off
 views, and ``scripts/model_check`` passed on release 1.2's in both modes.
 
-A later bench case for a surviving mutant of the top (``limits``, events 13 to 21) came after this run,
-so the tile was not signed off on it; the tile's sources and layout do not depend on it.
+A later bench case for a surviving mutant of the top (``limits``, events 13 to 21) came after this run.
+``make`` ran the tile's sign-off again on the bench of ``fda6b88`` (Run 17, ``-j 4``, 02:24 to 02:45
+UTC on 2026-12-29, beside the top's sign-off): SIGNOFF PASS, 27 checks, with every figure and every row
+of ``runs/signoff.csv`` as in Run 16. Release 1.1's views written from it passed their model check again.
 
 One fault of the build, not of the tile: a second ``make`` started while this run was still routing
 deleted ``5_route.odb`` when it was stopped. The file was restored as the flow writes it, a copy of
