@@ -691,6 +691,53 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 4,508
      - *Whole sign-off run of the top*, Run 17
+   * - tile 19
+     - tile, 28
+     - the tile rebuilt on a new machine from unchanged sources (``make tile_gds tile_views``, 10 threads);
+       netlist and abstract release 1.2's byte for byte; tile whole runs 16 and 17 SIGNOFF PASS on
+       the port review's bench
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Runs 16 and 17
+   * - top 34
+     - top, 28
+     - the port review's RTL (``06bb87c``): synthesis 42,913 cells, leg 280.152 um; global routing 0
+       overflow at -10.3 ps; detailed route 30.5 min on 10 threads, 5 passes; ECO variant 1 hold buffer,
+       2 nets rerouted
+     - +14.3 (final report)
+     - 0
+     - 0 violations (final report)
+     - 0
+     - 0
+     - not measured
+     - *Whole sign-off run of the top*, Run 18
+   * - top 35
+     - top, 28
+     - the tile-input ECO on top 34's ECO variant, with the row-channel buffer (three rounds, 47 cells
+       added, 66 nets rerouted)
+     - +12.0 (the ECO's timing)
+     - 0
+     - +4.9 (the ECO's timing)
+     - 0
+     - 0
+     - not measured
+     - *Whole sign-off run of the top*, Run 18
+   * - top 36
+     - top, 28
+     - top 35's final files copied (``make top_r12``); top whole run 18 SIGNOFF FAIL on ``levels`` only (the tile's
+       run was being rewritten), top whole run 19 SIGNOFF OPEN (the stub latency goal); all own checks,
+       flat timing and ``scripts/model_flat`` pass
+     - +18.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 6,372
+     - *Whole sign-off run of the top*, Run 18
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs
@@ -702,6 +749,6 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 
      - *Commit refused while the top is pending*
 
-Bench figures at 28: event interval 406 cycles (``workload``), 400 (``sorted``), 394 (``quarters``),
-uncontended stub latency 13 cycles, worst queue wait 22 cycles in ``workload`` and 23 with every stub in
-one column (``limits``).
+Bench figures at 28 on the bin-sorted lane reader: event interval 400 cycles (``workload``), 400
+(``sorted``), 394 (``quarters``), 396 in each of the four ``spread`` orders, ``LATENCY_MAX`` 33 cycles in
+``workload`` and 35 in ``limits`` (run record *Lane read order and the faults at the ports*).

@@ -44,18 +44,18 @@ rtf_top_r11,setup_slack_ns,0.018743
 rtf_top_r11,synth_cells,29971
 rtf_top_r11,timed_endpoints,27926
 rtf_top_r11,wire_length_um,203488
-rtf_top_r12,bench_event_interval_cycles,406
-rtf_top_r12,bench_stub_latency_cycles,13
-rtf_top_r12,cell_area_um2,4507.9
+rtf_top_r12,bench_event_interval_cycles,400
+rtf_top_r12,bench_stub_latency_cycles,33
+rtf_top_r12,cell_area_um2,6372.28
 rtf_top_r12,core_area_um2,93712
 rtf_top_r12,die_area_um2,95036.9
 rtf_top_r12,excepted_endpoints,960
 rtf_top_r12,exceptions,11
-rtf_top_r12,hold_slack_ns,0.007113
+rtf_top_r12,hold_slack_ns,0.00381
 rtf_top_r12,max_delays_ns,1
 rtf_top_r12,period_ns,1
-rtf_top_r12,power_mw,124.818
-rtf_top_r12,setup_slack_ns,0.018743
-rtf_top_r12,synth_cells,29971
-rtf_top_r12,timed_endpoints,27926
-rtf_top_r12,wire_length_um,203488
+rtf_top_r12,power_mw,118.352
+rtf_top_r12,setup_slack_ns,0.018498
+rtf_top_r12,synth_cells,42913
+rtf_top_r12,timed_endpoints,36782
+rtf_top_r12,wire_length_um,265864
