@@ -10,8 +10,8 @@ Everything else, the track stream to the fitter included, leaves on the west edg
 
 The top was laid out again on the RTL of ``06bb87c``, which mends four faults of release 1.2 at the
 ports and reads the lanes in an order that no longer depends on the link's (tops 34 to 36, top whole
-run 18, on the unchanged tile of tile whole run 16). Its views replace release 1.2's for the top, with
-a smaller notch (`Outline`_), and the tile's views are release 1.2's byte for byte. Figures in this
+run 18, on the unchanged tile of tile whole run 16). No hand-off views were written from these layouts. The
+top's notch is smaller (`Outline`_), and the tile's views are release 1.2's byte for byte. Figures in this
 document that name no run of this layout are release 1.2's and were not measured again.
 
 Release 1.2 is commit ``79def46``, signed off at both levels in its one-command run (tile whole run 15
