@@ -229,8 +229,8 @@ unchanged, and the top was laid out again.
    * - A core reset and a ring reset that follow each other within about two ring cycles clear the staged
        registers, since the synchronizers stretch the first into an overlap.
      - serious
-     - The configuration clear needs both resets at three ring edges running. An overlap at the ports
-       shorter than four ring cycles is forbidden.
+     - The configuration clear needs both resets at three ring edges running. The overlaps and gaps at
+       the ports that stay forbidden are given in *Cobia-RTF specification*, section Minimum lengths.
      - bench run ``resets``
    * - ``ring_out_valid`` stays 1 from the assertion of ``ring_rst_n`` to the next ring edge, so the host can
        take a word during the reset.

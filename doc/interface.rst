@@ -577,7 +577,8 @@ When the top had already sent its apply marker to the tiles as the core reset ca
 The commit that the host sends after every core reset covers both cases.
 
 With both resets asserted together for at least 4 ``ring_clk`` cycles, the staged registers also return to their reset values and every pending commit is cleared.
-Resets that follow each other without overlapping at the ports keep the staged values, however close they come.
+Resets that follow each other at the ports 2 ns apart or more keep the staged values.
+An overlap shorter than 4 ``ring_clk`` cycles, or a gap under 2 ns, is forbidden (*Cobia-RTF specification*, section Resets).
 
 Recovery after a ring reset
 ---------------------------
