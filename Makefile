@@ -540,7 +540,7 @@ self_tests: $(TILE)/3_place.odb $(TOP)/3_place.odb $(FINAL_NETLISTS) $(TILE_VIEW
 	scripts/model_check --self-test
 	scripts/model_check --self-test --mode shift
 	scripts/model_flat --self-test --top-run build/signoff/rtf_top_r12
-	scripts/handoff --self-test
+	$(HANDOFF_ENV) scripts/handoff --self-test
 
 # PICTURE
 # runs/top_place.png is written by this target from the placed top.
@@ -563,6 +563,8 @@ route_pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
 # HAND-OFF
 # The views come from the databases that make signoff judged, so nothing is rebuilt for them: the script
 # fails on a missing input and on any file whose hash differs from what the sign-off runs read.
+HANDOFF_ENV = TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) TILE_VIEWS=$(TOP_SIGNOFF_VIEWS) TOP_RUN=$(TOP_RUN)
+
 .PHONY: handoff
 handoff:
-	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) TILE_VIEWS=$(TOP_SIGNOFF_VIEWS) TOP_RUN=$(TOP_RUN) scripts/handoff
+	$(HANDOFF_ENV) scripts/handoff
