@@ -93,7 +93,8 @@ configuration and release 1.1's views instead.
        both modes, SS and FF, at most 5 ps optimistic
 
 ``make self_tests`` shows each of these scripts failing on a damaged copy of its input, the two view
-checks on release 1.1's views, and also ``scripts/handoff``.
+checks on release 1.1's views, and also ``scripts/handoff``, whose damaged copies are made from
+``build/handoff``, so it follows ``make handoff``.
 
 ``make handoff`` writes the views for chip integration from the databases that ``make signoff``
 judged, each checked against what its sign-off run read.
