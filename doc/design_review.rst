@@ -61,9 +61,9 @@ Review
      - ``scripts/check_floorplan`` on the placed top: 52.2% over the leg. Derivation in the specification.
    * - A column is about 95% busy at the event rate, so a stub can wait in the switch queues and reach accumulation later than 14 cycles.
      - serious
-     - No change. The 14 cycles are read as the pipeline latency (13 uncontended).
-       The specification gives the measured worst wait, 23 cycles, and claims no bound on it.
-       Moving the wait ahead of the SRAM read would need per-column ordering at fill time and cost the event rate.
+     - Not mended. The figure is the worst latency over the queues, 33 cycles, a listed miss (specification,
+       Latency). A reader that moves the wait ahead of the SRAM read keeps the event rate in a cycle model
+       and is not built.
      - bench runs ``workload`` (latency and worst wait) and ``limits`` (all stubs in one column)
    * - Lanes filled in increasing phi all load the same column at once, about 1,024 cycles per event against 450.
      - moderate
