@@ -164,7 +164,7 @@ The spans below are the pin centres, read from the final database of top 26.
      - 202.092 to 192.976
      -
    * - lane 0: ``stub_valid[0]``, ``stub_ready[0]``, ``stub_data[23:0]``
-     - leg east, x = 224.694
+     - leg east, x = 282.204
      - M4, M6
      - 253.068 to 238.480
      - faces the notch

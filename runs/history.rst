@@ -176,10 +176,12 @@ of that RTL, and the freeze was reopened once, at ``8fc97a1``, for their fix (``
 ``rtf_tile``, ``rtf_tile_config``, ``rtf_top_config``, ``rtf_switch_column``, ``rtf_stub_feeder``;
 *Cobia-RTF design review*, Reset matrix). The RTL was frozen again at that commit, and reopened for the top alone by the port review of
 release 1.2 (``32bf33b`` to ``06bb87c``; *Cobia-RTF design review*, Port review of release 1.2). An RTL change needs a
-reason from a report, a review or a failing test, given in its commit. The outline is unchanged, and the
-locked limits bound both dies' areas to it.
+reason from a report, a review or a failing test, given in its commit. The tile's outline is unchanged.
+The top's bounding box is unchanged too, and the locked limits bound both dies' areas to it, but the port
+review's RTL widened the top's leg and so narrowed the notch.
 
-The outline that the utilization targets produced:
+The outline that the utilization targets produced, for the top as laid out on the RTL of ``06bb87c``
+(tops 34 to 36):
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +194,13 @@ The outline that the utilization targets produced:
      - 87.210 x 87.210 um
      - (1.026, 1.080) to (86.184, 86.130), 85.158 x 85.050 um
    * - top
-     - L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (224.694, 191.970), (224.694, 254.070),
+     - L-shaped: (0, 0), (374.058, 0), (374.058, 191.970), (282.204, 191.970), (282.204, 254.070),
        (0, 254.070)
      - L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside
-       edge at x = 223.668 and y = 190.890
+       edge at x = 281.178 and y = 190.890
 
-The top's leg, which holds its logic and the eight SRAMs, is 222.642 x 62.100 um in the release run's
-DEF. The flow sizes it from the synthesized area. The first tops read 223.506 um, and every top of a
-one-command run 222.642 um. The notch left for the link block is 149.364 x 62.1 um. The tiles stand at a
+The top's leg, which holds its logic and the eight SRAMs, is 280.152 x 62.100 um in top 36's DEF. The
+flow sizes it from the synthesized area. Releases 1.0 to 1.2, with the old lane reader, had a leg of
+222.642 um and a notch of 149.364 x 62.1 um. The notch left for the link block is now 91.854 x 62.1 um. The tiles stand at a
 pitch of 92.256 x 92.352 um, with channels of 5.046 um between columns and 5.142 um between rows, and
 the strip between the array and the leg is 6.144 um tall.
