@@ -62,8 +62,8 @@ Review
    * - A column is about 95% busy at the event rate, so a stub can wait in the switch queues and reach accumulation later than 14 cycles.
      - serious
      - Not mended. The figure is the worst latency over the queues, 33 cycles, a listed miss (specification,
-       Latency). A reader that moves the wait ahead of the SRAM read keeps the event rate in a cycle model
-       and is not built.
+       Latency). A reader that moves the wait ahead of the SRAM read stays within 6 cycles per event of the
+       design's rate on the bench's cases in a cycle model, and is not built.
      - bench runs ``workload`` (latency and worst wait) and ``limits`` (all stubs in one column)
    * - Lanes filled in increasing phi all load the same column at once, about 1,024 cycles per event against 450.
      - moderate

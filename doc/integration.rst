@@ -438,9 +438,8 @@ Each port is timed with a maximum delay of 1,000 ps to its synchronizers and no 
 A core reset alone keeps the staged configuration, and a commit frame alone restores it afterwards. A ring
 reset alone can lose a commit in flight, and *Cobia-RTF interface*, section Recovery after a ring
 reset, gives the host's steps. Resets that follow each other at the ports 2 ns apart or more keep the
-staged values, in either order. An overlap at the ports shorter than 4 ``ring_clk`` cycles, or a gap
-under 2 ns, is forbidden, because it may or may not clear the staged configuration. The minimum
-lengths and the 2 ns are derived in *Cobia-RTF specification*, section Resets.
+staged values, in either order. Closer resets and shorter overlaps are forbidden, and the minimum
+lengths and the 2 ns are derived in *Cobia-RTF specification*, section Minimum lengths.
 
 Scan
 ====

@@ -546,7 +546,8 @@ Requests that meet
 Resets at the ports
 ===================
 
-The minimum lengths of the resets are given in *Cobia-RTF specification*, section Resets.
+The minimum lengths of the resets, and the overlaps and gaps between them that are forbidden, are given in
+*Cobia-RTF specification*, section Minimum lengths.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +579,6 @@ The commit that the host sends after every core reset covers both cases.
 
 With both resets asserted together for at least 4 ``ring_clk`` cycles, the staged registers also return to their reset values and every pending commit is cleared.
 Resets that follow each other at the ports 2 ns apart or more keep the staged values.
-An overlap shorter than 4 ``ring_clk`` cycles, or a gap under 2 ns, is forbidden (*Cobia-RTF specification*, section Resets).
 
 Recovery after a ring reset
 ---------------------------

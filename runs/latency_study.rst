@@ -6,9 +6,9 @@ after its SRAM read (*Cobia-RTF specification*, Latency). This record asks, in a
 the RTL, whether the wait can be moved ahead of the read without losing the event rate: a lane issues a
 read only when every column that the stub's bin can reach will take it without a wait.
 
-``tests/latency_study.py`` holds the model. It was run at ``cbd12f9`` (``CELLS_PER_TILE`` 28, the rated
-configuration ``cfg_a``, whose windows begin and end on bins of 1,024 phi, so that each bin reaches
-exactly the columns of its stubs)::
+``tests/latency_study.py`` holds the model. It was run at ``cbd12f9``, and later commits changed only
+its description. The run used ``CELLS_PER_TILE`` 28 and the rated configuration ``cfg_a``, whose windows
+begin and end on bins of 1,024 phi, so that each bin reaches exactly the columns of its stubs::
 
     python3 tests/latency_study.py
     python3 tests/latency_study.py --self-test
@@ -24,7 +24,10 @@ The readers
   has stubs left, that it did not read in the last cycle (the next address of a list is known one cycle
   after its read, as in the design), and whose columns hold at most K waiting stubs once this cycle's
   choices are counted. It takes the bin of its next bit-reversed position if it may, else its lowest bin
-  that it may read. No stub then waits more than K cycles.
+  that it may read. Each column then takes at most one stub a cycle for K = 0, so no stub waits. For K
+  above 0 the model serves each column in arrival order, and its bound of K cycles holds only for such a
+  column. Under the design's round robin, the choices of ``admit-1`` replayed into round-robin columns
+  gave waits of up to 4 cycles.
 - ``fixed-0`` is ``admit-0`` with lane 0 always choosing first, and ``lowest-0`` is ``admit-0`` with no
   bit-reversed order: each lane takes its lowest bin that it may read.
 
@@ -52,11 +55,15 @@ queue (``w``). A stub's latency is 13 cycles plus its wait::
 - The queue model's longest waits agree with the bench: 20 cycles in ``even`` give 33, the bench's
   ``LATENCY_MAX`` over ``workload``, and 24 in ``limits`` give 37 where the bench's probe, which tags
   one stub at a time, saw 35.
-- ``admit-0`` holds every stub to 13 cycles and drains the rated events as fast as the design (390.2
-  against 392.4 cycles on average, 403 at most against 402), and ``admit-1`` holds every stub to 14.
+- ``admit-0`` holds every stub to 13 cycles. It drains ``even`` in 390.2 cycles on average against the
+  design's 392.4, and every case at most 6 cycles per event slower than the design (``large``, 405
+  against 399), so 405 cycles at most against the design's 402.
+- ``admit-1`` drains a few cycles faster, but its waits of at most one cycle hold only where a column
+  serves its queues in arrival order, which the design's round robin does not.
 - Both parts of the choice matter: with a fixed first lane the drain grows to 427 cycles in ``even``,
   and without the bit-reversed order to 482 in ``large``, where the lowest bins run out first.
-- ``limits`` holds events with every stub in one column, which take 1,027 cycles with any reader.
+- ``limits`` holds events with every stub in one column, which take 1,027 cycles with every reader but
+  ``fixed-0`` (1,107).
 
 What this does not show
 -----------------------

@@ -11,8 +11,9 @@ Readers compared:
   queues     the design: bin lists read in bit-reversed order of the bin-sorted bank, four-entry switch
              queues, round robin at each column (the reference model's drain_cycles)
   admit-K    each lane reads one stub a cycle from a bin whose columns (those whose windows cover any
-             phi of the bin) have at most K stubs waiting once this cycle's stubs are counted, so that no
-             stub waits more than K cycles in the switch. The lanes choose in turn, the first lane
+             phi of the bin) have at most K stubs waiting once this cycle's stubs are counted. Columns
+             serve in arrival order, so K = 0 means no wait in any switch, and K above 0 a wait of at
+             most K only in one that serves in arrival order. The lanes choose in turn, the first lane
              rotating each cycle, and each takes the bin of its next bit-reversed position if it may,
              else its lowest bin that it may read. A bin read in the last cycle waits one cycle, as in the
              design.
