@@ -9,10 +9,12 @@ The link block sits in the notch at the upper right and feeds the four stub lane
 Everything else, the track stream to the fitter included, leaves on the west edge.
 
 The top was laid out again on the RTL of ``06bb87c``, which mends four faults of release 1.2 at the
-ports and reads the lanes in an order that no longer depends on the link's (tops 34 to 36, top whole
-run 18, on the unchanged tile of tile whole run 16). No hand-off views were written from these layouts. The
-top's notch is smaller (`Outline`_), and the tile's views are release 1.2's byte for byte. Figures in this
-document that name no run of this layout are release 1.2's and were not measured again.
+ports and reads the lanes in an order that no longer depends on the link's. The layouts to integrate
+are those of the one-command run at ``1f5fbd8``: tile 20 (tile whole run 18, SIGNOFF PASS) and top 39
+(top whole run 20, SIGNOFF OPEN on the latency goal), handed off by ``make handoff`` (manifest in
+``runs/handoff_manifest_top39.txt``). The top's notch is smaller (`Outline`_), and the tile's views are
+release 1.2's byte for byte. Figures in this document that name no run of this layout are release
+1.2's and were not measured again.
 
 Release 1.2 is commit ``79def46``, signed off at both levels in its one-command run (tile whole run 15
 on tile 18, top whole run 17 on top 33) and handed off from it. Release 1.1 is commit ``65e4fe0`` (tile
@@ -625,19 +627,19 @@ paths into a tile.
 What is not signed off
 ======================
 
-The tile reads SIGNOFF PASS on the port review's bench (tile whole runs 16 and 17). The top laid out
-again reads SIGNOFF OPEN in top whole run 19: every check passes but the goal of the stub latency, 33
-cycles against 14, which stands in ``signoff/pending`` with its cause (*Cobia-RTF specification*,
-Latency). The design is therefore not signed off. Every own check, flat timing and the models against
-flat timing pass on top 36. Open on these layouts:
+The tile reads SIGNOFF PASS on the port review's bench (tile whole run 18). The top reads SIGNOFF OPEN
+in top whole run 20: every check passes but the goal of the stub latency, 33 cycles against 14, which
+stands in ``signoff/pending`` with its cause (*Cobia-RTF specification*, Latency). The design is
+therefore not signed off. Every own check, flat timing and the models against flat timing pass on top
+39. Open on these layouts:
 
-- the stub latency above;
-- thin hold at the top, +3.8 ps at FF in sign-off and +3.0 ps in flat timing inside a tile;
-- the tile-input ECO, which took all three of its rounds and a buffer beside the row channel for the
-  south row's reset pins (run record *Whole sign-off run of the top*, Run 18);
-- the tile clock pins, 21.4 ps at SS and 32.4 ps at FF against the plan's 25 ps share, and the tile's
-  insertion, 216.9 ps at SS against 170 ps, in flat timing on top whole run 18;
-- no ``make signoff`` from an empty ``build/`` and no ``make handoff`` on these layouts.
+- the stub latency above, for which a cycle model gives a lane reader that would meet it (run record
+  *Read admission in the cycle model*), not built;
+- thin hold at the top, +6.1 ps at FF in sign-off and +3.2 ps in flat timing inside a tile;
+- the tile-input ECO, which needs a buffer beside the row channel for the south row's reset pins (run
+  record *Whole sign-off run of the top*, Runs 18 and 20);
+- the tile clock pins, 24.1 ps at SS and 35.5 ps at FF against the plan's 25 ps share, and the tile's
+  insertion, 216.6 ps at SS against 170 ps, in flat timing on top whole run 20.
 
 Release 1.2's open items, measured on its layouts:
 

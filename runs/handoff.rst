@@ -1,8 +1,9 @@
 Hand-off run
 ============
 
-The hand-off to use is release 1.2's, from its one-command run (section The hand-off of release 1.2, at
-the end). The hand-off of release 1.0 is that of the sixth one-command run (section The hand-off at
+The hand-off of the current layouts is that of the one-command run at ``1f5fbd8`` (section The hand-offs
+of the port review's RTL, at the end), whose top is not signed off. Release 1.2's, from its one-command
+run (section The hand-off of release 1.2), is the last signed-off one, with the old lane reader. The hand-off of release 1.0 is that of the sixth one-command run (section The hand-off at
 ``c8f3181``, release 1.0, below). The sections before it describe the hand-offs of the third and fourth runs, whose
 loads and comparisons it repeated on the top that the current flow builds.
 
@@ -297,3 +298,41 @@ from the working clone's only in the line that gives their run time.
 The whole manifest, with the hash of every handed file, is kept in ``runs/handoff_manifest_r12.txt``,
 copied from ``build/handoff/MANIFEST``. It replaces release 1.1's (``runs/handoff_manifest_r11.txt``) as
 the one to hand over.
+
+
+The hand-offs of the port review's RTL
+--------------------------------------
+
+``make handoff`` was first run in the working build of tops 34 to 36 at ``1f5fbd8`` (04:17 UTC on
+2026-12-29, clean tree), on tile whole run 17 and top whole run 19. It read HANDOFF PASS, with every load
+passing and every handed file equal to the one its sign-off run read or wrote. Its manifest says what the
+runs say::
+
+    rtf_tile  SIGNOFF PASS, signoff 1.6d, build/signoff/rtf_tile/report.json
+    rtf_top  SIGNOFF OPEN, signoff 1.6d, build/signoff/rtf_top_r12/report.json
+              checks not passed: goals
+
+``make handoff NUM_CORES=10`` was then run in the clone of the one-command run at ``1f5fbd8`` (run record
+*Whole sign-off run of the top*, Run 20), on tile whole run 18 and top whole run 20, and read HANDOFF PASS
+(07:15 UTC), with the same fourteen loads passing and the same two verdicts. The clone's tree differed
+from ``1f5fbd8`` only in ``runs/signoff.csv``, which the two runs had rewritten. This is the hand-off of
+the current layouts. The tile's netlists, abstract, views and the comparison with its own timing are
+those of the first hand-off byte for byte. The top's abstract is the same, and its netlists, SPEF and GDS
+are top 39's.
+
+.. list-table:: Comparisons in the hand-off of top 39
+   :header-rows: 1
+
+   * - File
+     - Result
+   * - ``rtf_tile_model_check.txt``
+     - the hand-off's own comparison at the sign-off's drive, every row within 5 ps
+   * - ``rtf_tile_model_check_func.txt``, ``rtf_tile_model_check_shift.txt``
+     - ``scripts/model_check`` in the one-command run, MODEL CHECK PASS in both modes
+   * - ``rtf_tile_models_against_flat.txt``
+     - ``scripts/model_flat`` on top whole run 20, MODEL FLAT PASS, worst optimism +1.93 ps
+       (``u_tile_c0_r0/w_res_data[21]`` hold, SS), no failing row
+
+The whole manifest is kept in ``runs/handoff_manifest_top39.txt``. It is the one to hand over with these
+layouts, with the top's verdict OPEN. Release 1.2's (``runs/handoff_manifest_r12.txt``) stays the
+hand-off of the old lane reader.

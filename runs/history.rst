@@ -158,11 +158,26 @@ The steps that built the results of ``runs/``, in order:
      - the port review's RTL laid out: top 34 and its ECO variant, top 35 by the tile-input ECO with the
        row-channel buffer, top 36 as its copy; tile whole run 16; top whole run 18 and the own checks on
        ``fda6b88`` and later (run record *Whole sign-off run of the top*, Run 18)
+   * - ``make handoff``, then the commands of ``make self_tests`` one by one, in the same working clone
+     - ``1f5fbd8``
+     - the hand-off views of top 36 and tile whole run 17 (HANDOFF PASS, the top's run OPEN); every
+       self-test passed but the hand-off's, which lacked the variants (mended in the Makefile, then PASS)
+   * - ``make signoff NUM_CORES=10``, one command, in a new clean clone with ``build/`` empty
+     - ``1f5fbd8``
+     - the one-command run of the port review's RTL: tile 20 (tile 19 byte for byte) and tile whole run 18
+       (PASS), top 37 and its ECO variant, the tile's views of releases 1.1 and 1.2 and their model checks
+       (PASS), top 38 by the tile-input ECO (two rounds), top 39 as its copy, top whole run 20 (SIGNOFF
+       OPEN on the latency goal alone), all own checks, flat timing and ``scripts/model_flat`` (PASS), exit
+       status 0 (run record *Whole sign-off run of the top*, Run 20)
+   * - ``make handoff NUM_CORES=10`` in the same clone
+     - ``1f5fbd8``
+     - the hand-off views of top 39 and tile whole run 18 (HANDOFF PASS, the top's run OPEN; the only
+       changed file is ``runs/signoff.csv``, which the runs rewrote)
 
-``make signoff`` runs every step in one command. It was run so eight times from clean checkouts with
+``make signoff`` runs every step in one command. It was run so nine times from clean checkouts with
 ``build/`` empty (``0422952``, ``917230c``, ``abb4492``, ``6ea1bfa``, ``d2cac48``, the fifth stopped,
-``c8f3181``, release 1.0's run, the first to pass as a whole, ``65e4fe0``, release 1.1's run, and
-``79def46``, release 1.2's run), once at
+``c8f3181``, release 1.0's run, the first to pass as a whole, ``65e4fe0``, release 1.1's run,
+``79def46``, release 1.2's run, and ``1f5fbd8``, the port review's RTL), once at
 ``b1d7c2e`` on the build of the third, where it added the top's ECO, once at ``98de358`` on the build of
 the fourth, once in the working clone of top 25, and twice in the working clone of top 27. Tops 16, 17,
 19 to 21, 25, 27 and 30 were built in working clones, not clean ones.
@@ -181,7 +196,7 @@ The top's bounding box is unchanged too, and the locked limits bound both dies' 
 review's RTL widened the top's leg and so narrowed the notch.
 
 The outline that the utilization targets produced, for the top as laid out on the RTL of ``06bb87c``
-(tops 34 to 36):
+(tops 34 to 39):
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +214,8 @@ The outline that the utilization targets produced, for the top as laid out on th
      - L-shaped, 1.026 um in from the die on the west and east, 1.080 um on the south and north, inside
        edge at x = 281.178 and y = 190.890
 
-The top's leg, which holds its logic and the eight SRAMs, is 280.152 x 62.100 um in top 36's DEF. The
+The top's leg, which holds its logic and the eight SRAMs, is 280.152 x 62.100 um in the DEFs of tops 36
+and 39. The
 flow sizes it from the synthesized area. Releases 1.0 to 1.2, with the old lane reader, had a leg of
 222.642 um and a notch of 149.364 x 62.1 um. The notch left for the link block is now 91.854 x 62.1 um. The tiles stand at a
 pitch of 92.256 x 92.352 um, with channels of 5.046 um between columns and 5.142 um between rows, and

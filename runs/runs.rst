@@ -738,6 +738,61 @@ after it. Hold is at FF. Figures marked "sign-off" come from ``signoff run`` on 
      - 0
      - 6,372
      - *Whole sign-off run of the top*, Run 18
+   * - tile 20
+     - tile, 28
+     - the one-command run at ``1f5fbd8``: tile 19 byte for byte in netlists, DEF, abstract and views;
+       tile whole run 18 SIGNOFF PASS
+     - +0.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,506
+     - *Whole sign-off runs of the tile*, Run 18
+   * - top 37
+     - top, 28
+     - the one-command run at ``1f5fbd8``: top 34's synthesis and floorplan byte for byte, placement
+       parting at the first timing-driven step; detailed route 26.7 min on 10 threads, 7 passes; ECO
+       variant 3 hold buffers, 6 nets rerouted
+     - +16.6 (final report)
+     - 0
+     - 0 violations (final report)
+     - 0
+     - 0
+     - not measured
+     - *Whole sign-off run of the top*, Run 20
+   * - top 38
+     - top, 28
+     - the tile-input ECO on top 37's ECO variant (two rounds, 45 cells added, 62 nets rerouted)
+     - +16.6 (the ECO's timing)
+     - 0
+     - +5.4 (the ECO's timing)
+     - 0
+     - 0
+     - not measured
+     - *Whole sign-off run of the top*, Run 20
+   * - top 39
+     - top, 28
+     - top 38's final files copied; top whole run 20 SIGNOFF OPEN (the stub latency goal); all own checks,
+       flat timing (hold +3.2 ps) and ``scripts/model_flat`` pass; HANDOFF PASS
+     - +16.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 6,353
+     - *Whole sign-off run of the top*, Run 20
+   * - latency study
+     - top, cycle model
+     - ``tests/latency_study.py`` at ``cbd12f9``: a read admitted only when the switch takes its stub at
+       once holds every stub to 13 cycles, at most 405 cycles per event against the design's 402
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Read admission in the cycle model*
    * - bench
      - top RTL, 28
      - ``signoff --only bench``, 11 runs

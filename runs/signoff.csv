@@ -46,16 +46,16 @@ rtf_top_r11,timed_endpoints,27926
 rtf_top_r11,wire_length_um,203488
 rtf_top_r12,bench_event_interval_cycles,400
 rtf_top_r12,bench_stub_latency_cycles,33
-rtf_top_r12,cell_area_um2,6372.28
+rtf_top_r12,cell_area_um2,6352.65
 rtf_top_r12,core_area_um2,93712
 rtf_top_r12,die_area_um2,95036.9
 rtf_top_r12,excepted_endpoints,960
 rtf_top_r12,exceptions,11
-rtf_top_r12,hold_slack_ns,0.00381
+rtf_top_r12,hold_slack_ns,0.006075
 rtf_top_r12,max_delays_ns,1
 rtf_top_r12,period_ns,1
-rtf_top_r12,power_mw,118.352
-rtf_top_r12,setup_slack_ns,0.018498
+rtf_top_r12,power_mw,118.238
+rtf_top_r12,setup_slack_ns,0.016649
 rtf_top_r12,synth_cells,42913
 rtf_top_r12,timed_endpoints,36782
-rtf_top_r12,wire_length_um,265864
+rtf_top_r12,wire_length_um,265781

@@ -400,3 +400,21 @@ of ``runs/signoff.csv`` as in Run 16. Release 1.1's views written from it passed
 One fault of the build, not of the tile: a second ``make`` started while this run was still routing
 deleted ``5_route.odb`` when it was stopped. The file was restored as the flow writes it, a copy of
 ``5_3_fillcell.odb``, and the route log of the run was overwritten, so its pass counts are not recorded.
+
+Run 18: the one-command run at ``1f5fbd8``
+------------------------------------------
+
+``make signoff NUM_CORES=10`` in a new clone with ``build/`` empty built tile 20 from synthesis to GDS
+in 46 minutes (04:14 to 05:00 UTC on 2026-12-29). Its synthesized and final netlists, final DEF, abstract
+and three timing views are tile 19's byte for byte. Its database and GDS differ in their hashes and were
+not compared further. The sign-off ran beside the top's placement (``-j 10``, to 05:10:51 UTC)::
+
+    PASS  bench        15 of 15 items passed, 435 s
+    PASS  ir           2 of 2 items passed, 564 s
+    PASS  mutants      2 of 2 items passed, 620 s
+    figures: bench_event_interval_cycles=400 bench_stub_latency_cycles=33 synth_cells=29651 ... power_mw=6.5415 period_ns=1 setup_slack_ns=0.000749 hold_slack_ns=0.009205 ...
+    SIGNOFF PASS rtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every figure and every tile row of ``runs/signoff.csv`` is Run 16's. Release 1.1's and 1.2's views
+written from this run are those of Run 16 byte for byte and passed their checks (VIEWS PASS and MODEL
+CHECK PASS in both modes).
